@@ -1,0 +1,478 @@
+Interface of hemstitch_rrs
+==========================
+
+hemstitch_rrs is the read-response scheduler of one 400 GbE port. It takes NVMe read data from the host DMA engine as messages of 512-bit beats, cuts each message into packets of the queue pair's MTU, keeps every packet in a 128 KB payload buffer until it is acknowledged, and sends packets to the transmit pipeline under deficit round-robin and DCQCN rate control for 1,024 queue pairs (QPs). This note gives what is seen at the ports and in the registers. Every number that a testbench needs is here.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 GHz (A0). Every port except ``timer_clk`` and ``timer_rst_n`` is sampled or driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion. Minimum length 4 ``clk`` cycles with ``clk`` running.
+   * - ``timer_clk``
+     - in
+     - Timer clock, 156.25 MHz, asynchronous to ``clk``.
+   * - ``timer_rst_n``
+     - in
+     - Timer reset, active low. Minimum length 4 ``timer_clk`` cycles with ``timer_clk`` running.
+
+A cycle is one period of ``clk``. Cycle numbers below count rising edges of ``clk``, and "in cycle n" means sampled at the edge that ends cycle n.
+
+Time. The block measures time in ticks of 6.4 ns. Each edge of a toggle flop clocked by ``timer_clk`` is one tick. The tick count (``TIME``) lives in the core domain. Every rate, timer and timeout in the registers is in ticks.
+
+Resets
+~~~~~~
+
+Core reset (``rst_n`` low) clears the whole core domain: every QP's state, every page, the configuration registers (back to the defaults below) and the counters. While ``rst_n`` is low, and from the instant it falls, ``dma_tready``, ``rx_evt_ready``, ``tx_tvalid`` and ``rx_rsp_valid`` are low, so no transfer is accepted in the cycle that a reset starts. After ``rst_n`` rises, the block initializes every QP's state. This takes 131 cycles (2 for the reset synchronizer, 129 for the initialization sweep). ``dma_tready`` and ``rx_evt_ready`` first rise at the latest in cycle 135 after the first ``clk`` edge that samples ``rst_n`` high, and a transfer in their first high cycle is accepted normally.
+
+A packet that is being sent when the core reset starts is cut: ``tx_tvalid`` falls and the packet ends without ``tx_tlast``. The transmit pipeline discards a packet that has no ``tx_tlast`` when the next beat it sees has ``tx_tuser`` start-of-packet set, or when it is reset itself. After a core reset the first beat sent always has start-of-packet set.
+
+The DMA engine may be in mid-message when a core reset ends. After every core reset, ingress discards beats until a beat with start-of-message set (``dma_tuser[63]``) arrives, and counts the discarded beats in ``CNT_DROP_BEAT``. A message that starts after the reset is taken whole.
+
+Timer reset (``timer_rst_n`` low) clears only the timer domain. Time stops while the timer is in reset or ``timer_clk`` is stopped, and continues from the same ``TIME`` value afterwards. No timeout or rate increase is lost or caused by it, they are only delayed. The core domain is not reset by it, and no port is affected.
+
+Both resets together behave as a core reset.
+
+North port: payload in
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``dma_tvalid``
+     - in
+     - Beat valid
+   * - ``dma_tready``
+     - out
+     - Beat accepted when both are high
+   * - ``dma_tdata[511:0]``
+     - in
+     - Payload, byte 0 in bits 7:0
+   * - ``dma_tkeep[63:0]``
+     - in
+     - Byte enables, all ones except on the last beat of a message
+   * - ``dma_tlast``
+     - in
+     - Last beat of a message
+   * - ``dma_tuser[63:0]``
+     - in
+     - Message descriptor, read on the first beat only
+
+The message descriptor on the first beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63
+     - ``sof``
+     - 1 on the first beat of a message, 0 on every other beat
+   * - 62:10
+     - reserved
+     - Ignored
+   * - 9:0
+     - ``qp``
+     - Queue pair
+
+A message is a run of beats from a beat with ``sof`` = 1 to the next beat with ``dma_tlast`` = 1 (a one-beat message has both). Its last beat has ``dma_tkeep`` contiguous from bit 0, with at least one bit set, so a message of L bytes has ceil(L/64) beats. Messages of one QP are numbered in arrival order. There is no limit on a message's length other than the PSN space.
+
+When ingress is between messages (and after a reset), a beat with ``sof`` = 0 is accepted and discarded, and counted in ``CNT_DROP_BEAT``. Inside a message ``sof`` is not looked at.
+
+Segmentation. Ingress cuts a message into packets of the QP's MTU (register ``QP_MTU``, as it was when the message's first beat was accepted). Every packet but the last carries MTU bytes, the last carries the rest. Each packet gets the QP's next PSN, counting by one modulo 2^24.
+
+Ingress stalls. ``dma_tready`` is low:
+
+- during a core reset and the initialization after it;
+- when the write buffer of the bank that the next beat goes to is full (two beats). This needs egress to read one bank in at least three cycles out of the last few while ingress writes it, which runs of one-beat packets whose pages share a start bank can cause;
+- when a beat needs a new page and none is free (all 128 pages hold unacknowledged data);
+- when the queue of updates from ingress to the QP's state slice is full (4 entries per slice). This needs many one-beat messages of QPs in one slice (QPs equal modulo 8) while that slice is busy with grants of the same slice.
+
+With ACKs returning in time, beats of any message length are accepted at one per cycle. A message of B beats holds ceil(B/16) pages, each for the round trip from the packet's first grant to its ACK. Full rate therefore holds while that round trip, in cycles, is at most 128 x B / ceil(B/16) - 40:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message length
+     - Pages per message
+     - Longest round trip for one beat per cycle
+   * - 1 beat (64 B)
+     - 1
+     - 88 cycles
+   * - 4 beats (256 B)
+     - 1
+     - 472 cycles
+   * - 16 beats (1 KB)
+     - 1
+     - 2,008 cycles
+   * - 64 beats (4 KB)
+     - 4
+     - 2,008 cycles
+
+South port: payload out
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tx_tvalid``
+     - out
+     - Beat valid
+   * - ``tx_tready``
+     - in
+     - Beat taken when both are high
+   * - ``tx_tdata[511:0]``
+     - out
+     - Payload
+   * - ``tx_tkeep[63:0]``
+     - out
+     - Byte enables, all ones except on a packet's last beat
+   * - ``tx_tlast``
+     - out
+     - Last beat of a packet
+   * - ``tx_tuser[63:0]``
+     - out
+     - Packet descriptor, the same on every beat of a packet
+
+The packet descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63
+     - reserved
+     - 0
+   * - 62
+     - ``sop``
+     - 1 on the first beat of a packet
+   * - 61
+     - ``retry``
+     - 1 if this PSN was sent before (after a NAK or a timeout)
+   * - 60:48
+     - ``length``
+     - Payload bytes, 1 to 4,096
+   * - 47:40
+     - ``opcode``
+     - RDMA READ response: 0x0D first, 0x0E middle, 0x0F last, 0x10 only
+   * - 39:16
+     - ``psn``
+     - Packet sequence number
+   * - 15:10
+     - reserved
+     - 0
+   * - 9:0
+     - ``qp``
+     - Queue pair
+
+A packet's opcode is ``only`` when the message has one packet, else ``first`` for its first packet, ``last`` for its last and ``middle`` between. A packet's data and ``tx_tkeep`` are the message's bytes at offset (PSN - message's first PSN) x MTU. The block sends a packet's beats back to back while ``tx_tready`` is high, and holds every output while ``tx_tvalid`` is high and ``tx_tready`` is low.
+
+Grant latency. A grant is the scheduler's decision to send one packet. With no other packet queued for egress and ``tx_tready`` high, the packet's first beat is on ``tx_tdata`` with ``tx_tvalid`` high exactly ``GRANT_TO_BEAT`` cycles after its grant. ``GRANT_TO_BEAT`` is 9. The testbench uses this figure to see grants at the port.
+
+West port: events and replies
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rx_evt_valid``
+     - in
+     - Event valid
+   * - ``rx_evt_ready``
+     - out
+     - Event accepted when both are high
+   * - ``rx_evt_data[63:0]``
+     - in
+     - Event
+   * - ``rx_rsp_valid``
+     - out
+     - Reply valid
+   * - ``rx_rsp_ready``
+     - in
+     - Reply taken when both are high
+   * - ``rx_rsp_data[63:0]``
+     - out
+     - Reply
+
+Events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:60
+     - ``type``
+     - 1 ACK, 2 NAK, 3 CNP, 4 configuration write, 5 configuration read. Any other type is dropped and counted in ``CNT_DROP_EVT``.
+   * - 59:54
+     - ``reg``
+     - Register (configuration only)
+   * - 53:44
+     - ``qp``
+     - Queue pair
+   * - 43:32
+     - reserved
+     - Ignored
+   * - 31:0
+     - ``data``
+     - ACK, NAK: PSN in bits 23:0. Configuration write: the value.
+
+Events are taken in order. An ACK, NAK or CNP is accepted at up to one per cycle. A configuration access holds ``rx_evt_ready`` low until its reply has been accepted at the reply port, so accesses and their replies never overlap and every event after an access sees its effect.
+
+Replies (one for every configuration write and read, in order):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:60
+     - ``type``
+     - 4 or 5, as in the request
+   * - 59:54
+     - ``reg``
+     - As in the request
+   * - 53:44
+     - ``qp``
+     - As in the request
+   * - 43:33
+     - reserved
+     - 0
+   * - 32
+     - ``error``
+     - 1 if the register does not exist, is read-only on a write, or refused the write
+   * - 31:0
+     - ``data``
+     - Read value. 0 for a write.
+
+Acknowledgement and go-back-N
+-----------------------------
+
+Each QP keeps four PSNs, all modulo 2^24: ``una`` (the oldest unacknowledged PSN), ``nxt`` (the next PSN to send), ``max`` (one past the highest PSN ever sent) and ``ready`` (one past the last complete packet). In normal operation una <= nxt <= max <= ready, compared as distances from ``una``. At most 512 packets of a QP can be unacknowledged (128 pages, at most four packets a page), so distances modulo 2^24 are never ambiguous.
+
+- ACK with PSN a (cumulative: the receiver has every PSN up to a). Accepted only if 1 <= (a + 1 - una) mod 2^24 <= (max - una) mod 2^24. Then una = a + 1, and the pages whose packets are all below ``una`` are freed. If ``nxt`` was behind the new ``una`` (after a rewind), ``nxt`` moves up to ``una``. Otherwise the ACK is dropped and counted in ``CNT_DROP_EVT``. A duplicate ACK (a + 1 = una) is dropped the same way.
+- NAK with PSN n (the receiver expects n). Accepted only if (n - una) mod 2^24 < (max - una) mod 2^24. Then una = n (the packets before n count as acknowledged) and nxt = n: every packet from n on is sent again, marked ``retry``. Otherwise dropped and counted.
+- Timeout. When a QP has a sent, unacknowledged packet whose last send is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send.
+
+Bounding ACKs by ``max`` and not by ``nxt`` means that a late ACK after a rewind is still taken, frees its pages and moves the send pointer on, so a rewound QP cannot repeat its packets forever.
+
+A page is returned to the free list only after every packet in it is acknowledged and egress has finished reading every packet that starts in it.
+
+Scheduling
+----------
+
+A QP is eligible for a grant when it has a complete unsent packet (``nxt`` != ``ready``), is enabled (``QP_ENABLE``), has positive tokens, holds DRR credit, and has no CNP in progress. Each cycle the scheduler grants the first eligible QP at or after its round-robin pointer over all 1,024 QPs, and moves the pointer past it. One QP can be granted in consecutive cycles.
+
+Deficit round-robin. Each QP has a deficit counter in bytes and a quantum (``QP_QUANTUM``, at least the QP's MTU). The first grant of a QP in a new round first sets deficit = min(deficit, 0) + quantum. Each grant subtracts the packet's length. A QP with deficit <= 0 loses its credit. A new round starts when no eligible-but-for-credit QP holds credit, and every QP then regains credit. Over many rounds, backlogged QPs get bytes in proportion to their quanta, within one MTU per QP.
+
+Grant-ahead limit. The scheduler grants only while fewer than 8 granted packets have not yet started at egress, so that decisions stay within a few packets of the port.
+
+Rate control (DCQCN). Each QP has a current rate RC, a target rate RT, an ``alpha`` and a token bucket. Rates are in bytes per tick with 7 fraction bits (line rate 400 Gb/s is 320 bytes per tick, register value 40,960).
+
+- Tokens. Tokens grow by RC per tick up to ``BURST`` bytes. A grant subtracts its length, and tokens may go negative by the packets granted before the debit reaches the engine. A QP has positive tokens while tokens > 0.
+- CNP. RT = RC, RC = RC x (1 - alpha/2), alpha = (1 - g) x alpha + g with g = 2^-``DCQCN_G``, tokens = min(tokens, ``CNP_BURST``), the increase stages and the byte counter restart. RC never falls below ``RATE_MIN``.
+- Alpha decay. Every ``ALPHA_PERIOD`` ticks without a CNP, alpha = (1 - g) x alpha.
+- Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2. RC and RT never exceed ``RATE_LINE``.
+
+A CNP for a QP stops its grants from the cycle after the CNP is accepted until the rate engine has applied it. From a CNP accepted in cycle c, the first grant of that QP comes at the latest in cycle c + 12 when the QP is otherwise eligible and nothing else is granted. A later CNP for the same QP that arrives before the first has been applied extends the stop until the later one is applied too.
+
+Registers
+---------
+
+Registers with the QP column marked use the event's ``qp`` field. The rest ignore it. Reset values are those after a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reg
+     - Name
+     - QP
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``QP_ENABLE``
+     - yes
+     - rw
+     - 0
+     - Bit 0: the QP may be granted
+   * - 0x01
+     - ``QP_MTU``
+     - yes
+     - rw
+     - 2
+     - Bits 2:0: MTU 256, 512, 1,024, 2,048, 4,096 bytes for 0 to 4. Values 5 to 7 are refused. Used by messages whose first beat comes after the write.
+   * - 0x02
+     - ``QP_QUANTUM``
+     - yes
+     - rw
+     - 4096
+     - Bits 15:0: DRR quantum in bytes. Must be at least the QP's MTU.
+   * - 0x03
+     - ``QP_RATE``
+     - yes
+     - rw
+     - 40960
+     - Bits 15:0: write sets RC = RT = value, alpha = 1, tokens = ``BURST``, restarts the increase stages. Read returns RC.
+   * - 0x04
+     - ``QP_PSN``
+     - yes
+     - rw
+     - 0
+     - Bits 23:0: write sets una = nxt = max = ready = value. Refused (error) unless the QP holds no page and no message of it is arriving. Read returns ``una``.
+   * - 0x05
+     - ``QP_NEXT``
+     - yes
+     - r
+     - 0
+     - Bits 23:0: ``nxt``
+   * - 0x20
+     - ``DCQCN_G``
+     - no
+     - rw
+     - 4
+     - Bits 3:0: g = 2^-value
+   * - 0x21
+     - ``RATE_AI``
+     - no
+     - rw
+     - 640
+     - Additive increase (5 Gb/s)
+   * - 0x22
+     - ``RATE_HAI``
+     - no
+     - rw
+     - 6400
+     - Hyper increase (50 Gb/s)
+   * - 0x23
+     - ``RATE_MIN``
+     - no
+     - rw
+     - 128
+     - Lowest rate (1 byte per tick, 1.25 Gb/s)
+   * - 0x24
+     - ``RATE_LINE``
+     - no
+     - rw
+     - 40960
+     - Highest rate (400 Gb/s)
+   * - 0x25
+     - ``TIMER_PERIOD``
+     - no
+     - rw
+     - 8594
+     - Ticks between timer increases (55 us)
+   * - 0x26
+     - ``BYTE_COUNT``
+     - no
+     - rw
+     - 10240
+     - KB between byte-counter increases (10 MB)
+   * - 0x27
+     - ``ALPHA_PERIOD``
+     - no
+     - rw
+     - 8594
+     - Ticks between alpha decays (55 us)
+   * - 0x28
+     - ``FAST_STAGES``
+     - no
+     - rw
+     - 5
+     - Bits 2:0: F
+   * - 0x29
+     - ``BURST``
+     - no
+     - rw
+     - 8192
+     - Token cap in bytes (bits 15:0)
+   * - 0x2A
+     - ``CNP_BURST``
+     - no
+     - rw
+     - 4096
+     - Token cap right after a CNP
+   * - 0x2B
+     - ``RTO``
+     - no
+     - rw
+     - 15625
+     - Retransmit timeout in ticks (100 us), bits 15:0
+   * - 0x30
+     - ``CNT_DROP_EVT``
+     - no
+     - r
+     - 0
+     - Events dropped: unknown type, ACK or NAK out of the window
+   * - 0x31
+     - ``CNT_DROP_BEAT``
+     - no
+     - r
+     - 0
+     - Beats discarded at ingress
+   * - 0x32
+     - ``TIME``
+     - no
+     - r
+     - 0
+     - Tick count, bits 31:0
+
+A write or read of any other register number gets a reply with ``error`` set and changes nothing. Counters saturate at 2^32 - 1.
+
+Shared resources and their order
+--------------------------------
+
+Where requests meet on one resource in one cycle, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - A payload bank
+     - egress read and ingress write
+     - The read goes first. The write waits in the bank's two-entry write buffer and is written in the next cycle the bank is free. A read of a word still in the write buffer waits until it is written, so it returns the new data.
+   * - A QP's state slice (QPs equal modulo 8)
+     - grant, message start and packet completion from ingress, ACK, NAK, timeout, configuration
+     - One operation a cycle. A grant is taken first, and a packet completion of the same QP is merged into it. The others wait in order of arrival per client. Every operation sees the result of every operation taken before it, so the order is the order taken.
+   * - A rate engine's state (QPs equal modulo the engine count)
+     - CNP, token debit of a grant, token sweep, ``QP_RATE`` write
+     - One a cycle: configuration, then CNP, then debit, then sweep. Every operation sees the result of the ones before it.
+   * - One QP's eligibility
+     - has-data from its state slice, tokens and CNP release from its engine, CNP stop from the event port, enable from configuration, credit from grants and new rounds
+     - Each bit has one writer, except credit, where a new round sets every credit bit and a grant's clear of a round that has ended is ignored.
+   * - A page
+     - ACK that covers it, egress reading it
+     - The page is freed only when both the ACK has covered it and egress has finished every packet that starts in it.
+   * - The event port
+     - a configuration access and later events
+     - Strict order. No event is taken while an access waits for its reply.
+
+Throughput and figures
+----------------------
+
+One beat enters and one leaves per cycle, with up to one grant per cycle. The testbench reports ``FIGURE ingress_beats_per_kcycle`` (beats accepted per 1,000 cycles in which ``dma_tvalid`` was high), ``FIGURE egress_beats_per_kcycle`` (beats sent per 1,000 cycles in which ``tx_tready`` was high), both over a steady window in which the DMA engine offers a beat in every cycle and the buffer holds data, and ``FIGURE cnp_to_grant_cycles``. The specification's goals are at least 1,000 for both throughput figures and at most 12 for the CNP figure.

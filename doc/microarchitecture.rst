@@ -1,0 +1,101 @@
+Microarchitecture
+=================
+
+hemstitch_rrs is one flat level of ten units around three kinds of state: the payload buffer (16 single-port macros), the per-QP state (32 register-file macros) and the page records and eligibility map (flops). This note fixes what each unit owns and what passes between units. The records are in ``rrs_pkg``. The ports and registers are in the interface specification.
+
+Conventions
+-----------
+
+- One clock per domain, rising edge. Core logic uses a synchronous reset from ``rst_core_n``, the output of ``u_reset_sync_core``, because ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers use an asynchronous reset.
+- Every output port is driven from a register. ``dma_tready``, ``rx_evt_ready``, ``tx_tvalid`` and ``rx_rsp_valid`` are that register ANDed with ``rst_core_n``, which falls asynchronously with ``rst_n``.
+- Every input handshake enters through a two-entry skid buffer, so each ready is a register.
+- A record passed between units is registered by the sender. Where a path is long (the engines sit at both ends of the strip), the top adds register hops and the latency tables below count them.
+- Macros, clock gates and synchronizers are reached only through ``rrs_sram_sp_256x256``, ``rrs_sram_1r1w_128x64``, ``rrs_clock_gate``, ``rrs_sync`` and ``rrs_reset_sync``.
+- Each unit that owns register-file state runs an initialization sweep after reset (128 cycles, one word per cycle) and raises ``init_done``. The top ANDs them into ``ready_enable`` for ingress and the event port.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Owns
+   * - ``u_reset_sync_core``, ``u_reset_sync_timer``
+     - ``rrs_reset_sync``
+     - Reset release, two flops each
+   * - ``u_timer``
+     - ``rrs_timer``
+     - Toggle flop (timer domain), synchronizer, edge detect, tick count ``now``
+   * - ``u_event_rx``
+     - ``rrs_event_rx``
+     - West port, decode, global registers and counters, configuration sequencing, replies
+   * - ``u_ingress``
+     - ``rrs_ingress``
+     - North port, message and packet cutting, start-bank rotation, bank write steering, page requests
+   * - ``u_bank_gen[b].u_bank``
+     - ``rrs_payload_bank``
+     - Two 256x256 macros (bits 255:0 in ``u_sram_lo``, 511:256 in ``u_sram_hi``), two-entry write buffer, read register
+   * - ``u_egress``
+     - ``rrs_egress``
+     - Descriptor queue, beat read sequencing, bank read mux, south port
+   * - ``u_page_manager``
+     - ``rrs_page_manager``
+     - Free list and the 128 page records, locks, retransmit stamps
+   * - ``u_context``
+     - ``rrs_context``
+     - Eight slices (``u_slice_gen[s]``, macros ``u_word_a`` and ``u_word_b``), the grant computation, per-QP PSNs, send position, deficit, MTU, quantum
+   * - ``u_window``
+     - ``rrs_window``
+     - ACK and NAK checks, timeout sweep over the page records, rewinds
+   * - ``u_drr``
+     - ``rrs_drr``
+     - Eligibility map (five bits per QP), one-cycle pick, pointer, rounds, grant-ahead count
+   * - ``u_engine_gen[e].u_engine``
+     - ``rrs_rate_engine``
+     - DCQCN and token state of QPs with qp mod ``N_ENGINES`` = e, in 16/``N_ENGINES`` macros (``u_state_gen[k].u_sram``)
+
+Data path
+---------
+
+Ingress takes one beat a cycle. At a message's first beat it takes the offered free page, picks the page's start bank from a rotating counter and sends ``APPEND_MSG_START`` to the QP's context slice, which answers with the QP's MTU. Beat b of a page whose start bank is s goes to bank (s + b) mod 8 at word 2p + b/8. When a page fills, ingress closes it and links the next one. When a packet's last beat has been written into its bank's write buffer and the MTU is known, ingress sends ``APPEND_PACKET`` with the packet's geometry. The context slice gives it the QP's next PSN and advances ``ready``.
+
+Egress takes packet descriptors from the grant pipeline, reads one beat a cycle, follows page links through the page manager's read port, and counts a packet as started when its first beat is read. A read whose word is still in the bank's write buffer waits a cycle, so a packet's data is always the written data. When a packet's last beat has been read, egress unlocks its first page.
+
+State slices
+------------
+
+Each context slice is one read-modify-write pipeline over its two macros, taking one operation a cycle: grant, ``APPEND_MSG_START``, ``APPEND_PACKET``, ACK, NAK, timeout rewind, configuration and initialization. A grant is taken first, and a packet append of the same QP that waits at the same time is merged into it. The pipeline compares each operation's QP with every operation whose write-back has not landed and forwards the newest state. The slice is the only writer of its QPs' ``has_data`` map bits and of their credit clears, so a set and a clear of ``has_data`` are applied in the order of the operations that computed them.
+
+The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
+
+Scheduling
+----------
+
+The eligibility map holds ``has_data``, ``token_ok``, ``credit``, ``enabled`` and ``hold`` for every QP in flops. Every update reaches the map through a register, so the loop inside one cycle is the map, the picker and the pointer. The picker finds the first eligible QP at or after the pointer over all 1,024 bits with a two-level 32 x 32 priority tree, registers it as the grant and moves the pointer past it.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - grant (pick registered)
+     - first beat on ``tx_tdata``, egress idle
+     - ``GRANT_TO_BEAT`` = 9
+   * - CNP accepted at ``rx_evt``
+     - ``hold`` set in the map
+     - 2
+   * - CNP accepted
+     - engine read port
+     - 4
+   * - CNP accepted
+     - ``token_ok`` and hold release in the map
+     - 10
+   * - CNP accepted
+     - first grant of that QP
+     - at most 12
