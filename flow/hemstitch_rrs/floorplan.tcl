@@ -1,0 +1,150 @@
+source flow/hemstitch_rrs/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+set_thread_count $thread_count
+
+read_kit_views
+read_corner ss
+read_verilog $build_dir/synth.v
+link_design $design
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# AREA
+# The outline is sized for the netlist as it will be placed, with every flop already swapped to its scan twin.
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![scan_excluded [$inst getName]]} { set master [$db findMaster $twin] }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+
+# OUTLINE
+# A 5:1 strip at 62% of the core. The height must still hold the register files, the payload row and an ingress band.
+set core_margin [expr {8 * $row_height}]
+set payload [$db findMaster $payload_master]
+set regfile [$db findMaster $regfile_master]
+set payload_width [microns [$payload getWidth]]
+set payload_height [microns [$payload getHeight]]
+set regfile_width [microns [$regfile getWidth]]
+set regfile_height [microns [$regfile getHeight]]
+set min_channel [expr {$min_row + 2 * $macro_halo}]
+set bank_width [expr {2 * $payload_width + $payload_channel}]
+set south_band [snap $regfile_height $row_height up]
+
+set core_target [expr {($macro_area + $cell_area) / $utilization}]
+set core_height [snap [expr {sqrt($core_target / $aspect)}] $row_height up]
+set core_height [expr {max($core_height, [snap [expr {$south_band + $payload_height + $north_band_min}] $row_height up])}]
+set core_width [snap [expr {$core_target / $core_height}] $site_width up]
+set core_width [expr {max($core_width, [snap [expr {8 * $bank_width + $west_end_min}] $site_width up])}]
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx [expr {$core_urx + $core_margin}]
+set die_ury [expr {$core_ury + $core_margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.1f%% planned)" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area [list 0 0 $die_urx $die_ury] -core_area [list $core_llx $core_lly $core_urx $core_ury] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SCAN FLOPS
+swap_scan_flops scan_en
+read_sdc $sdc_func
+
+# PAYLOAD ROW
+# Banks 0 to 7 run west to east, flush with the east edge. In each bank the low half is mirrored (MY) and the
+# high half is not, so that both pin edges face the shared channel, and neighbouring banks meet back to back.
+set payload_y [snap [expr {$core_lly + $south_band}] $row_height up]
+set west_end [expr {$core_width - 8 * $bank_width}]
+set payload_macros [instances_by_name $payload_master {u_bank_gen\[(\d+)\]\.u_bank\.u_sram_(lo|hi)\.u_macro}]
+if {[dict size $payload_macros] != 16} { error "floorplan: found [dict size $payload_macros] payload macros, not 16" }
+dict for {key inst} $payload_macros {
+    lassign $key bank half
+    set x [expr {$core_llx + $west_end + $bank * $bank_width}]
+    if {$half eq "lo"} {
+        place_macro -macro_name [$inst getName] -location [list $x $payload_y] -orientation MY
+    } else {
+        place_macro -macro_name [$inst getName] -location [list [expr {$x + $payload_width + $payload_channel}] $payload_y] -orientation R0
+    }
+}
+
+# REGISTER FILE GROUPS
+# Group g holds two rate-state macros (engine state in order) and context slice g. The outer pair of each group
+# faces the gaps between groups, the inner pair faces the group's own channel. Groups 0 to 3 fill the west half
+# and 4 to 7 the east half, so the middle of the south band stays free for the pick cluster and egress.
+set state_macros [instances_by_name $regfile_master {u_engine_gen\[(\d+)\]\.u_engine\.u_state_gen\[(\d+)\]\.u_sram\.u_macro}]
+set context_macros [instances_by_name $regfile_master {u_context\.u_slice_gen\[(\d+)\]\.u_word_(a|b)\.u_macro}]
+if {[dict size $state_macros] != 16 || [dict size $context_macros] != 16} {
+    error "floorplan: found [dict size $state_macros] rate-state and [dict size $context_macros] context macros, not 16 each"
+}
+set group_width [expr {4 * $regfile_width + $min_channel}]
+set group_pitch [snap [expr {$group_width + $min_channel}] $site_width up]
+set slots {}
+foreach key [lsort -dictionary [dict keys $state_macros]] { lappend slots [dict get $state_macros $key] }
+set slot_order {}
+for {set group 0} {$group < 8} {incr group} {
+    lappend slot_order [lindex $slots [expr {2 * $group}]] [lindex $slots [expr {2 * $group + 1}]] \
+        [dict get $context_macros [list $group a]] [dict get $context_macros [list $group b]]
+}
+for {set group 0} {$group < 8} {incr group} {
+    if {$group < 4} {
+        set x [expr {$core_llx + $min_channel + $group * $group_pitch}]
+    } else {
+        set x [expr {$core_urx - (8 - $group) * $group_pitch}]
+    }
+    set x [snap $x $site_width]
+    set offsets [list 0 $regfile_width [expr {2 * $regfile_width + $min_channel}] [expr {3 * $regfile_width + $min_channel}]]
+    foreach slot {0 1 2 3} orient {R0 MY R0 MY} offset $offsets {
+        set inst [lindex $slot_order [expr {4 * $group + $slot}]]
+        place_macro -macro_name [$inst getName] -location [list [expr {$x + $offset}] $core_lly] -orientation $orient
+    }
+}
+set middle [expr {$core_width - 2 * (4 * $group_pitch)}]
+if {$middle < $middle_min} { error [format "floorplan: only %.1f um left between the register-file halves" $middle] }
+# The halo is stored as margins, so that the DEF carries it beside each macro.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        odb::dbBox_create $inst [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo]
+    }
+}
+
+# ROWS AND TAPS
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row
+
+# NARROW CHANNELS
+# Any row piece left shorter than a tap needs is closed to cells.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [expr {[$box xMax] - [$box xMin]}]] < $min_row} {
+        create_blockage -region [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+
+# PINS
+# Payload in along the north edge, payload out next to egress in the middle of the south edge, and the event,
+# timer and scan ports on the west edge. The clock and reset enter at the middle of the north edge on M7.
+set middle_x [snap [expr {$die_urx / 2}] 0.064]
+place_pin -pin_name clk -layer M7 -location [list $middle_x $die_ury] -pin_size {0.064 0.64} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M7 -location [list [expr {$middle_x + 1.28}] $die_ury] -pin_size {0.064 0.64} -force_to_die_boundary
+set north_pins [get_ports {dma_*}]
+set south_pins [get_ports {tx_*}]
+set west_pins [get_ports {rx_* timer_* scan_*}]
+set tx_left [expr {$core_llx + 4 * $group_pitch}]
+set tx_right [expr {$core_urx - 4 * $group_pitch}]
+set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $tx_left $tx_right]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+    -exclude [format "top:%.2f-%.2f" [expr {$middle_x - 4}] [expr {$middle_x + 5.28}]]
+
+# POWER GRID
+source flow/hemstitch_rrs/pdn.tcl
+
+save_stage floorplan

@@ -1,0 +1,47 @@
+source flow/hemstitch_rrs/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+set_thread_count $thread_count
+set start [clock seconds]
+
+read_stage floorplan
+read_timing ss $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The scan enable is left free in the flow, so that its tree and the shift paths are repaired as well.
+unset_case_analysis [get_ports scan_en]
+# Free, it would be timed from clk into the timer domain, a path that exists in no mode: shift runs both clocks
+# at one period and the functional mode holds scan_en at 0.
+set_false_path -from [get_ports scan_en] -to [get_clocks timer_clk]
+# scan_en moves only at the shift period of 10 ns, so timing it at 1 ns would bury its tree in buffers.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# FIRST GLOBAL PLACEMENT
+set density 0.60
+global_placement -density $density
+
+# SCAN CHAINS
+stitch_scan_chains $build_dir/scan_chains.txt
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $density
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set summary [placement_summary]
+dict set summary setup_wns_ps [format %.1f [worst_slack -max]]
+dict set summary setup_tns_ps [format %.0f [total_negative_slack -max]]
+dict set summary runtime_s [expr {[clock seconds] - $start}]
+write_summary $build_dir/place_summary.txt $summary
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place_electrical.txt
+
+save_stage place

@@ -1,0 +1,69 @@
+# DESIGN
+set design hemstitch_rrs
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set vt_tags {L R}                                ;# LVT first, RVT second, no SLVT
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_tags { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set payload_master fakeram7_256x256
+set regfile_master fakeregfile_128x64
+set macro_lefs [list $platform_dir/lef/$payload_master.lef $platform_dir/lef/$regfile_master.lef]
+
+proc corner_libs {corner} {
+    set code [dict get {ss SS tt TT ff FF} $corner]
+    set libs {}
+    foreach vt $::vt_tags {
+        set flavour [dict get {L LVT R RVT SL SLVT} $vt]
+        lappend libs $::lib_dir/asap7sc7p5t_AO_${flavour}_${code}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_INVBUF_${flavour}_${code}_nldm_220122.lib.gz \
+            $::lib_dir/asap7sc7p5t_OA_${flavour}_${code}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${code}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
+    }
+    # The macros have typical views only, so every corner reads them; the SDC derates them.
+    lappend libs $::lib_dir/$::payload_master.lib $::lib_dir/$::regfile_master.lib
+    return $libs
+}
+
+# CELL CHOICE
+# Flops with a Q output (DFFHQx4, DFFLQx4) have no scan twin, and scan flops are put in by the flow.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+set pnr_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set tie_high TIEHIx1_ASAP7_75t_R
+set tie_low TIELOx1_ASAP7_75t_R
+set tap_master TAPCELL_ASAP7_75t_R
+set port_driver BUFx2_ASAP7_75t_R
+
+# CONSTRAINTS
+set sdc_func flow/constraints/func.sdc
+set sdc_shift flow/constraints/shift.sdc
+
+# FLOORPLAN
+set utilization 0.62                             ;# cells, taps and macros over the core at the first placement
+set aspect 5.0
+set macro_halo 1.0                               ;# rows kept back from every macro edge
+set min_row 14.0                                 ;# shorter rows beside a macro get no tap
+set payload_channel 20.0                         ;# shared pin channel of a bank
+set north_band_min 25.0
+set west_end_min 30.0
+set middle_min 170.0                             ;# free span between the register-file halves
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# SCAN
+source flow/constraints/scan_chains.tcl
+set scan_max_chain 1500
+set scan_excluded {u_reset_sync_core.* u_reset_sync_timer.*}
+set scan_never_last {u_timer.u_sync.*}
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}

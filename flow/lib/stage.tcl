@@ -1,0 +1,59 @@
+# READING
+proc read_kit_views {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+}
+
+proc read_corner {corner} {
+    foreach lib [corner_libs $corner] { read_liberty $lib }
+}
+
+proc read_stage {name} {
+    read_db $::build_dir/$name.odb
+}
+
+proc read_timing {corner sdc} {
+    read_corner $corner
+    read_sdc $sdc
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::pnr_dont_use
+}
+
+# WRITING
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+    write_verilog $::build_dir/$name.v
+}
+
+# QUERIES
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc snap {value grid {direction nearest}} {
+    set steps [expr {$value / $grid}]
+    switch $direction {
+        up { set steps [expr {ceil($steps - 1e-9)}] }
+        down { set steps [expr {floor($steps + 1e-9)}] }
+        default { set steps [expr {round($steps)}] }
+    }
+    return [expr {$steps * $grid}]
+}
+
+# Instances of a master whose flattened names match a regexp, keyed by the regexp's captures.
+# The database escapes the brackets of generate loops, so the backslashes are dropped first.
+proc instances_by_name {master_name pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set captures [lrange [regexp -inline "^$pattern\$" $name] 1 end]
+        if {[llength $captures]} { dict set found $captures $inst }
+    }
+    return $found
+}
