@@ -1,0 +1,2059 @@
+`timescale 1ns/1ps
+
+module hemstitch_rrs_tb;
+  import rrs_tb_pkg::*;
+
+  localparam int SCAN_CHAINS = 24;
+
+  typedef enum int { TX_ALWAYS, TX_STRETCH, TX_RANDOM, TX_LOW } tx_mode_t;
+  typedef enum int { RSP_ALWAYS, RSP_RANDOM, RSP_LOW } rsp_mode_t;
+
+  typedef struct {
+    int unsigned qp;
+    int unsigned length;
+    int unsigned serial;
+    int unsigned packets;
+    int unsigned pause_at;     // beat held back until dma_release, 0 for none
+    bit          noisy;        // random reserved bits, and sof on inner beats
+    bit          stray;        // one beat with sof = 0
+  } dma_item_t;
+
+  typedef struct {
+    logic [63:0] value;
+    int unsigned tag;
+  } event_item_t;
+
+  // CLOCKS AND RESETS
+  real  clk_period    = 1.0;
+  real  timer_period  = 6.4;
+  logic clk           = 1'b0;
+  logic timer_clk     = 1'b0;
+  logic rst_n         = 1'b1;
+  logic timer_rst_n   = 1'b1;
+  bit   timer_running = 1'b1;
+
+  // PORTS
+  logic                   dma_tvalid   = 1'b0;
+  logic                   dma_tready;
+  logic [511:0]           dma_tdata    = '0;
+  logic [63:0]            dma_tkeep    = '0;
+  logic                   dma_tlast    = 1'b0;
+  logic [63:0]            dma_tuser    = '0;
+  logic                   tx_tvalid;
+  logic                   tx_tready    = 1'b0;
+  logic [511:0]           tx_tdata;
+  logic [63:0]            tx_tkeep;
+  logic                   tx_tlast;
+  logic [63:0]            tx_tuser;
+  logic                   rx_evt_valid = 1'b0;
+  logic                   rx_evt_ready;
+  logic [63:0]            rx_evt_data  = '0;
+  logic                   rx_rsp_valid;
+  logic                   rx_rsp_ready = 1'b0;
+  logic [63:0]            rx_rsp_data;
+  logic                   scan_en      = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in      = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  hemstitch_rrs dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .timer_clk    (timer_clk),
+    .timer_rst_n  (timer_rst_n),
+    .dma_tvalid   (dma_tvalid),
+    .dma_tready   (dma_tready),
+    .dma_tdata    (dma_tdata),
+    .dma_tkeep    (dma_tkeep),
+    .dma_tlast    (dma_tlast),
+    .dma_tuser    (dma_tuser),
+    .tx_tvalid    (tx_tvalid),
+    .tx_tready    (tx_tready),
+    .tx_tdata     (tx_tdata),
+    .tx_tkeep     (tx_tkeep),
+    .tx_tlast     (tx_tlast),
+    .tx_tuser     (tx_tuser),
+    .rx_evt_valid (rx_evt_valid),
+    .rx_evt_ready (rx_evt_ready),
+    .rx_evt_data  (rx_evt_data),
+    .rx_rsp_valid (rx_rsp_valid),
+    .rx_rsp_ready (rx_rsp_ready),
+    .rx_rsp_data  (rx_rsp_data),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // BENCH STATE
+  rrs_model    model;
+  rrs_random   rng;
+  string       test_name = "workload";
+  longint      seed = 1;
+  longint      cycle = 0;
+  longint      ticks = 0;
+  longint      watchdog_cycles = 80000;
+  int unsigned tb_errors = 0;
+  bit          storm = 0;
+  bit          judge_reset = 0;
+
+  // north
+  dma_item_t   dma_queue [$];
+  dma_item_t   dma_item;
+  bit          dma_busy = 0;
+  bit          dma_release = 0;
+  int unsigned dma_beat = 0;
+  int unsigned dma_gap_percent = 0;
+  int unsigned next_serial = 1;
+  int          pending_packets [NUM_QP];
+  longint      dma_accepted = 0;
+
+  // south
+  tx_mode_t    tx_mode = TX_ALWAYS;
+  int unsigned tx_low_percent = 0;
+  int unsigned tx_stretch_permille = 0;
+  int unsigned tx_stretch_max = 8;
+  int unsigned tx_stretch_left = 0;
+  bit          tx_hold = 0;
+  bit          tx_hold_reset = 0;
+  logic [511:0] held_tdata;
+  logic [63:0]  held_tkeep;
+  logic [63:0]  held_tuser;
+  logic         held_tlast;
+
+  // west
+  event_item_t event_queue [$];
+  event_item_t evt_item;
+  bit          evt_busy = 0;
+  bit          access_open = 0;
+  longint      accepted_at [int unsigned];
+  rsp_mode_t   rsp_mode = RSP_ALWAYS;
+  bit          rsp_hold = 0;
+  logic [63:0] held_rsp;
+
+  // resets
+  bit          release_watch = 0;
+  bit          release_started = 0;
+  longint      release_edges = 0;
+  longint      dma_ready_edge = -1;
+  longint      evt_ready_edge = -1;
+  longint      dma_accept_edge = -1;
+  longint      evt_accept_edge = -1;
+  longint      release_tick = 0;
+
+  // meters
+  bit          meter_on = 0;
+  longint      meter_dma_valid = 0;
+  longint      meter_dma_beats = 0;
+  longint      meter_tx_ready = 0;
+  longint      meter_tx_beats = 0;
+  longint      meter_tx_bubbles = 0;
+
+  int unsigned active_qps [$];
+  bit          feed_on = 0;
+
+  // CLOCKS
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      clk_period = value;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(timer_period / 2.0);
+        if (timer_running)
+          timer_clk = ~timer_clk;
+      end
+    join
+  end
+
+  always @(posedge timer_clk)
+    if (timer_rst_n)
+      ticks <= ticks + 1;
+
+  // REPORTING
+  task automatic tb_error(string message);
+    tb_errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic wait_failed(string message);
+    tb_error(message);
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    int unsigned total;
+    if (model.expected_replies.size() != 0)
+      tb_error($sformatf("%0d replies never came", model.expected_replies.size()));
+    total = tb_errors + model.errors;
+    $display("run %s seed %0d: %0d cycles, %0d ticks, %0d errors", test_name, seed, cycle, ticks,
+             total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", total);
+    end
+  endtask
+
+  // PORT PROCESS
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.set_time(cycle, ticks);
+    if (cycle > watchdog_cycles) begin
+      tb_error("watchdog: run did not finish");
+      finish_run();
+    end
+    if (tb_errors + model.errors > 30) begin
+      tb_error("too many errors");
+      finish_run();
+    end
+    if (rst_n === 1'b0 && judge_reset)
+      check_reset_outputs("during core reset");
+    watch_release();
+    reply_port();
+    event_port();
+    south_port();
+    north_port();
+    if (cycle % 16 == 0 && !storm)
+      model.watch_timeouts();
+  end
+
+  task automatic check_reset_outputs(string when);
+    if (dma_tready !== 1'b0 || rx_evt_ready !== 1'b0 || tx_tvalid !== 1'b0 ||
+        rx_rsp_valid !== 1'b0)
+      tb_error($sformatf("%s: dma_tready %b rx_evt_ready %b tx_tvalid %b rx_rsp_valid %b", when,
+                         dma_tready, rx_evt_ready, tx_tvalid, rx_rsp_valid));
+  endtask
+
+  task automatic watch_release();
+    if (rst_n !== 1'b1)
+      return;
+    if (!release_started) begin
+      if (!release_watch)
+        return;
+      release_started = 1;
+      release_edges   = 0;
+      release_tick    = ticks;
+    end
+    else begin
+      release_edges++;
+    end
+    if (!release_watch)
+      return;
+    if (dma_tready === 1'b1 && dma_ready_edge < 0)
+      dma_ready_edge = release_edges;
+    if (rx_evt_ready === 1'b1 && evt_ready_edge < 0)
+      evt_ready_edge = release_edges;
+    if (dma_ready_edge >= 0 && evt_ready_edge >= 0) begin
+      release_watch = 0;
+    end
+    else if (release_edges > longint'(READY_BOUND)) begin
+      tb_error($sformatf("readys not up %0d cycles after reset (dma %0d, rx_evt %0d)",
+                         READY_BOUND, dma_ready_edge, evt_ready_edge));
+      release_watch = 0;
+    end
+  endtask
+
+  // WEST PORT
+  task automatic reply_port();
+    if (rsp_hold && !storm && rst_n === 1'b1 && (rx_rsp_valid !== 1'b1 || rx_rsp_data !== held_rsp))
+      tb_error("rx_rsp changed while rx_rsp_ready was low");
+    rsp_hold = rx_rsp_valid === 1'b1 && rx_rsp_ready === 1'b0;
+    held_rsp = rx_rsp_data;
+    if (rx_rsp_valid === 1'b1 && rx_rsp_ready === 1'b1 && !storm) begin
+      model.reply_seen(rx_rsp_data);
+      access_open = 0;
+    end
+    case (rsp_mode)
+      RSP_ALWAYS: rx_rsp_ready <= 1'b1;
+      RSP_RANDOM: rx_rsp_ready <= !rng.chance(40);
+      default:    rx_rsp_ready <= 1'b0;
+    endcase
+    if (storm)
+      rx_rsp_ready <= rng.chance(50);
+  endtask
+
+  task automatic event_port();
+    ack_t ack;
+    if (rx_evt_valid === 1'b1 && rx_evt_ready === 1'b1) begin
+      if (!storm) begin
+        if (access_open)
+          tb_error($sformatf("event %h taken while an access waits for its reply", rx_evt_data));
+        model.apply_event(rx_evt_data);
+        if (int'(rx_evt_data[63:60]) == EVT_WRITE || int'(rx_evt_data[63:60]) == EVT_READ)
+          access_open = 1;
+        if (evt_item.tag != 0)
+          accepted_at[evt_item.tag] = cycle;
+        if (evt_accept_edge < 0 && release_started)
+          evt_accept_edge = release_edges;
+      end
+      evt_busy = 0;
+    end
+
+    if (storm) begin
+      logic [63:0] value = rng.next64();
+      if (rng.chance(60))
+        value[63:60] = 4'(rng.range(1, 5));
+      if (int'(value[63:60]) == EVT_WRITE && int'(value[59:54]) == REG_QP_ENABLE)
+        value[0] = 1'b1;
+      rx_evt_valid <= rng.chance(50);
+      rx_evt_data  <= value;
+      return;
+    end
+
+    if (!evt_busy) begin
+      if (event_queue.size() != 0) begin
+        evt_item = event_queue.pop_front();
+        evt_busy = 1;
+      end
+      else if (model.ack_queue.size() != 0 && model.ack_queue[0].due <= cycle) begin
+        ack = model.ack_queue.pop_front();
+        evt_item.value = make_event(EVT_ACK, 0, ack.qp, ack.psn);
+        evt_item.tag   = 0;
+        evt_busy = 1;
+      end
+    end
+    rx_evt_valid <= evt_busy;
+    rx_evt_data  <= evt_busy ? evt_item.value : 64'd0;
+  endtask
+
+  // SOUTH PORT
+  task automatic south_port();
+    bit next_ready;
+    if (tx_hold && !storm && !tx_hold_reset &&
+        (tx_tvalid !== 1'b1 || tx_tdata !== held_tdata || tx_tkeep !== held_tkeep ||
+         tx_tuser !== held_tuser || tx_tlast !== held_tlast))
+      tb_error("tx outputs changed while tx_tready was low");
+    tx_hold_reset = 0;
+    tx_hold    = tx_tvalid === 1'b1 && tx_tready === 1'b0;
+    held_tdata = tx_tdata;
+    held_tkeep = tx_tkeep;
+    held_tuser = tx_tuser;
+    held_tlast = tx_tlast;
+
+    if (meter_on) begin
+      meter_tx_ready += tx_tready;
+      if (tx_tready === 1'b1 && tx_tvalid !== 1'b1)
+        meter_tx_bubbles++;
+    end
+    if (tx_tvalid === 1'b1 && tx_tready === 1'b1 && !storm) begin
+      model.egress_beat(tx_tdata, tx_tkeep, tx_tlast, tx_tuser);
+      if (meter_on)
+        meter_tx_beats++;
+    end
+
+    case (tx_mode)
+      TX_ALWAYS: next_ready = 1'b1;
+      TX_RANDOM: next_ready = !rng.chance(tx_low_percent);
+      TX_STRETCH:
+        if (tx_stretch_left != 0) begin
+          tx_stretch_left--;
+          next_ready = 1'b0;
+        end
+        else if (rng.below(1000) < tx_stretch_permille) begin
+          tx_stretch_left = rng.range(1, tx_stretch_max) - 1;
+          next_ready = 1'b0;
+        end
+        else begin
+          next_ready = 1'b1;
+        end
+      default: next_ready = 1'b0;
+    endcase
+    if (storm)
+      next_ready = rng.chance(50);
+    tx_tready <= next_ready;
+  endtask
+
+  // NORTH PORT
+  function automatic void beat_fields(input dma_item_t item, input int unsigned beat,
+                                      output logic [511:0] data, output logic [63:0] keep,
+                                      output logic last, output logic [63:0] user);
+    int unsigned     beats = (item.length + 63) / 64;
+    longint unsigned noise = mix64({item.serial, beat} ^ 64'h5DEE_CE66_D1CE_0000);
+    data = beat_data(item.serial, beat);
+    last = beat + 1 == beats;
+    keep = last ? keep_of(item.length - (beats - 1) * 64) : '1;
+    user = '0;
+    if (item.stray) begin
+      user     = noise;
+      user[63] = 1'b0;
+      last     = noise[0];
+      keep     = '1;
+    end
+    else if (beat == 0) begin
+      if (item.noisy)
+        user[62:10] = noise[52:0];
+      user[63]  = 1'b1;
+      user[9:0] = 10'(item.qp);
+    end
+    else if (item.noisy) begin
+      user = noise;
+    end
+  endfunction
+
+  task automatic north_port();
+    logic [511:0] data;
+    logic [63:0]  keep;
+    logic [63:0]  user;
+    logic         last;
+    bit           offered;
+    int unsigned  beats;
+
+    if (storm) begin
+      for (int w = 0; w < 8; w++)
+        data[w*64 +: 64] = rng.next64();
+      dma_tvalid <= rng.chance(50);
+      dma_tdata  <= data;
+      dma_tkeep  <= rng.chance(70) ? '1 : rng.next64();
+      dma_tlast  <= rng.chance(25);
+      dma_tuser  <= rng.next64();
+      return;
+    end
+
+    offered = dma_tvalid === 1'b1;
+    if (dma_tvalid === 1'b1 && dma_tready === 1'b1) begin
+      offered = 0;
+      model.ingress_beat(dma_item.serial, dma_beat, dma_tuser, dma_tkeep, dma_tlast);
+      dma_accepted++;
+      if (meter_on)
+        meter_dma_beats++;
+      if (dma_accept_edge < 0 && release_started)
+        dma_accept_edge = release_edges;
+      beats = dma_item.stray ? 1 : (dma_item.length + 63) / 64;
+      if (dma_beat + 1 == beats) begin
+        if (!dma_item.stray)
+          pending_packets[dma_item.qp] -= dma_item.packets;
+        dma_busy    = 0;
+        dma_release = 0;
+      end
+      else begin
+        dma_beat++;
+      end
+    end
+    if (meter_on && dma_tvalid === 1'b1)
+      meter_dma_valid++;
+
+    if (!dma_busy && dma_queue.size() != 0) begin
+      dma_item = dma_queue.pop_front();
+      dma_beat = 0;
+      dma_busy = 1;
+    end
+    if (dma_busy && (offered || (!rng.chance(dma_gap_percent) &&
+                                 (dma_item.pause_at == 0 || dma_beat != dma_item.pause_at ||
+                                  dma_release)))) begin
+      beat_fields(dma_item, dma_beat, data, keep, last, user);
+      dma_tvalid <= 1'b1;
+      dma_tdata  <= data;
+      dma_tkeep  <= keep;
+      dma_tlast  <= last;
+      dma_tuser  <= user;
+    end
+    else begin
+      dma_tvalid <= 1'b0;
+    end
+  endtask
+
+  // STIMULUS HELPERS
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int unsigned packets_of(int unsigned q, int unsigned length);
+    int unsigned mtu = mtu_bytes(model.mtu_code[q]);
+    return (length + mtu - 1) / mtu;
+  endfunction
+
+  function automatic void push_message(int unsigned q, int unsigned length, bit noisy = 0,
+                                       int unsigned pause_at = 0);
+    dma_item_t item;
+    item.qp       = q;
+    item.length   = length;
+    item.serial   = next_serial++;
+    item.packets  = packets_of(q, length);
+    item.pause_at = pause_at;
+    item.noisy    = noisy;
+    item.stray    = 0;
+    pending_packets[q] += item.packets;
+    dma_queue.push_back(item);
+  endfunction
+
+  function automatic void push_stray();
+    dma_item_t item;
+    item.qp       = 0;
+    item.length   = 64;
+    item.serial   = next_serial++;
+    item.packets  = 0;
+    item.pause_at = 0;
+    item.noisy    = 0;
+    item.stray    = 1;
+    dma_queue.push_back(item);
+  endfunction
+
+  function automatic int backlog(int unsigned q);
+    return model.queued(q) + pending_packets[q];
+  endfunction
+
+  function automatic void send_event(logic [63:0] value, int unsigned tag = 0);
+    event_item_t item;
+    item.value = value;
+    item.tag   = tag;
+    event_queue.push_back(item);
+  endfunction
+
+  function automatic void cfg_write(int unsigned reg_number, int unsigned q, int unsigned data,
+                                    int unsigned tag = 0);
+    send_event(make_event(EVT_WRITE, reg_number, q, data), tag);
+  endfunction
+
+  function automatic void cfg_read(int unsigned reg_number, int unsigned q);
+    send_event(make_event(EVT_READ, reg_number, q, 0));
+  endfunction
+
+  function automatic void send_ack(int unsigned q, int unsigned psn, int unsigned tag = 0);
+    send_event(make_event(EVT_ACK, 0, q, psn & PSN_MASK), tag);
+  endfunction
+
+  function automatic void send_nak(int unsigned q, int unsigned psn, int unsigned tag = 0);
+    send_event(make_event(EVT_NAK, 0, q, psn & PSN_MASK), tag);
+  endfunction
+
+  function automatic void send_cnp(int unsigned q, int unsigned tag = 0);
+    send_event(make_event(EVT_CNP, 0, q, 0), tag);
+  endfunction
+
+  task automatic cfg_sync(int unsigned limit = 20000);
+    int unsigned waited = 0;
+    while (event_queue.size() != 0 || evt_busy || model.expected_replies.size() != 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        wait_failed("configuration accesses never answered");
+        return;
+      end
+    end
+  endtask
+
+  task automatic cfg_get(int unsigned reg_number, int unsigned q, output int unsigned value);
+    cfg_sync();
+    model.captured.delete();
+    cfg_read(reg_number, q);
+    cfg_sync();
+    value = model.captured.size() != 0 ? model.captured.pop_front() : 0;
+  endtask
+
+  function automatic void add_active(int unsigned q);
+    foreach (active_qps[i])
+      if (active_qps[i] == q)
+        return;
+    active_qps.push_back(q);
+  endfunction
+
+  function automatic void setup_qp(int unsigned q, int unsigned mtu_code = 2, bit ack = 1,
+                                   bit enabled = 1);
+    if (mtu_code != 2)
+      cfg_write(REG_QP_MTU, q, mtu_code);
+    if (enabled)
+      cfg_write(REG_QP_ENABLE, q, 1);
+    model.auto_ack[q] = ack;
+    add_active(q);
+  endfunction
+
+  task automatic wait_arrived(int unsigned limit = 40000);
+    int unsigned waited = 0;
+    while (dma_queue.size() != 0 || dma_busy) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        wait_failed("ingress never took the queued messages");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int unsigned q, longint unsigned count, int unsigned limit = 20000);
+    int unsigned waited = 0;
+    while (model.sent_packets[q] < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        wait_failed($sformatf("QP %0d sent %0d packets, expected %0d", q,
+                              model.sent_packets[q], count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_all_sent(int unsigned q, int unsigned limit = 20000);
+    int unsigned waited = 0;
+    while (model.send_next[q] != model.ready[q] || model.arriving[q] || model.in_packet) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        wait_failed($sformatf("QP %0d: packets %06h to %06h never sent", q,
+                              model.send_next[q], model.ready[q]));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit all_settled();
+    foreach (active_qps[i])
+      if (!model.settled(active_qps[i]))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_settled(int unsigned limit = 60000);
+    int unsigned waited = 0;
+    int unsigned quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      if (dma_queue.size() == 0 && !dma_busy && model.ack_queue.size() == 0 && !evt_busy &&
+          event_queue.size() == 0 && !model.in_packet && tx_tvalid !== 1'b1 && all_settled())
+        quiet++;
+      else
+        quiet = 0;
+      if (++waited > limit) begin
+        foreach (active_qps[i])
+          if (!model.settled(active_qps[i]))
+            tb_error($sformatf("QP %0d never settled: una %06h next %06h ready %06h", active_qps[i],
+                               model.una[active_qps[i]], model.send_next[active_qps[i]],
+                               model.ready[active_qps[i]]));
+        wait_failed("traffic never settled");
+        return;
+      end
+    end
+  endtask
+
+  task automatic final_checks();
+    wait_settled();
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_read(REG_CNT_DROP_BEAT, 0);
+    foreach (active_qps[i]) begin
+      cfg_read(REG_QP_PSN, active_qps[i]);
+      cfg_read(REG_QP_NEXT, active_qps[i]);
+    end
+    cfg_sync();
+  endtask
+
+  task automatic meter_start();
+    meter_dma_valid  = 0;
+    meter_dma_beats  = 0;
+    meter_tx_ready   = 0;
+    meter_tx_beats   = 0;
+    meter_tx_bubbles = 0;
+    meter_on = 1;
+  endtask
+
+  function automatic longint per_kcycle(longint count, longint cycles);
+    return cycles == 0 ? 0 : count * 1000 / cycles;
+  endfunction
+
+  // RESETS
+  task automatic core_reset_begin();
+    model.core_reset();
+    foreach (pending_packets[q])
+      pending_packets[q] = 0;
+    active_qps.delete();
+    access_open     = 0;
+    tx_hold_reset   = 1;
+    rsp_hold        = 0;
+    release_watch   = 1;
+    release_started = 0;
+    dma_ready_edge  = -1;
+    evt_ready_edge  = -1;
+    dma_accept_edge = -1;
+    evt_accept_edge = -1;
+  endtask
+
+  task automatic release_core();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // rst_n falls 0.3 cycles after an edge, so exactly `length` edges sample it low.
+  task automatic core_reset_pulse(int unsigned length = CORE_RESET_CYCLES);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    core_reset_begin();
+    #0.05;
+    check_reset_outputs("at the fall of rst_n");
+    repeat (length - 1) @(posedge clk);
+    release_core();
+  endtask
+
+  task automatic timer_reset_pulse(int unsigned length = TIMER_RESET_CYCLES, real phase = 0.0);
+    @(posedge timer_clk);
+    if (phase > 0.0)
+      #(phase);
+    timer_rst_n = 1'b0;
+    #(timer_period * length);
+    timer_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse();
+    @(posedge timer_clk);
+    #(timer_period * 0.3);
+    rst_n       = 1'b0;
+    timer_rst_n = 1'b0;
+    core_reset_begin();
+    #0.05;
+    check_reset_outputs("at the fall of both resets");
+    #(timer_period * TIMER_RESET_CYCLES);
+    timer_rst_n = 1'b1;
+    rst_n       = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    int unsigned waited = 0;
+    while (release_watch) begin
+      @(posedge clk);
+      if (++waited > READY_BOUND + 20) begin
+        wait_failed("readys never rose after reset");
+        return;
+      end
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic check_first_accepts(bit north, bit west);
+    if (north && dma_accept_edge != dma_ready_edge)
+      tb_error($sformatf("north beat offered from release taken in cycle %0d, ready in %0d",
+                         dma_accept_edge, dma_ready_edge));
+    if (west && evt_accept_edge != evt_ready_edge)
+      tb_error($sformatf("event offered from release taken in cycle %0d, ready in %0d",
+                         evt_accept_edge, evt_ready_edge));
+  endtask
+
+  // Both resets start high and fall at time 0, so that their asynchronous paths see an edge
+  // before the first clock edge, whatever state the simulator starts in.
+  task automatic power_up();
+    rst_n       = 1'b0;
+    timer_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    judge_reset = 1;
+    core_reset_begin();
+    repeat (TIMER_RESET_CYCLES) @(posedge timer_clk);
+    #(timer_period * 0.3);
+    timer_rst_n = 1'b1;
+    release_core();
+  endtask
+
+  function automatic void stop_drivers();
+    dma_queue.delete();
+    dma_busy    = 0;
+    dma_release = 0;
+    event_queue.delete();
+    evt_busy    = 0;
+  endfunction
+
+  // TIME CHECKS
+  task automatic read_time(output int unsigned value, output longint bench_ticks);
+    cfg_get(REG_TIME, 0, value);
+    bench_ticks = ticks;
+  endtask
+
+  task automatic check_time_delta(int unsigned first, longint first_ticks, int unsigned second,
+                                  longint second_ticks, int unsigned slack, string where);
+    longint dut_delta   = longint'(second) - longint'(first);
+    longint bench_delta = second_ticks - first_ticks;
+    if (dut_delta > bench_delta + 2 || dut_delta + longint'(slack) < bench_delta)
+      tb_error($sformatf("%s: TIME moved %0d ticks while the timer ran %0d", where, dut_delta,
+                         bench_delta));
+  endtask
+
+  // FEEDERS
+  task automatic feed_workload(int unsigned qps [$]);
+    int unsigned q;
+    int unsigned mtu;
+    int unsigned length;
+    while (feed_on) begin
+      if (dma_queue.size() < 4) begin
+        if (rng.chance(12)) begin
+          repeat (rng.range(8, 24))
+            push_message(qps[rng.below(qps.size())], rng.chance(80) ? 64 : rng.range(1, 64));
+        end
+        else begin
+          q      = qps[rng.below(qps.size())];
+          mtu    = mtu_bytes(model.mtu_code[q]);
+          length = rng.range(1, 3) * mtu;
+          if (length > 8192)
+            length = 8192;
+          if (rng.chance(30))
+            length -= rng.below(mtu);
+          push_message(q, length);
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Tops up the QP with the smallest backlog, so that no QP starves at ingress.
+  task automatic feed_backlog(int unsigned qps [$], int unsigned lengths [$], int depth);
+    int lowest;
+    while (feed_on) begin
+      if (dma_queue.size() < 2) begin
+        lowest = -1;
+        foreach (qps[i])
+          if (backlog(qps[i]) < depth && (lowest < 0 || backlog(qps[i]) < backlog(qps[lowest])))
+            lowest = i;
+        if (lowest >= 0)
+          push_message(qps[lowest], lengths[lowest]);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic feed_random(int unsigned qps [$], int unsigned max_length, int unsigned spacing);
+    while (feed_on) begin
+      if (dma_queue.size() < 2)
+        push_message(qps[rng.below(qps.size())], rng.range(1, max_length));
+      wait_cycles(rng.range(1, spacing));
+    end
+  endtask
+
+  // WORKLOAD
+  // MTU messages of 48 QPs with runs of one-beat messages, every packet acknowledged
+  // model.ack_delay cycles after its last beat, and short stretches of tx_tready low.
+  task automatic test_workload();
+    int unsigned qps [$];
+    int unsigned q;
+    longint      ingress;
+    longint      egress;
+    power_up();
+    wait_ready();
+    for (int i = 0; i < 48; i++) begin
+      q = (i * 167 + 5) % NUM_QP;
+      qps.push_back(q);
+      setup_qp(q, (i % 8 == 0) ? 4 : (i % 8 == 1) ? 0 : 2);
+    end
+    cfg_sync();
+    model.ack_delay = 40;
+
+    feed_on = 1;
+    fork
+      feed_workload(qps);
+    join_none
+
+    // backlog first, so the window starts with data in the buffer
+    tx_mode = TX_LOW;
+    wait_cycles(300);
+    tx_mode             = TX_STRETCH;
+    tx_stretch_permille = 8;
+    tx_stretch_max      = 8;
+    wait_cycles(1000);
+
+    meter_start();
+    wait_cycles(4000);
+    meter_on = 0;
+    feed_on  = 0;
+    if (meter_dma_valid < 4000)
+      tb_error($sformatf("bench: DMA offered beats in only %0d of 4000 cycles", meter_dma_valid));
+    ingress = per_kcycle(meter_dma_beats, meter_dma_valid);
+    egress  = per_kcycle(meter_tx_beats, meter_tx_ready);
+    $display("workload window: %0d beats in, %0d out, %0d cycles with tx_tready high and no beat",
+             meter_dma_beats, meter_tx_beats, meter_tx_bubbles);
+    $display("FIGURE ingress_beats_per_kcycle %0d", ingress);
+    $display("FIGURE egress_beats_per_kcycle %0d", egress);
+
+    tx_mode = TX_ALWAYS;
+    final_checks();
+  endtask
+
+  // ONE QP OF ONE-BEAT MESSAGES
+  // RATE_LINE and QP_RATE go to 65535 (80 bytes per tick), because one 64-byte beat per cycle
+  // is above the default line rate of 50 bytes per cycle.
+  task automatic test_single_qp();
+    longint ingress;
+    longint egress;
+    power_up();
+    wait_ready();
+    cfg_write(REG_RATE_LINE, 0, 65535);
+    cfg_write(REG_QP_RATE, 0, 65535);
+    setup_qp(0);
+    cfg_sync();
+    model.ack_delay = 16;
+
+    feed_on = 1;
+    fork
+      while (feed_on) begin
+        if (dma_queue.size() < 4)
+          push_message(0, 64);
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(500);
+
+    meter_start();
+    wait_cycles(3000);
+    meter_on = 0;
+    feed_on  = 0;
+    ingress = per_kcycle(meter_dma_beats, meter_dma_valid);
+    egress  = per_kcycle(meter_tx_beats, meter_tx_ready);
+    $display("single QP ingress_beats_per_kcycle %0d", ingress);
+    $display("single QP egress_beats_per_kcycle %0d", egress);
+    if (ingress < 1000 || egress < 1000)
+      tb_error($sformatf("one-beat messages on one QP: %0d in and %0d out per kcycle, below 1000",
+                         ingress, egress));
+    final_checks();
+  endtask
+
+  // CNP
+  function automatic void sends_of(int unsigned q, ref longint cycles [$]);
+    cycles.delete();
+    foreach (model.send_log[i])
+      if (model.send_log[i].qp == q)
+        cycles.push_back(model.send_log[i].cycle);
+  endfunction
+
+  // CNP_BURST is 1 byte, so the first grant after the cut leaves the tokens near -1 KB. The
+  // second packet is offered after that debit has landed and must wait for 1 KB at the cut
+  // rate. A first grant taken from the old state would leave positive tokens behind it, and
+  // the second packet would go at once.
+  task automatic cnp_latency(int unsigned q, int unsigned cnps, int unsigned apart);
+    int unsigned rate = 2048;
+    longint      sends [$];
+    longint      cnp_cycle;
+    longint      grant;
+    longint      gap;
+    real         cut;
+    real         expected_gap;
+
+    cfg_write(REG_QP_RATE, q, rate);
+    setup_qp(q, 2, 1, 0);
+    cfg_sync();
+    push_message(q, 1024);
+    wait_arrived();
+    wait_cycles(100);
+    model.send_log.delete();
+
+    send_cnp(q, 1000 + q);
+    for (int i = 1; i < cnps; i++) begin
+      for (int k = 1; k < apart; k++)
+        send_cnp(q + 100 * k);
+      send_cnp(q, 1000 + q + i);
+    end
+    cfg_write(REG_QP_ENABLE, q, 1);
+    cfg_sync();
+    wait_sent(q, 1, 4000);
+    wait_cycles(100);
+    push_message(q, 1024);
+    wait_sent(q, 2, 8000);
+    sends_of(q, sends);
+
+    cnp_cycle = accepted_at[1000 + q + cnps - 1];
+    grant     = sends[0] - longint'(GRANT_TO_BEAT);
+    if (cnps == 1)
+      $display("FIGURE cnp_to_grant_cycles %0d", grant - cnp_cycle);
+    else
+      $display("CNP pair %0d cycles apart on QP %0d: second CNP to grant %0d cycles",
+               accepted_at[1000 + q + 1] - accepted_at[1000 + q], q, grant - cnp_cycle);
+    if (grant < cnp_cycle + 2)
+      tb_error($sformatf("QP %0d granted in cycle %0d, before its CNP of cycle %0d could stop it",
+                         q, grant, cnp_cycle));
+
+    cut          = real'(rate) / real'(1 << cnps);
+    expected_gap = 1024.0 / (cut / 128.0) * timer_period / clk_period;
+    gap          = sends[1] - sends[0];
+    $display("QP %0d after %0d CNPs: grants %0d cycles apart, %0.0f expected at the cut rate", q,
+             cnps, gap, expected_gap);
+    if (real'(gap) < 0.75 * expected_gap || real'(gap) > 1.25 * expected_gap + 700.0)
+      tb_error($sformatf("QP %0d: grants %0d cycles apart after the cut, expected %0.0f", q, gap,
+                         expected_gap));
+    cfg_read(REG_QP_RATE, q);
+    cfg_sync();
+  endtask
+
+  // Bursts of CNPs on QPs 0, 8, ..., 1016 (engine 0 for every engine count), descending and
+  // ascending, so that one CNP of each burst meets the token sweep on its QP.
+  task automatic cnp_sweep_collisions();
+    int unsigned index;
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int k = 0; k < 128; k++) begin
+        index = (burst % 2 == 0) ? 127 - k : k;
+        send_cnp(index * 8);
+      end
+      cfg_sync();
+      wait_cycles(40 + burst);
+      for (int k = 0; k < 128; k++)
+        cfg_read(REG_QP_RATE, k * 8);
+      cfg_sync();
+    end
+  endtask
+
+  // A CNP on a busy port. The QP's packets that start after the CNP are the ones granted
+  // ahead (at most GRANT_LIMIT), plus four: a grant in the CNP's own cycle, a packet already
+  // started at egress but not yet on the port, the one grant that the cut leaves tokens for,
+  // and one more granted before that grant's debit reaches the engine.
+  task automatic cnp_busy_port();
+    int unsigned d = 60;
+    int unsigned e = 61;
+    longint      sends [$];
+    longint      cnp_cycle;
+    int unsigned after = 0;
+
+    cfg_write(REG_QP_RATE, d, 256);
+    setup_qp(d, 0);
+    setup_qp(e, 2);
+    cfg_sync();
+    tx_mode = TX_LOW;
+    repeat (8) push_message(d, 1024);
+    repeat (4) push_message(e, 4096);
+    wait_arrived();
+    wait_cycles(200);
+    model.send_log.delete();
+
+    send_cnp(d, 3000);
+    cfg_sync();
+    cnp_cycle = accepted_at[3000];
+    wait_cycles(2);
+    tx_mode        = TX_RANDOM;
+    tx_low_percent = 50;
+    wait_cycles(1200);
+    sends_of(d, sends);
+    foreach (sends[i])
+      if (sends[i] > cnp_cycle)
+        after++;
+    $display("CNP on a busy port: %0d packets of QP %0d started after it", after, d);
+    if (after > GRANT_LIMIT + 4)
+      tb_error($sformatf("QP %0d sent %0d packets after its CNP, more than %0d granted ahead", d,
+                         after, GRANT_LIMIT + 4));
+
+    cfg_write(REG_QP_RATE, d, 40960);
+    tx_mode = TX_ALWAYS;
+    wait_settled();
+  endtask
+
+  task automatic test_cnp();
+    power_up();
+    wait_ready();
+    model.log_sends = 1;
+    cfg_write(REG_CNP_BURST, 0, 1);
+    cnp_latency(41, 1, 1);
+    cnp_latency(43, 2, 3);
+    cnp_latency(45, 2, 1);
+    cnp_sweep_collisions();
+    cnp_busy_port();
+    final_checks();
+  endtask
+
+  // RATE
+  task automatic check_rate(int unsigned q, int unsigned rate, longint bytes, longint span,
+                            int unsigned mtu);
+    real expected  = real'(rate) / 128.0 * real'(span);
+    real tolerance = 2048.0 + 2.0 * mtu + real'(rate) / 128.0 * 80.0;
+    $display("rate of QP %0d: %0d bytes in %0d ticks, %0.0f expected at %0d", q, bytes, span,
+             expected, rate);
+    if (real'(bytes) < expected - tolerance || real'(bytes) > expected + tolerance)
+      tb_error($sformatf("QP %0d sent %0d bytes in %0d ticks, expected %0.0f within %0.0f", q,
+                         bytes, span, expected, tolerance));
+  endtask
+
+  task automatic test_rate();
+    int unsigned slow  = 100;
+    int unsigned slower = 205;
+    int unsigned fast  = 333;
+    longint      slow_bytes;
+    longint      slower_bytes;
+    longint      start_tick;
+    power_up();
+    wait_ready();
+    cfg_write(REG_BURST, 0, 2048);
+    cfg_write(REG_QP_RATE, slow, 5120);
+    cfg_write(REG_QP_RATE, slower, 1280);
+    setup_qp(slow);
+    setup_qp(slower, 0);
+    setup_qp(fast);
+    cfg_sync();
+
+    feed_on = 1;
+    fork
+      feed_backlog('{slow, slower, fast}, '{1024, 256, 1024}, 6);
+    join_none
+    tx_mode        = TX_RANDOM;
+    tx_low_percent = 5;
+    wait_cycles(2000);
+
+    slow_bytes   = model.sent_bytes[slow];
+    slower_bytes = model.sent_bytes[slower];
+    start_tick   = ticks;
+    wait_cycles(16000);
+    check_rate(slow, 5120, model.sent_bytes[slow] - slow_bytes, ticks - start_tick, 1024);
+    check_rate(slower, 1280, model.sent_bytes[slower] - slower_bytes, ticks - start_tick, 256);
+
+    feed_on = 0;
+    tx_mode = TX_ALWAYS;
+    cfg_write(REG_QP_RATE, slow, 40960);
+    cfg_write(REG_QP_RATE, slower, 40960);
+    final_checks();
+  endtask
+
+  // DRR
+  // QP c has a quantum of one MTU and sends exactly one packet a round, so its grants mark the
+  // rounds. Over ROUNDS rounds each QP must send ROUNDS x quantum bytes within one MTU. The
+  // backlog counts packets not yet on the port, and up to GRANT_LIMIT of them may already be
+  // granted, so it is kept above that plus one round of the largest quantum.
+  task automatic test_drr();
+    localparam int ROUNDS = 40;
+    int unsigned a = 3;
+    int unsigned b = 130;
+    int unsigned c = 517;
+    int unsigned d = 700;
+    int unsigned rounds;
+    longint      taken;
+    int unsigned quanta [3] = '{4096, 1536, 1024};
+    int unsigned qps [3];
+    longint      bytes [3];
+    int          marks [$];
+    power_up();
+    wait_ready();
+    qps = '{a, b, c};
+    cfg_write(REG_QP_QUANTUM, b, quanta[1]);
+    cfg_write(REG_QP_QUANTUM, c, quanta[2]);
+    setup_qp(a);
+    setup_qp(b);
+    setup_qp(c);
+    cfg_sync();
+    model.log_sends = 1;
+
+    feed_on = 1;
+    fork
+      feed_backlog('{a, b, c}, '{1024, 1024, 1024}, GRANT_LIMIT + 8);
+    join_none
+    // egress a little slower than ingress, so the backlogs fill and stay full
+    tx_mode = TX_LOW;
+    wait_cycles(800);
+    tx_mode        = TX_RANDOM;
+    tx_low_percent = 10;
+    wait_cycles(400);
+    model.send_log.delete();
+    wait_sent(c, model.sent_packets[c] + longint'(ROUNDS) + 4, 40000);
+    tx_mode = TX_ALWAYS;
+    feed_on = 0;
+    $display("DRR: %0d, %0d and %0d packets sent", model.sent_packets[a], model.sent_packets[b],
+             model.sent_packets[c]);
+
+    foreach (model.send_log[i])
+      if (model.send_log[i].qp == c)
+        marks.push_back(i);
+    if (marks.size() < ROUNDS + 2) begin
+      tb_error("DRR: too few rounds seen");
+    end
+    else begin
+      bytes = '{0, 0, 0};
+      for (int i = marks[1] + 1; i <= marks[1 + ROUNDS]; i++)
+        for (int k = 0; k < 3; k++)
+          if (model.send_log[i].qp == qps[k])
+            bytes[k] += longint'(model.send_log[i].length);
+      for (int k = 0; k < 3; k++) begin
+        $display("DRR QP %0d quantum %0d: %0d bytes in %0d rounds, %0d expected", qps[k], quanta[k],
+                 bytes[k], ROUNDS, ROUNDS * quanta[k]);
+        if (bytes[k] > ROUNDS * quanta[k] + 1024 || bytes[k] + 1024 < ROUNDS * quanta[k])
+          tb_error($sformatf("DRR share of QP %0d: %0d bytes, expected %0d within one MTU",
+                             qps[k], bytes[k], ROUNDS * quanta[k]));
+      end
+    end
+
+    // A QP that keeps leaving a round with credit left must not bank it. QP d sends one packet
+    // now and then, then turns backlogged, and may take at most one quantum a round.
+    feed_on = 1;
+    fork
+      feed_backlog('{a, b, c}, '{1024, 1024, 1024}, GRANT_LIMIT + 8);
+    join_none
+    tx_mode = TX_RANDOM;
+    setup_qp(d);
+    cfg_sync();
+    for (int i = 0; i < 20; i++) begin
+      push_message(d, 1024);
+      wait_sent(d, longint'(i) + 1, 4000);
+      wait_cycles(150);
+    end
+    feed_on = 0;
+    wait_cycles(2);
+    feed_on = 1;
+    model.send_log.delete();
+    fork
+      feed_backlog('{a, b, c, d}, '{1024, 1024, 1024, 1024}, GRANT_LIMIT + 8);
+    join_none
+    wait_sent(d, model.sent_packets[d] + 24, 20000);
+    feed_on = 0;
+    tx_mode = TX_ALWAYS;
+    rounds = 0;
+    taken  = 0;
+    foreach (model.send_log[i]) begin
+      if (model.send_log[i].qp == d)
+        taken += longint'(model.send_log[i].length);
+      if (model.send_log[i].qp == c && taken != 0)
+        rounds++;
+      if (taken >= 16384)
+        break;
+    end
+    $display("DRR QP %0d: 16 KB sent over %0d rounds once backlogged", d, rounds);
+    if (rounds < 3)
+      tb_error($sformatf("QP %0d sent 16 KB in %0d rounds with a quantum of 4 KB", d, rounds));
+    final_checks();
+  endtask
+
+  // WINDOW
+  task automatic wait_retries(longint unsigned count, int unsigned limit = 8000);
+    int unsigned waited = 0;
+    while (model.retry_packets < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        wait_failed($sformatf("%0d packets resent, expected %0d", model.retry_packets, count));
+        return;
+      end
+    end
+  endtask
+
+  // una = 100 and nxt = 110, the receiver has all ten, and its ACK comes after the timeout has
+  // rewound nxt to 100. tx_tready is held low once the ten are out, so the resend of PSN 100
+  // shows on the port without being taken and the grant-ahead limit keeps nxt below 110. The
+  // ACK is then sent, so a window bounded by nxt would drop it.
+  task automatic late_ack(int unsigned q);
+    int unsigned rto = 200;
+    longint      sent;
+    longint      idle;
+    int unsigned waited = 0;
+    cfg_write(REG_RTO, 0, rto);
+    cfg_write(REG_QP_PSN, q, 100);
+    setup_qp(q, 2, 0, 1);
+    cfg_sync();
+    repeat (10) push_message(q, 1024);
+    wait_arrived();
+    wait_all_sent(q);
+    tx_mode = TX_LOW;
+    while (!(tx_tvalid === 1'b1 && tx_tuser[62] && tx_tuser[61] && int'(tx_tuser[9:0]) == q &&
+             tx_tuser[39:16] == 100)) begin
+      @(posedge clk);
+      if (++waited > 8000) begin
+        wait_failed($sformatf("QP %0d: no resend after its timeout", q));
+        return;
+      end
+    end
+    idle = ticks - model.last_send_tick[q];
+    $display("QP %0d: resend of PSN 100 on the port %0d ticks after the last send, RTO is %0d", q,
+             idle, rto);
+    if (idle + longint'(TIMEOUT_EARLY) < longint'(rto) ||
+        idle > longint'(rto) + longint'(TIMEOUT_LATE))
+      tb_error($sformatf("QP %0d: timeout taken %0d ticks after the last send, RTO is %0d", q,
+                         idle, rto));
+    wait_cycles(50);
+
+    send_ack(q, 109);
+    cfg_sync();
+    sent = model.sent_packets[q];
+    tx_mode = TX_ALWAYS;
+    wait_cycles(int'(3.0 * rto * timer_period / clk_period));
+    if (model.sent_packets[q] - sent > longint'(GRANT_LIMIT) + 2)
+      tb_error($sformatf("QP %0d sent %0d more packets after the late ACK", q,
+                         model.sent_packets[q] - sent));
+    cfg_read(REG_QP_PSN, q);
+    cfg_read(REG_QP_NEXT, q);
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_sync();
+
+    push_message(q, 1024);
+    wait_arrived();
+    wait_all_sent(q);
+    send_ack(q, 110);
+    cfg_sync();
+    cfg_write(REG_RTO, 0, 15625);
+    cfg_sync();
+  endtask
+
+  task automatic test_window();
+    int unsigned w = 77;
+    power_up();
+    wait_ready();
+
+    // PSN wrap
+    cfg_write(REG_QP_PSN, w, 'hFF_FFF8);
+    setup_qp(w, 2, 0, 1);
+    cfg_read(REG_QP_PSN, w);
+    cfg_read(REG_QP_NEXT, w);
+    cfg_sync();
+    repeat (4) push_message(w, 4096);
+    wait_arrived();
+    wait_all_sent(w);
+    wait_cycles(50);
+
+    // ACKs, NAKs and unknown events around the window
+    send_ack(w, 'hFF_FFFB);
+    send_ack(w, 'hFF_FFFB);
+    send_ack(w, 'hFF_FFF9);
+    send_ack(w, 'h00_0010);
+    send_ack(w, 'h00_0008);
+    send_ack(w, 'h00_0001);
+    send_nak(w, 'h00_0000);
+    send_nak(w, 'h00_0008);
+    cfg_read(REG_QP_PSN, w);
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_sync();
+
+    send_nak(w, 'h00_0005);
+    cfg_sync();
+    wait_retries(3);
+    wait_all_sent(w);
+    cfg_read(REG_QP_PSN, w);
+    cfg_read(REG_QP_NEXT, w);
+    send_ack(w, 'h00_0007);
+    send_nak(w, 'h00_0008);
+    send_event(make_event(0, 0, w, 0));
+    send_event(make_event(6, 0, w, 0));
+    send_event(make_event(15, 0, w, 0));
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_sync();
+
+    // NAK at una resends the whole window
+    repeat (2) push_message(w, 4096);
+    wait_arrived();
+    wait_all_sent(w);
+    send_nak(w, 'h00_0008);
+    cfg_sync();
+    wait_retries(model.retry_packets + 8);
+    wait_all_sent(w);
+    send_ack(w, 'h00_000F);
+    cfg_sync();
+
+    late_ack(78);
+    final_checks();
+  endtask
+
+  // PAGES
+  // Counts the one-beat messages that ingress takes on a disabled QP before it stalls.
+  task automatic fill_pages(int unsigned q, output int unsigned taken);
+    int unsigned start;
+    longint      seen;
+    int unsigned quiet = 0;
+    cfg_write(REG_QP_ENABLE, q, 0);
+    setup_qp(q, 2, 1, 0);
+    cfg_sync();
+    start = model.ready[q];
+    repeat (NUM_PAGES + 8) push_message(q, 64);
+    seen = dma_accepted;
+    while (quiet < 400) begin
+      @(posedge clk);
+      quiet = (dma_accepted == seen) ? quiet + 1 : 0;
+      seen  = dma_accepted;
+    end
+    taken = psn_dist(model.ready[q], start);
+    if (dma_tready !== 1'b0)
+      tb_error("dma_tready high with every page full");
+    cfg_write(REG_QP_ENABLE, q, 1);
+    cfg_sync();
+    wait_arrived();
+    wait_settled();
+  endtask
+
+  // Request and response traffic: each message is acknowledged as the next one starts, with
+  // the ACK from 8 cycles before to 8 cycles after the next message's first beat.
+  task automatic request_response(int unsigned q, int unsigned rounds);
+    int unsigned last;
+    int          offset;
+    setup_qp(q, 2, 0, 1);
+    cfg_sync();
+    push_message(q, rng.range(1, 2200));
+    for (int i = 0; i < rounds; i++) begin
+      wait_arrived();
+      wait_all_sent(q);
+      last   = (model.ready[q] - 1) & PSN_MASK;
+      offset = i % 17 - 8;
+      if (offset < 0) begin
+        push_message(q, rng.range(1, 2200));
+        wait_cycles(-offset);
+        send_ack(q, last);
+      end
+      else begin
+        send_ack(q, last);
+        wait_cycles(offset);
+        push_message(q, rng.range(1, 2200));
+      end
+    end
+    wait_arrived();
+    wait_all_sent(q);
+    send_ack(q, (model.ready[q] - 1) & PSN_MASK);
+    wait_settled();
+  endtask
+
+  // One-beat pages that share a start bank, read back to back while a long message is written
+  // across every bank. Each held page of QPs 200 to 231 is followed by seven filler pages that
+  // are sent and freed at once, so the 32 held pages take one bank of a rotating start.
+  task automatic bank_pressure();
+    int unsigned held   = 200;
+    int unsigned filler = 240;
+    int unsigned writer = 250;
+    int unsigned waited;
+    for (int k = 0; k < 32; k++)
+      setup_qp(held + k, 2, 1, 0);
+    for (int f = 0; f < 7; f++)
+      setup_qp(filler + f);
+    setup_qp(writer);
+    cfg_sync();
+    for (int round = 0; round < 2; round++) begin
+      tx_mode = TX_ALWAYS;
+      for (int k = 0; k < 32; k++) begin
+        push_message(held + k, 64);
+        for (int f = 0; f < 7; f++)
+          push_message(filler + f, 64);
+        while (dma_queue.size() > 8)
+          @(posedge clk);
+      end
+      wait_arrived();
+      waited = 0;
+      for (int f = 0; f < 7; f++)
+        while (!model.settled(filler + f) && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+        end
+
+      tx_mode = TX_LOW;
+      for (int k = 0; k < 32; k++)
+        cfg_write(REG_QP_ENABLE, held + k, 1);
+      cfg_sync();
+      wait_cycles(20);
+      push_message(writer, 8192);
+      while (!(dma_busy && dma_item.qp == writer && dma_beat > 8))
+        @(posedge clk);
+      tx_mode = TX_ALWAYS;
+      wait_cycles(60);
+      tx_mode        = TX_RANDOM;
+      tx_low_percent = 10;
+      wait_arrived();
+      wait_settled();
+      for (int k = 0; k < 32; k++)
+        cfg_write(REG_QP_ENABLE, held + k, 0);
+      cfg_sync();
+    end
+    tx_mode = TX_ALWAYS;
+  endtask
+
+  // The second message arrives in each cycle around the grant that empties the QP.
+  task automatic append_against_grant(int unsigned q, int unsigned length);
+    setup_qp(q);
+    cfg_sync();
+    for (int delay = 0; delay < 24; delay++) begin
+      wait_settled();
+      push_message(q, length);
+      wait_arrived();
+      wait_cycles(delay);
+      push_message(q, length);
+      wait_arrived();
+      wait_all_sent(q, 400);
+    end
+  endtask
+
+  task automatic test_pages();
+    int unsigned first_fill;
+    int unsigned second_fill;
+    power_up();
+    wait_ready();
+    fill_pages(9, first_fill);
+    $display("pages: %0d one-beat messages taken before ingress stalled", first_fill);
+    if (first_fill < NUM_PAGES || first_fill > NUM_PAGES + 2)
+      tb_error($sformatf("%0d pages usable after reset", first_fill));
+    request_response(12, 60);
+    fill_pages(9, second_fill);
+    $display("pages: %0d taken after the page list was drained and refilled", second_fill);
+    if (second_fill != first_fill)
+      tb_error($sformatf("%0d pages usable after request traffic, %0d before", second_fill,
+                         first_fill));
+    bank_pressure();
+    append_against_grant(30, 64);
+    append_against_grant(31, 256);
+    final_checks();
+  endtask
+
+  // SEGMENTATION
+  task automatic back_to_back(int unsigned q, int unsigned mtu_code, int unsigned messages,
+                              int unsigned length);
+    longint      sends [$];
+    longint      span;
+    int unsigned beats;
+    setup_qp(q, mtu_code, 0, 0);
+    cfg_sync();
+    repeat (messages) push_message(q, length);
+    wait_arrived();
+    wait_cycles(60);
+    model.send_log.delete();
+    cfg_write(REG_QP_ENABLE, q, 1);
+    cfg_sync();
+    wait_all_sent(q);
+    send_ack(q, (model.ready[q] - 1) & PSN_MASK);
+    sends_of(q, sends);
+    beats = 0;
+    for (int i = 0; i + 1 < model.send_log.size(); i++)
+      beats += (model.send_log[i].length + 63) / 64;
+    span = sends[sends.size() - 1] - sends[0];
+    $display("QP %0d: %0d packets of %0d bytes, first beats %0d cycles apart for %0d beats", q,
+             sends.size(), model.send_log[0].length, span, beats);
+    if (span != longint'(beats))
+      tb_error($sformatf("QP %0d: gaps between back-to-back packets (%0d cycles for %0d beats)",
+                         q, span, beats));
+  endtask
+
+  task automatic many_eligible(int unsigned base, int unsigned count);
+    longint span;
+    for (int i = 0; i < count; i++)
+      setup_qp(base + i);
+    cfg_sync();
+    tx_mode = TX_LOW;
+    for (int i = 0; i < count; i++)
+      push_message(base + i, 64);
+    wait_arrived();
+    wait_cycles(60);
+    model.send_log.delete();
+    tx_mode = TX_ALWAYS;
+    wait_settled();
+    span = model.send_log[model.send_log.size() - 1].cycle - model.send_log[0].cycle;
+    $display("%0d eligible QPs: %0d one-beat packets sent over %0d cycles", count,
+             model.send_log.size(), span + 1);
+    if (model.send_log.size() != count || span != longint'(count) - 1)
+      tb_error($sformatf("%0d one-beat packets of %0d QPs took %0d cycles", model.send_log.size(),
+                         count, span + 1));
+  endtask
+
+  task automatic test_segment();
+    int unsigned lengths [$];
+    int unsigned q;
+    int unsigned mtu;
+    int unsigned codes [5] = '{4, 0, 3, 1, 2};
+    power_up();
+    wait_ready();
+    for (int code = 0; code < 5; code++)
+      setup_qp(50 + 129 * code, code);
+    cfg_sync();
+    tx_mode             = TX_STRETCH;
+    tx_stretch_permille = 20;
+    tx_stretch_max      = 6;
+    dma_gap_percent     = 10;
+
+    // every MTU, lengths around 64 B, the MTU and page boundaries
+    for (int index = 0; index < 19; index++) begin
+      for (int code = 0; code < 5; code++) begin
+        q   = 50 + 129 * code;
+        mtu = mtu_bytes(code);
+        lengths = '{1, 63, 64, 65, 127, 129, 255, 256, 257, mtu - 1, mtu, mtu + 1, mtu + 63,
+                    2 * mtu - 1, 2 * mtu + 65, 1000, 4196, 4097, 3 * mtu + 17};
+        push_message(q, lengths[index], rng.chance(30));
+      end
+      if (index % 6 == 5)
+        push_stray();
+      while (dma_queue.size() > 6)
+        @(posedge clk);
+    end
+    wait_arrived();
+    wait_settled();
+
+    // one QP through every MTU, each change made between its messages
+    q = 700;
+    setup_qp(q);
+    foreach (codes[i]) begin
+      cfg_write(REG_QP_MTU, q, codes[i]);
+      cfg_sync();
+      wait_cycles(4);
+      push_message(q, 5000);
+      push_message(q, 777, 1);
+      push_message(q, 64 * 17 + 3);
+      wait_arrived();
+    end
+    wait_settled();
+
+    // back-to-back grants of one QP, and of many
+    model.log_sends = 1;
+    dma_gap_percent = 0;
+    tx_mode         = TX_ALWAYS;
+    back_to_back(801, 2, 48, 64);
+    back_to_back(802, 0, 8, 1024);
+    many_eligible(900, 64);
+    final_checks();
+  endtask
+
+  // CONFIGURATION
+  function automatic int unsigned probe_value(int unsigned reg_number);
+    int unsigned value = (32'h5A3C_96E1 >> (reg_number % 7)) & model.global_mask(reg_number);
+    return value == model.global_reg[reg_number] ? value ^ 1 : value;
+  endfunction
+
+  function automatic bit register_known(int unsigned reg_number);
+    return reg_number <= REG_QP_NEXT || model.is_global(reg_number) ||
+           (reg_number >= REG_CNT_DROP_EVT && reg_number <= REG_TIME);
+  endfunction
+
+  task automatic read_defaults(int unsigned qps [$]);
+    int unsigned value;
+    longint      bench_ticks;
+    foreach (qps[i])
+      for (int r = REG_QP_ENABLE; r <= REG_QP_NEXT; r++)
+        cfg_read(r, qps[i]);
+    for (int r = REG_DCQCN_G; r <= REG_CNT_DROP_BEAT; r++)
+      if (register_known(r))
+        cfg_read(r, 0);
+    cfg_sync();
+    read_time(value, bench_ticks);
+    if (longint'(value) > bench_ticks - release_tick + 2 ||
+        longint'(value) + 8 < bench_ticks - release_tick)
+      tb_error($sformatf("TIME %0d, %0d ticks after the reset ended", value,
+                         bench_ticks - release_tick));
+  endtask
+
+  task automatic test_config();
+    int unsigned value;
+    int unsigned qps [$];
+    power_up();
+    wait_ready();
+    rsp_mode = RSP_RANDOM;
+
+    // reset values
+    read_defaults('{0, 1, 517, 1023});
+
+    // global registers
+    for (int r = REG_DCQCN_G; r <= REG_RTO; r++) begin
+      value = model.global_reg[r];
+      cfg_write(r, 0, probe_value(r));
+      cfg_read(r, 0);
+      cfg_write(r, 0, value);
+      cfg_read(r, 0);
+    end
+    cfg_sync();
+
+    // per-QP registers
+    qps = '{0, 3, 1023};
+    foreach (qps[i]) begin
+      cfg_write(REG_QP_ENABLE, qps[i], 1);
+      cfg_read(REG_QP_ENABLE, qps[i]);
+      cfg_write(REG_QP_ENABLE, qps[i], 0);
+      cfg_read(REG_QP_ENABLE, qps[i]);
+      for (int code = 0; code < 8; code++) begin
+        cfg_write(REG_QP_MTU, qps[i], code);
+        cfg_read(REG_QP_MTU, qps[i]);
+      end
+      cfg_write(REG_QP_QUANTUM, qps[i], 65535);
+      cfg_read(REG_QP_QUANTUM, qps[i]);
+      cfg_write(REG_QP_QUANTUM, qps[i], 4096);
+      cfg_read(REG_QP_QUANTUM, qps[i]);
+      cfg_write(REG_QP_MTU, qps[i], 2);
+      cfg_write(REG_QP_RATE, qps[i], 12345);
+      cfg_read(REG_QP_RATE, qps[i]);
+      cfg_write(REG_QP_RATE, qps[i], 40960);
+      cfg_write(REG_QP_PSN, qps[i], 'hAB_CDEF);
+      cfg_read(REG_QP_PSN, qps[i]);
+      cfg_read(REG_QP_NEXT, qps[i]);
+      cfg_write(REG_QP_PSN, qps[i], 0);
+    end
+    cfg_read(REG_QP_MTU, 4);
+    cfg_read(REG_QP_QUANTUM, 2);
+    cfg_read(REG_QP_PSN, 1022);
+    cfg_sync();
+
+    // read-only registers, unknown registers and unknown event types
+    cfg_write(REG_QP_NEXT, 3, 77);
+    cfg_write(REG_CNT_DROP_EVT, 0, 77);
+    cfg_write(REG_CNT_DROP_BEAT, 0, 77);
+    cfg_write(REG_TIME, 0, 77);
+    cfg_read(REG_QP_NEXT, 3);
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_read(REG_CNT_DROP_BEAT, 0);
+    for (int r = 0; r < 64; r++)
+      if (!register_known(r)) begin
+        cfg_write(r, r * 16, 32'hFFFF_FFFF);
+        cfg_read(r, r * 16);
+      end
+    send_event(make_event(0, 0, 0, 0));
+    for (int kind = 6; kind < 16; kind++)
+      send_event(make_event(kind, REG_QP_ENABLE, 3, 1));
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_read(REG_QP_ENABLE, 3);
+    cfg_sync();
+
+    // QP_PSN refused while the QP holds a page, and while a message of it is arriving
+    setup_qp(3, 2, 1, 0);
+    setup_qp(4, 2, 1, 0);
+    push_message(3, 1024);
+    push_message(4, 2048, 0, 10);
+    wait_cycles(60);
+    cfg_write(REG_QP_PSN, 3, 5);
+    cfg_write(REG_QP_PSN, 4, 7);
+    cfg_read(REG_QP_PSN, 3);
+    cfg_read(REG_QP_PSN, 4);
+    cfg_sync();
+    dma_release = 1;
+    wait_arrived();
+    cfg_write(REG_QP_ENABLE, 3, 1);
+    cfg_write(REG_QP_ENABLE, 4, 1);
+    wait_settled();
+    wait_cycles(100);
+    cfg_write(REG_QP_PSN, 4, 'h12_3456);
+    cfg_read(REG_QP_PSN, 4);
+    cfg_read(REG_QP_NEXT, 4);
+    cfg_sync();
+    push_message(4, 300);
+    wait_arrived();
+    wait_settled();
+
+    // beats outside a message
+    repeat (5) push_stray();
+    wait_arrived();
+    wait_cycles(20);
+    cfg_read(REG_CNT_DROP_BEAT, 0);
+    cfg_sync();
+    rsp_mode = RSP_ALWAYS;
+    final_checks();
+  endtask
+
+  // CORE RESET
+  task automatic test_reset_core();
+    int unsigned value;
+    longint      bench_ticks;
+    longint      waited;
+    int unsigned beats;
+
+    // power-up with a clean 4-beat message of QP 5 and its enable offered from the release
+    push_message(5, 256);
+    cfg_write(REG_QP_ENABLE, 5, 1);
+    power_up();
+    model.auto_ack[5] = 1;
+    add_active(5);
+    wait_ready();
+    check_first_accepts(1, 1);
+    wait_sent(5, 1, 2000);
+
+    // traffic, with registers away from their reset values
+    setup_qp(5);
+    setup_qp(7);
+    setup_qp(9);
+    setup_qp(11, 3);
+    cfg_write(REG_RTO, 0, 1000);
+    cfg_write(REG_QP_QUANTUM, 9, 9999);
+    cfg_sync();
+    tx_mode             = TX_STRETCH;
+    tx_stretch_permille = 20;
+    tx_stretch_max      = 6;
+    feed_on = 1;
+    fork
+      feed_random('{7, 9, 11}, 3000, 6);
+    join_none
+    wait_cycles(600);
+
+    // reset in mid-message, mid-packet and mid-access
+    rsp_mode = RSP_LOW;
+    cfg_read(REG_QP_MTU, 11);
+    cfg_write(REG_QP_ENABLE, 5, 1);
+    feed_on = 0;
+    push_message(7, 2560);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      beats = (dma_item.length + 63) / 64;
+      waited++;
+    end while (waited < 8000 &&
+               !(access_open && rx_rsp_valid === 1'b1 && evt_busy && dma_busy && !dma_item.stray &&
+                 dma_beat > 0 && dma_beat + 4 < beats && model.in_packet && model.packet_beat > 0 &&
+                 tx_tvalid === 1'b1));
+    if (waited >= 8000)
+      tb_error("bench: never found a message, a packet and an access all in flight");
+    $display("core reset at beat %0d of a %0d-beat message and beat %0d of a packet",
+             dma_beat, beats, model.packet_beat);
+    fork
+      core_reset_pulse();
+      begin
+        wait (rst_n === 1'b0);
+        rsp_mode = RSP_ALWAYS;
+      end
+    join
+    wait_ready();
+    check_first_accepts(1, 1);
+    cfg_read(REG_RTO, 0);
+    cfg_read(REG_QP_QUANTUM, 9);
+    cfg_read(REG_QP_MTU, 11);
+    cfg_read(REG_QP_ENABLE, 7);
+    cfg_sync();
+    wait_arrived();
+    setup_qp(5);
+    setup_qp(7);
+    setup_qp(9);
+    setup_qp(11);
+    cfg_sync();
+    wait_settled();
+    if (model.drop_beat == 0)
+      tb_error("bench: no beat was cut by the reset");
+    cfg_read(REG_CNT_DROP_BEAT, 0);
+    cfg_sync();
+
+    // reset between messages, then a clean 4-beat message of QP 5
+    fork
+      core_reset_pulse();
+      begin
+        wait (rst_n === 1'b0);
+        push_message(5, 256);
+        cfg_write(REG_QP_ENABLE, 5, 1);
+        model.auto_ack[5] = 1;
+        add_active(5);
+      end
+    join
+    wait_ready();
+    check_first_accepts(1, 1);
+    wait_sent(5, 1, 2000);
+    cfg_read(REG_CNT_DROP_BEAT, 0);
+    cfg_sync();
+
+    // both resets together in mid-traffic
+    setup_qp(7);
+    setup_qp(9);
+    cfg_sync();
+    feed_on = 1;
+    fork
+      feed_random('{7, 9}, 3000, 4);
+    join_none
+    wait_cycles(500);
+    fork
+      both_reset_pulse();
+      begin
+        wait (rst_n === 1'b0);
+        feed_on = 0;
+        push_message(7, 640);
+        cfg_write(REG_QP_ENABLE, 7, 1);
+        model.auto_ack[7] = 1;
+        add_active(7);
+      end
+    join
+    wait_ready();
+    check_first_accepts(1, 1);
+    read_time(value, bench_ticks);
+    if (longint'(value) > bench_ticks - release_tick + 2)
+      tb_error($sformatf("TIME %0d after both resets, %0d ticks after the release", value,
+                         bench_ticks - release_tick));
+    wait_arrived();
+    setup_qp(7);
+    setup_qp(9);
+    cfg_sync();
+    final_checks();
+  endtask
+
+  // TIMER RESET
+  task automatic test_reset_timer();
+    int unsigned first;
+    int unsigned second;
+    longint      first_ticks;
+    longint      second_ticks;
+    longint      sent;
+    int unsigned rto = 300;
+    int unsigned x = 17;
+    int unsigned y = 18;
+    real         phase;
+
+    power_up();
+    wait_ready();
+    cfg_write(REG_RTO, 0, rto);
+    setup_qp(14);
+    setup_qp(15);
+    setup_qp(16);
+    setup_qp(x, 2, 0, 1);
+    setup_qp(y, 2, 0, 1);
+    cfg_sync();
+    for (int q = 14; q <= 18; q++)
+      model.timeout_watch[q] = 1;
+    tx_mode        = TX_RANDOM;
+    tx_low_percent = 10;
+    feed_on = 1;
+    fork
+      feed_random('{14, 15, 16}, 1500, 40);
+    join_none
+
+    // a timeout across two timer resets, one at the minimum length
+    read_time(first, first_ticks);
+    push_message(x, 2048);
+    wait_arrived();
+    wait_all_sent(x);
+    wait_cycles(640);
+    timer_reset_pulse();
+    wait_cycles(300);
+    timer_reset_pulse(60);
+    wait_sent(x, 3, 8000);
+    send_ack(x, (model.ready[x] - 1) & PSN_MASK);
+    cfg_sync();
+    sent = model.sent_packets[x];
+    wait_cycles(int'(2.0 * rto * timer_period / clk_period));
+    if (model.sent_packets[x] - sent > longint'(GRANT_LIMIT))
+      tb_error($sformatf("QP %0d resent after its ACK", x));
+    read_time(second, second_ticks);
+    check_time_delta(first, first_ticks, second, second_ticks, 9, "two timer resets");
+
+    // release swept over one timer_clk period
+    for (int i = 0; i < 16; i++) begin
+      phase = timer_period * i / 16.0;
+      read_time(first, first_ticks);
+      timer_reset_pulse(TIMER_RESET_CYCLES, phase);
+      wait_cycles(100);
+      read_time(second, second_ticks);
+      check_time_delta(first, first_ticks, second, second_ticks, 4,
+                       $sformatf("timer reset released %0.1f ns after a timer_clk edge", phase));
+    end
+
+    // timer_clk stopped with a timeout pending
+    push_message(y, 1024);
+    wait_arrived();
+    wait_all_sent(y);
+    wait_cycles(300);
+    @(negedge timer_clk);
+    timer_running = 0;
+    wait_cycles(100);
+    read_time(first, first_ticks);
+    wait_cycles(1500);
+    read_time(second, second_ticks);
+    if (second != first)
+      tb_error($sformatf("TIME moved from %0d to %0d with timer_clk stopped", first, second));
+    wait_cycles(400);
+    timer_running = 1;
+    wait_sent(y, 2, 8000);
+    send_ack(y, (model.ready[y] - 1) & PSN_MASK);
+    cfg_sync();
+    if (model.timeouts_seen != 2)
+      tb_error($sformatf("%0d timeouts seen, expected one each on QPs %0d and %0d",
+                         model.timeouts_seen, x, y));
+    feed_on = 0;
+    tx_mode = TX_ALWAYS;
+    wait_settled();
+
+    // core reset released in different phases of timer_clk
+    for (int i = 0; i < 6; i++) begin
+      @(posedge timer_clk);
+      if (i != 0)
+        #(timer_period * i / 6.0);
+      core_reset_pulse();
+      wait_ready();
+      read_time(first, first_ticks);
+      if (longint'(first) > first_ticks - release_tick + 2)
+        tb_error($sformatf("TIME %0d, %0d ticks after the core reset", first,
+                           first_ticks - release_tick));
+      wait_cycles(300);
+      read_time(second, second_ticks);
+      check_time_delta(first, first_ticks, second, second_ticks, 3, "after a core reset");
+    end
+
+    setup_qp(14);
+    setup_qp(15);
+    cfg_sync();
+    feed_on = 1;
+    fork
+      feed_random('{14, 15}, 2000, 20);
+    join_none
+    wait_cycles(1000);
+    feed_on = 0;
+    final_checks();
+  endtask
+
+  // RANDOM START
+  task automatic short_traffic();
+    int unsigned qps [3];
+    foreach (qps[i]) begin
+      qps[i] = rng.below(NUM_QP);
+      setup_qp(qps[i], rng.below(5));
+    end
+    cfg_sync();
+    repeat (20) push_message(qps[rng.below(3)], rng.range(1, 5000));
+    wait_arrived();
+    wait_settled();
+  endtask
+
+  // The storm stops at the fall of the reset, and a clean message and an event wait for the
+  // first cycle after it.
+  task automatic end_storm();
+    wait (rst_n === 1'b0);
+    storm = 0;
+    stop_drivers();
+    push_message(5, 256);
+    cfg_write(REG_QP_ENABLE, 5, 1);
+    model.auto_ack[5] = 1;
+    add_active(5);
+  endtask
+
+  task automatic after_storm();
+    cfg_sync();
+    wait_sent(5, 1, 2000);
+  endtask
+
+  task automatic test_random_start();
+    // both resets from time 0, whatever state the simulator starts in, with random inputs
+    rst_n       = 1'b0;
+    timer_rst_n = 1'b0;
+    storm       = 1;
+    core_reset_begin();
+    repeat (3) @(posedge clk);
+    judge_reset = 1;
+    repeat (TIMER_RESET_CYCLES) @(posedge timer_clk);
+    storm = 0;
+    stop_drivers();
+    push_message(5, 256);
+    cfg_write(REG_QP_ENABLE, 5, 1);
+    model.auto_ack[5] = 1;
+    add_active(5);
+    @(posedge timer_clk);
+    #(timer_period * 0.3);
+    timer_rst_n = 1'b1;
+    release_core();
+    wait_ready();
+    check_first_accepts(1, 1);
+    after_storm();
+    read_defaults('{0, rng.below(NUM_QP), 1023});
+    short_traffic();
+
+    // random inputs while running, then a core reset alone
+    storm = 1;
+    wait_cycles(1500);
+    fork
+      core_reset_pulse();
+      end_storm();
+    join
+    wait_ready();
+    check_first_accepts(1, 1);
+    after_storm();
+    read_defaults('{rng.below(NUM_QP), rng.below(NUM_QP)});
+    short_traffic();
+
+    // random inputs while running, then both resets
+    storm = 1;
+    wait_cycles(1500);
+    fork
+      both_reset_pulse();
+      end_storm();
+    join
+    wait_ready();
+    check_first_accepts(1, 1);
+    after_storm();
+    read_defaults('{rng.below(NUM_QP)});
+    short_traffic();
+    final_checks();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng   = new(seed);
+    model = new();
+    foreach (pending_packets[q])
+      pending_packets[q] = 0;
+    $display("run %s seed %0d, clk %0.3f ns, timer_clk %0.3f ns", test_name, seed, clk_period,
+             timer_period);
+    case (test_name)
+      "workload":     test_workload();
+      "single_qp":    test_single_qp();
+      "cnp":          test_cnp();
+      "reset_core":   test_reset_core();
+      "reset_timer":  test_reset_timer();
+      "random_start": test_random_start();
+      "rate":         test_rate();
+      "drr":          test_drr();
+      "window":       test_window();
+      "pages":        test_pages();
+      "segment":      test_segment();
+      "config":       test_config();
+      default:        tb_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
