@@ -29,20 +29,33 @@ context_clear_wins.model := context_pipeline
 context_clear_wins.edit := s/^  SET_STAGE: 3;/  SET_STAGE: 2;/; s/^  SET_WINS: true;/  SET_WINS: false;/
 context_clear_wins.expect := has_data matches the context once the QP is idle
 
-engine_forward_short.model := engine_pipeline
-engine_forward_short.edit := s/^  FORWARD_DEPTH: 3;/  FORWARD_DEPTH: 2;/
-engine_forward_short.expect := read data taken from a word written in the read cycle
+engine_forward_w.model := engine_pipeline
+engine_forward_w.edit := s/^  FORWARD_W: true;/  FORWARD_W: false;/
+engine_forward_w.expect := operation computed from stale rate state
 
-engine_release_same_cycle.model := engine_pipeline
-engine_release_same_cycle.edit := s/^  MAP_LOOKBACK: 2;/  MAP_LOOKBACK: 0;/
-engine_release_same_cycle.expect := hold released while a later CNP is in flight
+engine_forward_x2.model := engine_pipeline
+engine_forward_x2.edit := s/^  FORWARD_X2: true;/  FORWARD_X2: false;/
+engine_forward_x2.expect := operation computed from stale rate state
 
-engine_release_one_back.model := engine_pipeline
-engine_release_one_back.edit := s/^  MAP_LOOKBACK: 2;/  MAP_LOOKBACK: 1;/
-engine_release_one_back.expect := hold released while a later CNP is in flight
+engine_interlock_r.model := engine_pipeline
+engine_interlock_r.edit := s/^  BLOCK_R: true;/  BLOCK_R: false;/
+engine_interlock_r.expect := operation computed from stale rate state
+
+engine_interlock_x2.model := engine_pipeline
+engine_interlock_x2.edit := s/^  BLOCK_X2: true;/  BLOCK_X2: false;/
+engine_interlock_x2.expect := read data taken from a word written in the read cycle
+
+engine_window_short.model := engine_pipeline
+engine_window_short.edit := s/^  MAP_LOOKBACK: 3;/  MAP_LOOKBACK: 2;/
+engine_window_short.expect := rate_ok stays clear while a CNP is in flight
+
+engine_later_input.model := engine_pipeline
+engine_later_input.edit := s/^  LATER_AT_INPUT: true;/  LATER_AT_INPUT: false;/
+engine_later_input.expect := rate_ok stays clear while a CNP is in flight
 
 VARIANTS := ack_limit_nxt window_over_half context_forward_short context_set_early \
-  context_clear_wins engine_forward_short engine_release_same_cycle engine_release_one_back
+  context_clear_wins engine_forward_w engine_forward_x2 engine_interlock_r engine_interlock_x2 \
+  engine_window_short engine_later_input
 
 .PHONY: all models variants summary clean
 .SECONDARY:

@@ -2,10 +2,14 @@
 
 const
   QPS: 2;
-  RATE_MAX: 3;
+  RATE_MAX: 2;
   TOKEN_MAX: 2;
-  FORWARD_DEPTH: 3;   -- W, then the two writes that landed after the read
-  MAP_LOOKBACK: 2;    -- earlier decode cycles that also cancel a release
+  FORWARD_W: true;      -- D takes the word that W writes
+  FORWARD_X2: true;     -- X1 takes the word of the operation that was in X2 when it was in D
+  BLOCK_R: true;        -- wait while the QP was issued the cycle before
+  BLOCK_X2: true;       -- wait while the QP sits in X2
+  MAP_LOOKBACK: 3;      -- earlier cnp_hold cycles that also cancel an update at the map
+  LATER_AT_INPUT: true; -- the engine also counts a CNP at its input as a later one
 
 type
   qp_t: 0..QPS-1;
@@ -22,7 +26,9 @@ type
     valid: boolean;
     client: client_t;
     qp: qp_t;
-    data: rate_state_t;   -- read data in D and C, result in W
+    data: rate_state_t;   -- read data in D, input in X1, result in X2 and W
+    forward: boolean;     -- X1 takes the word from W
+    before: boolean;      -- positive tokens before the operation, in X2
   end;
 
   tag_t: record
@@ -30,26 +36,34 @@ type
     qp: qp_t;
   end;
 
+  update_t: record
+    valid: boolean;
+    qp: qp_t;
+    token_ok: boolean;
+  end;
+
 -- STATE
 
 var
   memory: array [qp_t] of rate_state_t;
-  hold: array [qp_t] of boolean;
+  rate_ok: array [qp_t] of boolean;     -- map bit: positive tokens and no CNP in progress
 
-  hop_1: tag_t;         -- CNP in the first register hop
-  hop_2: tag_t;         -- CNP in the second register hop
-  port: tag_t;          -- CNP that takes the read port next cycle
+  hop_1: tag_t;         -- CNP decoded at the map last cycle, in the top's first register
+  hop_2: tag_t;         -- in the second register, at the engine input
+  hop_3: tag_t;         -- decoded three cycles ago, only in the map's history
+  queue_1: tag_t;       -- CNP queue head
+  queue_2: tag_t;
   debit: tag_t;         -- debit waiting for the read port
   sweep: qp_t;
 
+  in_r: operation_t;
   in_d: operation_t;
-  in_c: operation_t;
+  in_x1: operation_t;
+  in_x2: operation_t;
   in_w: operation_t;
-  landed_1: tag_t;
-  landed_2: tag_t;
 
-  release_1: tag_t;
-  release_2: tag_t;     -- applied to the map at the end of this cycle
+  update_1: update_t;   -- engine output register
+  update_2: update_t;   -- the top's register, applied to the map at the end of this cycle
 
   shadow: array [qp_t] of rate_state_t;
 
@@ -89,16 +103,40 @@ begin
   return tag.valid & tag.qp = qp;
 end;
 
+function At(op: operation_t; qp: qp_t): boolean;
+begin
+  return op.valid & op.qp = qp;
+end;
+
 function CnpAt(op: operation_t; qp: qp_t): boolean;
 begin
   return op.valid & op.client = CNP & op.qp = qp;
 end;
 
--- CNP for qp decoded but not yet written back
+-- CNP for qp decoded at the map and not yet past write-back
 function CnpInFlight(qp: qp_t): boolean;
 begin
-  return Holds(hop_1, qp) | Holds(hop_2, qp) | Holds(port, qp)
-       | CnpAt(in_d, qp) | CnpAt(in_c, qp) | CnpAt(in_w, qp);
+  return Holds(hop_1, qp) | Holds(hop_2, qp) | Holds(queue_1, qp) | Holds(queue_2, qp)
+       | CnpAt(in_r, qp) | CnpAt(in_d, qp) | CnpAt(in_x1, qp) | CnpAt(in_x2, qp) | CnpAt(in_w, qp);
+end;
+
+function DebitInFlight(qp: qp_t): boolean;
+begin
+  return (At(in_d, qp) & in_d.client = DEBIT) | (At(in_x1, qp) & in_x1.client = DEBIT)
+       | (At(in_x2, qp) & in_x2.client = DEBIT) | (At(in_w, qp) & in_w.client = DEBIT);
+end;
+
+-- nothing for qp between the map and the memory
+function Settled(qp: qp_t): boolean;
+begin
+  return !CnpInFlight(qp) & !At(in_r, qp) & !At(in_d, qp) & !At(in_x1, qp) & !At(in_x2, qp) & !At(in_w, qp)
+       & !(update_1.valid & update_1.qp = qp) & !(update_2.valid & update_2.qp = qp);
+end;
+
+function Blocked(qp: qp_t): boolean;
+begin
+  return (BLOCK_R & in_r.valid & in_r.client != SWEEP & in_r.qp = qp)
+       | (BLOCK_X2 & At(in_x2, qp));
 end;
 
 procedure ClearOperation(var op: operation_t);
@@ -107,6 +145,8 @@ begin
   undefine op.client;
   undefine op.qp;
   undefine op.data;
+  undefine op.forward;
+  undefine op.before;
 end;
 
 procedure ClearTag(var tag: tag_t);
@@ -121,116 +161,180 @@ begin
   tag.qp := qp;
 end;
 
--- FORWARDING
-
-function Forward(): rate_state_t;
+procedure ClearUpdate(var update: update_t);
 begin
-  if FORWARD_DEPTH >= 1 & in_w.valid & in_w.qp = in_c.qp then
-    return in_w.data;
-  elsif FORWARD_DEPTH >= 2 & Holds(landed_1, in_c.qp) then
-    return memory[in_c.qp];
-  elsif FORWARD_DEPTH >= 3 & Holds(landed_2, in_c.qp) then
-    return memory[in_c.qp];
-  else
-    return in_c.data;
-  endif;
+  update.valid := false;
+  undefine update.qp;
+  undefine update.token_ok;
 end;
 
 -- CLOCK
 
 procedure Cycle(decoded: tag_t; arriving_debit: tag_t);
 var
-  entering: operation_t;
+  taken: operation_t;
+  from_queue: boolean;
+  head: tag_t;
+  squash: boolean;
   sample: rate_state_t;
   input: rate_state_t;
-  result: rate_state_t;
+  later: boolean;
+  now_ok: boolean;
   cancel: boolean;
+  next_d: operation_t;
+  next_x1: operation_t;
+  next_x2: operation_t;
+  next_update: update_t;
 begin
-  -- map bits
-  if release_2.valid then
-    cancel := Holds(decoded, release_2.qp);
-    if MAP_LOOKBACK >= 1 then
-      cancel := cancel | Holds(hop_1, release_2.qp);
-    endif;
-    if MAP_LOOKBACK >= 2 then
-      cancel := cancel | Holds(hop_2, release_2.qp);
-    endif;
-    if !cancel then
-      assert !CnpInFlight(release_2.qp) "hold released while a later CNP is in flight";
-      hold[release_2.qp] := false;
-    endif;
-  endif;
-  if decoded.valid then
-    hold[decoded.qp] := true;
-  endif;
+  -- X2 looks for a later CNP of its QP before the queue moves
+  later := in_x2.valid
+         & ((LATER_AT_INPUT & Holds(hop_2, in_x2.qp)) | Holds(queue_1, in_x2.qp) | Holds(queue_2, in_x2.qp)
+            | CnpAt(in_r, in_x2.qp) | CnpAt(in_d, in_x2.qp));
 
-  -- read port priority
-  entering.valid := true;
-  undefine entering.data;
-  if port.valid then
-    entering.client := CNP;
-    entering.qp := port.qp;
-  elsif debit.valid then
-    entering.client := DEBIT;
-    entering.qp := debit.qp;
-    ClearTag(debit);
+  -- read port: CNP, then debit, then sweep
+  ClearOperation(taken);
+  from_queue := queue_1.valid;
+  if from_queue then
+    head := queue_1;
   else
-    entering.client := SWEEP;
-    entering.qp := sweep;
+    head := hop_2;
+  endif;
+  if head.valid & !Blocked(head.qp) then
+    taken.valid := true;
+    taken.client := CNP;
+    taken.qp := head.qp;
+  elsif debit.valid & !Blocked(debit.qp) then
+    taken.valid := true;
+    taken.client := DEBIT;
+    taken.qp := debit.qp;
+    ClearTag(debit);
+  elsif !Blocked(sweep) then
+    taken.valid := true;
+    taken.client := SWEEP;
+    taken.qp := sweep;
     sweep := (sweep + 1) % QPS;
   endif;
 
-  if in_w.valid & in_w.qp = entering.qp then
-    undefine sample;
-  else
-    sample := memory[entering.qp];
+  -- a sweep visit in R is dropped for a CNP or debit of its QP
+  squash := taken.valid & taken.client != SWEEP & in_r.valid & in_r.client = SWEEP & in_r.qp = taken.qp;
+  cover "sweep visit dropped for a CNP or debit" squash;
+  cover "CNP, debit and sweep meet on one QP" squash
+    & ((taken.client = CNP & DebitInFlight(taken.qp)) | (taken.client = DEBIT & CnpInFlight(taken.qp)));
+
+  -- CNP queue: a CNP at the input joins a waiting one of its QP
+  if taken.valid & taken.client = CNP & from_queue then
+    queue_1 := queue_2;
+    ClearTag(queue_2);
   endif;
-
-  -- C
-  if in_c.valid then
-    input := Forward();
-    assert !isundefined(input.rate) "read data taken from a word written in the read cycle";
-    assert input = shadow[in_c.qp] "operation computed from stale rate state";
-    result := Apply(in_c.client, input);
-    shadow[in_c.qp] := Apply(in_c.client, shadow[in_c.qp]);
-
-    cover "sweep right behind a CNP" in_c.client = SWEEP & CnpAt(in_w, in_c.qp);
-    cover "CNP, debit and sweep in flight on one QP" in_c.client = SWEEP
-      & in_w.valid & in_w.qp = in_c.qp & in_d.valid & in_d.qp = in_c.qp
-      & in_w.client != in_d.client & in_w.client != SWEEP & in_d.client != SWEEP;
-    cover "two CNPs on one QP in flight" in_c.client = CNP
-      & (CnpAt(in_w, in_c.qp) | CnpAt(in_d, in_c.qp) | Holds(port, in_c.qp));
-  endif;
-
-  -- W and hold release
-  release_2 := release_1;
-  ClearTag(release_1);
-  if in_w.valid then
-    memory[in_w.qp] := in_w.data;
-    if in_w.client = CNP
-       & !(Holds(hop_1, in_w.qp) | Holds(hop_2, in_w.qp) | Holds(port, in_w.qp)
-           | CnpAt(in_d, in_w.qp) | CnpAt(in_c, in_w.qp)) then
-      SetTag(release_1, in_w.qp);
+  if hop_2.valid & !(taken.valid & taken.client = CNP & !from_queue) then
+    if Holds(queue_1, hop_2.qp) | Holds(queue_2, hop_2.qp) then
+      cover "CNP joins a waiting one" true;
+    elsif !queue_1.valid then
+      queue_1 := hop_2;
+    else
+      assert !queue_2.valid "CNP queue overflow";
+      queue_2 := hop_2;
     endif;
   endif;
 
-  -- advance
-  landed_2 := landed_1;
+  -- R: the word read now is the data of D next cycle
+  ClearOperation(next_d);
+  if in_r.valid & !squash then
+    next_d := in_r;
+    if in_w.valid & in_w.qp = in_r.qp then
+      undefine next_d.data;
+    else
+      next_d.data := memory[in_r.qp];
+    endif;
+  endif;
+
+  -- D: forwarding from W now, and from X2 in the next cycle
+  next_x1 := in_d;
+  if in_d.valid then
+    if FORWARD_W & in_w.valid & in_w.qp = in_d.qp then
+      next_x1.data := in_w.data;
+      cover "forwarded from W into D" true;
+    endif;
+    next_x1.forward := FORWARD_X2 & At(in_x2, in_d.qp);
+  endif;
+
+  -- X1: the operation's input is final here
+  next_x2 := in_x1;
+  if in_x1.valid then
+    if in_x1.forward then
+      input := in_w.data;
+    else
+      input := in_x1.data;
+    endif;
+    assert !isundefined(input.rate) "read data taken from a word written in the read cycle";
+    assert input = shadow[in_x1.qp] "operation computed from stale rate state";
+    next_x2.data := Apply(in_x1.client, input);
+    next_x2.before := input.tokens > 0;
+    undefine next_x2.forward;
+    shadow[in_x1.qp] := Apply(in_x1.client, shadow[in_x1.qp]);
+
+    cover "forwarded from W into X1" in_x1.forward;
+    cover "two CNPs on one QP in flight" in_x1.client = CNP
+      & (CnpAt(in_w, in_x1.qp) | CnpAt(in_x2, in_x1.qp) | CnpAt(in_d, in_x1.qp) | CnpAt(in_r, in_x1.qp)
+         | Holds(queue_1, in_x1.qp) | Holds(queue_2, in_x1.qp));
+  endif;
+
+  -- X2: the update leaves unless a later CNP of the QP is behind it in the engine
+  ClearUpdate(next_update);
+  if in_x2.valid then
+    now_ok := in_x2.data.tokens > 0;
+    if (in_x2.client = CNP | now_ok != in_x2.before) then
+      if later then
+        cover "update held back for a later CNP" true;
+      else
+        next_update.valid := true;
+        next_update.qp := in_x2.qp;
+        next_update.token_ok := now_ok;
+      endif;
+    endif;
+  endif;
+
+  -- W: the write lands at the end of the cycle
   if in_w.valid then
-    SetTag(landed_1, in_w.qp);
-  else
-    ClearTag(landed_1);
+    memory[in_w.qp] := in_w.data;
   endif;
 
-  in_w := in_c;
-  if in_c.valid then
-    in_w.data := result;
+  -- map: a CNP decoded now or in the window before cancels an update
+  if update_2.valid then
+    cancel := Holds(decoded, update_2.qp);
+    if MAP_LOOKBACK >= 1 then
+      cancel := cancel | Holds(hop_1, update_2.qp);
+    endif;
+    if MAP_LOOKBACK >= 2 then
+      cancel := cancel | Holds(hop_2, update_2.qp);
+    endif;
+    if MAP_LOOKBACK >= 3 then
+      cancel := cancel | Holds(hop_3, update_2.qp);
+    endif;
+    if cancel then
+      cover "update ignored in the window" true;
+    else
+      rate_ok[update_2.qp] := update_2.token_ok;
+    endif;
   endif;
-  in_c := in_d;
-  in_d := entering;
-  in_d.data := sample;
+  if decoded.valid then
+    rate_ok[decoded.qp] := false;
+  endif;
 
-  port := hop_2;
+  -- advance
+  update_2 := update_1;
+  update_1 := next_update;
+  in_w := in_x2;
+  if in_w.valid then
+    undefine in_w.forward;
+    undefine in_w.before;
+  endif;
+  in_x2 := next_x2;
+  in_x1 := next_x1;
+  in_d := next_d;
+  in_r := taken;
+
+  hop_3 := hop_2;
   hop_2 := hop_1;
   hop_1 := decoded;
 
@@ -246,21 +350,23 @@ begin
   for q: qp_t do
     memory[q].rate := RATE_MAX;
     memory[q].tokens := 0;
-    hold[q] := false;
+    rate_ok[q] := false;
   endfor;
   shadow := memory;
   ClearTag(hop_1);
   ClearTag(hop_2);
-  ClearTag(port);
+  ClearTag(hop_3);
+  ClearTag(queue_1);
+  ClearTag(queue_2);
   ClearTag(debit);
   sweep := 0;
+  ClearOperation(in_r);
   ClearOperation(in_d);
-  ClearOperation(in_c);
+  ClearOperation(in_x1);
+  ClearOperation(in_x2);
   ClearOperation(in_w);
-  ClearTag(landed_1);
-  ClearTag(landed_2);
-  ClearTag(release_1);
-  ClearTag(release_2);
+  ClearUpdate(update_1);
+  ClearUpdate(update_2);
 end;
 
 -- EVENTS
@@ -288,12 +394,12 @@ end;
 
 -- PROPERTIES
 
-invariant "hold stays set while a CNP is in flight"
+invariant "rate_ok stays clear while a CNP is in flight"
   forall q: qp_t do
-    !CnpInFlight(q) | hold[q]
+    !CnpInFlight(q) | !rate_ok[q]
   end;
 
-invariant "hold clears after the last CNP"
+invariant "rate_ok follows the tokens once the QP has settled"
   forall q: qp_t do
-    CnpInFlight(q) | Holds(release_1, q) | Holds(release_2, q) | !hold[q]
+    !Settled(q) | rate_ok[q] = (memory[q].tokens > 0)
   end;

@@ -3,7 +3,7 @@ module hemstitch_rrs
   import rrs_pkg::*;
   import rrs_queue_pkg::*;
 #(
-  parameter int N_ENGINES = 8
+  parameter int N_ENGINES = 2
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -214,6 +214,7 @@ module hemstitch_rrs
   rrs_egress u_egress (
     .clk               (clk),
     .rst_core_n        (rst_core_n),
+    .scan_en           (scan_en),
     .desc_valid        (desc_valid),
     .desc              (desc),
     .packet_started    (packet_started),
@@ -249,6 +250,7 @@ module hemstitch_rrs
   rrs_page_manager u_page_manager (
     .clk               (clk),
     .rst_core_n        (rst_core_n),
+    .scan_en           (scan_en),
     .init_done         (page_init_done),
     .free_valid        (free_valid),
     .free_page         (free_page),

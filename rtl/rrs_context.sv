@@ -298,8 +298,8 @@ module rrs_context
 
   // ISSUE
   // A grant takes its slice first and carries an ingress head of the same QP
-  // with it. The other clients go where their slice is free, so a slice busy
-  // with grants holds up only the queue head aimed at it.
+  // with it. A slice that has not swept for 16 cycles takes its sweep ahead
+  // of the window, ingress and configuration.
   logic [7:0] grant_here;
   logic [7:0] merge_here;
   logic [7:0] window_here;
@@ -353,6 +353,7 @@ module rrs_context
       window_d   <= '0;
       window_c1  <= '0;
       window_c2  <= '0;
+      window_target <= '0;
       config_d   <= '0;
       config_c1  <= '0;
       config_c2  <= '0;
@@ -444,15 +445,15 @@ module rrs_context
   // end of this one, and a predicted lookup can also need the append merged
   // into the grant ahead, so both are laid over the record here.
   function automatic grant_record_t overlay(grant_record_t base, page_t page, logic [3:0] beat,
-                                            logic [6:0] beats, logic [6:0] last_bytes, logic last,
+                                            logic [5:0] beats, logic [5:0] last_bytes, logic last,
                                             page_t end_page);
     logic [5:0] beats_less;
     overlay    = base;
-    beats_less = beats[5:0] - 6'd1;
+    beats_less = beats - 6'd1;
     if (last || end_page != page) begin
       overlay.special      = 1'b1;
       overlay.special_slot = beat[3:2];
-      overlay.special_size = {beats_less[3:0], last_bytes[5:0] - 6'd1};
+      overlay.special_size = {beats_less[3:0], last_bytes - 6'd1};
       overlay.special_last = last;
       overlay.span         = 2'(({2'b00, beat} + beats_less) >> 4);
     end else begin
@@ -467,16 +468,16 @@ module rrs_context
   always_comb begin
     record = grant_record;
     if (page_append.valid && page_append.page == lookup_page) begin
-      record = overlay(record, page_append.page, page_append.beat, page_append.beats,
-                       page_append.last_bytes, page_append.last, page_append.end_page);
+      record = overlay(record, page_append.page, page_append.beat, page_append.beats[5:0],
+                       page_append.last_bytes[5:0], page_append.last, page_append.end_page);
     end
     if (page_append.valid && page_append.link && page_append.link_from == lookup_page) begin
       record.next       = page_append.page;
       record.next_valid = 1'b1;
     end
     if (predicted && c2_merged_packet && ingress_c2.op.page == lookup_page) begin
-      record = overlay(record, ingress_c2.op.page, ingress_c2.op.beat, ingress_c2.op.beats,
-                       ingress_c2.op.last_bytes, ingress_c2.op.last, ingress_c2.op.end_page);
+      record = overlay(record, ingress_c2.op.page, ingress_c2.op.beat, ingress_c2.op.beats[5:0],
+                       ingress_c2.op.last_bytes[5:0], ingress_c2.op.last, ingress_c2.op.end_page);
     end
   end
 
@@ -569,7 +570,7 @@ module rrs_context
   assign charged   = base - $signed({6'd0, geometry_q.size}) - (DEFICIT_W + 1)'(1);
   assign length    = len_t'(geometry_q.size) + 1'b1;
 
-  // Grants still in flight can overdraw past the floor; clamp there.
+  // Grants in flight can overdraw past the floor, so the deficit is clamped there.
   assign deficit_next = charged < -(2 ** (DEFICIT_W - 1)) ? DEFICIT_W'(-(2 ** (DEFICIT_W - 1)))
                                                           : DEFICIT_W'(charged);
 

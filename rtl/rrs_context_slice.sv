@@ -166,7 +166,6 @@ module rrs_context_slice
       end else begin
         w_q <= c2_q;
       end
-
     end
   end
 
@@ -185,7 +184,7 @@ module rrs_context_slice
   assign c1_position.page         = c1_forward.pos_page;
   assign c1_position.beat         = c1_forward.pos_beat;
   assign c1_position.behind_grant = c1_q.valid && c2_q.valid && c2_q.kind == SLICE_GRANT && c1_q.address == c2_q.address;
-  assign c2_state          = c2_forward;
+  assign c2_state                = c2_forward;
 
   // INGRESS OPERATIONS
   qp_t       c2_qp;

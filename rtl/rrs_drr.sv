@@ -20,35 +20,38 @@ module rrs_drr
   output cfg_rsp_t                        cfg_rsp
 );
 
-  localparam int COUNT_W = 4;
+  localparam int COUNT_W    = 4;
+  localparam int SLICE_W    = $clog2(NUM_SLICES);
+  localparam int ENGINE_W   = $clog2(N_ENGINES);
+  localparam int SLICE_QPS  = NUM_QP / NUM_SLICES;
+  localparam int ENGINE_QPS = NUM_QP / N_ENGINES;
 
-  // HOLD RELEASE WINDOW
-  // The engine drops a release when a later CNP of the QP is anywhere between its input and the stage that
-  // sends the update. A CNP reaches this map two cycles before it reaches the engine, and the release takes two
-  // cycles back, so a release is ignored when its QP had a cnp_hold in this cycle or in any of the three
-  // before. That covers every CNP that the engine could not see. A CNP's own release comes at least seven
-  // cycles after its cnp_hold, so it is never ignored because of itself.
+  // HOLD WINDOW
+  // An engine update is ignored when its QP had a cnp_hold in this cycle or in the three before, because that
+  // CNP had not reached the engine input when the update left. A CNP's own update comes seven or more cycles
+  // after its cnp_hold.
   localparam int HOLD_WINDOW = 3;
 
   // MAP
+  // rate_ok is token_ok and not hold in one bit. A CNP clears it, and no engine update of a QP with a CNP in
+  // flight reaches it, so only the last CNP's update sets it again.
   logic [NUM_QP-1:0] has_data_q;
-  logic [NUM_QP-1:0] token_ok_q;
+  logic [NUM_QP-1:0] rate_ok_q;
   logic [NUM_QP-1:0] credit_q;
   logic [NUM_QP-1:0] enabled_q;
-  logic [NUM_QP-1:0] hold_q;
 
   logic [NUM_QP-1:0] eligible;
-  logic [NUM_QP-1:0] waiting;         // eligible but for credit
+  logic [NUM_QP-1:0] waiting;          // eligible but for credit
 
-  assign waiting  = has_data_q & token_ok_q & enabled_q & ~hold_q;
+  assign waiting  = has_data_q & rate_ok_q & enabled_q;
   assign eligible = waiting & credit_q;
 
   // PICK
-  logic              found;
-  qp_t               next_pick;
-  logic              pick_now;
-  logic              pick_valid_q;
-  qp_t               pick_qp_q;       // also the round-robin pointer
+  logic               found;
+  qp_t                next_pick;
+  logic               pick_now;
+  logic               pick_valid_q;
+  qp_t                pick_qp_q;       // also the round-robin pointer
   logic [COUNT_W-1:0] ahead_q;
 
   rrs_pick_tree u_pick_tree (
@@ -101,27 +104,31 @@ module rrs_drr
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       for (int i = 0; i < HOLD_WINDOW; i++) begin
-        recent_cnp_q[i] <= '0;
+        recent_cnp_q[i].valid <= 1'b0;
       end
     end else begin
-      recent_cnp_q[0] <= cnp_hold;
+      recent_cnp_q[0].valid <= cnp_hold.valid;
       for (int i = 1; i < HOLD_WINDOW; i++) begin
-        recent_cnp_q[i] <= recent_cnp_q[i - 1];
+        recent_cnp_q[i].valid <= recent_cnp_q[i - 1].valid;
       end
+    end
+    recent_cnp_q[0].qp <= cnp_hold.qp;
+    for (int i = 1; i < HOLD_WINDOW; i++) begin
+      recent_cnp_q[i].qp <= recent_cnp_q[i - 1].qp;
     end
   end
 
-  logic [N_ENGINES-1:0] release_ok;
+  logic [N_ENGINES-1:0] update_ok;
 
   always_comb begin
     for (int e = 0; e < N_ENGINES; e++) begin
-      release_ok[e] = engine_update[e].valid && engine_update[e].release_hold;
+      update_ok[e] = engine_update[e].valid;
       if (cnp_hold.valid && cnp_hold.qp == engine_update[e].qp) begin
-        release_ok[e] = 1'b0;
+        update_ok[e] = 1'b0;
       end
       for (int i = 0; i < HOLD_WINDOW; i++) begin
         if (recent_cnp_q[i].valid && recent_cnp_q[i].qp == engine_update[e].qp) begin
-          release_ok[e] = 1'b0;
+          update_ok[e] = 1'b0;
         end
       end
     end
@@ -156,42 +163,111 @@ module rrs_drr
     cfg_value_q <= cfg_req.data[0];
   end
 
+  // WRITE SELECTS
+  // Each writer decodes its QP into row and column lines, with the written value folded into the columns.
+  // The reset drives every row and the reset value, so that no map bit has a reset gate of its own.
+  localparam int SLICE_COL_W  = $clog2(SLICE_QPS) / 2;
+  localparam int SLICE_COLS   = 2 ** SLICE_COL_W;
+  localparam int SLICE_ROWS   = SLICE_QPS / SLICE_COLS;
+  localparam int ENGINE_COL_W = $clog2(ENGINE_QPS) / 2;
+  localparam int ENGINE_COLS  = 2 ** ENGINE_COL_W;
+  localparam int ENGINE_ROWS  = ENGINE_QPS / ENGINE_COLS;
+  localparam int QP_COL_W     = QP_W / 2;
+  localparam int QP_COLS      = 2 ** QP_COL_W;
+  localparam int QP_ROWS      = NUM_QP / QP_COLS;
+
+  logic reset;
+
+  assign reset = !rst_core_n;
+
+  function automatic logic write_bit(input logic current, input logic row, input logic set, input logic clear);
+    return (row && set) || (current && !(row && clear));
+  endfunction
+
+  logic [NUM_SLICES-1:0][SLICE_ROWS-1:0]  data_row;
+  logic [NUM_SLICES-1:0][SLICE_COLS-1:0]  data_set;
+  logic [NUM_SLICES-1:0][SLICE_COLS-1:0]  data_clear;
+  logic [NUM_SLICES-1:0][SLICE_ROWS-1:0]  credit_row;
+  logic [NUM_SLICES-1:0][SLICE_COLS-1:0]  credit_clear_column;
+  logic [N_ENGINES-1:0][ENGINE_ROWS-1:0]  rate_row;
+  logic [N_ENGINES-1:0][ENGINE_COLS-1:0]  rate_set;
+  logic [N_ENGINES-1:0][ENGINE_COLS-1:0]  rate_clear;
+  logic [QP_ROWS-1:0]                     enable_row;
+  logic [QP_COLS-1:0]                     enable_set;
+  logic [QP_COLS-1:0]                     enable_clear;
+  logic [QP_ROWS-1:0]                     cnp_row;
+  logic [QP_COLS-1:0]                     cnp_column;
+  logic                                   credit_fill;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [$clog2(SLICE_QPS)-1:0] data_index;
+      logic [$clog2(SLICE_QPS)-1:0] clear_index;
+      logic                         clear_now;
+
+      data_index  = has_data_update[s].qp[QP_W-1:SLICE_W];
+      clear_index = credit_clear[s].qp[QP_W-1:SLICE_W];
+      clear_now   = credit_clear[s].valid && credit_clear[s].round == round_q;
+      for (int r = 0; r < SLICE_ROWS; r++) begin
+        data_row[s][r]   = reset
+                           || (has_data_update[s].valid && int'(data_index[$bits(data_index)-1:SLICE_COL_W]) == r);
+        credit_row[s][r] = clear_now && int'(clear_index[$bits(clear_index)-1:SLICE_COL_W]) == r;
+      end
+      for (int c = 0; c < SLICE_COLS; c++) begin
+        data_set[s][c]            = !reset && has_data_update[s].value && int'(data_index[SLICE_COL_W-1:0]) == c;
+        data_clear[s][c]          = reset || (!has_data_update[s].value && int'(data_index[SLICE_COL_W-1:0]) == c);
+        credit_clear_column[s][c] = int'(clear_index[SLICE_COL_W-1:0]) == c;
+      end
+    end
+
+    for (int e = 0; e < N_ENGINES; e++) begin
+      logic [$clog2(ENGINE_QPS)-1:0] engine_index;
+
+      engine_index = engine_update[e].qp[QP_W-1:ENGINE_W];
+      for (int r = 0; r < ENGINE_ROWS; r++) begin
+        rate_row[e][r] = reset
+                         || (update_ok[e] && int'(engine_index[$bits(engine_index)-1:ENGINE_COL_W]) == r);
+      end
+      for (int c = 0; c < ENGINE_COLS; c++) begin
+        rate_set[e][c]   = reset || (engine_update[e].token_ok && int'(engine_index[ENGINE_COL_W-1:0]) == c);
+        rate_clear[e][c] = !reset && !engine_update[e].token_ok && int'(engine_index[ENGINE_COL_W-1:0]) == c;
+      end
+    end
+
+    for (int r = 0; r < QP_ROWS; r++) begin
+      enable_row[r] = reset || (enable_write && int'(cfg_qp_q[QP_W-1:QP_COL_W]) == r);
+      cnp_row[r]    = !reset && cnp_hold.valid && int'(cnp_hold.qp[QP_W-1:QP_COL_W]) == r;
+    end
+    for (int c = 0; c < QP_COLS; c++) begin
+      enable_set[c]   = !reset && cfg_value_q && int'(cfg_qp_q[QP_COL_W-1:0]) == c;
+      enable_clear[c] = reset || (!cfg_value_q && int'(cfg_qp_q[QP_COL_W-1:0]) == c);
+      cnp_column[c]   = int'(cnp_hold.qp[QP_COL_W-1:0]) == c;
+    end
+
+    credit_fill = new_round || reset;
+  end
+
   // MAP UPDATES
   // Every update comes from a register of its sender, so none of them is in the pick loop.
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      has_data_q <= '0;
-      token_ok_q <= '1;
-      credit_q   <= '1;
-      enabled_q  <= '0;
-      hold_q     <= '0;
-    end else begin
-      for (int q = 0; q < NUM_QP; q++) begin
-        if (has_data_update[q % NUM_SLICES].valid && has_data_update[q % NUM_SLICES].qp == qp_t'(q)) begin
-          has_data_q[q] <= has_data_update[q % NUM_SLICES].value;
-        end
+  for (genvar q = 0; q < NUM_QP; q++) begin : u_map_gen
+    localparam int SLICE      = q % NUM_SLICES;
+    localparam int SLICE_ROW  = q / NUM_SLICES / SLICE_COLS;
+    localparam int SLICE_COL  = q / NUM_SLICES % SLICE_COLS;
+    localparam int ENGINE     = q % N_ENGINES;
+    localparam int ENGINE_ROW = q / N_ENGINES / ENGINE_COLS;
+    localparam int ENGINE_COL = q / N_ENGINES % ENGINE_COLS;
+    localparam int QP_ROW     = q / QP_COLS;
+    localparam int QP_COL     = q % QP_COLS;
 
-        if (new_round) begin
-          credit_q[q] <= 1'b1;
-        end else if (credit_clear[q % NUM_SLICES].valid && credit_clear[q % NUM_SLICES].qp == qp_t'(q)
-                     && credit_clear[q % NUM_SLICES].round == round_q) begin
-          credit_q[q] <= 1'b0;
-        end
-
-        if (engine_update[q % N_ENGINES].valid && engine_update[q % N_ENGINES].qp == qp_t'(q)) begin
-          token_ok_q[q] <= engine_update[q % N_ENGINES].token_ok;
-        end
-
-        if (enable_write && cfg_qp_q == qp_t'(q)) begin
-          enabled_q[q] <= cfg_value_q;
-        end
-
-        if (cnp_hold.valid && cnp_hold.qp == qp_t'(q)) begin
-          hold_q[q] <= 1'b1;
-        end else if (release_ok[q % N_ENGINES] && engine_update[q % N_ENGINES].qp == qp_t'(q)) begin
-          hold_q[q] <= 1'b0;
-        end
-      end
+    always_ff @(posedge clk) begin
+      has_data_q[q] <= write_bit(has_data_q[q], data_row[SLICE][SLICE_ROW], data_set[SLICE][SLICE_COL],
+                                 data_clear[SLICE][SLICE_COL]);
+      credit_q[q]   <= credit_fill || write_bit(credit_q[q], credit_row[SLICE][SLICE_ROW], 1'b0,
+                                                credit_clear_column[SLICE][SLICE_COL]);
+      rate_ok_q[q]  <= !(cnp_row[QP_ROW] && cnp_column[QP_COL])
+                       && write_bit(rate_ok_q[q], rate_row[ENGINE][ENGINE_ROW], rate_set[ENGINE][ENGINE_COL],
+                                    rate_clear[ENGINE][ENGINE_COL]);
+      enabled_q[q]  <= write_bit(enabled_q[q], enable_row[QP_ROW], enable_set[QP_COL], enable_clear[QP_COL]);
     end
   end
 
@@ -206,6 +282,13 @@ module rrs_drr
     if (rst_core_n) begin
       assert (ahead_q <= COUNT_W'(GRANT_LIMIT));
       assert (ahead_q + COUNT_W'(pick_now) >= COUNT_W'(null_retire) + COUNT_W'(packet_started));
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        assert (!has_data_update[s].valid || has_data_update[s].qp[SLICE_W-1:0] == SLICE_W'(s));
+        assert (!credit_clear[s].valid || credit_clear[s].qp[SLICE_W-1:0] == SLICE_W'(s));
+      end
+      for (int e = 0; e < N_ENGINES; e++) begin
+        assert (!engine_update[e].valid || int'(engine_update[e].qp) % N_ENGINES == e);
+      end
     end
   end
 

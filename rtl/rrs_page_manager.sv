@@ -224,6 +224,8 @@ module rrs_page_manager
   logic       freeing_valid;
   page_t      freeing_page;
   pages_t     freeing_hit;
+  logic       successor_valid;
+  page_t      successor;
   logic [1:0] successor_span;
   pages_t     successor_hit;
 
@@ -241,9 +243,19 @@ module rrs_page_manager
     end
   end
 
-  assign successor_span = span[freeing_page];
-  assign successor_hit  = decode(freeing_valid && next_valid[freeing_page] && successor_span != '0,
-                                 next[freeing_page]);
+  // The page after a freed one takes its share of the span a cycle later,
+  // from copies, because the freed record may be taken again meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      successor_valid <= 1'b0;
+    end else begin
+      successor_valid <= freeing_valid && next_valid[freeing_page] && span[freeing_page] != '0;
+    end
+    successor      <= next[freeing_page];
+    successor_span <= span[freeing_page];
+  end
+
+  assign successor_hit = decode(successor_valid, successor);
 
   // FREE OFFER
   pages_t available;
@@ -301,13 +313,13 @@ module rrs_page_manager
     released   <= (released & ~alloc_hit) | release_hit;
     continued  <= (continued & ~alloc_hit) | successor_hit;
     special    <= (special & ~alloc_hit) | (append_special ? append_hit : '0);
-    locked     <= (locked | lock_hit) & ~(unlock_hit & {NUM_PAGES{!still_locked}});
+    locked     <= ((locked & ~alloc_hit) | lock_hit) & ~(unlock_hit & {NUM_PAGES{!still_locked}});
   end
 
   // Each group of fields has its own clock gate, since a page's fields are
   // written far less often than every cycle and the kit has no enable flop.
   // A group may take a don't-care value when its clock runs for another of
-  // its writers; the flags above say when each value is read.
+  // its writers. The flags above say when each value is read.
   for (genvar i = 0; i < NUM_PAGES; i++) begin : u_page_gen
     logic take_clk;
     logic append_clk;
@@ -358,7 +370,11 @@ module rrs_page_manager
       end else if (append_hit[i]) begin
         count_q <= count_q + 1'b1;
       end
-      if (append_hit[i] && !append_special) begin
+      // A prediction behind a null grant can read a fresh page, so its
+      // stride is defined from the start.
+      if (alloc_hit[i]) begin
+        stride_q <= '0;
+      end else if (append_hit[i] && !append_special) begin
         stride_q <= append_stride;
       end
       span_q         <= successor_hit[i] ? successor_span - 1'b1 : append_reach[5:4];

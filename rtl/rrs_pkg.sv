@@ -19,7 +19,7 @@ package rrs_pkg;
   localparam int STAMP_W     = 16;     // low bits of the tick count kept in state
   localparam int RATE_W      = 16;     // bytes per tick, 7 fraction bits
   localparam int LEN_W       = 13;     // packet bytes, 1..4096
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 32;
 
   // GRANT PIPELINE
   localparam int GRANT_LIMIT   = 8;    // granted packets not yet started at egress

@@ -61,6 +61,14 @@ module rrs_rate_engine
   } operation_t;
 
   typedef struct packed {
+    logic        valid;
+    kind_t       kind;
+    logic        write;
+    index_t      index;
+    logic        pass_end;
+  } write_back_t;
+
+  typedef struct packed {
     logic   valid;
     index_t index;
   } cnp_entry_t;
@@ -128,7 +136,7 @@ module rrs_rate_engine
   operation_t  d_op;
   operation_t  x1_op;
   operation_t  x2_op;
-  operation_t  w_op;
+  write_back_t w_op;
   rate_state_t x1_state_q;
   rate_state_t x2_state_q;
   rate_state_t w_state;
@@ -604,7 +612,8 @@ module rrs_rate_engine
     if (!rst_core_n) begin
       w_op <= '0;
     end else begin
-      w_op <= x2_op;
+      w_op <= '{valid: x2_op.valid, kind: x2_op.kind, write: x2_op.write, index: x2_op.index,
+                pass_end: x2_op.pass_end};
     end
   end
 
@@ -614,8 +623,9 @@ module rrs_rate_engine
 
   // UPDATE
   // The update leaves from X2, one cycle ahead of the write-back, because the CNP budget has no cycle to spare.
-  // A hold is released only when no later CNP of the QP is anywhere behind X2, from the engine's input on. The
-  // drr side covers the CNPs that have not reached the input yet.
+  // No update is sent while a later CNP of the QP is behind X2, from the engine input on, because the map
+  // keeps token_ok and hold in one bit. That CNP's own update carries the tokens, and the map covers the CNPs
+  // that have not reached the input yet.
   logic later_cnp;
   logic token_ok_now;
   logic send_update;
@@ -633,7 +643,7 @@ module rrs_rate_engine
       later_cnp = 1'b1;
     end
     token_ok_now = token_positive(x2_result.tokens);
-    send_update  = x2_op.valid && (x2_op.kind == KIND_CNP || token_ok_now != x2_token_ok_q);
+    send_update  = x2_op.valid && (x2_op.kind == KIND_CNP || token_ok_now != x2_token_ok_q) && !later_cnp;
   end
 
   engine_update_t update_q;
@@ -649,7 +659,7 @@ module rrs_rate_engine
       update_q.valid        <= send_update;
       update_q.qp           <= {x2_op.index, ENGINE_W'(ENGINE)};
       update_q.token_ok     <= send_update && token_ok_now;
-      update_q.release_hold <= x2_op.valid && x2_op.kind == KIND_CNP && !later_cnp;
+      update_q.release_hold <= send_update && x2_op.kind == KIND_CNP;
       rsp_valid_q           <= w_op.valid && w_op.kind == KIND_CONFIG;
       rsp_rate_q            <= (w_op.valid && w_op.kind == KIND_CONFIG && !w_op.write) ? w_state.current_rate : '0;
     end
