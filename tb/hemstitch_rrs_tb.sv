@@ -3,7 +3,7 @@
 module hemstitch_rrs_tb;
   import rrs_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 32;
 
   typedef enum int { TX_ALWAYS, TX_STRETCH, TX_RANDOM, TX_LOW } tx_mode_t;
   typedef enum int { RSP_ALWAYS, RSP_RANDOM, RSP_LOW } rsp_mode_t;
