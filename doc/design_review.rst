@@ -16,47 +16,47 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Grants never reduce a QP's tokens, so a QP cut to 10 Gb/s refills and is then granted at line rate.
      - high
      - Each grant sends a token debit (QP, length) to the owning engine, which takes the read port after CNPs and before the sweep. Tokens refill by elapsed time from a stamp.
-     - Bench run ``test=rate``
+     - Bench run ``rate``
    * - R2
      - Rounds restart while a QP with credit is in flight, so quanta of 4 KB and 1 KB alternate 1:1 and the larger deficit grows without bound.
      - high
      - A round starts only when no eligible-but-for-credit QP holds credit. The quantum is added as min(deficit, 0) + quantum. Round stamps are compared modulo their width.
-     - Bench run ``test=drr``
+     - Bench run ``drr``
    * - R3
      - A one-entry bank write buffer overflows when many one-beat pages share a start bank and egress reads that bank.
      - high
      - Two-entry write buffers, start bank from a rotating counter, ``dma_tready`` falls when the next beat's buffer is full.
-     - Bench run ``test=workload`` and ``test=banks``
+     - Bench runs ``pages`` (one-beat pages sharing a start bank) and ``workload``
    * - R4
      - The rate sweep writes back pre-CNP state, undoing a cut, and the first hold release clears a second CNP's hold.
      - high
      - Every read-modify-write pipeline forwards the newest state from every operation whose write-back has not landed. A hold is released only when no later CNP for the QP is in flight.
-     - Pipeline protocol model, bench run ``test=cnp``
+     - Engine protocol model, bench run ``cnp``
    * - R5
      - A reset of either domain alone breaks retransmit timeouts, because the time count crossed the clock boundary.
      - high
      - The timer domain holds one toggle flop. Time is counted in the core domain, so a timer reset only pauses time.
-     - Bench run ``test=reset``, crossings check
+     - Bench run ``reset_timer``
    * - R6
      - A core reset accepts a beat in the edge that starts it, and after release a data beat's ``tuser`` is taken as a descriptor.
      - high
      - Each ready is ANDed with the asynchronously asserted reset. After a core reset ingress drops beats to the next start of message (see S1).
-     - Bench run ``test=reset``
+     - Bench run ``reset_core``
    * - R7
      - Stale and wrapped PSNs free unacknowledged pages.
      - medium
      - Every PSN comparison is modulo 2^24. An ACK is accepted only inside the sent window, a NAK only inside the unacknowledged one. Others are dropped and counted.
-     - Go-back-N protocol model, bench run ``test=window``
+     - Go-back-N protocol model, bench run ``window``
    * - R8
      - Flops behind clock gates never see reset, so outputs are unknown after release.
      - medium
      - The synchronized reset is ORed into every clock gate's enable. Minimum reset lengths are stated.
-     - Four-state reset simulation
+     - Four-state simulation of the testbench (``make fourstate``)
    * - R9
      - The pick cluster cannot be 60 um wide, and the loop misses 1.05 GHz.
      - high
      - 550 ps logic budget with the wire, LVT in the loop, register-file groups at both ends of the strip leaving the middle for the cluster.
-     - Placed timing of the pick loop
+     - Placed timing of the pick loop in the run records
    * - R10
      - Bands too short for the register files beside the payload row.
      - medium
@@ -71,44 +71,44 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - A five-cycle in-flight mask caps one QP of short packets.
      - medium
      - No in-flight mask. The grant pipeline forwards a QP's state between back-to-back grants, and a pick that finds no packet is a null grant.
-     - Bench run ``test=burst``
+     - Bench run ``segment`` (one-beat and 4-beat QPs back to back)
    * - R13
      - Ingress and the window both write a QP's list word without an interlock, cutting pages out of the list.
      - high
      - One read-modify-write pipeline per context slice for every client, with same-QP forwarding.
-     - Pipeline protocol model, bench run ``test=window``
+     - Context protocol model, bench run ``pages`` (a list drained and refilled 60 times)
    * - R14
      - ``has_data`` is lost when an append lands between a grant's read and its clear.
      - high
      - Only the slice pipeline writes ``has_data``, in the order of the operations that compute it, from forwarded state.
-     - Pipeline protocol model, bench run ``test=burst``
+     - Context protocol model, bench run ``pages`` (a message in each of 24 cycles around the grant that empties the QP)
    * - R15
      - Nothing limits grants ahead of egress, so decisions run 2 us ahead and a CNP cannot reach them.
      - high
      - At most 8 granted packets not yet started at egress.
-     - Bench run ``test=cnp`` (assertion on the port)
+     - Bench run ``cnp`` (a CNP on a busy port)
    * - R16
      - Per-page metadata (start bank, last-beat byte count, message boundaries) is stored nowhere.
      - medium
      - Page records hold them.
-     - Bench run ``test=lengths``
+     - Bench run ``segment``
    * - R17
      - One page per packet caps one-beat traffic at a 2 us ACK round trip.
      - medium
      - Pages per message, packets following each other in a page. The specification gives the round trip for full rate by message length.
-     - Bench run ``test=workload`` with its stated ACK delay
+     - Bench run ``workload`` with its stated ACK delay (40 cycles)
    * - S1
      - After power-up or a reset between messages, the first complete message is discarded, because ingress drops beats to the next ``tlast``.
      - high
      - ``dma_tuser[63]`` marks a message's first beat. After reset ingress drops beats only until one with it set.
-     - Bench run ``test=reset``
+     - Bench run ``reset_core``
    * - S2
      - After a timeout rewind, a late ACK fails the test against the rewound send PSN, so a slow QP can retransmit forever.
      - high
      - ACKs and NAKs are bounded by ``max`` (one past the highest PSN sent). An accepted ACK past ``nxt`` moves ``nxt`` up.
-     - Go-back-N protocol model, bench run ``test=window``
+     - Go-back-N protocol model, bench run ``window``
    * - S3
      - One context pipeline per slice halves the rate of back-to-back one-beat packets of one QP, since each needs an append and a grant.
      - medium
      - A packet append that waits beside a grant of the same QP is merged into it.
-     - Bench run ``test=burst``
+     - Bench run ``single_qp``

@@ -99,9 +99,9 @@ Ingress stalls. ``dma_tready`` is low:
 - during a core reset and the initialization after it;
 - when the write buffer of the bank that the next beat goes to is full (two beats). This needs egress to read one bank in at least three cycles out of the last few while ingress writes it, which runs of one-beat packets whose pages share a start bank can cause;
 - when a beat needs a new page and none is free (all 128 pages hold unacknowledged data);
-- when the queue of updates from ingress to the QP's state slice is full (4 entries per slice). This needs many one-beat messages of QPs in one slice (QPs equal modulo 8) while that slice is busy with grants of the same slice.
+- when the queue of updates from ingress to the QP state slices is full (8 entries, shared by all slices). Each message takes a message-start update and one update per packet, and each slice takes one operation a cycle, so runs of one-beat messages of QPs in one slice (QPs equal modulo 8) fill it. A single QP of back-to-back one-beat messages is accepted at about 300 beats per 1,000 cycles.
 
-With ACKs returning in time, beats of any message length are accepted at one per cycle. A message of B beats holds ceil(B/16) pages, each for the round trip from the packet's first grant to its ACK. Full rate therefore holds while that round trip, in cycles, is at most 128 x B / ceil(B/16) - 40:
+With ACKs returning in time, beats are accepted at one per cycle for messages of any length spread over QPs of several slices. A message of B beats holds ceil(B/16) pages, each for the round trip from the packet's first grant to its ACK. Full rate therefore holds while that round trip, in cycles, is at most 128 x B / ceil(B/16) - 40:
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ Each QP keeps four PSNs, all modulo 2^24: ``una`` (the oldest unacknowledged PSN
 
 - ACK with PSN a (cumulative: the receiver has every PSN up to a). Accepted only if 1 <= (a + 1 - una) mod 2^24 <= (max - una) mod 2^24. Then una = a + 1, and the pages whose packets are all below ``una`` are freed. If ``nxt`` was behind the new ``una`` (after a rewind), ``nxt`` moves up to ``una``. Otherwise the ACK is dropped and counted in ``CNT_DROP_EVT``. A duplicate ACK (a + 1 = una) is dropped the same way.
 - NAK with PSN n (the receiver expects n). Accepted only if (n - una) mod 2^24 < (max - una) mod 2^24. Then una = n (the packets before n count as acknowledged) and nxt = n: every packet from n on is sent again, marked ``retry``. Otherwise dropped and counted.
-- Timeout. When a QP has a sent, unacknowledged packet whose last send is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send.
+- Timeout. When a QP has a sent, unacknowledged packet whose last send is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 704 ticks after the last send, because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 320 ticks on a busy slice. ``RTO`` is capped at 64,000 ticks.
 
 Bounding ACKs by ``max`` and not by ``nxt`` means that a late ACK after a rewind is still taken, frees its pages and moves the send pointer on, so a rewound QP cannot repeat its packets forever.
 
@@ -458,7 +458,7 @@ Where requests meet on one resource in one cycle, the outcome is as follows.
      - The read goes first. The write waits in the bank's two-entry write buffer and is written in the next cycle the bank is free. A read of a word still in the write buffer waits until it is written, so it returns the new data.
    * - A QP's state slice (QPs equal modulo 8)
      - grant, message start and packet completion from ingress, ACK, NAK, timeout, configuration
-     - One operation a cycle. A grant is taken first, and a packet completion of the same QP is merged into it. The others wait in order of arrival per client. Every operation sees the result of every operation taken before it, so the order is the order taken.
+     - One operation a cycle. A grant is taken first. The others wait in order of arrival per client, and a configuration access waits for the ingress updates queued before it. Every operation sees the result of every operation taken before it, so the order is the order taken.
    * - A rate engine's state (QPs equal modulo the engine count)
      - CNP, token debit of a grant, token sweep, ``QP_RATE`` write
      - One a cycle: configuration, then CNP, then debit, then sweep. Every operation sees the result of the ones before it.

@@ -96,6 +96,7 @@ module hemstitch_rrs
   cfg_rsp_t    cfg_rsp;
   cfg_global_t cfg_global;
   logic        drop_event;
+  logic        ack_done;
   logic        drop_beat;
 
   rrs_event_rx u_event_rx (
@@ -116,6 +117,7 @@ module hemstitch_rrs
     .cfg_rsp      (cfg_rsp),
     .cfg_global   (cfg_global),
     .drop_event   (drop_event),
+    .ack_done     (ack_done),
     .drop_beat    (drop_beat),
     .now          (now)
   );
@@ -336,6 +338,7 @@ module hemstitch_rrs
     .ack_event     (ack_event),
     .ack_ready     (ack_ready),
     .drop_event    (drop_event),
+    .ack_done      (ack_done),
     .window_op     (window_op),
     .window_take   (window_take),
     .window_result (window_result),

@@ -86,7 +86,7 @@ module rrs_context
   logic [7:0]           slice_init_done;
   position_t [7:0]      c1_position;
   qp_state_t [7:0]      c2_state;
-  grant_update_t        grant_update;
+  qp_state_t            grant_word_q;
   page_append_t [7:0]   append_write;
   logic [7:0]           mtu_answer_valid;
   logic [7:0][2:0]      mtu_answer;
@@ -134,7 +134,7 @@ module rrs_context
       .write_data       (write_data),
       .c1_position      (c1_position[s]),
       .c2_state         (c2_state[s]),
-      .grant_update     (grant_update),
+      .grant_word       (grant_word_q),
       .c2_append        (ingress_c2.op),
       .c2_window        (window_c2),
       .c2_target        (window_target),
@@ -525,6 +525,9 @@ module rrs_context
   end
 
   // GRANT COMPUTATION (C2)
+  // A grant right behind a grant of the same QP takes that grant's result
+  // from grant_word_q, which the slice has not yet forwarded.
+  logic                        chain_q;
   qp_state_t                   state;
   logic                        c2_packet;
   logic                        c2_from_op;
@@ -546,7 +549,15 @@ module rrs_context
   logic [3:0]                  next_beat;
   logic [7:0]                  opcode;
 
-  assign state      = c2_state[grant_c2.qp[2:0]];
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      chain_q <= 1'b0;
+    end else begin
+      chain_q <= grant_c1.valid && grant_c2.valid && grant_c1.qp == grant_c2.qp;
+    end
+  end
+
+  assign state      = chain_q ? grant_word_q : c2_state[grant_c2.qp[2:0]];
   assign c2_packet  = grant_c2.merged && ingress_c2.op.kind == APPEND_PACKET;
   assign c2_from_op = state.pos_state == POS_NONE && c2_packet;
   assign ready_now  = state.ready + offset_t'(c2_packet);
@@ -602,27 +613,37 @@ module rrs_context
     end
   end
 
+  qp_state_t grant_word;
+
   always_comb begin
+    grant_word = state;
+    if (c2_packet) begin
+      grant_word.ready      = ready_now;
+      grant_word.tail       = ingress_c2.op.end_page;
+      grant_word.tail_valid = 1'b1;
+      grant_word.msg_done   = ingress_c2.op.last;
+    end
+    grant_word.pos_page  = held_page;
+    grant_word.pos_beat  = held_beat;
+    grant_word.pos_state = held_state;
     if (granted) begin
-      grant_update.nxt       = nxt_next;
-      grant_update.max       = state.nxt == state.max ? nxt_next : state.max;
-      grant_update.timer     = now[15:7];
-      grant_update.deficit   = deficit_next;
-      grant_update.stamp     = grant_c2.round;
-      grant_update.stale     = 1'b0;
-      grant_update.pos_page  = next_page;
-      grant_update.pos_beat  = next_beat;
-      grant_update.pos_state = next_state;
+      grant_word.nxt       = nxt_next;
+      grant_word.max       = state.nxt == state.max ? nxt_next : state.max;
+      grant_word.timer     = now[15:7];
+      grant_word.deficit   = deficit_next;
+      grant_word.stamp     = grant_c2.round;
+      grant_word.stale     = 1'b0;
+      grant_word.pos_page  = next_page;
+      grant_word.pos_beat  = next_beat;
+      grant_word.pos_state = next_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      grant_word_q <= '0;
     end else begin
-      grant_update.nxt       = state.nxt;
-      grant_update.max       = state.max;
-      grant_update.timer     = state.timer;
-      grant_update.deficit   = state.deficit;
-      grant_update.stamp     = state.stamp;
-      grant_update.stale     = state.stale;
-      grant_update.pos_page  = held_page;
-      grant_update.pos_beat  = held_beat;
-      grant_update.pos_state = held_state;
+      grant_word_q <= grant_word;
     end
   end
 

@@ -23,7 +23,7 @@ module rrs_context_slice
 
   output position_t          c1_position,
   output qp_state_t          c2_state,
-  input  grant_update_t      grant_update,
+  input  qp_state_t          grant_word,   // registered next state of the grant in W
 
   input  append_op_t         c2_append,
   input  window_op_t         c2_window,
@@ -77,6 +77,7 @@ module rrs_context_slice
   qp_state_t c1_word;
   qp_state_t c2_word;
   qp_state_t w_word;
+  qp_state_t w_result;
   qp_state_t landed_word;
 
   address_t   init_count;
@@ -135,9 +136,13 @@ module rrs_context_slice
   qp_state_t c2_forward;
   qp_state_t next_state;
 
-  assign d_forward  = d_q.hit ? w_word : (d_q.hit_landed ? landed_word : qp_state_t'(read_data));
-  assign c1_forward = c1_q.hit ? w_word : c1_word;
-  assign c2_forward = c2_q.hit ? w_word : c2_word;
+  // A grant's result is built and registered by the grant computation, and is
+  // taken here in W, so no path runs from that computation back into C2.
+  assign w_result = w_q.kind == SLICE_GRANT ? grant_word : w_word;
+
+  assign d_forward  = d_q.hit ? w_result : (d_q.hit_landed ? landed_word : qp_state_t'(read_data));
+  assign c1_forward = c1_q.hit ? w_result : c1_word;
+  assign c2_forward = c2_q.hit ? w_result : c2_word;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -173,18 +178,21 @@ module rrs_context_slice
     c1_word     <= d_forward;
     c2_word     <= c1_forward;
     w_word      <= init_done ? next_state : RESET_STATE;
-    landed_word <= w_word;
+    landed_word <= w_result;
   end
 
   assign write_enable  = w_q.valid;
   assign write_address = w_q.address;
-  assign write_data    = w_word;
+  assign write_data    = w_result;
 
   assign c1_position.state        = c1_forward.pos_state;
   assign c1_position.page         = c1_forward.pos_page;
   assign c1_position.beat         = c1_forward.pos_beat;
   assign c1_position.behind_grant = c1_q.valid && c2_q.valid && c2_q.kind == SLICE_GRANT && c1_q.address == c2_q.address;
-  assign c2_state                = c2_forward;
+
+  // The grant computation takes a grant ahead of the same QP from its own
+  // register, so the state it reads leaves out grant_word.
+  assign c2_state = c2_q.hit ? w_word : c2_word;
 
   // INGRESS OPERATIONS
   qp_t       c2_qp;
@@ -253,8 +261,9 @@ module rrs_context_slice
   always_comb begin
     after_window  = c2_forward;
     window_result = '0;
-    window_result.valid    = window_here;
-    window_result.query.qp = c2_qp;
+    window_result.valid      = window_here;
+    window_result.from_event = c2_window.kind == WINDOW_ACK || c2_window.kind == WINDOW_NAK;
+    window_result.query.qp   = c2_qp;
 
     unique case (c2_window.kind)
       WINDOW_ACK: begin
@@ -427,18 +436,6 @@ module rrs_context_slice
   // WRITE-BACK
   always_comb begin
     unique case (c2_q.kind)
-      SLICE_GRANT: begin
-        next_state           = after_ingress;
-        next_state.nxt       = grant_update.nxt;
-        next_state.max       = grant_update.max;
-        next_state.timer     = grant_update.timer;
-        next_state.deficit   = grant_update.deficit;
-        next_state.stamp     = grant_update.stamp;
-        next_state.stale     = grant_update.stale;
-        next_state.pos_page  = grant_update.pos_page;
-        next_state.pos_beat  = grant_update.pos_beat;
-        next_state.pos_state = grant_update.pos_state;
-      end
       SLICE_INGRESS: next_state = after_ingress;
       SLICE_WINDOW:  next_state = after_window;
       SLICE_CONFIG:  next_state = after_config;
@@ -451,9 +448,9 @@ module rrs_context_slice
     if (!rst_core_n) begin
       has_data_update <= '0;
     end else begin
-      has_data_update.valid <= c2_q.valid && c2_q.kind != SLICE_SWEEP;
-      has_data_update.qp    <= c2_qp;
-      has_data_update.value <= next_state.pos_state == POS_VALID;
+      has_data_update.valid <= w_q.valid && w_q.kind != SLICE_SWEEP && w_q.kind != SLICE_IDLE;
+      has_data_update.qp    <= {w_q.address, SLICE_INDEX};
+      has_data_update.value <= w_result.pos_state == POS_VALID;
     end
   end
 

@@ -27,6 +27,7 @@ module rrs_event_rx
   output cfg_global_t cfg_global,
 
   input  logic        drop_event,
+  input  logic        ack_done,
   input  logic        drop_beat,
   input  logic [31:0] now
 );
@@ -136,7 +137,14 @@ module rrs_event_rx
   // QP_NEXT is read-only, so a write to it is refused here and never reaches its owner.
   assign head_outside = (head_q.address <= REG_QP_NEXT) & !(head_write & head_q.address == REG_QP_NEXT);
 
-  assign pop = head_valid & !(head_ack & ack_valid_q & !ack_ready);
+  // A configuration access waits until every ACK and NAK handed to the window has its
+  // verdict in the drop counter and the QP state, so a read never overtakes an earlier event.
+  logic       acks_open;
+  logic [3:0] acks_open_q;             // handed over and not yet done
+  logic       ack_done_q;
+
+  assign acks_open = ack_valid_q | acks_open_q != 4'd0;
+  assign pop       = head_valid & !(head_ack & ack_valid_q & !ack_ready) & !(head_config & acks_open);
 
   // ACK AND NAK
   ack_event_t ack_event_q;
@@ -161,6 +169,18 @@ module rrs_event_rx
 
   assign ack_valid = ack_valid_q;
   assign ack_event = ack_event_q;
+
+  // The done pulse is registered here like drop_event, so the count closes in the
+  // cycle after the drop counter has taken the verdict.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      ack_done_q  <= 1'b0;
+      acks_open_q <= '0;
+    end else begin
+      ack_done_q  <= ack_done;
+      acks_open_q <= acks_open_q + 4'(ack_valid_q & ack_ready) - 4'(ack_done_q);
+    end
+  end
 
   // CNP
   logic cnp_valid_q;

@@ -64,19 +64,6 @@ package rrs_queue_pkg;
     logic       behind_grant;            // a grant of the same QP is one stage ahead
   } position_t;
 
-  // Fields of the QP state that a grant writes.
-  typedef struct packed {
-    offset_t                     nxt;
-    offset_t                     max;
-    logic [TIMER_W-1:0]          timer;
-    logic signed [DEFICIT_W-1:0] deficit;
-    logic [ROUND_W-1:0]          stamp;
-    logic                        stale;
-    page_t                       pos_page;
-    logic [3:0]                  pos_beat;
-    pos_state_t                  pos_state;
-  } grant_update_t;
-
   typedef struct packed {
     logic        valid;
     logic        write;
@@ -153,6 +140,7 @@ package rrs_queue_pkg;
   typedef struct packed {
     logic        valid;
     logic        drop;                   // ACK or NAK outside the window
+    logic        from_event;             // the operation was an ACK or NAK
     page_query_t query;
   } window_result_t;
 

@@ -11,6 +11,7 @@ module rrs_window
   input  ack_event_t          ack_event,
   output logic                ack_ready,
   output logic                drop_event,
+  output logic                ack_done,
 
   // context
   output window_op_t          window_op,
@@ -259,9 +260,11 @@ module rrs_window
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       drop_event <= 1'b0;
+      ack_done   <= 1'b0;
       page_query <= '0;
     end else begin
       drop_event <= window_result.valid && window_result.drop;
+      ack_done   <= window_result.valid && window_result.from_event;
       page_query <= window_result.query;
     end
   end

@@ -14,8 +14,9 @@ package rrs_tb_pkg;
 
   // BENCH TOLERANCES
   // A resend is taken from TIMEOUT_EARLY ticks before to TIMEOUT_LATE ticks after RTO, counted
-  // from the last send seen at the port, which trails its grant by the egress queue.
-  localparam int TIMEOUT_LATE  = 48;
+  // from the last send seen at the port, which trails its grant by the egress queue. The late
+  // bound is the specification's timeout precision.
+  localparam int TIMEOUT_LATE  = 704;
   localparam int TIMEOUT_EARLY = 24;
 
   // EVENT TYPES
