@@ -27,7 +27,7 @@ read_sdc -read_dir /opt/signoff $sdc_func
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # BUILD
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt
