@@ -1,19 +1,29 @@
 include tools/tools.mk
 
-DESIGN     := hemstitch_rrs
-BUILD_DIR  ?= build/$(DESIGN)
-THREADS    ?= 8
-N_ENGINES  ?= 8
-PACKAGES   := rtl/rrs_pkg.sv $(filter-out rtl/rrs_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
-RTL_FILES  ?= $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+DESIGN      := hemstitch_rrs
+BUILD_DIR   ?= build/$(DESIGN)
+THREADS     ?= 8
+N_ENGINES   ?= 2
 export BUILD_DIR THREADS
 
-SETUP      := flow/$(DESIGN)/setup.tcl flow/constraints/scan_chains.tcl
-SDC        := flow/constraints/func.sdc flow/constraints/shift.sdc
-FLOW_LIB   := flow/lib/stage.tcl flow/lib/scan.tcl
-LOGS       := $(BUILD_DIR)/logs
+design_field = $(shell python3 -c "import json; value = json.load(open('design.json'))$(1); print(value if isinstance(value, str) else ' '.join(value))")
+ifndef RTL_FILES
+RTL_FILES   := $(call design_field,['files'])
+endif
+BENCH_TOP   := $(call design_field,['bench']['top'])
+BENCH_FILES := $(call design_field,['bench']['files'])
+CLOCK_PORTS := $(shell python3 -c "import json; print(' '.join(clock['port'] for clock in json.load(open('design.json'))['clocks']))")
+MODELS      := $(sort $(wildcard models/*.sv))
+SLOW_LIBS   := $(shell echo 'source flow/$(DESIGN)/setup.tcl; puts [corner_libs ss]' | tclsh)
 
-.PHONY: all synth floorplan place cts route finish picture check early lint model clean FORCE
+SETUP       := flow/$(DESIGN)/setup.tcl flow/constraints/scan_chains.tcl
+SDC         := flow/constraints/func.sdc flow/constraints/shift.sdc
+FLOW_LIB    := flow/lib/stage.tcl flow/lib/scan.tcl
+LOGS        := $(BUILD_DIR)/logs
+BENCH_DIR   := build/bench_make
+
+.PHONY: all synth floorplan place cts route finish picture check early equiv equiv-place lint bench \
+	fourstate rtl-signoff ci model clean FORCE
 all: place picture check
 
 # SYNTHESIS
@@ -23,6 +33,7 @@ $(BUILD_DIR)/synth.inputs: FORCE
 		-- N_ENGINES=$(N_ENGINES) '$(SYNTH_VERSION)'
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	@mkdir -p $(LOGS)
+	@scripts/source_state > $(BUILD_DIR)/synth.source
 	$(call run_synth,$(DESIGN),$(RTL_FILES),N_ENGINES=$(N_ENGINES),$(BUILD_DIR),$(LOGS)/synth.log)
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
@@ -40,6 +51,7 @@ $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/floorplan.odb FORCE
 		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
 	$(call run_pnr,flow/$(DESIGN)/place.tcl,$(LOGS)/place.log,$(THREADS))
+	@scripts/record_run $(BUILD_DIR) place N_ENGINES=$(N_ENGINES)
 
 # LATER STAGES
 # Clock tree (flow/$(DESIGN)/clock.tcl), routing and finishing come next; their targets stop here until then.
@@ -59,12 +71,53 @@ check: $(BUILD_DIR)/place.odb
 early: $(BUILD_DIR)/place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
 
-# The kit's memory and clock-gate models stand in for cells that synthesis takes from Liberty.
-KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.sv \
-	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# EQUIVALENCE
+# The synthesized netlist, and the placed one with its scan chains, repairs and taps, each against the RTL.
+EQUIV_NETLIST ?= $(BUILD_DIR)/synth.v
+equiv: $(BUILD_DIR)/synth.v
+	@mkdir -p $(LOGS)
+	$(call run_equiv,$(EQUIV_NETLIST),$(BUILD_DIR)/equiv,$(LOGS)/equiv.log); status=$$?; \
+		tail -n 1 $(LOGS)/equiv.log; exit $$status
+
+equiv-place: $(BUILD_DIR)/place.odb
+	$(call run_equiv,$(BUILD_DIR)/place.v,$(BUILD_DIR)/equiv_place,$(LOGS)/equiv_place.log); status=$$?; \
+		tail -n 1 $(LOGS)/equiv_place.log; exit $$status
+
+# LINT
 lint:
-	$(LINTER) --lint-only -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(DESIGN) $(RTL_FILES) \
-		$(wildcard models/*.sv) $(addprefix -v ,$(KIT_MODELS))
+	$(call run_lint,$(DESIGN),$(RTL_FILES) $(MODELS))
+
+# TESTBENCH
+bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	scripts/run_bench $(BENCH_DIR)/logs -- $<
+
+$(BENCH_DIR)/obj/$(BENCH_TOP): design.json $(RTL_FILES) $(MODELS) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	$(call run_bench_build,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES),$(BENCH_DIR)/obj,$(BENCH_DIR)/build.log)
+
+fourstate:
+	scripts/run_bench --only test=config --timeout 1800 $(BENCH_DIR)/fourstate -- \
+		$(call fourstate_command,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES))
+
+rtl-signoff:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+
+# CONTINUOUS INTEGRATION
+# Every step runs whatever the ones before it gave, so one run shows every failure.
+CI_STEPS := lint rtl-signoff synth floorplan place check early equiv equiv-place
+ci:
+	@mkdir -p $(LOGS)/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(LOGS)/ci/$$step.log 2>&1; then \
+			verdict=PASS; passed=$$((passed + 1)); \
+		else \
+			verdict=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		echo "$$verdict $$step ($$(($$(date +%s) - start)) s, $(LOGS)/ci/$$step.log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 model:
 	$(MAKE) -C model

@@ -3,10 +3,12 @@ source flow/lib/stage.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/$stage.def"}]
 
+# Every Vt of the kit is read, so that a layout with cells the flow does not choose is still judged.
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lef [concat [lmap vt {L R SL} { cell_lef $vt }] $macro_lefs] { read_lef $lef }
 read_def $def
 set block [ord::get_db_block]
+source flow/constraints/scan_chains.tcl
 
 set failures 0
 set passes 0
@@ -34,6 +36,18 @@ verdict utilization [expr {abs($percent - 100 * $utilization) <= 4.0}] \
 set ratio [expr {($core_urx - $core_llx) / ($core_ury - $core_lly)}]
 verdict outline [expr {abs($ratio - $aspect) <= 0.5}] [format "core %.1f x %.1f um, %.2f:1" \
     [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}] $ratio]
+
+# THRESHOLD VOLTAGES
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set percent [expr {100.0 * $slvt / max($cells, 1)}]
+verdict slvt_share [expr {$percent <= $slvt_max_pct}] [format "%d of %d cells SLVT (%.1f%%, at most %.0f%%)" $slvt $cells $percent $slvt_max_pct]
 
 # MACROS
 set payload [instances_by_name $payload_master {u_bank_gen\[(\d+)\]\.u_bank\.u_sram_(lo|hi)\.u_macro}]
@@ -81,6 +95,27 @@ dict for {key inst} $context {
 set free [expr {$west_edge - $east_edge}]
 if {$free < $middle_min} { lappend bad [format "%.1f um between the halves" $free] }
 verdict register_file_groups [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad ", "] : [format "south band, slices 0 to 3 west, 4 to 7 east, %.1f um free in the middle" $free]}]
+
+# PICK CLUSTER
+set bad {}
+set region [$block findRegion pick_cluster]
+if {$region eq "NULL" || ![llength [$region getBoundaries]]} {
+    lappend bad "no pick_cluster region"
+} else {
+    lassign [box_um [lindex [$region getBoundaries] 0]] rllx rlly rurx rury
+    if {$rlly > $core_lly + 0.001 || ($rllx + $rurx) / 2 < $east_edge || ($rllx + $rurx) / 2 > $west_edge} {
+        lappend bad [format "region %.1f..%.1f um not in the middle of the south band" $rllx $rurx]
+    }
+    set outside 0
+    foreach inst [$block getInsts] {
+        if {![string match u_drr.* [name_of $inst]]} continue
+        lassign [box_um [$inst getBBox]] llx lly urx ury
+        if {$llx < $rllx - 0.001 || $lly < $rlly - 0.001 || $urx > $rurx + 0.001 || $ury > $rury + 0.001} { incr outside }
+    }
+    if {$outside} { lappend bad "$outside u_drr registers outside the region" }
+}
+verdict pick_cluster [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad ", "] : \
+    [format "every u_drr register inside %.1f x %.1f um at x = %.1f um" [expr {$rurx - $rllx}] [expr {$rury - $rlly}] $rllx]}]
 
 # KEEP-OUTS
 set bad {}

@@ -18,6 +18,7 @@ sdc = ["flow/constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -114,6 +114,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# PICK CLUSTER
+# The map flops, the pick tree and the pointer form one loop, so they are fenced into the middle of the south
+# band between the register-file halves. The fence takes the u_drr registers and every cell in their fan-in
+# that belongs to no other unit, and is sized for the plan's 70% local density.
+set drr_registers [get_cells u_drr.*]
+set drr_cells {}
+set drr_area 0.0
+foreach cell [get_fanin -to [get_pins -of_objects $drr_registers -filter "direction == input"] -only_cells] {
+    set name [get_full_name $cell]
+    if {[regexp {^u_} $name] && ![string match u_drr.* $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lappend drr_cells $inst
+    set drr_area [expr {$drr_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+}
+set cluster_height $south_band
+set cluster_width [snap [expr {$drr_area / ($pick_density * $cluster_height)}] $site_width up]
+if {$cluster_width > $middle - 2 * $min_channel} {
+    error [format "floorplan: the pick cluster needs %.1f um, the middle holds %.1f um" $cluster_width $middle]
+}
+set cluster_llx [snap [expr {($core_llx + $core_urx - $cluster_width) / 2}] $site_width]
+set cluster [odb::dbRegion_create $block pick_cluster]
+odb::dbBox_create $cluster [dbu $cluster_llx] [dbu $core_lly] [dbu [expr {$cluster_llx + $cluster_width}]] [dbu [expr {$core_lly + $cluster_height}]]
+set cluster_group [odb::dbGroup_create $cluster pick_cluster]
+foreach inst $drr_cells { $cluster_group addInst $inst }
+puts [format "floorplan: pick cluster of %d cells, %.0f um2, in %.1f x %.1f um at x = %.1f um" \
+    [llength $drr_cells] $drr_area $cluster_width $cluster_height $cluster_llx]
+
 # ROWS AND TAPS
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row

@@ -7,6 +7,7 @@ set start [clock seconds]
 
 read_stage floorplan
 read_timing ss $sdc_func
+source flow/constraints/scan_chains.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # The scan enable is left free in the flow, so that its tree and the shift paths are repaired as well.
 unset_case_analysis [get_ports scan_en]
@@ -25,11 +26,19 @@ global_placement -density $density
 stitch_scan_chains $build_dir/scan_chains.txt
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -skip_initial_place -density $density
+# More nets than the default tenth get weights, and heavier ones, because the failing paths cross the strip
+# between units rather than sitting in one cone.
+global_placement -timing_driven -skip_initial_place -density $density \
+    -timing_driven_nets_percentage 30 -timing_driven_net_weight_max 10
 estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
+detailed_placement
+
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement
@@ -39,9 +48,12 @@ estimate_parasitics -placement
 set summary [placement_summary]
 dict set summary setup_wns_ps [format %.1f [worst_slack -max]]
 dict set summary setup_tns_ps [format %.0f [total_negative_slack -max]]
+dict set summary hold_wns_ps [format %.1f [worst_slack -min]]
+dict set summary pick_loop_ps [format %.1f [pick_loop_slack]]
 dict set summary runtime_s [expr {[clock seconds] - $start}]
 write_summary $build_dir/place_summary.txt $summary
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place_electrical.txt
+report_unit_paths $build_dir/place_units.txt
 
 save_stage place

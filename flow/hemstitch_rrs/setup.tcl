@@ -12,7 +12,8 @@ set row_height 0.270
 set site_width 0.054
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [lmap vt $vt_tags { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+proc cell_lef {vt} { return $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+set cell_lefs [lmap vt $vt_tags { cell_lef $vt }]
 set payload_master fakeram7_256x256
 set regfile_master fakeregfile_128x64
 set macro_lefs [list $platform_dir/lef/$payload_master.lef $platform_dir/lef/$regfile_master.lef]
@@ -41,6 +42,7 @@ set tie_high TIEHIx1_ASAP7_75t_R
 set tie_low TIELOx1_ASAP7_75t_R
 set tap_master TAPCELL_ASAP7_75t_R
 set port_driver BUFx2_ASAP7_75t_R
+set slvt_max_pct 15.0                            ;# leaves the B0 swaps room below the specification's 25%
 
 # CONSTRAINTS
 set sdc_func flow/constraints/func.sdc
@@ -55,6 +57,7 @@ set payload_channel 20.0                         ;# shared pin channel of a bank
 set north_band_min 25.0
 set west_end_min 30.0
 set middle_min 170.0                             ;# free span between the register-file halves
+set pick_density 0.70                            ;# local density of the fenced pick cluster
 
 # ROUTING
 set signal_layers M2-M7
@@ -62,7 +65,6 @@ set clock_layers M4-M7
 set top_signal_layer M7
 
 # SCAN
-source flow/constraints/scan_chains.tcl
 set scan_max_chain 1500
 set scan_excluded {u_reset_sync_core.* u_reset_sync_timer.*}
 set scan_never_last {u_timer.u_sync.*}

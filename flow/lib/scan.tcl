@@ -83,33 +83,21 @@ proc clock_port {iterm} {
 }
 
 # STITCH
-# Each domain's flops are cut into vertical strips of equal count, one chain a strip, west to east, and each strip
-# is walked in serpentine bands from south to north.
-proc order_chains {flops count band} {
-    set sorted [lsort -real -index 1 $flops]
+# Each domain's flops are cut into horizontal bands of equal count, one chain a band, south to north. A chain
+# runs east through the lower half of its band and back west through the upper half, so both of its ends lie
+# at the west edge beside the scan ports, which are timed in the functional mode too.
+proc order_chains {flops count} {
+    set sorted [lsort -real -index 2 $flops]
     set chains {}
     set total [llength $sorted]
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        set strip [lrange $sorted $first $last]
-        set ordered {}
-        foreach entry $strip {
-            lassign $entry inst x y
-            lappend ordered [list $inst $x $y [expr {int($y / $band)}]]
-        }
-        set walk {}
-        foreach entry [lsort -integer -index 3 [lsort -real -index 1 $ordered]] {
-            lassign $entry inst x y row
-            dict lappend walk $row [list $inst $x]
-        }
-        set chain_order {}
-        dict for {row members} $walk {
-            set members [lsort -real -index 1 $members]
-            if {$row % 2} { set members [lreverse $members] }
-            foreach member $members { lappend chain_order [lindex $member 0] }
-        }
-        lappend chains $chain_order
+        set band [lrange $sorted $first $last]
+        set middle [expr {[llength $band] / 2}]
+        set outward [lsort -real -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+        set homeward [lsort -decreasing -real -index 1 [lrange $band $middle end]]
+        lappend chains [lmap entry [concat $outward $homeward] { lindex $entry 0 }]
     }
     return $chains
 }
@@ -136,7 +124,7 @@ proc stitch_scan_chains {report} {
     set out [open $report w]
     dict for {port chains} $plan {
         if {![dict exists $domains $port]} { error "scan: no flops clocked from $port" }
-        set orders [order_chains [dict get $domains $port] [llength $chains] 10.0]
+        set orders [order_chains [dict get $domains $port] [llength $chains]]
         foreach chain $chains order $orders {
             # An over-long chain is stitched all the same and left to the floorplan check to fail.
             if {[llength $order] > $::scan_max_chain} { puts "scan: warning, chain $chain holds [llength $order] flops" }
