@@ -51,7 +51,7 @@ Units
      - ACK and NAK checks, timeout sweep over the page records, rewinds
    * - ``u_drr``
      - ``rrs_drr``
-     - Eligibility map (five bits per QP), one-cycle pick, pointer, rounds, grant-ahead count
+     - Eligibility map (four bits per QP), one-cycle pick, pointer, rounds, grant-ahead count
    * - ``u_engine_gen[e].u_engine``
      - ``rrs_rate_engine``
      - DCQCN and token state of QPs with qp mod ``N_ENGINES`` = e, in 16/``N_ENGINES`` macros (``u_state_gen[k].u_sram``)
@@ -59,21 +59,21 @@ Units
 Data path
 ---------
 
-Ingress takes one beat a cycle. At a message's first beat it takes the offered free page, picks the page's start bank from a rotating counter and sends ``APPEND_MSG_START`` to the QP's context slice, which answers with the QP's MTU. Beat b of a page whose start bank is s goes to bank (s + b) mod 8 at word 2p + b/8. When a page fills, ingress closes it and links the next one. When a packet's last beat has been written into its bank's write buffer and the MTU is known, ingress sends ``APPEND_PACKET`` with the packet's geometry. The context slice gives it the QP's next PSN and advances ``ready``.
+Ingress takes one beat a cycle. At a message's first beat it takes the offered free page, picks the page's start bank from a rotating counter and sends ``APPEND_MSG_START`` to the QP's context slice, which answers with the QP's MTU. Every operation from ingress to the slices passes through one shared queue of eight entries, which keeps the MTU answers in order. Beat b of a page whose start bank is s goes to bank (s + b) mod 8 at word 2p + b/8. When a page fills, ingress closes it and links the next one. When a packet's last beat has been written into its bank's write buffer and the MTU is known, ingress sends ``APPEND_PACKET`` with the packet's geometry. The context slice gives it the QP's next PSN and advances ``ready``.
 
 Egress takes packet descriptors from the grant pipeline, reads one beat a cycle, follows page links through the page manager's read port, and counts a packet as started when its first beat is read. A read whose word is still in the bank's write buffer waits a cycle, so a packet's data is always the written data. When a packet's last beat has been read, egress unlocks its first page.
 
 State slices
 ------------
 
-Each context slice is one read-modify-write pipeline over its two macros, taking one operation a cycle: grant, ``APPEND_MSG_START``, ``APPEND_PACKET``, ACK, NAK, timeout rewind, configuration and initialization. A grant is taken first, and a packet append of the same QP that waits at the same time is merged into it. The pipeline compares each operation's QP with every operation whose write-back has not landed and forwards the newest state. The slice is the only writer of its QPs' ``has_data`` map bits and of their credit clears, so a set and a clear of ``has_data`` are applied in the order of the operations that computed them.
+Each context slice is one read-modify-write pipeline over its two macros, taking one operation a cycle: grant, ``APPEND_MSG_START``, ``APPEND_PACKET``, ACK, NAK, timeout rewind, configuration and initialization. A grant is taken first. The pipeline compares each operation's QP with every operation whose write-back has not landed and forwards the newest state. The slice is the only writer of its QPs' ``has_data`` map bits and of their credit clears, so a set and a clear of ``has_data`` are applied in the order of the operations that computed them.
 
 The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
 
 Scheduling
 ----------
 
-The eligibility map holds ``has_data``, ``token_ok``, ``credit``, ``enabled`` and ``hold`` for every QP in flops. Every update reaches the map through a register, so the loop inside one cycle is the map, the picker and the pointer. The picker finds the first eligible QP at or after the pointer over all 1,024 bits with a two-level 32 x 32 priority tree, registers it as the grant and moves the pointer past it.
+The eligibility map holds ``has_data``, ``rate_ok``, ``credit`` and ``enabled`` for every QP in flops. ``rate_ok`` is the engine's ``token_ok`` and the absence of a CNP in flight in one bit: a CNP clears it, and the engine's update sets it again only when no later CNP of that QP is in the engine, while the map ignores engine updates of a QP for four cycles after each CNP, which covers the CNPs still in the two register hops. Every update reaches the map through a register, so the loop inside one cycle is the map, the picker and the pointer. The picker finds the first eligible QP at or after the pointer over all 1,024 bits with a two-level 32 x 32 priority tree, registers it as the grant and moves the pointer past it.
 
 Latencies
 ---------
@@ -85,17 +85,23 @@ Latencies
      - To
      - Cycles
    * - grant (pick registered)
+     - descriptor at egress (slice stages R, D, C1, C2)
+     - 5
+   * - grant (pick registered)
      - first beat on ``tx_tdata``, egress idle
      - ``GRANT_TO_BEAT`` = 9
    * - CNP accepted at ``rx_evt``
      - ``hold`` set in the map
      - 2
    * - CNP accepted
-     - engine read port
+     - engine input, after two register hops
      - 4
    * - CNP accepted
-     - ``token_ok`` and hold release in the map
+     - engine update registered (second compute stage)
+     - 8
+   * - CNP accepted
+     - ``rate_ok`` in the map, after one hop
      - 10
    * - CNP accepted
      - first grant of that QP
-     - at most 12
+     - 11, at most 12 when the CNP's QP is in the engine's pipeline

@@ -1,0 +1,124 @@
+Implementation plan
+===================
+
+hemstitch_rrs is the read-response scheduler of one 400 GbE port, built flat in ASAP7 at 1.0 GHz (A0) and brought to 1.05 GHz (B0) by a timing ECO on the routed A0 database. Its behaviour at the ports is in the interface specification, and its units and latencies in the microarchitecture note. This note gives the clocks, modes, budgets, floorplan, power grid and scan, with the sizes and margins derived.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk``
+     - 1.000 ns (A0), 0.952 ns (B0)
+     - port at the middle of the north edge
+     - everything but one flop
+   * - ``timer_clk``
+     - 6.400 ns, asynchronous to ``clk``
+     - port on the west edge
+     - the toggle flop ``u_timer.toggle_q``
+
+No clock is divided or muxed. Clock gates (``rrs_clock_gate``, the kit's ICG cell) gate the payload banks' write buffers and read registers and the rate engines' pipelines. Their test enable is ``scan_en``, and the synchronized reset is ORed into every enable, so gated flops see clock edges during reset.
+
+The only crossing is the timer toggle, which enters ``clk`` through the two-flop synchronizer ``u_timer.u_sync`` and an edge detector. Each level of the toggle lasts 6.4 ns, which is six core cycles at B0, so no edge is lost. Time is counted in the core domain, so a timer reset or a stopped ``timer_clk`` only pauses it. Nothing crosses from ``clk`` to ``timer_clk``.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain (``u_reset_sync_core``, ``u_reset_sync_timer``). Core logic has a synchronous reset from the synchronizer, because the kit's scan flops have no asynchronous reset. Each minimum reset length is the synchronizer's two stages plus two cycles of the domain's clock, so 4 cycles of each clock.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``clk``
+     - ``timer_clk``
+     - Constraints
+   * - ``func``
+     - 0
+     - 1.000 ns
+     - 6.400 ns
+     - ``flow/constraints/func.sdc``
+   * - ``shift``
+     - 1
+     - 10 ns
+     - 10 ns
+     - ``flow/constraints/shift.sdc``
+
+Both modes are timed at the slow corner (SS, 0.63 V, 100 C, maximum RC) and the fast corner (FF, minimum RC), with 5% derates early and late on cells and nets, and 10% on the two macros, whose views are typical only. Every figure that rests on a macro view is therefore an estimate.
+
+Timing budget
+-------------
+
+At 1,000 ps the setup uncertainty is 30 ps, so 970 ps remain for clock-to-output, logic, wire and setup. With a flop's clock-to-output of about 50 ps and setup of about 25 ps, both derated by 5%, about 890 ps are left for logic and wire on a register-to-register path. A register-file read takes 218 ps at the typical corner, 240 ps with the 10% derate, which leaves about 700 ps to the next flop.
+
+Port budgets count from the mean clock arrival at the registers. North and south ports get 40% of the period outside the block, so 600 ps inside, and west ports get 50%, so 500 ps inside. Every output is driven from a register and every ready is a register behind a skid buffer, so only a flop's clock-to-output and the wire to the pin sit in each port path.
+
+The one-cycle pick is the critical loop: 5,120 map flops, a two-level 32 x 32 priority tree and the pointer. It is budgeted at 550 ps of logic, which leaves 100 to 145 ps at the slow corner for its 160 um of wire. At B0 the register-to-register budget falls to 952 - 30 = 922 ps before clock-to-output and setup, about 750 ps of logic and wire, so the loop must be placed compactly from A0 on. A0 uses LVT and RVT cells with no SLVT, so that the ECO can still swap the loop's cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - Payload, 8 banks x 2
+     - ``fakeram7_256x256``
+     - 16
+     - 33.25 x 84.0
+     - 44,688
+   * - QP context, 8 slices x 2
+     - ``fakeregfile_128x64``
+     - 16
+     - 8.36 x 33.6
+     - 4,494
+   * - Rate state
+     - ``fakeregfile_128x64``
+     - 16
+     - 8.36 x 33.6
+     - 4,494
+
+The macros take 53,677 um2. The register file's ``wmask_in`` is tied high, since every write is a whole word.
+
+Size and engine count
+---------------------
+
+The engine count ``N_ENGINES`` is the design's sizing parameter, in {2, 4, 8}, planned at 8. It is set to the value whose placed cell count comes nearest the planned 85,000. The first synthesis gave about 180,000 cells at 8 engines (47,000 of them flops) and about 154,000 at 2, so every value in the range is far above the plan (run r01). ``N_ENGINES`` is therefore 2. After the map and egress were made smaller, synthesis gives 131,964 cells with 39,352 flops, and placement 165,219 cells (run r04). The remaining excess is listed as open, with its cause by unit, in the run records.
+
+With two engines each engine owns 512 QPs and sweeps them in 512 cycles (80 ticks), and each owns eight register files.
+
+Floorplan
+---------
+
+The outline is a 5:1 strip with the host DMA engine on the north long edge and the transmit pipeline on the south one. Its area is set so that cells, taps and macros fill 62% of the core at the first placement. The floorplan script computes it from the synthesized netlist with every flop already counted as its scan twin, then snaps the core height to the row pitch (0.27 um) and the width to the site (0.054 um). The core must also hold the register files (33.6 um), the payload row (84 um) and a north band of at least 25 um, and eight payload banks (8 x 86.5 um) with a west end of at least 30 um. For the netlist of run r04 this gives a core of 790.3 x 158.5 um (4.99:1), 62.0% full at the floorplan and 64.3% after placement.
+
+- Payload row: banks 0 to 7 from west to east, flush with the east edge, directly above the register files. Each bank is a mirrored pair (``u_sram_lo`` MY, ``u_sram_hi`` R0) about a 20 um channel that holds its write buffer and read register, so the macros' M4 pins face the channel. Neighbouring banks meet back to back, which closes the channels between them.
+- South band: the 32 register files in eight groups of four, each group two mirrored pairs about a pin channel. Group g holds context slice g and a quarter of one engine's state (engine 0 in groups 0 to 3, engine 1 in groups 4 to 7). Groups 0 to 3 sit at the west end and 4 to 7 at the east end, which leaves at least 170 um in the middle for the pick cluster, the grant pipeline and egress, next to the ``tx_*`` pins.
+- North band: ingress registers and steering along the ``dma_*`` pins. The write bus reaches the banks over the macros on the upper layers.
+- West end: event decode, configuration, replies and the timer, next to the ``rx_*``, ``timer_*`` and ``scan_*`` pins.
+- Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle of the south band at 70% density. Its cells cover 3,293 um2, and the band is 33.75 um tall, so the fence is 3,293 / (0.70 x 33.75), about 139 um wide (141 um after snapping). This keeps the pick loop's wire near the 160 um of the budget.
+- Every macro has a 1 um halo. A row piece shorter than 14 um gets no tap cell, so it is closed to cells by a placement blockage.
+- Pins: ``dma_*`` on the north edge, ``tx_*`` on the middle of the south edge between the register-file halves, ``rx_*``, ``timer_*`` and ``scan_*`` on the west edge, ``clk`` and ``rst_n`` on M7 at the middle of the north edge. Signal pins are on M4 (horizontal edges) and M5 (vertical edges).
+- Signal routing uses M2 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch), and a mesh of M8 and M9 straps (1.6 um, 21.6 um pitch) whose M9 straps are the block's supply pins. The grid builder joins M6 to M8 only through metal on M7, so a narrow M7 strap runs under each M9 strap. The payload macros' M4 supply pins are reached by the M5 straps that cross them. Vias between M6 and M7 and between M8 and M9 use a widened cut pitch to meet the kit's cut spacing.
+
+The static IR drop limit is 3% of the supply on each rail, taking 8 mW per payload macro and 2 mW per register file (192 mW for all 48).
+
+Scan
+----
+
+Every flop is a scan flop on a chain, except the four reset-synchronizer flops, whose asynchronous reset the kit's scan flops lack. Flops are swapped to their scan twins after the floorplan and stitched by location after global placement. The chain count is ``SCAN_CHAINS`` (32), so that no chain exceeds 1,500 flops. The one timer-domain flop has a chain of its own, so that no chain mixes clocks, and no chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree. The ``scan_in`` and ``scan_out`` ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
