@@ -1032,6 +1032,8 @@ module hemstitch_rrs_tb;
     cnp_latency(41, 1, 1);
     cnp_latency(43, 2, 3);
     cnp_latency(45, 2, 1);
+    cnp_latency(47, 2, 7);
+    cnp_latency(49, 2, 8);
     cnp_sweep_collisions();
     cnp_busy_port();
     final_checks();
