@@ -75,15 +75,26 @@ module hemstitch_rrs
   logic                 page_init_done;
   logic                 context_init_done;
   logic [N_ENGINES-1:0] engine_init_done;
+  logic                 init_all_done;
   logic                 ready_enable_q;
+  logic                 ready_enable_event_q;
+  logic                 ready_enable_ingress_q;
 
-  // The sweeps finish at both ends of the strip, so their AND is registered once here
+  // The sweeps finish at both ends of the strip, so their AND is registered here
   // and not fed straight into the port readies.
+  // Each ready port has its own copy of the register so that each can be placed by its port. The three are
+  // equal by construction, since they share one input and one reset.
+  assign init_all_done = page_init_done & context_init_done & (&engine_init_done);
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      ready_enable_q <= 1'b0;
+      ready_enable_q         <= 1'b0;
+      ready_enable_event_q   <= 1'b0;
+      ready_enable_ingress_q <= 1'b0;
     end else begin
-      ready_enable_q <= page_init_done & context_init_done & (&engine_init_done);
+      ready_enable_q         <= init_all_done;
+      ready_enable_event_q   <= init_all_done;
+      ready_enable_ingress_q <= init_all_done;
     end
   end
 
@@ -102,7 +113,7 @@ module hemstitch_rrs
   rrs_event_rx u_event_rx (
     .clk          (clk),
     .rst_core_n   (rst_core_n),
-    .ready_enable (ready_enable_q),
+    .ready_enable (ready_enable_event_q),
     .rx_evt_valid (rx_evt_valid),
     .rx_evt_ready (rx_evt_ready),
     .rx_evt_data  (rx_evt_data),
@@ -155,7 +166,7 @@ module hemstitch_rrs
   rrs_ingress u_ingress (
     .clk                (clk),
     .rst_core_n         (rst_core_n),
-    .ready_enable       (ready_enable_q),
+    .ready_enable       (ready_enable_ingress_q),
     .dma_tvalid         (dma_tvalid),
     .dma_tready         (dma_tready),
     .dma_tdata          (dma_tdata),

@@ -52,35 +52,58 @@ module rrs_drr
   logic               pick_now;
   logic               pick_valid_q;
   qp_t                pick_qp_q;       // also the round-robin pointer
+  logic [31:0]        group_current_q; // group of pick_qp_q, one-hot
+  logic [31:0]        group_current_next;
   logic [COUNT_W-1:0] ahead_q;
+  logic               below_limit_q;   // ahead_q < GRANT_LIMIT
 
   rrs_pick_tree u_pick_tree (
-    .eligible (eligible),
-    .last     (pick_qp_q),
-    .found    (found),
-    .pick     (next_pick)
+    .eligible      (eligible),
+    .last          (pick_qp_q),
+    .group_current (group_current_q),
+    .found         (found),
+    .pick          (next_pick)
   );
 
-  assign pick_now = found && ready_enable && ahead_q < COUNT_W'(GRANT_LIMIT);
+  assign pick_now = found && ready_enable && below_limit_q;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      group_current_next[i] = 5'(i) == next_pick[9:5];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      pick_valid_q <= 1'b0;
-      pick_qp_q    <= qp_t'(NUM_QP - 1);
+      pick_valid_q    <= 1'b0;
+      pick_qp_q       <= qp_t'(NUM_QP - 1);
+      group_current_q <= 32'h8000_0000;
     end else begin
       pick_valid_q <= pick_now;
       if (pick_now) begin
-        pick_qp_q <= next_pick;
+        pick_qp_q       <= next_pick;
+        group_current_q <= group_current_next;
       end
     end
   end
 
   // GRANT-AHEAD COUNT
+  // The limit compare is made for both outcomes of the pick and registered, so that the pick loop sees one flop.
+  logic [COUNT_W-1:0] ahead_base;
+  logic               below_if_pick;
+  logic               below_if_idle;
+
+  assign ahead_base    = ahead_q - COUNT_W'(null_retire) - COUNT_W'(packet_started);
+  assign below_if_pick = ahead_base + 1'b1 < COUNT_W'(GRANT_LIMIT);
+  assign below_if_idle = ahead_base < COUNT_W'(GRANT_LIMIT);
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      ahead_q <= '0;
+      ahead_q       <= '0;
+      below_limit_q <= 1'b1;
     end else begin
-      ahead_q <= ahead_q + COUNT_W'(pick_now) - COUNT_W'(null_retire) - COUNT_W'(packet_started);
+      ahead_q       <= ahead_base + COUNT_W'(pick_now);
+      below_limit_q <= pick_now ? below_if_pick : below_if_idle;
     end
   end
 

@@ -4,6 +4,7 @@ module rrs_pick_tree
 (
   input  logic [NUM_QP-1:0] eligible,
   input  qp_t               last,
+  input  logic [31:0]       group_current,  // the last group, one-hot
   output logic              found,
   output qp_t               pick
 );
@@ -49,6 +50,8 @@ module rrs_pick_tree
   end
 
   // REST OF THE LAST GROUP
+  // The group is taken by an AND-OR of the one-hot select rather than an indexed read, so that the search
+  // starts from the pointer's decoded flops and not from a decoder.
   logic [WIDTH-1:0] after_mask;
   logic [WIDTH-1:0] last_group_bits;
   logic             rest_any;
@@ -60,7 +63,13 @@ module rrs_pick_tree
     end
   end
 
-  assign last_group_bits = eligible[last_group * WIDTH +: WIDTH];
+  always_comb begin
+    last_group_bits = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      last_group_bits = last_group_bits | (eligible[g * WIDTH +: WIDTH] & {WIDTH{group_current[g]}});
+    end
+  end
+
   assign {rest_any, rest_first} = first_set(last_group_bits & after_mask);
 
   // GROUP SEARCH

@@ -91,6 +91,16 @@ module rrs_rate_engine
     return (stage == 3'd7) ? stage : stage + 3'd1;
   endfunction
 
+  // CONFIGURATION COPY
+  // The globals are registered at the engine input and read only from here, because they come from the event
+  // unit across the strip. A write still lands ahead of any later event, which takes two register hops to
+  // reach the engine. The copy is on the free-running clock so that it stays current while the engine sleeps.
+  cfg_global_t cfg_global_q;
+
+  always_ff @(posedge clk) begin
+    cfg_global_q <= cfg_global;
+  end
+
   // CLOCK GATE
   logic gate_enable;
   logic pipe_clk;
@@ -122,10 +132,10 @@ module rrs_rate_engine
 
   always_comb begin
     init_state              = '0;
-    init_state.current_rate = cfg_global.rate_line;
-    init_state.target_rate  = cfg_global.rate_line;
+    init_state.current_rate = cfg_global_q.rate_line;
+    init_state.target_rate  = cfg_global_q.rate_line;
     init_state.alpha        = 11'd1024;
-    init_state.tokens       = {2'b00, cfg_global.burst, 3'b000};
+    init_state.tokens       = {2'b00, cfg_global_q.burst, 3'b000};
     init_state.token_stamp  = now[15:0];
     init_state.timer_stamp  = now[15:6];
     init_state.alpha_stamp  = now[15:6];
@@ -411,8 +421,8 @@ module rrs_rate_engine
     x1_forward_q     <= d_behind_x2;
     x1_now_q         <= now[15:0];
     x1_elapsed_q     <= now[15:0] - token_stamp;
-    x1_timer_event_q <= 10'(now[15:6] - timer_stamp) >= cfg_global.timer_period[15:6];
-    x1_alpha_event_q <= 10'(now[15:6] - alpha_stamp) >= cfg_global.alpha_period[15:6];
+    x1_timer_event_q <= 10'(now[15:6] - timer_stamp) >= cfg_global_q.timer_period[15:6];
+    x1_alpha_event_q <= 10'(now[15:6] - alpha_stamp) >= cfg_global_q.alpha_period[15:6];
   end
 
   // X1: PRODUCTS AND INCREASE
@@ -437,23 +447,23 @@ module rrs_rate_engine
     refill_product = 28'(32'(x1_state.current_rate * x1_elapsed_q) >> 4);
     refill         = (|refill_product[27:22]) ? '1 : refill_product[21:0];
     cut            = 16'(27'(x1_state.current_rate * x1_state.alpha) >> 11);
-    byte_event     = x1_state.byte_count >= {cfg_global.byte_count, 6'd0};
+    byte_event     = x1_state.byte_count >= {cfg_global_q.byte_count, 6'd0};
 
     // A timer and a byte event in one visit both count as stages but give a single increase, so that a timer
     // period shorter than the sweep cannot hold byte increases back for ever.
     timer_stage_next = x1_timer_event_q ? stage_step(x1_state.timer_stage) : x1_state.timer_stage;
     byte_stage_next  = byte_event ? stage_step(x1_state.byte_stage) : x1_state.byte_stage;
-    fast_recovery    = timer_stage_next < cfg_global.fast_stages && byte_stage_next < cfg_global.fast_stages;
-    hyper_increase   = timer_stage_next >= cfg_global.fast_stages && byte_stage_next >= cfg_global.fast_stages;
+    fast_recovery    = timer_stage_next < cfg_global_q.fast_stages && byte_stage_next < cfg_global_q.fast_stages;
+    hyper_increase   = timer_stage_next >= cfg_global_q.fast_stages && byte_stage_next >= cfg_global_q.fast_stages;
 
     // both raised targets, so that the stage decision only picks one
-    target_ai  = {1'b0, x1_state.target_rate} + {1'b0, cfg_global.rate_ai};
-    target_hai = {1'b0, x1_state.target_rate} + {1'b0, cfg_global.rate_hai};
-    if (target_ai > {1'b0, cfg_global.rate_line}) begin
-      target_ai = {1'b0, cfg_global.rate_line};
+    target_ai  = {1'b0, x1_state.target_rate} + {1'b0, cfg_global_q.rate_ai};
+    target_hai = {1'b0, x1_state.target_rate} + {1'b0, cfg_global_q.rate_hai};
+    if (target_ai > {1'b0, cfg_global_q.rate_line}) begin
+      target_ai = {1'b0, cfg_global_q.rate_line};
     end
-    if (target_hai > {1'b0, cfg_global.rate_line}) begin
-      target_hai = {1'b0, cfg_global.rate_line};
+    if (target_hai > {1'b0, cfg_global_q.rate_line}) begin
+      target_hai = {1'b0, cfg_global_q.rate_line};
     end
     if (fast_recovery) begin
       target_next = x1_state.target_rate;
@@ -463,9 +473,9 @@ module rrs_rate_engine
       target_next = target_ai[15:0];
     end
 
-    cap = cfg_global.burst;
-    if (x1_op.kind == KIND_CNP && cfg_global.cnp_burst < cfg_global.burst) begin
-      cap = cfg_global.cnp_burst;
+    cap = cfg_global_q.burst;
+    if (x1_op.kind == KIND_CNP && cfg_global_q.cnp_burst < cfg_global_q.burst) begin
+      cap = cfg_global_q.cnp_burst;
     end
     debit_units = (x1_op.kind == KIND_DEBIT) ? 13'(({1'b0, x1_op.value} + 17'd15) >> 4) : 13'd0;
   end
@@ -503,8 +513,8 @@ module rrs_rate_engine
     x2_timer_stage_q <= timer_stage_next;
     x2_byte_stage_q  <= byte_stage_next;
     x2_target_q      <= target_next;
-    x2_alpha_shift_q <= x1_state.alpha >> cfg_global.dcqcn_g;
-    x2_alpha_gain_q  <= 11'd1024 >> cfg_global.dcqcn_g;
+    x2_alpha_shift_q <= x1_state.alpha >> cfg_global_q.dcqcn_g;
+    x2_alpha_gain_q  <= 11'd1024 >> cfg_global_q.dcqcn_g;
     x2_cap_q         <= cap;
     x2_debit_units_q <= debit_units;
     x2_now_q         <= x1_now_q;
@@ -540,7 +550,7 @@ module rrs_rate_engine
     rate_mean = 16'(({1'b0, x2_target_q} + {1'b0, x2_state_q.current_rate} + 17'd1) >> 1);
     byte_base = x2_state_q.byte_count;
     if (x2_byte_event_q) begin
-      byte_base = x2_state_q.byte_count - {cfg_global.byte_count, 6'd0};
+      byte_base = x2_state_q.byte_count - {cfg_global_q.byte_count, 6'd0};
     end
 
     byte_sum  = {1'b0, byte_base} + 23'(x2_debit_units_q);
@@ -586,7 +596,7 @@ module rrs_rate_engine
       target_rate_next      = x2_op.value;
       current_next          = x2_op.value;
       x2_result.alpha       = 11'd1024;
-      x2_result.tokens      = {2'b00, cfg_global.burst, 3'b000};
+      x2_result.tokens      = {2'b00, cfg_global_q.burst, 3'b000};
       x2_result.timer_stamp = x2_now_q[15:6];
       x2_result.alpha_stamp = x2_now_q[15:6];
       x2_result.timer_stage = '0;
@@ -595,14 +605,14 @@ module rrs_rate_engine
     end
 
     // rate limits
-    if (current_next < cfg_global.rate_min) begin
-      current_next = cfg_global.rate_min;
+    if (current_next < cfg_global_q.rate_min) begin
+      current_next = cfg_global_q.rate_min;
     end
-    if (current_next > cfg_global.rate_line) begin
-      current_next = cfg_global.rate_line;
+    if (current_next > cfg_global_q.rate_line) begin
+      current_next = cfg_global_q.rate_line;
     end
-    if (target_rate_next > cfg_global.rate_line) begin
-      target_rate_next = cfg_global.rate_line;
+    if (target_rate_next > cfg_global_q.rate_line) begin
+      target_rate_next = cfg_global_q.rate_line;
     end
     x2_result.current_rate = current_next;
     x2_result.target_rate  = target_rate_next;
@@ -675,11 +685,11 @@ module rrs_rate_engine
   logic w_dirty;
 
   always_comb begin
-    settled = w_state.tokens == {2'b00, cfg_global.burst, 3'b000}
-              && w_state.current_rate == cfg_global.rate_line
-              && w_state.target_rate == cfg_global.rate_line
-              && (w_state.alpha >> cfg_global.dcqcn_g) == '0
-              && w_state.byte_count < {cfg_global.byte_count, 6'd0};
+    settled = w_state.tokens == {2'b00, cfg_global_q.burst, 3'b000}
+              && w_state.current_rate == cfg_global_q.rate_line
+              && w_state.target_rate == cfg_global_q.rate_line
+              && (w_state.alpha >> cfg_global_q.dcqcn_g) == '0
+              && w_state.byte_count < {cfg_global_q.byte_count, 6'd0};
     w_dirty = w_op.valid && (w_op.kind != KIND_SWEEP || !settled);
     other_work = cfg_mine || cfg_pending_q.valid || cnp.valid || token_debit.valid
                  || cnp_queue[0].valid || debit_queue[0].valid
