@@ -56,7 +56,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - The pick cluster cannot be 60 um wide, and the loop misses 1.05 GHz.
      - high
      - 550 ps logic budget with the wire, LVT in the loop, register-file groups at both ends of the strip leaving the middle for the cluster.
-     - Placed timing of the pick loop in the run records
+     - Placed timing of the pick loop: +22.4 ps at 1.0 ns (run r05), not yet measured at 0.952 ns
    * - R10
      - Bands too short for the register files beside the payload row.
      - medium

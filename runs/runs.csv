@@ -3,3 +3,4 @@ r01,2026-12-23,before 51e29aa,uncommitted,8,place,-734,-1309,,,,179730,233806,36
 r02,2026-12-23,51e29aa,dirty,2,place,-801.8,-1321.1,,,,142257,195139,29164,65.2,-351.2,r01_first_placement.rst
 r03,2026-12-24,51e29aa,dirty,2,place,-283.0,-93.8,16.5,,,125831,158363,26067,64.3,-183.2,r03_flow_round_two.rst
 r04,2026-12-24,4448fea,flow files uncommitted,2,place,-163.0,-20.1,23.2,,,131964,165219,26519,64.3,-163.0,r03_flow_round_two.rst
+r05,2026-12-24,df07db8,clean,2,place,-122.7,-14.4,24.7,,,128189,162803,26546,64.4,22.4,r05_pick_loop.rst
