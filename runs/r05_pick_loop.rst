@@ -40,3 +40,5 @@ The worst paths now:
 ``tx_tready`` arrives 400 ps into the cycle at the middle of the south edge and feeds egress's queue head logic directly. The planned fix is a register on ``tx_tready`` at the port, with the output skid buffer deep enough to cover the extra cycle. The context path is r04's slice-to-lookup path, whose fix is to register each slice's lookup request before the 8:1 selection.
 
 The testbench gave eleven of twelve runs as before (``single_qp`` fails and is listed), and ``make ci`` from a clean clone of commit 174550c passed all nine steps in 8 min 51 s.
+
+A clean clone of commit 0c17e2c, which has the same RTL and flow as df07db8, repeated r05's placement figures exactly in ``make ci`` (9 passed, 0 failed, 8 min 11 s).
