@@ -99,9 +99,9 @@ Ingress stalls. ``dma_tready`` is low:
 - during a core reset and the initialization after it;
 - when the write buffer of the bank that the next beat goes to is full (two beats). This needs egress to read one bank in at least three cycles out of the last few while ingress writes it, which runs of one-beat packets whose pages share a start bank can cause;
 - when a beat needs a new page and none is free (all 128 pages hold unacknowledged data);
-- when the queue of updates from ingress to the QP state slices is full (8 entries, shared by all slices). Each message takes a message-start update and one update per packet, and each slice takes one operation a cycle, so runs of one-beat messages of QPs in one slice (QPs equal modulo 8) fill it. A single QP of back-to-back one-beat messages is accepted at about 300 beats per 1,000 cycles.
+- when the queue of updates from ingress to the QP state slices is full (8 entries, shared by all slices). A one-beat message takes one update. A longer message takes a message-start update and one update per packet. Each slice takes one operation a cycle, and a grant takes an update of its own QP with it, so the queue fills only when several QPs of one slice (QPs equal modulo 8) send runs of short messages while other QPs of that slice are granted.
 
-With ACKs returning in time, beats are accepted at one per cycle for messages of any length spread over QPs of several slices. A message of B beats holds ceil(B/16) pages, each for the round trip from the packet's first grant to its ACK. Full rate therefore holds while that round trip, in cycles, is at most 128 x B / ceil(B/16) - 40:
+With ACKs returning in time, beats are accepted at one per cycle for messages of any length spread over QPs of several slices. A single QP of back-to-back one-beat messages is accepted and sent at one beat per cycle, because each cycle's grant of that QP takes its packet update and an ACK of the QP in the same operation. While one QP is granted in every cycle, its slice runs no timeout sweep, so a timeout of another QP of that slice can fire later than stated below, once those grants pause. A message of B beats holds ceil(B/16) pages, each for the round trip from the packet's first grant to its ACK. Full rate therefore holds while that round trip, in cycles, is at most 128 x B / ceil(B/16) - 40:
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +458,7 @@ Where requests meet on one resource in one cycle, the outcome is as follows.
      - The read goes first. The write waits in the bank's two-entry write buffer and is written in the next cycle the bank is free. A read of a word still in the write buffer waits until it is written, so it returns the new data.
    * - A QP's state slice (QPs equal modulo 8)
      - grant, message start and packet completion from ingress, ACK, NAK, timeout, configuration
-     - One operation a cycle. A grant is taken first. The others wait in order of arrival per client, and a configuration access waits for the ingress updates queued before it. Every operation sees the result of every operation taken before it, so the order is the order taken.
+     - One operation a cycle. A grant is taken first, together with the next ingress update and the next ACK if they are for the same QP, and these apply in the order update, ACK, grant. An ACK that moves ``nxt`` or acknowledges every ready packet cancels that grant, and the QP is picked again. Any other ACK, NAK or timeout work that has waited 4 cycles for the slice is taken ahead of a grant, which is then cancelled the same way. The others wait in order of arrival per client, and a configuration access waits for the ingress updates queued before it. Every operation sees the result of every operation taken before it, so the order is the order taken.
    * - A rate engine's state (QPs equal modulo the engine count)
      - CNP, token debit of a grant, token sweep, ``QP_RATE`` write
      - One a cycle: configuration, then CNP, then debit, then sweep. Every operation sees the result of the ones before it.

@@ -58,6 +58,8 @@ module rrs_context
     qp_t                qp;
     logic [ROUND_W-1:0] round;
     logic               merged;
+    logic               merged_ack;
+    logic               bumped;          // gave its slice to a waiting window operation
   } grant_stage_t;
 
   typedef struct packed {
@@ -107,6 +109,7 @@ module rrs_context
   grant_stage_t   grant_d;
   grant_stage_t   grant_c1;
   grant_stage_t   grant_c2;
+  logic           grant_blocked;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : u_slice_gen
     logic         read_enable;
@@ -135,6 +138,7 @@ module rrs_context
       .c1_position      (c1_position[s]),
       .c2_state         (c2_state[s]),
       .grant_word       (grant_word_q),
+      .grant_blocked    (grant_blocked),
       .c2_append        (ingress_c2.op),
       .c2_window        (window_c2),
       .c2_target        (window_target),
@@ -296,12 +300,33 @@ module rrs_context
     end
   end
 
+  // WINDOW WAIT
+  // One QP can be granted in every cycle, so a window operation that cannot
+  // ride with its grants (NAK, timeout, search, or an ACK of another QP)
+  // takes the slice from the grant once it has waited WINDOW_PATIENCE
+  // cycles. The grant then retires as a null grant. A starved sweep still
+  // goes first, so it also gets its turn this way.
+  localparam int WINDOW_PATIENCE = 4;
+
+  logic [2:0] window_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || !window_op.valid || window_take) begin
+      window_wait <= '0;
+    end else if (window_wait != 3'(WINDOW_PATIENCE)) begin
+      window_wait <= window_wait + 1'b1;
+    end
+  end
+
   // ISSUE
-  // A grant takes its slice first and carries an ingress head of the same QP
-  // with it. A slice that has not swept for 16 cycles takes its sweep ahead
-  // of the window, ingress and configuration.
+  // A grant takes its slice first and carries an ingress head and a window
+  // ACK of the same QP with it. A slice that has not swept for 16 cycles
+  // takes its sweep ahead of the window, ingress and configuration.
+  logic [7:0] grant_aimed;
+  logic [7:0] bump_here;
   logic [7:0] grant_here;
   logic [7:0] merge_here;
+  logic [7:0] ack_merge_here;
   logic [7:0] window_here;
   logic [7:0] ingress_here;
   logic [7:0] config_here;
@@ -310,15 +335,19 @@ module rrs_context
     for (int s = 0; s < NUM_SLICES; s++) begin
       logic ingress_aimed;
       logic free;
-      grant_here[s]   = init_done && pick_valid && pick_qp[2:0] == 3'(s);
+      grant_aimed[s]  = init_done && pick_valid && pick_qp[2:0] == 3'(s);
+      bump_here[s]    = grant_aimed[s] && window_wait == 3'(WINDOW_PATIENCE) && window_op.qp[2:0] == 3'(s);
+      grant_here[s]   = grant_aimed[s] && !bump_here[s];
       ingress_aimed   = init_done && ingress_head_valid && ingress_head.qp[2:0] == 3'(s);
       merge_here[s]   = grant_here[s] && ingress_aimed && ingress_head.qp == pick_qp;
+      ack_merge_here[s] = grant_here[s] && window_op.valid && window_op.kind == WINDOW_ACK && window_op.qp == pick_qp;
       free            = init_done && !grant_here[s] && !sweep_urgent[s];
       window_here[s]  = free && window_op.valid && window_op.qp[2:0] == 3'(s);
       ingress_here[s] = free && !window_here[s] && ingress_aimed;
       config_here[s]  = free && !window_here[s] && !ingress_here[s] && config_ready && config_q.qp[2:0] == 3'(s);
 
-      issue[s].merged = merge_here[s];
+      issue[s].merged     = merge_here[s];
+      issue[s].merged_ack = ack_merge_here[s];
       if (grant_here[s]) begin
         issue[s].kind    = SLICE_GRANT;
         issue[s].address = pick_qp[9:3];
@@ -338,7 +367,7 @@ module rrs_context
     end
   end
 
-  assign window_take  = |window_here;
+  assign window_take  = |(window_here | ack_merge_here);
   assign ingress_take = |(ingress_here | merge_here);
   assign config_take  = |config_here;
 
@@ -381,6 +410,8 @@ module rrs_context
       grant_d.qp     <= pick_qp;
       grant_d.round  <= round;
       grant_d.merged <= |merge_here;
+      grant_d.merged_ack <= |ack_merge_here;
+      grant_d.bumped <= |bump_here;
       grant_c1       <= grant_d;
       grant_c2       <= grant_c1;
     end
@@ -553,7 +584,7 @@ module rrs_context
     if (!rst_core_n) begin
       chain_q <= 1'b0;
     end else begin
-      chain_q <= grant_c1.valid && grant_c2.valid && grant_c1.qp == grant_c2.qp;
+      chain_q <= grant_c1.valid && grant_c2.valid && grant_c1.qp == grant_c2.qp && !grant_c2.bumped && !grant_blocked;
     end
   end
 
@@ -571,7 +602,35 @@ module rrs_context
   // null grant and the QP is picked again.
   assign granted = grant_c2.valid && geometry_q.ok && held_state == POS_VALID
                    && held_page == geometry_q.page && held_beat == geometry_q.beat
-                   && c2_from_op == lookup_q.from_op;
+                   && c2_from_op == lookup_q.from_op && !grant_c2.bumped && !grant_blocked;
+
+  // MERGED ACK (C2)
+  // The slice applies the ACK after the append and before the grant. An ACK
+  // that stays behind nxt and leaves a ready packet changes no decision of the
+  // grant, so the grant goes ahead and its word is shifted by the ACK's step.
+  // Any other accepted ACK blocks the grant, which retires as a null grant,
+  // and the slice writes its own word.
+  psn_t    ack_distance;
+  offset_t ack_step;
+  logic    ack_ok;
+  logic    ack_shift;
+  offset_t nxt_acked;
+  offset_t nxt_next_acked;
+  offset_t max_acked;
+  offset_t ready_acked;
+
+  assign ack_distance  = window_target - state.una;
+  assign ack_step      = ack_distance[OFFSET_W-1:0];
+  assign ack_ok        = grant_c2.merged_ack && ack_distance[PSN_W-1:OFFSET_W] == '0
+                         && ack_step != '0 && ack_step <= state.max;
+  assign ack_shift     = ack_ok && ack_step <= state.nxt && ack_step != ready_now;
+  assign grant_blocked = grant_c2.valid && ack_ok && !ack_shift;
+
+  // The shifted offsets are formed beside the ACK checks and only selected by them.
+  assign nxt_acked      = state.nxt - ack_step;
+  assign nxt_next_acked = nxt_next - ack_step;
+  assign max_acked      = state.max - ack_step;
+  assign ready_acked    = ready_now - ack_step;
 
   assign nxt_next  = state.nxt + 1'b1;
   assign new_round = state.stale || state.stamp != grant_c2.round;
@@ -616,9 +675,15 @@ module rrs_context
   qp_state_t grant_word;
 
   always_comb begin
-    grant_word = state;
+    grant_word       = state;
+    grant_word.ready = ready_now;
+    if (ack_shift) begin
+      grant_word.una   = window_target;
+      grant_word.nxt   = nxt_acked;
+      grant_word.max   = max_acked;
+      grant_word.ready = ready_acked;
+    end
     if (c2_packet) begin
-      grant_word.ready      = ready_now;
       grant_word.tail       = ingress_c2.op.end_page;
       grant_word.tail_valid = 1'b1;
       grant_word.msg_done   = ingress_c2.op.last;
@@ -627,8 +692,10 @@ module rrs_context
     grant_word.pos_beat  = held_beat;
     grant_word.pos_state = held_state;
     if (granted) begin
-      grant_word.nxt       = nxt_next;
-      grant_word.max       = state.nxt == state.max ? nxt_next : state.max;
+      grant_word.nxt       = ack_shift ? nxt_next_acked : nxt_next;
+      if (state.nxt == state.max) begin
+        grant_word.max = grant_word.nxt;
+      end
       grant_word.timer     = now[15:7];
       grant_word.deficit   = deficit_next;
       grant_word.stamp     = grant_c2.round;

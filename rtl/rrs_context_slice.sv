@@ -24,6 +24,7 @@ module rrs_context_slice
   output position_t          c1_position,
   output qp_state_t          c2_state,
   input  qp_state_t          grant_word,   // registered next state of the grant in W
+  input  logic               grant_blocked, // the grant in C2 gave way to its merged ACK
 
   input  append_op_t         c2_append,
   input  window_op_t         c2_window,
@@ -66,6 +67,8 @@ module rrs_context_slice
     slice_kind_t kind;
     address_t    address;
     logic        merged;
+    logic        merged_ack;
+    logic        use_grant;              // W only: write the grant computation's word
     logic        hit;                    // forward from the write-back stage
     logic        hit_landed;             // D only: forward the word written in the read cycle
   } stage_t;
@@ -138,7 +141,7 @@ module rrs_context_slice
 
   // A grant's result is built and registered by the grant computation, and is
   // taken here in W, so no path runs from that computation back into C2.
-  assign w_result = w_q.kind == SLICE_GRANT ? grant_word : w_word;
+  assign w_result = w_q.use_grant ? grant_word : w_word;
 
   assign d_forward  = d_q.hit ? w_result : (d_q.hit_landed ? landed_word : qp_state_t'(read_data));
   assign c1_forward = c1_q.hit ? w_result : c1_word;
@@ -155,6 +158,8 @@ module rrs_context_slice
       d_q.kind       <= r_kind;
       d_q.address    <= r_address;
       d_q.merged     <= issue.merged;
+      d_q.merged_ack <= issue.merged_ack;
+      d_q.use_grant  <= 1'b0;
       d_q.hit        <= r_valid && c2_q.valid && r_address == c2_q.address;
       d_q.hit_landed <= r_valid && w_q.valid && r_address == w_q.address;
 
@@ -165,11 +170,13 @@ module rrs_context_slice
       c2_q.hit <= c1_q.valid && c2_q.valid && c1_q.address == c2_q.address;
 
       if (!init_done) begin
-        w_q.valid   <= 1'b1;
-        w_q.kind    <= SLICE_IDLE;
-        w_q.address <= init_count;
+        w_q.valid     <= 1'b1;
+        w_q.kind      <= SLICE_IDLE;
+        w_q.address   <= init_count;
+        w_q.use_grant <= 1'b0;
       end else begin
-        w_q <= c2_q;
+        w_q           <= c2_q;
+        w_q.use_grant <= c2_q.kind == SLICE_GRANT && !grant_blocked;
       end
     end
   end
@@ -248,18 +255,21 @@ module rrs_context_slice
   psn_low_t  nxt_low;
   qp_state_t after_window;
 
-  assign window_here = c2_q.valid && c2_q.kind == SLICE_WINDOW;
-  assign distance    = c2_target - c2_forward.una;
+  // An ACK merged into a grant is applied after the grant's append and before the grant itself, so it
+  // works on after_ingress. The grant computation shifts its own result by the ACK, and gives way to
+  // it when the ACK moves the send position or drains the QP.
+  assign window_here = c2_q.valid && (c2_q.kind == SLICE_WINDOW || (c2_q.kind == SLICE_GRANT && c2_q.merged_ack));
+  assign distance    = c2_target - after_ingress.una;
   assign step        = distance[OFFSET_W-1:0];
   assign near        = distance[PSN_W-1:OFFSET_W] == '0;
-  assign ack_ok      = near && step != '0 && step <= c2_forward.max;
-  assign nak_ok      = near && step < c2_forward.max;
-  assign passed      = c2_forward.nxt < step;
-  assign ready_left  = c2_forward.ready - step;
-  assign nxt_low     = c2_forward.una[LOW_W-1:0] + c2_forward.nxt;
+  assign ack_ok      = near && step != '0 && step <= after_ingress.max;
+  assign nak_ok      = near && step < after_ingress.max;
+  assign passed      = after_ingress.nxt < step;
+  assign ready_left  = after_ingress.ready - step;
+  assign nxt_low     = after_ingress.una[LOW_W-1:0] + after_ingress.nxt;
 
   always_comb begin
-    after_window  = c2_forward;
+    after_window  = after_ingress;
     window_result = '0;
     window_result.valid      = window_here;
     window_result.from_event = c2_window.kind == WINDOW_ACK || c2_window.kind == WINDOW_NAK;
@@ -270,17 +280,17 @@ module rrs_context_slice
         window_result.drop = !ack_ok;
         if (ack_ok) begin
           after_window.una   = c2_target;
-          after_window.max   = c2_forward.max - step;
+          after_window.max   = after_ingress.max - step;
           after_window.ready = ready_left;
-          after_window.nxt   = passed ? '0 : c2_forward.nxt - step;
+          after_window.nxt   = passed ? '0 : after_ingress.nxt - step;
           window_result.query.mark = 1'b1;
           window_result.query.psn  = c2_target[LOW_W-1:0];
           if (ready_left == '0) begin
             after_window.pos_state = POS_NONE;
-            if (c2_forward.msg_done && c2_forward.tail_valid) begin
+            if (after_ingress.msg_done && after_ingress.tail_valid) begin
               after_window.tail_valid = 1'b0;
               window_result.query.release_tail = 1'b1;
-              window_result.query.release_page = c2_forward.tail;
+              window_result.query.release_page = after_ingress.tail;
             end
           end else if (passed) begin
             after_window.pos_state     = POS_WAIT;
@@ -293,7 +303,7 @@ module rrs_context_slice
         window_result.drop = !nak_ok;
         if (nak_ok) begin
           after_window.una       = c2_target;
-          after_window.max       = c2_forward.max - step;
+          after_window.max       = after_ingress.max - step;
           after_window.ready     = ready_left;
           after_window.nxt       = '0;
           after_window.pos_state = POS_WAIT;
@@ -304,24 +314,24 @@ module rrs_context_slice
       end
 
       WINDOW_TIMEOUT: begin
-        if (c2_forward.max != '0) begin
+        if (after_ingress.max != '0) begin
           after_window.nxt       = '0;
           after_window.pos_state = POS_WAIT;
           after_window.timer     = time_units;
           window_result.query.search = 1'b1;
-          window_result.query.psn    = c2_forward.una[LOW_W-1:0];
+          window_result.query.psn    = after_ingress.una[LOW_W-1:0];
         end
       end
 
       WINDOW_SEARCH: begin
-        if (c2_forward.pos_state == POS_WAIT) begin
+        if (after_ingress.pos_state == POS_WAIT) begin
           window_result.query.search = 1'b1;
           window_result.query.psn    = nxt_low;
         end
       end
 
       WINDOW_FOUND: begin
-        if (c2_forward.pos_state == POS_WAIT && nxt_low == c2_window.psn[LOW_W-1:0]) begin
+        if (after_ingress.pos_state == POS_WAIT && nxt_low == c2_window.psn[LOW_W-1:0]) begin
           after_window.pos_page  = c2_window.page;
           after_window.pos_beat  = c2_window.beat;
           after_window.pos_state = POS_VALID;
@@ -437,6 +447,7 @@ module rrs_context_slice
   always_comb begin
     unique case (c2_q.kind)
       SLICE_INGRESS: next_state = after_ingress;
+      SLICE_GRANT:   next_state = after_window;
       SLICE_WINDOW:  next_state = after_window;
       SLICE_CONFIG:  next_state = after_config;
       SLICE_SWEEP:   next_state = after_sweep;

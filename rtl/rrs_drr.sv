@@ -48,6 +48,7 @@ module rrs_drr
 
   // PICK
   logic               found;
+  logic               only_last;
   qp_t                next_pick;
   logic               pick_now;
   logic               pick_valid_q;
@@ -62,7 +63,8 @@ module rrs_drr
     .last          (pick_qp_q),
     .group_current (group_current_q),
     .found         (found),
-    .pick          (next_pick)
+    .pick          (next_pick),
+    .only_last     (only_last)
   );
 
   assign pick_now = found && ready_enable && below_limit_q;
@@ -108,10 +110,17 @@ module rrs_drr
   end
 
   // ROUNDS
+  // A QP picked in every cycle would lose a cycle at each round, between the clear of its credit and the
+  // refill. So when the pointer's QP is the only eligible one and its credit is being cleared, the round
+  // starts in that cycle and the refill wins over the clear.
   logic               new_round;
+  logic               last_cleared;
   logic [ROUND_W-1:0] round_q;
+  credit_clear_t      last_lane;
 
-  assign new_round = |waiting && !(|eligible);
+  assign last_lane    = credit_clear[pick_qp_q[SLICE_W-1:0]];
+  assign last_cleared = last_lane.valid && last_lane.round == round_q && last_lane.qp == pick_qp_q;
+  assign new_round    = |waiting && (!(|eligible) || (only_last && last_cleared));
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin

@@ -50,6 +50,7 @@ module rrs_ingress
     logic [4:0] beats;                            // beats handed to the banks, 1..16
     logic       closed;
     logic       msg_end;
+    logic       single;                           // one-beat message, no MTU answer
     logic [6:0] end_bytes;
   } log_entry_t;
 
@@ -119,7 +120,8 @@ module rrs_ingress
   logic       start_room;
   logic       steer;
   logic       take_page;
-  logic       start_message;
+  logic       single_beat;
+  logic       ask_mtu;
   qp_t        message_qp;
   page_t      write_page;
   logic [3:0] write_beat;
@@ -132,15 +134,18 @@ module rrs_ingress
   assign target_bank = need_page ? rotate_q : next_bank_q;
   assign start_room = op_count_q + {2'd0, cut_valid_q} < 3'(OP_DEPTH);
 
+  // A one-beat message is one packet at every MTU, so it sends no message start and waits for no answer.
+  assign single_beat = !in_message_q && head.last;
+
   // STEER DECISION
   assign steer = head_valid
               && !discard
               && (!need_page || (free_valid && log_count_q != 4'(LOG_DEPTH)))
-              && (in_message_q || start_room)
+              && (in_message_q || head.last || start_room)
               && room_q[target_bank];
   assign pop = head_valid && (discard || steer);
   assign take_page = steer && need_page;
-  assign start_message = steer && !in_message_q;
+  assign ask_mtu = steer && !in_message_q && !head.last;
 
   assign message_qp = in_message_q ? qp_q : head.qp;
   assign write_page = need_page ? free_page : page_q;
@@ -250,6 +255,7 @@ module rrs_ingress
       log_q[log_index].beats <= {1'b0, write_beat} + 5'd1;
       log_q[log_index].closed <= page_ends;
       log_q[log_index].msg_end <= head.last;
+      log_q[log_index].single <= single_beat;
       log_q[log_index].end_bytes <= keep_bytes;
     end
   end
@@ -284,8 +290,8 @@ module rrs_ingress
   logic [2:0] code;
   logic       mtu_take;
 
-  assign mtu_ready = mtu_loaded_q || mtu_count_q != 4'd0;
-  assign code = mtu_loaded_q ? mtu_loaded_code_q : mtu_fifo_q[mtu_read_q];
+  assign mtu_ready = mtu_loaded_q || mtu_count_q != 4'd0 || entry.single;
+  assign code = entry.single ? 3'd0 : (mtu_loaded_q ? mtu_loaded_code_q : mtu_fifo_q[mtu_read_q]);
 
   always_ff @(posedge clk) begin
     if (mtu_valid) begin
@@ -345,7 +351,7 @@ module rrs_ingress
   assign cut_go = entry_valid && mtu_ready && (complete || entry.closed) && (crosses || !cut_valid_q || cut_push);
   assign emit = cut_go && !crosses;
   assign log_pop = cut_go && entry.closed && (exact || !complete);
-  assign mtu_take = cut_go && !mtu_loaded_q;
+  assign mtu_take = cut_go && !mtu_loaded_q && !entry.single;
 
   // FIELDS OF APPEND_PACKET
   // These are the fields of append_op_t below its kind, in their order, so the constant kind has no flop.
@@ -437,7 +443,7 @@ module rrs_ingress
       op_d[op_slot[1:0]] = {APPEND_PACKET, packet_fields_q};
       op_slot = op_slot + 3'd1;
     end
-    if (start_message) begin
+    if (ask_mtu) begin
       op_d[op_slot[1:0]] = start_op;
     end
   end
@@ -452,7 +458,7 @@ module rrs_ingress
     if (!rst_core_n) begin
       op_count_q <= '0;
     end else begin
-      op_count_q <= op_count_q - {2'd0, op_pop} + {2'd0, cut_push} + {2'd0, start_message};
+      op_count_q <= op_count_q - {2'd0, op_pop} + {2'd0, cut_push} + {2'd0, ask_mtu};
     end
   end
 

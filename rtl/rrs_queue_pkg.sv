@@ -55,6 +55,7 @@ package rrs_queue_pkg;
     slice_kind_t kind;                   // SLICE_IDLE lets the slice run its sweep
     address_t    address;
     logic        merged;                 // the ingress head rides with the grant
+    logic        merged_ack;             // so does the window's ACK of the same QP
   } slice_issue_t;
 
   typedef struct packed {
