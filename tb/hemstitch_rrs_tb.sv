@@ -1024,6 +1024,33 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // CNPs on a QP that is granted every few cycles, at 24 phases, so that some CNP meets a token
+  // debit of the same QP in its engine. Each CNP must halve the rate that QP_RATE has just set.
+  // The read waits 16 cycles after the CNP, because a read right behind it reaches the engine
+  // first over the shorter configuration path and returns the rate before the cut.
+  task automatic cnp_against_debits(int unsigned q);
+    setup_qp(q, 0);
+    cfg_sync();
+    feed_on = 1;
+    fork
+      feed_backlog('{q}, '{1024}, 12);
+    join_none
+    wait_cycles(300);
+    for (int k = 0; k < 24; k++) begin
+      cfg_write(REG_QP_RATE, q, 40960);
+      cfg_sync();
+      wait_cycles(20 + k);
+      send_cnp(q);
+      cfg_sync();
+      wait_cycles(16);
+      cfg_read(REG_QP_RATE, q);
+      cfg_sync();
+    end
+    feed_on = 0;
+    cfg_write(REG_QP_RATE, q, 40960);
+    wait_settled();
+  endtask
+
   task automatic test_cnp();
     power_up();
     wait_ready();
@@ -1036,6 +1063,7 @@ module hemstitch_rrs_tb;
     cnp_latency(49, 2, 8);
     cnp_sweep_collisions();
     cnp_busy_port();
+    cnp_against_debits(66);
     final_checks();
   endtask
 
@@ -1264,6 +1292,24 @@ module hemstitch_rrs_tb;
     cfg_sync();
   endtask
 
+  // After each NAK the slice of QP q takes the search for the resend position, while a read of
+  // QP q + 8, in the same slice, arrives a few cycles later.
+  task automatic nak_beside_config(int unsigned q);
+    for (int delay = 0; delay < 16; delay++) begin
+      push_message(q, 1024);
+      wait_arrived();
+      wait_all_sent(q);
+      send_nak(q, model.una[q]);
+      wait_cycles(delay);
+      cfg_read(REG_QP_QUANTUM, q + 8);
+      cfg_sync();
+      wait_retries(model.retry_packets + psn_dist(model.ready[q], model.una[q]));
+    end
+    wait_all_sent(q);
+    send_ack(q, (model.ready[q] - 1) & PSN_MASK);
+    cfg_sync();
+  endtask
+
   task automatic test_window();
     int unsigned w = 77;
     power_up();
@@ -1318,6 +1364,7 @@ module hemstitch_rrs_tb;
     send_ack(w, 'h00_000F);
     cfg_sync();
 
+    nak_beside_config(w);
     late_ack(78);
     final_checks();
   endtask
@@ -1333,6 +1380,14 @@ module hemstitch_rrs_tb;
     cfg_sync();
     start = model.ready[q];
     repeat (NUM_PAGES + 8) push_message(q, 64);
+
+    // reads of a QP of the same slice wait behind the ingress updates queued for it
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(30);
+      cfg_read(REG_QP_QUANTUM, q ^ 8);
+      cfg_sync();
+    end
+
     seen = dma_accepted;
     while (quiet < 400) begin
       @(posedge clk);
@@ -1392,7 +1447,7 @@ module hemstitch_rrs_tb;
       setup_qp(filler + f);
     setup_qp(writer);
     cfg_sync();
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       tx_mode = TX_ALWAYS;
       for (int k = 0; k < 32; k++) begin
         push_message(held + k, 64);
@@ -1414,13 +1469,22 @@ module hemstitch_rrs_tb;
         cfg_write(REG_QP_ENABLE, held + k, 1);
       cfg_sync();
       wait_cycles(20);
-      push_message(writer, 8192);
-      while (!(dma_busy && dma_item.qp == writer && dma_beat > 8))
-        @(posedge clk);
-      tx_mode = TX_ALWAYS;
-      wait_cycles(60);
-      tx_mode        = TX_RANDOM;
-      tx_low_percent = 10;
+      if (round < 2) begin
+        push_message(writer, 8192);
+        while (!(dma_busy && dma_item.qp == writer && dma_beat > 8))
+          @(posedge clk);
+        tx_mode = TX_ALWAYS;
+        wait_cycles(60);
+        tx_mode        = TX_RANDOM;
+        tx_low_percent = 10;
+      end
+      else begin
+        // The next page starts in the held pages' bank. Its one beat waits in that bank's write
+        // buffer while the held pages are read, and its packet is granted right behind the held
+        // page of the same QP, so its read finds the beat still in the buffer.
+        tx_mode = TX_ALWAYS;
+        push_message(held + 16, 64);
+      end
       wait_arrived();
       wait_settled();
       for (int k = 0; k < 32; k++)
@@ -1445,9 +1509,35 @@ module hemstitch_rrs_tb;
     end
   endtask
 
+  // 58 messages of four 512-byte packets on a QP without ACKs hold pages 0 to 115, since a free
+  // page is always the lowest free one. Every even page holds only packets that run on into the
+  // next page. The grants then read the stride and geometry of every record, and NAKs into pages
+  // 64, 100, 107 and 110 search the high records.
+  task automatic deep_pages(int unsigned q);
+    int unsigned first;
+    int unsigned naks [4] = '{129, 201, 214, 221};
+    setup_qp(q, 1, 0, 0);
+    cfg_sync();
+    first = model.ready[q];
+    repeat (58) push_message(q, 2048);
+    wait_arrived();
+    cfg_write(REG_QP_ENABLE, q, 1);
+    cfg_sync();
+    wait_all_sent(q);
+    foreach (naks[i]) begin
+      send_nak(q, first + naks[i]);
+      cfg_sync();
+      wait_retries(model.retry_packets + 232 - naks[i]);
+      wait_all_sent(q);
+    end
+    send_ack(q, first + 231);
+    wait_settled();
+  endtask
+
   task automatic test_pages();
     int unsigned first_fill;
     int unsigned second_fill;
+    int unsigned last_fill;
     power_up();
     wait_ready();
     fill_pages(9, first_fill);
@@ -1463,6 +1553,14 @@ module hemstitch_rrs_tb;
     bank_pressure();
     append_against_grant(30, 64);
     append_against_grant(31, 256);
+    deep_pages(40);
+
+    // no page is lost to read locks, rewinds or the bank stalls above
+    fill_pages(9, last_fill);
+    $display("pages: %0d taken at the end of the run", last_fill);
+    if (last_fill != first_fill)
+      tb_error($sformatf("%0d pages usable at the end of the run, %0d after reset", last_fill,
+                         first_fill));
     final_checks();
   endtask
 
@@ -1522,6 +1620,13 @@ module hemstitch_rrs_tb;
     int unsigned codes [5] = '{4, 0, 3, 1, 2};
     power_up();
     wait_ready();
+
+    // Every QP here runs at line rate with no CNP, so increases leave its rate alone. Short timer
+    // and alpha periods with g = 1 let every stage count run to its limit, and let each engine
+    // settle and sleep between the bursts of traffic.
+    cfg_write(REG_DCQCN_G, 0, 0);
+    cfg_write(REG_TIMER_PERIOD, 0, 64);
+    cfg_write(REG_ALPHA_PERIOD, 0, 64);
     for (int code = 0; code < 5; code++)
       setup_qp(50 + 129 * code, code);
     cfg_sync();
@@ -1599,6 +1704,27 @@ module hemstitch_rrs_tb;
                          bench_ticks - release_tick));
   endtask
 
+  // The enable map is written by rows of 32 QPs (qp[9:5]) and columns (qp[4:0]). Every QP of row 0
+  // and of column 15 is enabled, then one QP of column 7 in every row is disabled, so a write that
+  // reaches a neighbour in its row or column shows in the read-back.
+  task automatic enable_map();
+    for (int q = 0; q < 32; q++)
+      cfg_write(REG_QP_ENABLE, q, 1);
+    for (int row = 1; row < 32; row++)
+      cfg_write(REG_QP_ENABLE, row * 32 + 15, 1);
+    for (int row = 0; row < 32; row++)
+      cfg_write(REG_QP_ENABLE, row * 32 + 7, 0);
+    for (int q = 0; q < 32; q++)
+      cfg_read(REG_QP_ENABLE, q);
+    for (int row = 1; row < 32; row++) begin
+      cfg_read(REG_QP_ENABLE, row * 32 + 15);
+      cfg_read(REG_QP_ENABLE, row * 32 + 7);
+    end
+    for (int q = 0; q < 32; q++)
+      cfg_write(REG_QP_ENABLE, q, 0);
+    cfg_sync();
+  endtask
+
   task automatic test_config();
     int unsigned value;
     int unsigned qps [$];
@@ -1646,7 +1772,12 @@ module hemstitch_rrs_tb;
     cfg_read(REG_QP_MTU, 4);
     cfg_read(REG_QP_QUANTUM, 2);
     cfg_read(REG_QP_PSN, 1022);
+    cfg_write(REG_RTO, 0, 65535);
+    cfg_read(REG_RTO, 0);
+    cfg_write(REG_RTO, 0, 15625);
     cfg_sync();
+
+    enable_map();
 
     // read-only registers, unknown registers and unknown event types
     cfg_write(REG_QP_NEXT, 3, 77);
