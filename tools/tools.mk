@@ -49,3 +49,9 @@ run_equiv = EQUIV_TOP='$(DESIGN)' EQUIV_RTL='$(RTL_FILES)' EQUIV_PARAMETERS='N_E
 	EQUIV_CLOCKS='$(CLOCK_PORTS)' \
 	EQUIV_LIBS='$(SLOW_LIBS)' EQUIV_STAGES='$(BUILD_DIR)/stages' EQUIV_THREADS='$(THREADS)' \
 	tools/equiv.sh $(1) $(2) > $(3) 2>&1
+
+# OWN CHECKS
+# A netlist runs in four states on the kit's cell models, with their timing blocks off. The check script adds
+# the bench, the netlist, the macro models and the plusargs.
+# $(call netlist_sim_command,TOP,CELL MODEL FILES)
+netlist_sim_command = $(SIMULATOR) sim --top $(1) --seed 1 --threads 4 --timescale 1ns/1ps -nospecify $(addprefix -v ,$(2))
