@@ -4,7 +4,11 @@ DESIGN      := hemstitch_rrs
 BUILD_DIR   ?= build/$(DESIGN)
 THREADS     ?= 8
 N_ENGINES   ?= 2
-export BUILD_DIR THREADS
+UTILIZATION ?=
+ASPECT      ?=
+ROW_CHANNEL ?=
+ROUTE_TIME_LIMIT ?=
+export BUILD_DIR THREADS UTILIZATION ASPECT ROW_CHANNEL ROUTE_TIME_LIMIT
 
 design_field = $(shell python3 -c "import json; value = json.load(open('design.json'))$(1); print(value if isinstance(value, str) else ' '.join(value))")
 ifndef RTL_FILES
@@ -22,8 +26,8 @@ FLOW_LIB    := flow/lib/stage.tcl flow/lib/scan.tcl
 LOGS        := $(BUILD_DIR)/logs
 BENCH_DIR   := build/bench_make
 
-.PHONY: all synth floorplan place cts route finish picture check early equiv equiv-place lint bench \
-	fourstate rtl-signoff ci model clean FORCE
+.PHONY: all synth floorplan place cts groute route finish picture check early equiv equiv-place lint bench \
+	fourstate rtl-signoff signoff route-check equiv-route ci model clean FORCE
 all: place picture check
 
 # SYNTHESIS
@@ -40,7 +44,8 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 floorplan: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
 	@scripts/inputs_hash $@ $(BUILD_DIR)/synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl \
-		$(SETUP) $(SDC) $(FLOW_LIB) -- THREADS=$(THREADS) '$(PNR_VERSION)'
+		$(SETUP) $(SDC) $(FLOW_LIB) -- THREADS=$(THREADS) UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) ROW_CHANNEL=$(ROW_CHANNEL) \
+		'$(PNR_VERSION)'
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs
 	$(call run_pnr,flow/$(DESIGN)/floorplan.tcl,$(LOGS)/floorplan.log,$(THREADS))
 
@@ -53,11 +58,47 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
 	$(call run_pnr,flow/$(DESIGN)/place.tcl,$(LOGS)/place.log,$(THREADS))
 	@scripts/record_run $(BUILD_DIR) place N_ENGINES=$(N_ENGINES)
 
-# LATER STAGES
-# Clock tree (flow/$(DESIGN)/clock.tcl), routing and finishing come next; their targets stop here until then.
-cts route finish:
-	@echo "$@: this stage is not part of the flow yet; the flow ends at place" >&2
-	@exit 1
+# CLOCK TREE AND REPAIR
+cts: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb FORCE
+	@scripts/inputs_hash $@ $(BUILD_DIR)/place.odb flow/$(DESIGN)/cts.tcl \
+		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
+	$(call run_pnr,flow/$(DESIGN)/cts.tcl,$(LOGS)/cts.log,$(THREADS))
+	@scripts/record_run $(BUILD_DIR) cts N_ENGINES=$(N_ENGINES)
+
+# GLOBAL ROUTE AND REPAIR
+groute: $(BUILD_DIR)/groute.odb
+$(BUILD_DIR)/groute.inputs: $(BUILD_DIR)/cts.odb FORCE
+	@scripts/inputs_hash $@ $(BUILD_DIR)/cts.odb flow/$(DESIGN)/groute.tcl \
+		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.inputs
+	$(call run_pnr,flow/$(DESIGN)/groute.tcl,$(LOGS)/groute.log,$(THREADS))
+	@scripts/route_overflow $(LOGS)/groute.log >> $(BUILD_DIR)/groute_summary.txt
+	@scripts/record_run $(BUILD_DIR) groute N_ENGINES=$(N_ENGINES)
+
+# DETAILED ROUTE, REPAIR AND FILLERS
+route: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/route.inputs: $(BUILD_DIR)/groute.odb FORCE
+	@scripts/inputs_hash $@ $(BUILD_DIR)/groute.odb flow/$(DESIGN)/route.tcl \
+		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+		'$(PNR_VERSION)'
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
+	$(call run_pnr,flow/$(DESIGN)/route.tcl,$(LOGS)/route.log,$(THREADS))
+	@scripts/record_run $(BUILD_DIR) route N_ENGINES=$(N_ENGINES)
+
+# PARASITICS, GDS AND HAND-OFF VIEWS
+finish: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/route.odb FORCE
+	@scripts/inputs_hash $@ $(BUILD_DIR)/route.odb flow/$(DESIGN)/finish.tcl \
+		$(SETUP) $(SDC) $(FLOW_LIB) -- THREADS=$(THREADS) '$(PNR_VERSION)'
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
+	$(call run_pnr,flow/$(DESIGN)/finish.tcl,$(LOGS)/finish.log,$(THREADS))
+
+# ROUTE CHECK
+# Router DRC, wiring, antenna and slack figures of the routed stage, against the project's rows in signoff/pending.
+route-check: $(BUILD_DIR)/route.odb
+	scripts/check_route $(BUILD_DIR) signoff/pending
 
 # PICTURE AND CHECKS
 picture: $(BUILD_DIR)/place.png
@@ -83,6 +124,10 @@ equiv-place: $(BUILD_DIR)/place.odb
 	$(call run_equiv,$(BUILD_DIR)/place.v,$(BUILD_DIR)/equiv_place,$(LOGS)/equiv_place.log); status=$$?; \
 		tail -n 1 $(LOGS)/equiv_place.log; exit $$status
 
+equiv-route: $(BUILD_DIR)/route.odb
+	$(call run_equiv,$(BUILD_DIR)/route.v,$(BUILD_DIR)/equiv_route,$(LOGS)/equiv_route.log); status=$$?; \
+		tail -n 1 $(LOGS)/equiv_route.log; exit $$status
+
 # LINT
 lint:
 	$(call run_lint,$(DESIGN),$(RTL_FILES) $(MODELS))
@@ -100,11 +145,23 @@ fourstate:
 		$(call fourstate_command,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES))
 
 rtl-signoff:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
+
+# SIGN-OFF
+# The whole run of the sign-off command on the finished layout, then the project's own checks. Both run even
+# when the first fails, and the target fails if either does. Memory bounds the command's parallel jobs.
+SIGNOFF_JOBS ?= 2
+signoff: $(BUILD_DIR)/final.gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the ones before it gave, so one run shows every failure.
-CI_STEPS := lint rtl-signoff synth floorplan place check early equiv equiv-place
+# The router gets 10 minutes here, against 40 in a release build, so CI's DRC count is no sign-off figure.
+CI_STEPS := lint rtl-signoff synth floorplan place check early equiv equiv-place cts groute route route-check equiv-route
+ci: export ROUTE_TIME_LIMIT = 600
 ci:
 	@mkdir -p $(LOGS)/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -124,3 +181,4 @@ model:
 
 clean:
 	rm -rf $(BUILD_DIR)
+include scripts/own_checks.mk

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/hemstitch_rrs/synth.v"
-def = "build/hemstitch_rrs/place.def"
+def = "build/hemstitch_rrs/final.def"
+gds = "build/hemstitch_rrs/final.gds"
 
 # MODES
 [[mode]]

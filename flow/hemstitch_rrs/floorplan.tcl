@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# A 5:1 strip at 62% of the core. The height must still hold the register files, the payload row and an ingress band.
+# A strip of the set aspect and utilization. The height must still hold the register files, the row channel, the
+# payload row and an ingress band.
 set core_margin [expr {8 * $row_height}]
 set payload [$db findMaster $payload_master]
 set regfile [$db findMaster $regfile_master]
@@ -37,7 +38,7 @@ set south_band [snap $regfile_height $row_height up]
 
 set core_target [expr {($macro_area + $cell_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_target / $aspect)}] $row_height up]
-set core_height [expr {max($core_height, [snap [expr {$south_band + $payload_height + $north_band_min}] $row_height up])}]
+set core_height [expr {max($core_height, [snap [expr {$south_band + $row_channel + $payload_height + $north_band_min}] $row_height up])}]
 set core_width [snap [expr {$core_target / $core_height}] $site_width up]
 set core_width [expr {max($core_width, [snap [expr {8 * $bank_width + $west_end_min}] $site_width up])}]
 set core_llx $core_margin
@@ -59,7 +60,7 @@ read_sdc $sdc_func
 # PAYLOAD ROW
 # Banks 0 to 7 run west to east, flush with the east edge. In each bank the low half is mirrored (MY) and the
 # high half is not, so that both pin edges face the shared channel, and neighbouring banks meet back to back.
-set payload_y [snap [expr {$core_lly + $south_band}] $row_height up]
+set payload_y [snap [expr {$core_lly + $south_band + $row_channel}] $row_height up]
 set west_end [expr {$core_width - 8 * $bank_width}]
 set payload_macros [instances_by_name $payload_master {u_bank_gen\[(\d+)\]\.u_bank\.u_sram_(lo|hi)\.u_macro}]
 if {[dict size $payload_macros] != 16} { error "floorplan: found [dict size $payload_macros] payload macros, not 16" }
@@ -74,9 +75,9 @@ dict for {key inst} $payload_macros {
 }
 
 # REGISTER FILE GROUPS
-# Group g holds two rate-state macros (engine state in order) and context slice g. The outer pair of each group
-# faces the gaps between groups, the inner pair faces the group's own channel. Groups 0 to 3 fill the west half
-# and 4 to 7 the east half, so the middle of the south band stays free for the pick cluster and egress.
+# Eight groups of four macros. The outer pair of each group faces the gaps between groups, the inner pair faces
+# the group's own channel. Groups 0 to 3 fill the west half and 4 to 7 the east half, so the middle of the
+# south band stays free for the pick cluster and egress.
 set state_macros [instances_by_name $regfile_master {u_engine_gen\[(\d+)\]\.u_engine\.u_state_gen\[(\d+)\]\.u_sram\.u_macro}]
 set context_macros [instances_by_name $regfile_master {u_context\.u_slice_gen\[(\d+)\]\.u_word_(a|b)\.u_macro}]
 if {[dict size $state_macros] != 16 || [dict size $context_macros] != 16} {
@@ -86,11 +87,13 @@ set group_width [expr {4 * $regfile_width + $min_channel}]
 set group_pitch [snap [expr {$group_width + $min_channel}] $site_width up]
 set slots {}
 foreach key [lsort -dictionary [dict keys $state_macros]] { lappend slots [dict get $state_macros $key] }
-set slot_order {}
-for {set group 0} {$group < 8} {incr group} {
-    lappend slot_order [lindex $slots [expr {2 * $group}]] [lindex $slots [expr {2 * $group + 1}]] \
-        [dict get $context_macros [list $group a]] [dict get $context_macros [list $group b]]
+# Each engine reads all eight of its state macros, so they form the two outer groups of their half, and the
+# context slices take the four groups next to the middle, where their central logic is placed.
+set slot_order [lrange $slots 0 7]
+for {set slice 0} {$slice < 8} {incr slice} {
+    lappend slot_order [dict get $context_macros [list $slice a]] [dict get $context_macros [list $slice b]]
 }
+lappend slot_order {*}[lrange $slots 8 15]
 for {set group 0} {$group < 8} {incr group} {
     if {$group < 4} {
         set x [expr {$core_llx + $min_channel + $group * $group_pitch}]

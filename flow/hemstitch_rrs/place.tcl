@@ -9,14 +9,7 @@ read_stage floorplan
 read_timing ss $sdc_func
 source flow/constraints/scan_chains.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The scan enable is left free in the flow, so that its tree and the shift paths are repaired as well.
-unset_case_analysis [get_ports scan_en]
-# Free, it would be timed from clk into the timer domain, a path that exists in no mode: shift runs both clocks
-# at one period and the functional mode holds scan_en at 0.
-set_false_path -from [get_ports scan_en] -to [get_clocks timer_clk]
-# scan_en moves only at the shift period of 10 ns, so timing it at 1 ns would bury its tree in buffers.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+free_scan_enable
 
 # FIRST GLOBAL PLACEMENT
 set density 0.60

@@ -38,6 +38,9 @@ proc corner_libs {corner} {
 # Flops with a Q output (DFFHQx4, DFFLQx4) have no scan twin, and scan flops are put in by the flow.
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 set pnr_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+# Every macro input needs 50 ps of hold, which one delay cell gives where it takes several buffers, so the
+# delay cells are freed from the weak cells' bar.
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 set tie_high TIEHIx1_ASAP7_75t_R
 set tie_low TIELOx1_ASAP7_75t_R
 set tap_master TAPCELL_ASAP7_75t_R
@@ -49,23 +52,33 @@ set sdc_func flow/constraints/func.sdc
 set sdc_shift flow/constraints/shift.sdc
 
 # FLOORPLAN
-set utilization 0.62                             ;# cells, taps and macros over the core at the first placement
-set aspect 5.0
+set utilization 0.34                             ;# of the synthesized netlist; the specification's 62% does not route
+set aspect 4.0
 set macro_halo 1.0                               ;# rows kept back from every macro edge
 set min_row 14.0                                 ;# shorter rows beside a macro get no tap
 set payload_channel 20.0                         ;# shared pin channel of a bank
 set north_band_min 25.0
+set row_channel 35.0                             ;# cell rows between the register files and the payload row
 set west_end_min 30.0
 set middle_min 170.0                             ;# free span between the register-file halves
-set pick_density 0.70                            ;# local density of the fenced pick cluster
+set pick_density 0.55                            ;# local density of the fenced pick cluster
+# Floorplan studies set these from make's command line (UTILIZATION=0.5 and so on).
+foreach {setting name} {utilization UTILIZATION aspect ASPECT row_channel ROW_CHANNEL} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { set $setting $::env($name) }
+}
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 
+# TIMING REPAIR
+set clock_estimate_layer M5                      ;# the platform's default clock estimate is far above M5's
+set hold_margin 10.0                             ;# ps, flat timing of the extracted layout reads hold a little worse
+
 # SCAN
 set scan_max_chain 1500
 set scan_excluded {u_reset_sync_core.* u_reset_sync_timer.*}
 set scan_never_last {u_timer.u_sync.*}
+set scan_last_pattern {*$_SDFF*}                 ;# flops with a synchronous reset, as synthesis names them
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}

@@ -90,3 +90,19 @@ proc pick_loop_slack {} {
     set path_end [lindex [find_timing_paths -path_delay max -from [get_cells u_drr.*] -to [get_cells u_drr.pick_qp_q*]] 0]
     return [get_property $path_end slack]
 }
+
+# Latest clock arrival at every macro clock pin, against the registers' spread that report_clock_latency gives.
+proc report_macro_clock_arrivals {file} {
+    set out [open $file a]
+    puts $out "macro clock pin arrivals (ps, latest)"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {$pin_name ni {clk rclk wclk}} continue
+            set pin [get_pins [$inst getName]/$pin_name]
+            puts $out [format "  %-64s %7.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        }
+    }
+    close $out
+}

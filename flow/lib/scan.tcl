@@ -128,9 +128,15 @@ proc stitch_scan_chains {report} {
         foreach chain $chains order $orders {
             # An over-long chain is stitched all the same and left to the floorplan check to fail.
             if {[llength $order] > $::scan_max_chain} { puts "scan: warning, chain $chain holds [llength $order] flops" }
-            # A chain never ends on a synchronizer's first stage, so that flop trades places with the last other one.
-            for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-                if {![scan_never_last [string map {\\ {}} [[lindex $order $index] getName]]]} break
+            # A chain ends on a flop that reset clears, so that scan_out is known after reset in the functional
+            # mode, and never on a synchronizer's first stage. The nearest such flop moves to the end. Synthesis
+            # names most reset flops by their cell; a chain with none of those keeps its last plain flop.
+            foreach pattern [list $::scan_last_pattern *] {
+                for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+                    set name [string map {\\ {}} [[lindex $order $index] getName]]
+                    if {![scan_never_last $name] && [string match $pattern $name]} break
+                }
+                if {$index >= 0} break
             }
             if {$index < 0} { error "scan: chain $chain holds only synchronizer flops" }
             set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]

@@ -17,6 +17,30 @@ proc read_timing {corner sdc} {
     read_sdc $sdc
     source $::platform_dir/setRC.tcl
     set_dont_use $::pnr_dont_use
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+}
+
+# Setup is repaired at the slow corner and hold at both, so later stages load the slow and fast libraries.
+proc read_timing_corners {sdc} {
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
+    read_sdc $sdc
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::pnr_dont_use
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+}
+
+# The flow leaves scan_en free, so that its tree and the shift paths are repaired as well. Free, it would be
+# timed from clk into the timer domain, a path that exists in no mode: shift runs both clocks at one period
+# and the functional mode holds scan_en at 0. It moves only at the shift period of 10 ns, so timing it at
+# 1 ns would bury its tree in buffers.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en] -to [get_clocks timer_clk]
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # WRITING

@@ -1,0 +1,34 @@
+source flow/hemstitch_rrs/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+set_thread_count $thread_count
+set start [clock seconds]
+
+read_stage cts
+set ::clock_tree_built 1
+read_timing_corners $sdc_func
+source flow/constraints/scan_chains.tcl
+free_scan_enable
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set route_adjustment 0.25                        ;# share of each layer's tracks kept back for detailed routing
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/groute_congestion.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+set summary [placement_summary]
+dict set summary setup_wns_ps [format %.1f [worst_slack -max]]
+dict set summary setup_tns_ps [format %.0f [total_negative_slack -max]]
+dict set summary hold_wns_ps [format %.1f [worst_slack -min]]
+dict set summary pick_loop_ps [format %.1f [pick_loop_slack]]
+dict set summary runtime_s [expr {[clock seconds] - $start}]
+write_summary $build_dir/groute_summary.txt $summary
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/groute_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build_dir/groute_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/groute_electrical.txt
+report_unit_paths $build_dir/groute_units.txt
+
+save_stage groute
