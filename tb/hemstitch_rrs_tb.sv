@@ -21,6 +21,7 @@ module hemstitch_rrs_tb;
   typedef struct {
     logic [63:0] value;
     int unsigned tag;
+    bit          receiver;     // an ACK from the receiver model
   } event_item_t;
 
   // CLOCKS AND RESETS
@@ -310,8 +311,9 @@ module hemstitch_rrs_tb;
       end
       else if (model.ack_queue.size() != 0 && model.ack_queue[0].due <= cycle) begin
         ack = model.ack_queue.pop_front();
-        evt_item.value = make_event(EVT_ACK, 0, ack.qp, ack.psn);
-        evt_item.tag   = 0;
+        evt_item.value    = make_event(EVT_ACK, 0, ack.qp, ack.psn);
+        evt_item.tag      = 0;
+        evt_item.receiver = 1;
         evt_busy = 1;
       end
     end
@@ -497,8 +499,9 @@ module hemstitch_rrs_tb;
 
   function automatic void send_event(logic [63:0] value, int unsigned tag = 0);
     event_item_t item;
-    item.value = value;
-    item.tag   = tag;
+    item.value    = value;
+    item.tag      = tag;
+    item.receiver = 0;
     event_queue.push_back(item);
   endfunction
 
@@ -862,10 +865,131 @@ module hemstitch_rrs_tb;
 
   // ONE QP OF ONE-BEAT MESSAGES
   // RATE_LINE and QP_RATE go to 65535 (80 bytes per tick), because one 64-byte beat per cycle
-  // is above the default line rate of 50 bytes per cycle.
-  task automatic test_single_qp();
+  // is above the default line rate of 50 bytes per cycle. The feed is left running.
+  task automatic one_beat_stream(int unsigned q, int unsigned window);
     longint ingress;
     longint egress;
+    feed_on = 1;
+    fork
+      while (feed_on) begin
+        if (dma_queue.size() < 4)
+          push_message(q, 64);
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(500);
+
+    meter_start();
+    wait_cycles(window);
+    meter_on = 0;
+    ingress = per_kcycle(meter_dma_beats, meter_dma_valid);
+    egress  = per_kcycle(meter_tx_beats, meter_tx_ready);
+    $display("single QP %0d ingress_beats_per_kcycle %0d", q, ingress);
+    $display("single QP %0d egress_beats_per_kcycle %0d", q, egress);
+    if (ingress < 1000 || egress < 1000)
+      tb_error($sformatf("one-beat messages on QP %0d: %0d in and %0d out per kcycle, below 1000",
+                         q, ingress, egress));
+  endtask
+
+  // The receiver's ACKs keep the event port busy, so only the bench's own events are waited for.
+  task automatic wait_events();
+    int unsigned waited = 0;
+    while (event_queue.size() != 0 || (evt_busy && !evt_item.receiver) ||
+           model.expected_replies.size() != 0) begin
+      @(posedge clk);
+      if (++waited > 4000) begin
+        wait_failed("events never taken");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_jump(int unsigned q, string what);
+    int unsigned waited = 0;
+    wait_events();
+    while (model.jump_pending[q]) begin
+      @(posedge clk);
+      if (++waited > 4000) begin
+        wait_failed($sformatf("QP %0d: no resend after %s", q, what));
+        return;
+      end
+    end
+    $display("QP %0d: %s followed after %0d packets", q, what, model.jump_misses[q]);
+  endtask
+
+  task automatic wait_outstanding(int unsigned q, int unsigned count);
+    int unsigned waited = 0;
+    while (model.outstanding(q) < count || model.jump_pending[q]) begin
+      @(posedge clk);
+      if (++waited > 4000) begin
+        wait_failed($sformatf("QP %0d never had %0d packets outstanding", q, count));
+        return;
+      end
+    end
+  endtask
+
+  // QP q is granted in every cycle, so an ACK of q rides with a grant, and every other window
+  // operation of its slice waits 4 cycles and then takes the slice from a grant. ACKs come 60
+  // cycles after each packet here, which keeps about 70 packets outstanding.
+  task automatic window_on_stream(int unsigned q);
+    int unsigned other = q + 8;
+    int unsigned base;
+    setup_qp(other, 2, 0);
+    wait_events();
+    model.ack_delay = 60;
+    push_message(other, 64);
+    push_message(other, 64);
+    wait_cycles(300);
+
+    // stale and duplicate ACKs of the granted QP
+    for (int k = 0; k < 4; k++) begin
+      send_ack(q, model.una[q] - 1 - k);
+      wait_cycles(k + 1);
+    end
+    wait_events();
+
+    // another QP of the slice
+    wait_sent(other, 2);
+    send_ack(other, model.una[other]);
+    wait_events();
+    wait_cycles(3);
+    send_nak(other, model.una[other]);
+    send_ack(other, model.una[other] - 1);
+    wait_events();
+    wait_retries(model.retry_packets + 1);
+    send_ack(other, model.ready[other] - 1);
+    wait_events();
+
+    // NAK of the newest packets
+    for (int k = 0; k < 6; k++) begin
+      wait_outstanding(q, 48);
+      if (k >= 3) begin
+        tx_mode        = TX_RANDOM;
+        tx_low_percent = 10 * (k - 2);
+      end
+      send_nak(q, model.sent_max[q] - 2 - k % 3);
+      wait_jump(q, "a NAK");
+    end
+    tx_mode = TX_ALWAYS;
+
+    // a NAK and three late ACKs that each move the send pointer on
+    for (int gap = 0; gap < 4; gap++) begin
+      wait_outstanding(q, 48);
+      base = model.una[q];
+      send_nak(q, base + 4);
+      wait_cycles(gap);
+      send_ack(q, base + 20);
+      send_ack(q, base + 30);
+      send_ack(q, base + 40);
+      wait_jump(q, "a NAK and late ACKs");
+    end
+    feed_on = 0;
+    model.ack_delay = 16;
+  endtask
+
+  // QP 46 sits at slot 14 of group 1, so the round restart of a lone QP is also checked away
+  // from slot 0 of group 0.
+  task automatic test_single_qp();
     power_up();
     wait_ready();
     cfg_write(REG_RATE_LINE, 0, 65535);
@@ -873,28 +997,15 @@ module hemstitch_rrs_tb;
     setup_qp(0);
     cfg_sync();
     model.ack_delay = 16;
+    one_beat_stream(0, 3000);
+    window_on_stream(0);
+    wait_settled();
 
-    feed_on = 1;
-    fork
-      while (feed_on) begin
-        if (dma_queue.size() < 4)
-          push_message(0, 64);
-        @(posedge clk);
-      end
-    join_none
-    wait_cycles(500);
-
-    meter_start();
-    wait_cycles(3000);
-    meter_on = 0;
-    feed_on  = 0;
-    ingress = per_kcycle(meter_dma_beats, meter_dma_valid);
-    egress  = per_kcycle(meter_tx_beats, meter_tx_ready);
-    $display("single QP ingress_beats_per_kcycle %0d", ingress);
-    $display("single QP egress_beats_per_kcycle %0d", egress);
-    if (ingress < 1000 || egress < 1000)
-      tb_error($sformatf("one-beat messages on one QP: %0d in and %0d out per kcycle, below 1000",
-                         ingress, egress));
+    cfg_write(REG_QP_RATE, 46, 65535);
+    setup_qp(46);
+    cfg_sync();
+    one_beat_stream(46, 2000);
+    feed_on = 0;
     final_checks();
   endtask
 

@@ -19,6 +19,11 @@ package rrs_tb_pkg;
   localparam int TIMEOUT_LATE  = 704;
   localparam int TIMEOUT_EARLY = 24;
 
+  // Packets of a QP that may still reach the port after a NAK or a late ACK: those between grant and
+  // port at one grant a cycle, and one grant a cycle for the 12 cycles that a CNP may take to stop
+  // its QP. The specification gives no figure for the NAK or the ACK itself.
+  localparam int JUMP_SLACK    = GRANT_TO_BEAT + 12;
+
   // EVENT TYPES
   localparam int EVT_ACK   = 1;
   localparam int EVT_NAK   = 2;
@@ -193,6 +198,7 @@ package rrs_tb_pkg;
     bit          jump_pending [NUM_QP];
     int unsigned jump_target  [NUM_QP];
     int unsigned jump_misses  [NUM_QP];
+    longint      jump_start   [NUM_QP];
     bit          nak_pending  [NUM_QP];
     int unsigned nak_target   [NUM_QP];
     longint      last_send_tick [NUM_QP];
@@ -315,7 +321,7 @@ package rrs_tb_pkg;
       mark.psn   = una[q];
       mark.cycle = now_cycle;
       una_history[q].push_back(mark);
-      if (una_history[q].size() > 16)
+      if (una_history[q].size() > 64)
         void'(una_history[q].pop_front());
     endfunction
 
@@ -513,7 +519,8 @@ package rrs_tb_pkg;
       if (nak_pending[q] && psn == nak_target[q]) begin
         nak_pending[q] = 0;
       end
-      else if (psn_dist(send_next[q], psn) < 24'h80_0000) begin
+      else if (psn_dist(send_next[q], psn) < 24'h80_0000 &&
+               !(jump_pending[q] && una_since(q, psn, jump_start[q]))) begin
         timeouts_seen++;
         check_timeout(q, psn);
       end
@@ -523,9 +530,24 @@ package rrs_tb_pkg;
         count_miss(q);
     endfunction
 
+    function bit una_since(int unsigned q, int unsigned psn, longint start);
+      foreach (una_history[q][i])
+        if (una_history[q][i].psn == psn && una_history[q][i].cycle >= start)
+          return 1;
+      return 0;
+    endfunction
+
+    function void start_jump(int unsigned q);
+      if (!jump_pending[q])
+        jump_start[q] = now_cycle;
+      jump_pending[q] = 1;
+      jump_target[q]  = una[q];
+      jump_misses[q]  = 0;
+    endfunction
+
     function void count_miss(int unsigned q);
       jump_misses[q]++;
-      if (jump_misses[q] > GRANT_LIMIT + 4)
+      if (jump_misses[q] == JUMP_SLACK + 1)
         error($sformatf("tx QP %0d: send pointer never moved to %06h", q, jump_target[q]));
     endfunction
 
@@ -596,13 +618,12 @@ package rrs_tb_pkg;
       end
       una[q] = (psn + 1) & PSN_MASK;
       note_una(q);
-      if (nak_pending[q] && psn_dist(nak_target[q], old_una) < reach)
-        nak_pending[q] = 0;
-      if (psn_dist(send_next[q], old_una) < reach) begin
-        jump_pending[q] = 1;
-        jump_target[q]  = una[q];
-        jump_misses[q]  = 0;
-      end
+
+      // A pending jump moves on to the newest una, because the design can take several late ACKs
+      // before its first resend. Each una held since the jump began stays a valid resend point,
+      // since the design may grant from it before the next ACK lands.
+      if (jump_pending[q] || psn_dist(send_next[q], old_una) < reach)
+        start_jump(q);
     endfunction
 
     function void apply_nak(int unsigned q, int unsigned psn);
@@ -618,9 +639,7 @@ package rrs_tb_pkg;
       note_una(q);
       nak_pending[q]  = 1;
       nak_target[q]   = psn;
-      jump_pending[q] = 1;
-      jump_target[q]  = psn;
-      jump_misses[q]  = 0;
+      start_jump(q);
     endfunction
 
     function void apply_cnp(int unsigned q);
