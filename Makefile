@@ -110,7 +110,7 @@ check: $(BUILD_DIR)/place.odb
 		grep -E '^(PASS|FAIL)|passed' $(LOGS)/check.log; exit $$status
 
 early: $(BUILD_DIR)/place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out build/signoff/early
 
 # EQUIVALENCE
 # The synthesized netlist, and the placed one with its scan chains, repairs and taps, each against the RTL.

@@ -1,5 +1,6 @@
 source flow/hemstitch_rrs/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/report.tcl
 set_thread_count $thread_count
 
 read_stage route
@@ -15,7 +16,19 @@ write_sdc -map_hpins $build_dir/final.sdc
 save_stage final
 
 # PARASITICS
-# Extraction drops the router's patches from the database, so it comes after the layout is written.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction drops the router's patches from the database, so it comes after the layout is written. The
+# layout's shorts are counted by the route stage, so extraction keeps its result despite them.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
+
+# REPORTS
+set summary [placement_summary]
+dict set summary setup_wns_ps [format %.1f [worst_slack -max]]
+dict set summary setup_tns_ps [format %.0f [total_negative_slack -max]]
+dict set summary hold_wns_ps [format %.1f [worst_slack -min]]
+dict set summary pick_loop_ps [format %.1f [pick_loop_slack]]
+write_summary $build_dir/final_summary.txt $summary
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/final_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build_dir/final_paths.txt
+report_unit_paths $build_dir/final_units.txt
 

@@ -35,7 +35,8 @@ check_placement
 # CHECKS
 # The kit's technology LEF has no antenna rules, so check_antennas can only confirm that none apply.
 set wiring_faults [check_wiring]
-set route_violations [detailed_route -check_only -output_drc $build_dir/route_drc.rpt]
+detailed_route -check_only -output_drc $build_dir/route_drc.rpt
+set route_violations [count_markers $build_dir/route_drc.rpt]
 set antenna_violations [check_antennas]
 
 save_stage route

@@ -80,5 +80,5 @@ set hold_margin 10.0                             ;# ps, flat timing of the extra
 set scan_max_chain 1500
 set scan_excluded {u_reset_sync_core.* u_reset_sync_timer.*}
 set scan_never_last {u_timer.u_sync.*}
-set scan_last_pattern {*$_SDFF*}                 ;# flops with a synchronous reset, as synthesis names them
+set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}

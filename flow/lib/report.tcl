@@ -17,6 +17,8 @@ proc placement_summary {} {
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+            continue
         } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
             set tap_area [expr {$tap_area + $area}]
             incr taps
@@ -105,4 +107,15 @@ proc report_macro_clock_arrivals {file} {
         }
     }
     close $out
+}
+
+# Markers in the router's report, one block each. The router writes at most 20,000 of them.
+proc count_markers {file} {
+    set count 0
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $in
+    return $count
 }

@@ -120,7 +120,8 @@ proc stitch_scan_chains {report} {
     foreach port [dict keys $domains] {
         if {![dict exists $plan $port]} { error "scan: flops clocked from $port have no chains" }
     }
-    set buffer [$db findMaster $::port_driver]
+    set gate [$db findMaster $::scan_out_gate]
+    set enable_net [[$block findBTerm scan_en] getNet]
     set out [open $report w]
     dict for {port chains} $plan {
         if {![dict exists $domains $port]} { error "scan: no flops clocked from $port" }
@@ -128,15 +129,9 @@ proc stitch_scan_chains {report} {
         foreach chain $chains order $orders {
             # An over-long chain is stitched all the same and left to the floorplan check to fail.
             if {[llength $order] > $::scan_max_chain} { puts "scan: warning, chain $chain holds [llength $order] flops" }
-            # A chain ends on a flop that reset clears, so that scan_out is known after reset in the functional
-            # mode, and never on a synchronizer's first stage. The nearest such flop moves to the end. Synthesis
-            # names most reset flops by their cell; a chain with none of those keeps its last plain flop.
-            foreach pattern [list $::scan_last_pattern *] {
-                for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-                    set name [string map {\\ {}} [[lindex $order $index] getName]]
-                    if {![scan_never_last $name] && [string match $pattern $name]} break
-                }
-                if {$index >= 0} break
+            # A chain never ends on a synchronizer's first stage, so that flop trades places with the last other one.
+            for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+                if {![scan_never_last [string map {\\ {}} [[lindex $order $index] getName]]]} break
             }
             if {$index < 0} { error "scan: chain $chain holds only synchronizer flops" }
             set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
@@ -151,15 +146,17 @@ proc stitch_scan_chains {report} {
                 }
             }
 
-            # The scan output is driven from the last flop through a buffer, in place of the RTL's tie cell.
+            # The scan output is the last flop ANDed with scan_en, in place of the RTL's tie cell, so that it
+            # stays low in the functional mode as the RTL has it, whatever the flop holds after reset.
             set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
             foreach iterm [$port_net getITerms] {
                 set tie [$iterm getInst]
                 $iterm disconnect
                 if {[regexp {^TIE} [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
             }
-            set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+            set driver [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
             [$driver findITerm A] connect $previous
+            [$driver findITerm B] connect $enable_net
             [$driver findITerm Y] connect $port_net
             set last_box [[lindex $order end] getBBox]
             $driver setLocation [$last_box xMin] [$last_box yMin]

@@ -35,9 +35,10 @@ if {"utilization" in $items} {
     }
     set core [$block getCoreArea]
     set percent [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
-    verdict utilization [expr {$stage eq "place" && abs($percent - 100 * $utilization) <= 4.0}] \
-        [format "%.1f%% of the core at %s, planned %.0f%% at the first placement (within 4 points)" \
-        $percent $stage [expr {100 * $utilization}]]
+    set specified 62.0
+    verdict utilization [expr {$stage eq "place" && abs($percent - $specified) <= 4.0}] \
+        [format "%.1f%% of the core at %s, the specification's %.0f%% at the first placement (within 4 points)" \
+        $percent $stage $specified]
 }
 
 # THRESHOLD VOLTAGES
