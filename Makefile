@@ -28,7 +28,7 @@ BENCH_DIR   := build/bench_make
 
 .PHONY: all synth floorplan place cts groute route finish picture check early equiv equiv-place lint bench \
 	fourstate rtl-signoff signoff route-check equiv-route ci model clean FORCE
-all: place picture check
+all: finish picture check
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
@@ -101,9 +101,11 @@ route-check: $(BUILD_DIR)/route.odb
 	scripts/check_route $(BUILD_DIR) signoff/pending
 
 # PICTURE AND CHECKS
-picture: $(BUILD_DIR)/place.png
+picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/lib/picture.tcl
 	STAGE=place $(call run_viewer,flow/lib/picture.tcl,$(LOGS)/picture.log)
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.gds flow/lib/picture.tcl
+	STAGE=final $(call run_viewer,flow/lib/picture.tcl,$(LOGS)/picture_final.log)
 
 check: $(BUILD_DIR)/place.odb
 	STAGE=place $(call run_viewer,scripts/check_floorplan.tcl,$(LOGS)/check.log); status=$$?; \

@@ -221,7 +221,11 @@ verdict routing_layers [expr {![llength $bad]}] [expr {[llength $bad] ? [join [l
 # SCAN CHAINS
 proc is_pass_through {inst} { regexp {^(BUF|HB|CKBUF)} [[$inst getMaster] getName] }
 proc is_inverter {inst} { regexp {^(INV|CKINV)} [[$inst getMaster] getName] }
-# The next stage of a chain: every SI pin or scan output reached from a net through buffers and inverters.
+# The next stage of a chain: every SI pin or scan output reached from a net through buffers, inverters and the
+# data input of the gate that holds a scan output low outside shift.
+proc is_output_gate {iterm} {
+    expr {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"}
+}
 proc chain_loads {net} {
     set found {}
     set queue [list $net]
@@ -232,7 +236,7 @@ proc chain_loads {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list flop $inst] }
-            if {[is_pass_through $inst] || [is_inverter $inst]} {
+            if {[is_pass_through $inst] || [is_inverter $inst] || [is_output_gate $iterm]} {
                 foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] } }
             }
         }
