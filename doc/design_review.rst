@@ -51,22 +51,22 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - Flops behind clock gates never see reset, so outputs are unknown after release.
      - medium
      - The synchronized reset is ORed into every clock gate's enable. Minimum reset lengths are stated.
-     - Four-state simulation of the testbench (``make fourstate``)
+     - Four-state simulation of the testbench (``make fourstate``), and the own check ``own-reset-xcheck`` on the synthesized and final netlists
    * - R9
      - The pick cluster cannot be 60 um wide, and the loop misses 1.05 GHz.
      - high
      - 550 ps logic budget with the wire, LVT in the loop, register-file groups at both ends of the strip leaving the middle for the cluster.
-     - Placed timing of the pick loop: +22.4 ps at 1.0 ns (run r05), not yet measured at 0.952 ns
+     - Pick-loop slack at 1.000 and 0.952 ns on the routed layout (own check ``own-layout``, run r11)
    * - R10
      - Bands too short for the register files beside the payload row.
      - medium
      - Payload row at about y = 40 to 124 um, with a 40 um south band and a 25 um north band.
-     - Floorplan check script
+     - Floorplan check script (``make check``), and the routing study of runs r08 to r11, which added a row channel above the register files
    * - R11
      - Cell count low once hold buffers on macro inputs are counted.
      - medium
      - ``wmask_in`` tied high. ``N_ENGINES`` set from the first placement's count.
-     - First synthesis and placement counts in the run records
+     - Synthesis, placement and routed cell counts in ``runs/runs.csv``
    * - R12
      - A five-cycle in-flight mask caps one QP of short packets.
      - medium
@@ -110,5 +110,5 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - S3
      - One context pipeline per slice halves the rate of back-to-back one-beat packets of one QP, since each needs an append and a grant.
      - medium
-     - A packet append that waits beside a grant of the same QP is merged into it.
-     - Bench run ``single_qp``
+     - A one-beat message takes a single operation. An append and the window's ACK of the QP being granted are merged into the grant's operation.
+     - Bench run ``single_qp`` (1,000 beats per kcycle in and out) and the context pipeline model

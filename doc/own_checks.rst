@@ -48,7 +48,7 @@ Layout figures
      - Bar
    * - ``own_utilization``
      - ``place.def``, whatever the stage
-     - cells, taps and macros over the core within 4 points of the planned 62%
+     - cells, taps and macros over the core within 4 points of the specification's 62%
    * - ``own_slvt``
      - the stage's DEF, without taps, fill and macros
      - at most 25% SLVT, by count and by area
@@ -95,10 +95,10 @@ Faults planted
      - every cell of a copy of ``place.def`` swapped to its SLVT twin
      - 100% SLVT
 
-Results on the placed design
+Results on the routed layout
 ----------------------------
 
-Placement of the worktree's RTL with ``N_ENGINES`` = 2 (162,803 cells, 39,661 scan flops, 32 chains of 1 to 1,280 flops). The layout items took 80 s, the two simulations 2 s each.
+Run r11, the first routed layout (``runs/r11_first_routed_layout.rst``), with ``make own-checks OWN_STAGE=final``. The layout items took about a minute, the simulations a few seconds each.
 
 .. list-table::
    :header-rows: 1
@@ -108,30 +108,30 @@ Placement of the worktree's RTL with ``N_ENGINES`` = 2 (162,803 cells, 39,661 sc
      - Figure
    * - ``own_scan_shift``
      - pass
-     - 32 chains, 5,172 bits compared, none wrong
+     - 32 chains, 5,161 bits compared, none wrong
    * - ``own_reset_xcheck`` on ``synth.v``
      - pass
      - no control output unknown in 324 samples
-   * - ``own_reset_xcheck`` on ``place.v``
+   * - ``own_reset_xcheck`` on ``final.v``
      - fail
-     - ``scan_out`` bits 28 to 30 still unknown 300 cycles after reset
+     - ``scan_out`` of chains 17 to 21 and 23 unknown 300 cycles after reset
    * - ``own_utilization``
-     - pass
-     - 64.4%
+     - fail
+     - 35.1% at the first placement
    * - ``own_slvt``
      - pass
-     - 0 of 162,803 cells
+     - 0 of 172,942 cells
    * - ``own_clock_skew``
-     - fail
-     - no clock tree at placement
-   * - ``own_pick_loop_a0``
      - pass
-     - +31.6 ps, ideal clocks, estimated parasitics
+     - 2,107 port registers within 27.3 ps of the mean insertion delay of 504.9 ps
+   * - ``own_pick_loop_a0``
+     - fail
+     - -198.9 ps, extracted parasitics
    * - ``own_pick_loop_b0``
      - fail
-     - -16.4 ps, ideal clocks, estimated parasitics
+     - -246.9 ps, extracted parasitics
 
-Chains 28 to 30 end on flops of the page manager's free list (``u_page_manager.entry_page``), which have no reset and are not written in the first 300 cycles, so ``scan_out`` shows unknowns in the functional mode. Every chain ending on a reset flop, or ``scan_out`` gated by ``scan_en`` at the stitch, would clear it.
+In run r11 the chains ended on flops without a reset, so ``scan_out`` showed unknowns in the functional mode. The scan stitch now drives each ``scan_out`` through an AND gate with ``scan_en``, as the RTL ties it low outside shift. On a placement of that flow the reset check passes on every output. The utilization item judged the flow's own setting until run r11, and now judges the specification's 62%.
 
 Netlist simulation
 ------------------

@@ -100,16 +100,34 @@ With two engines each engine owns 512 QPs and sweeps them in 512 cycles (80 tick
 Floorplan
 ---------
 
-The outline is a 5:1 strip with the host DMA engine on the north long edge and the transmit pipeline on the south one. Its area is set so that cells, taps and macros fill 62% of the core at the first placement. The floorplan script computes it from the synthesized netlist with every flop already counted as its scan twin, then snaps the core height to the row pitch (0.27 um) and the width to the site (0.054 um). The core must also hold the register files (33.6 um), the payload row (84 um) and a north band of at least 25 um, and eight payload banks (8 x 86.5 um) with a west end of at least 30 um. For the netlist of run r04 this gives a core of 790.3 x 158.5 um (4.99:1), 62.0% full at the floorplan and 64.3% after placement.
+The outline is a strip with the host DMA engine on the north long edge and the transmit pipeline on the south one. The floorplan script sizes it from the synthesized netlist, with every flop already counted as its scan twin, for a set utilization and aspect ratio, then snaps the core height to the row pitch (0.27 um) and the width to the site (0.054 um). The core must also hold the register files (33.6 um), a row channel, the payload row (84 um) and a north band of at least 25 um, and eight payload banks (8 x 86.5 um) with a west end of at least 30 um.
 
-- Payload row: banks 0 to 7 from west to east, flush with the east edge, directly above the register files. Each bank is a mirrored pair (``u_sram_lo`` MY, ``u_sram_hi`` R0) about a 20 um channel that holds its write buffer and read register, so the macros' M4 pins face the channel. Neighbouring banks meet back to back, which closes the channels between them.
-- South band: the 32 register files in eight groups of four, each group two mirrored pairs about a pin channel. Group g holds context slice g and a quarter of one engine's state (engine 0 in groups 0 to 3, engine 1 in groups 4 to 7). Groups 0 to 3 sit at the west end and 4 to 7 at the east end, which leaves at least 170 um in the middle for the pick cluster, the grant pipeline and egress, next to the ``tx_*`` pins.
+The specification asks for 62% at the first placement. At that utilization, as a 5:1 strip of 802.9 x 160.9 um, the design does not route: the detailed router stopped with 1.2 million violations (run r08). The wiring, not the cell area, sets the outline, because the design is about twice its planned size and over the macros only M5 to M7 are free. We therefore size the outline at 34% of the synthesized netlist with an aspect ratio of 4. For the netlist of commit d25a131 this gives a core of 955.9 x 239.2 um (228,659 um2) in a die of 960.2 x 243.5 um, 35.1% full at the first placement. The outline that gives 62% is 802.9 x 160.9 um of core (129,207 um2, run r08). The study behind the choice is in ``runs/r08_routing_study.rst``.
+
+- Payload row: banks 0 to 7 from west to east, flush with the east edge, above the row channel. Each bank is a mirrored pair (``u_sram_lo`` MY, ``u_sram_hi`` R0) about a 20 um channel that holds its write buffer and read register, so the macros' M4 pins face the channel. Neighbouring banks meet back to back, which closes the channels between them.
+- South band: the 32 register files in eight groups of four, each group two mirrored pairs about a 16 um pin channel. Each engine reads all eight of its state macros, so engine 0's state fills groups 0 and 1 at the west end and engine 1's groups 6 and 7 at the east end. Context slices 0 to 3 take groups 2 and 3, and slices 4 to 7 groups 4 and 5, next to the middle where the central context logic is placed. The middle stays free for the pick cluster, the grant pipeline and egress, next to the ``tx_*`` pins.
+- Row channel: 35 um of cell rows between the register files and the payload row. Every wire that leaves a register-file channel turns here, since the macros above and below leave only M5 to M7.
 - North band: ingress registers and steering along the ``dma_*`` pins. The write bus reaches the banks over the macros on the upper layers.
 - West end: event decode, configuration, replies and the timer, next to the ``rx_*``, ``timer_*`` and ``scan_*`` pins.
-- Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle of the south band at 70% density. Its cells cover 3,293 um2, and the band is 33.75 um tall, so the fence is 3,293 / (0.70 x 33.75), about 139 um wide (141 um after snapping). This keeps the pick loop's wire near the 160 um of the budget.
+- Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle of the south band at 55% density. Its cells cover about 3,300 um2 and the band is 33.75 um tall, so the fence is about 180 um wide. A denser fence was the hottest spot of global routing in run r08.
 - Every macro has a 1 um halo. A row piece shorter than 14 um gets no tap cell, so it is closed to cells by a placement blockage.
 - Pins: ``dma_*`` on the north edge, ``tx_*`` on the middle of the south edge between the register-file halves, ``rx_*``, ``timer_*`` and ``scan_*`` on the west edge, ``clk`` and ``rst_n`` on M7 at the middle of the north edge. Signal pins are on M4 (horizontal edges) and M5 (vertical edges).
 - Signal routing uses M2 to M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d25a131. Later RTL changes need a reason from a timing report, the sign-off report, a review or a failing test, and each is recorded in ``runs/``. The outline that gives the specification's 62% at the first placement is a core of 802.9 x 160.9 um (129,207 um2, run r08), which does not route. The layout is built on the outline above, 955.9 x 239.2 um of core (228,659 um2).
+
+Clock tree
+----------
+
+The tree is built from ``clk`` at the middle of the north edge, with LVT buffers of x4 to x16 under an x24 root, no inverters, a skew limit of 30 ps and a slew aim of 45 ps at the registers at the slow corner, which keeps the typical corner under the 60 ps that sign-off allows. Clock estimates before routing use M5's resistance, since the platform's default is far above it. The tree builder gives every macro clock pin a leaf of its own, balanced with the registers, so the macros hang on the register tree. Clock gates sit near the root of their branches and so see the clock about 200 ps before their registers, which costs setup on the paths into their enables. After the tree the functional SDC is read again with propagated clocks, and setup and hold are repaired at the slow and fast corners with a hold margin of 10 ps. The kit's delay cells (``HB*xp67``) are allowed for hold, because every macro input needs 50 ps of hold at every corner.
+
+Routing
+-------
+
+Global routing keeps a quarter of each layer's tracks back and repairs nothing, since its estimates under congestion are far worse than the routed wires. Detailed routing runs on M2 to M7 with a time limit of 40 minutes, then setup and hold are repaired on extracted wires, and fillers and decaps of both threshold flavours fill the rows. The kit's technology LEF has no antenna rules, so the antenna count can only be zero. The router's DRC count, the wiring faults and the slack are read by ``make route-check`` against ``signoff/pending``.
 
 Power grid
 ----------
