@@ -17,6 +17,8 @@ global_placement -density $density
 
 # SCAN CHAINS
 stitch_scan_chains $build_dir/scan_chains.txt
+# The scan output gates are new instances, so their supply pins join the grid's nets here.
+global_connect
 
 # TIMING-DRIVEN PLACEMENT
 # More nets than the default tenth get weights, and heavier ones, because the failing paths cross the strip
