@@ -6,3 +6,11 @@ r04,2026-12-24,4448fea,flow files uncommitted,2,place,-163.0,-20.1,23.2,,,131964
 r05,2026-12-24,df07db8,clean,2,place,-122.7,-14.4,24.7,,,128189,162803,26546,64.4,22.4,r05_pick_loop.rst
 r06,2026-12-24,feaa599 + context and egress changes,uncommitted,2,place,-197.4,-22.4,13.2,,,133253,165648,26823,64.2,17.6,r06_rejected_attempts.rst
 r07,2026-12-24,feaa599 + egress change,uncommitted,2,place,-222.8,-32.7,19.2,,,132628,164803,26725,64.2,-46.7,r06_rejected_attempts.rst
+r08,2026-12-24,df07db8,flow uncommitted,2,route (stopped),-744.9,-1011.5,-69.5,47% of die,1204110,128189,213858,31100,62.1,-454.0,r08_routing_study.rst
+r09a,2026-12-24,df07db8,flow uncommitted,2,route (stopped),,,,266035,212596,128189,175945,,47.6,,r08_routing_study.rst
+r09b,2026-12-24,df07db8,flow uncommitted,2,route (stopped),,,,232954,62610,128189,173319,,42.3,,r08_routing_study.rst
+r09c,2026-12-24,df07db8,flow uncommitted,2,route (stopped),,,,320425,845665,128189,175789,,52.9,,r08_routing_study.rst
+r10d,2026-12-24,d25a131,flow uncommitted,2,route (stopped),-109.5,-5.6,9.8,171778,24646,130749,174167,,38.0,,r08_routing_study.rst
+r10e,2026-12-24,d25a131,flow uncommitted,2,route (stopped),-124.7,-8.6,9.3,193074,55968,130749,174452,,42.2,,r08_routing_study.rst
+r10g,2026-12-24,d25a131,flow uncommitted,2,route (stopped),-59.8,-2.4,10.0,153940,19778,130749,172936,,42.1,,r08_routing_study.rst
+r11,2026-12-24,d25a131,ae1c0fe with the finish stage of the next commit,2,final,-19.2,-0.019,-43.4,107155,8513,130749,172942,27834,35.1,123.4,r11_first_routed_layout.rst
