@@ -34,7 +34,7 @@ The figures are global-route overflow (tracks), the share of the die above what 
    :header-rows: 1
 
    * - Run
-     - Utilization at placement
+     - Utilization
      - Aspect, row channel
      - Overflow
      - Die over
@@ -92,11 +92,17 @@ The figures are global-route overflow (tracks), the share of the die above what 
      - 4, 35 um, engines outside
      - 153,940
      - 13.7%
-     - 399,025, 154,551, 75,218
+     - 399,025, 154,551, 75,218, 46,113, 38,362, 19,778
+   * - r11
+     - 35.9%
+     - 4, 35 um, engines outside
+     - 107,155
+     - 9.6%
+     - 97,308, 63,809, 11,376, then 10,183 when the router stopped (``runs/r11_first_routed_layout.rst``)
 
-Lowering the utilization alone moved the overflow little, since the hot spots stay at the register-file channels. The row channel and the new order of the groups moved it most. Regrouping also took the setup WNS after the clock tree from -124.7 ps (E) to -59.8 ps (G) and cut the wire demand by 6%.
+Run r11 took G's floorplan at 34% of the synthesized netlist and is the layout that went on to GDS. Lowering the utilization alone moved the overflow little, since the hot spots stay at the register-file channels. The row channel and the new order of the groups moved it most. Regrouping also took the setup WNS after the clock tree from -124.7 ps (E) to -59.8 ps (G) and cut the wire demand by 6%.
 
 Not checked
 -----------
 
-Runs A, B and E were stopped once the trend was clear, so their last counts are not final. The study changed one or two settings at a time and covers no other aspect ratio or group order.
+Runs A, B, D, E and G were stopped once the trend was clear, so their last counts are not final. The utilization is that of the first placement for r08 and the two u runs, and that after the clock tree, about one point higher, for the others, whose placement figure was not kept. The study changed one or two settings at a time and covers no other aspect ratio or group order.
