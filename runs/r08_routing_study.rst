@@ -10,10 +10,7 @@ What r08 showed
 - Hold repair after the tree added 21,543 buffers, most of them on macro inputs (50 ps hold at every corner). Freeing the kit's delay cells (``HB*xp67``) brought the count down to about 16,000.
 - Global routing left 47% of the die over what detailed routing can fill, up to 438% at the exits of the register-file channels in the south band. Repair on the congested global routes then saw -1.3 ns and grew the design to 213,858 cells. The detailed router stopped after its first pass with 1,204,110 violations.
 
-::
-
-  [WARNING GRT-9012] 47% of the die asks for more than detailed routing can fill, up to 438% near (543.8, 6.8) um.
-  [WARNING DRT-9910] 1204110 violations are left after 0 rounds; this layout does not close.
+The router's own lines are quoted in ``tools/README.rst`` (Traps met).
 
 The total demand was 67% of the routing resources, with M6 at 90%. Over the macros only M5 to M7 are free, and the register files and the payload row form a wall from y = 2 to 124 um. Every wire between the register-file groups and the middle of the strip therefore runs east and west on M6 or in the thin bands above and below the macros.
 

@@ -46,12 +46,7 @@ Flow
      - -43.4
      - extraction with the layout's shorts allowed
 
-The detailed router went from 97,308 markers after its first iteration to 10,183 after nine minutes and then stopped:
-
-::
-
-  [WARNING DRT-9910] 10183 violations are left after 2 rounds; this layout does not close.
-  [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
+The detailed router went from 97,308 markers after its first iteration to 10,183 after nine minutes, then stopped and named obstructions, pins and supply wires as the places where markers do not move. Its lines are quoted in ``tools/README.rst`` (Traps met).
 
 Of the 8,506 markers in the router's report after the repair step's reroute, 7,284 lie in the south band beside the register files (y below 36 um), 4,760 of them on M4 at the macros' pin edges, next to the macros' own M4 supply shapes. 1,627 are shorts, the rest spacing and end-of-line rules on M2, M4 and M6. No timing repair ran on the routed layout, since the router did not close.
 
