@@ -19,7 +19,9 @@ run_synth = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_PARAMETERS='$(3)' SYNTH_OUT=
 
 # LAYOUT
 # $(call run_pnr,SCRIPT,LOG,THREADS)
-run_pnr = $(PNR) -no_init -no_splash -threads $(3) -log $(2) -exit $(1) > /dev/null
+# The layout scripts call the router's own commands through the procedures of pnr_hooks.tcl.
+PNR_HOOKS := tools/pnr_hooks.tcl
+run_pnr = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(3) -log $(2) -exit $(1) > /dev/null
 
 # $(call run_viewer,SCRIPT,LOG)
 run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1) > $(2) 2>&1
