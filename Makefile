@@ -22,7 +22,7 @@ SLOW_LIBS   := $(shell echo 'source flow/$(DESIGN)/setup.tcl; puts [corner_libs 
 
 SETUP       := flow/$(DESIGN)/setup.tcl flow/constraints/scan_chains.tcl
 SDC         := flow/constraints/func.sdc flow/constraints/shift.sdc
-FLOW_LIB    := flow/lib/stage.tcl flow/lib/scan.tcl
+FLOW_LIB    := flow/lib/stage.tcl flow/lib/scan.tcl $(PNR_HOOKS)
 LOGS        := $(BUILD_DIR)/logs
 BENCH_DIR   := build/bench_make
 

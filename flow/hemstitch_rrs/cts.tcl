@@ -1,6 +1,7 @@
 source flow/hemstitch_rrs/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -18,8 +19,7 @@ set clock_max_skew 30.0                          ;# ps, port registers must lie 
 set clock_max_slew 45.0                          ;# ps at the slow corner, for 60 ps at the typical one
 # Each macro clock pin gets a leaf of its own inside the register tree, balanced with the registers, so no
 # separate macro tree runs ahead of them. The report below lists their arrivals.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
-    -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1

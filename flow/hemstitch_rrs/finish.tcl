@@ -1,6 +1,7 @@
 source flow/hemstitch_rrs/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 read_stage route
@@ -10,7 +11,7 @@ read_timing_corners $sdc_func
 # LAYOUT AND VIEWS
 # The register-file and payload macros have abstract views only, so their cells stay empty in the GDS.
 set cell_gds [lmap vt $vt_tags { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir $vt }]
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_gds -allow_empty {^fake} $build_dir/final.gds
+stream_gds $platform_dir/KLayout/asap7.lyt $cell_gds $build_dir/final.gds
 write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 write_sdc -map_hpins $build_dir/final.sdc
 save_stage final
@@ -18,7 +19,7 @@ save_stage final
 # PARASITICS
 # Extraction drops the router's patches from the database, so it comes after the layout is written. The
 # layout's shorts are counted by the route stage, so extraction keeps its result despite them.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_despite_shorts $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
 # REPORTS

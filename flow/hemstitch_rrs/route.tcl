@@ -1,6 +1,7 @@
 source flow/hemstitch_rrs/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -9,19 +10,16 @@ set ::clock_tree_built 1
 read_timing_corners $sdc_func
 source flow/constraints/scan_chains.tcl
 free_scan_enable
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 
 # DETAILED ROUTE
 # The first routed pass starts with overflow left by global routing, so the router gets a time limit.
 set route_time_limit 2400                        ;# s
 if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne ""} { set route_time_limit $::env(ROUTE_TIME_LIMIT) }
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-    -droute_time_limit $route_time_limit
+route_in_detail $build_dir/route_drc.rpt M2 $top_signal_layer $route_time_limit
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer]
+repair_on_extraction $platform_dir/rcx_patterns.rules $hold_margin M2 $top_signal_layer
 
 # FILLERS
 # Each threshold flavour has its own fillers, which carry its implant.
@@ -34,8 +32,8 @@ check_placement
 
 # CHECKS
 # The kit's technology LEF has no antenna rules, so check_antennas can only confirm that none apply.
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $build_dir/route_drc.rpt
+set wiring_faults [count_wiring_faults]
+write_route_markers $build_dir/route_drc.rpt
 set route_violations [count_markers $build_dir/route_drc.rpt]
 set antenna_violations [check_antennas]
 
@@ -43,7 +41,7 @@ save_stage route
 
 # REPORTS
 # Extraction drops the router's patches, so the stage is saved ahead of it.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 set summary [placement_summary]
 dict set summary wiring_faults $wiring_faults
 dict set summary drc $route_violations
