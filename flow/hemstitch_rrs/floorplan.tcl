@@ -58,15 +58,22 @@ swap_scan_flops scan_en
 read_sdc $sdc_func
 
 # PAYLOAD ROW
-# Banks 0 to 7 run west to east, flush with the east edge. In each bank the low half is mirrored (MY) and the
-# high half is not, so that both pin edges face the shared channel, and neighbouring banks meet back to back.
+# Banks 0 to 3 run west to east from the west strip, banks 4 to 7 end flush with the east edge. The space
+# between the halves is a column open from the south band to the north edge, where ingress, egress, the pick
+# cluster and the context's central logic spread out; with one closed row they crowded the south band. In each
+# bank the low half is mirrored (MY) and the high half is not, so that both pin edges face the shared channel,
+# and neighbouring banks meet back to back.
 set payload_y [snap [expr {$core_lly + $south_band + $row_channel}] $row_height up]
 set west_end [expr {$core_width - 8 * $bank_width}]
+set payload_gap [expr {$payload_split ? $west_end - $west_end_min : 0.0}]
+set gap_llx [expr {$core_llx + ($payload_split ? $west_end_min : $west_end) + 4 * $bank_width}]
+set gap_urx [expr {$gap_llx + $payload_gap}]
+if {$payload_split} { puts [format "floorplan: payload row open from x = %.1f to %.1f um" $gap_llx $gap_urx] }
 set payload_macros [instances_by_name $payload_master {u_bank_gen\[(\d+)\]\.u_bank\.u_sram_(lo|hi)\.u_macro}]
 if {[dict size $payload_macros] != 16} { error "floorplan: found [dict size $payload_macros] payload macros, not 16" }
 dict for {key inst} $payload_macros {
     lassign $key bank half
-    set x [expr {$core_llx + $west_end + $bank * $bank_width}]
+    set x [expr {$core_llx + ($bank >= 4 || !$payload_split ? $west_end : $west_end_min) + $bank * $bank_width}]
     if {$half eq "lo"} {
         place_macro -macro_name [$inst getName] -location [list $x $payload_y] -orientation MY
     } else {
@@ -94,11 +101,14 @@ for {set slice 0} {$slice < 8} {incr slice} {
     lappend slot_order [dict get $context_macros [list $slice a]] [dict get $context_macros [list $slice b]]
 }
 lappend slot_order {*}[lrange $slots 8 15]
+# With an open payload row, the halves end at the column's edges, so that the context slices sit under it.
+set west_groups_end [expr {$payload_split ? $gap_llx : $core_llx + 4 * $group_pitch}]
+set east_groups_start [expr {$payload_split ? $gap_urx : $core_urx - 4 * $group_pitch}]
 for {set group 0} {$group < 8} {incr group} {
     if {$group < 4} {
-        set x [expr {$core_llx + $min_channel + $group * $group_pitch}]
+        set x [expr {$west_groups_end - (4 - $group) * $group_pitch + $min_channel}]
     } else {
-        set x [expr {$core_urx - (8 - $group) * $group_pitch}]
+        set x [expr {$east_groups_start + ($group - 4) * $group_pitch}]
     }
     set x [snap $x $site_width]
     set offsets [list 0 $regfile_width [expr {2 * $regfile_width + $min_channel}] [expr {3 * $regfile_width + $min_channel}]]
@@ -107,7 +117,7 @@ for {set group 0} {$group < 8} {incr group} {
         place_macro -macro_name [$inst getName] -location [list [expr {$x + $offset}] $core_lly] -orientation $orient
     }
 }
-set middle [expr {$core_width - 2 * (4 * $group_pitch)}]
+set middle [expr {$east_groups_start - $west_groups_end}]
 if {$middle < $middle_min} { error [format "floorplan: only %.1f um left between the register-file halves" $middle] }
 # The halo is stored as margins, so that the DEF carries it beside each macro.
 foreach inst [$block getInsts] {
@@ -132,7 +142,7 @@ foreach cell [get_fanin -to [get_pins -of_objects $drr_registers -filter "direct
     lappend drr_cells $inst
     set drr_area [expr {$drr_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
 }
-set cluster_height $south_band
+set cluster_height [expr {$pick_tall ? [snap [expr {$payload_y - $core_lly - $macro_halo}] $row_height] : $south_band}]
 set cluster_width [snap [expr {$drr_area / ($pick_density * $cluster_height)}] $site_width up]
 if {$cluster_width > $middle - 2 * $min_channel} {
     error [format "floorplan: the pick cluster needs %.1f um, the middle holds %.1f um" $cluster_width $middle]
@@ -158,6 +168,25 @@ foreach row [$block getRows] {
     }
 }
 
+# REGISTER-FILE PIN EDGES
+# Each register file has 210 pins on one edge, next to its own M4 supply stripes. The router reaches them on M4
+# and turns up within a micron or two, so global placement keeps cells out of a strip in front of the pin edge.
+# The blockage is soft, because the edge taps beside the macro stand in it.
+if {$pin_keepout > 0} {
+    foreach inst [concat [dict values $state_macros] [dict values $context_macros]] {
+        set box [$inst getBBox]
+        set llx [microns [$box xMin]]
+        set urx [microns [$box xMax]]
+        set lly [microns [$box yMin]]
+        set ury [microns [$box yMax]]
+        if {[$inst getOrient] eq "R0"} {
+            create_blockage -soft -region [list [expr {$llx - $macro_halo - $pin_keepout}] $lly $llx $ury]
+        } else {
+            create_blockage -soft -region [list $urx $lly [expr {$urx + $macro_halo + $pin_keepout}] $ury]
+        }
+    }
+}
+
 # PINS
 # Payload in along the north edge, payload out next to egress in the middle of the south edge, and the event,
 # timer and scan ports on the west edge. The clock and reset enter at the middle of the north edge on M7.
@@ -167,13 +196,21 @@ place_pin -pin_name rst_n -layer M7 -location [list [expr {$middle_x + 1.28}] $d
 set north_pins [get_ports {dma_*}]
 set south_pins [get_ports {tx_*}]
 set west_pins [get_ports {rx_* timer_* scan_*}]
-set tx_left [expr {$core_llx + 4 * $group_pitch}]
-set tx_right [expr {$core_urx - 4 * $group_pitch}]
-set_io_pin_constraint -pin_names $north_pins -region top:*
+set tx_left $west_groups_end
+set tx_right $east_groups_start
+if {$payload_split} {
+    set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $gap_llx $gap_urx]
+} else {
+    set_io_pin_constraint -pin_names $north_pins -region top:*
+}
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $tx_left $tx_right]
 set_io_pin_constraint -pin_names $west_pins -region left:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-    -exclude [format "top:%.2f-%.2f" [expr {$middle_x - 4}] [expr {$middle_x + 5.28}]]
+set pin_exclusions [list -exclude [format "top:%.2f-%.2f" [expr {$middle_x - 4}] [expr {$middle_x + 5.28}]]]
+if {$pick_tall} {
+    # Egress's outputs stay clear of the pick cluster, whose wiring fills the ground under it.
+    lappend pin_exclusions -exclude [format "bottom:%.2f-%.2f" $cluster_llx [expr {$cluster_llx + $cluster_width}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$pin_exclusions
 
 # POWER GRID
 source flow/hemstitch_rrs/pdn.tcl

@@ -12,8 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 free_scan_enable
 
 # FIRST GLOBAL PLACEMENT
-set density 0.60
-global_placement -density $density
+set density $place_density
+set routability [expr {$routability_driven ? "-routability_driven" : ""}]
+global_placement -density $density {*}$routability
 
 # SCAN CHAINS
 stitch_scan_chains $build_dir/scan_chains.txt
@@ -23,7 +24,7 @@ global_connect
 # TIMING-DRIVEN PLACEMENT
 # More nets than the default tenth get weights, and heavier ones, because the failing paths cross the strip
 # between units rather than sitting in one cone.
-global_placement -timing_driven -skip_initial_place -density $density \
+global_placement -timing_driven {*}$routability -skip_initial_place -density $density \
     -timing_driven_nets_percentage 30 -timing_driven_net_weight_max 10
 estimate_parasitics -placement
 repair_design

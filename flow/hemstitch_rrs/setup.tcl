@@ -55,6 +55,7 @@ set sdc_shift flow/constraints/shift.sdc
 set utilization 0.34                             ;# of the synthesized netlist; the specification's 62% does not route
 set aspect 4.0
 set macro_halo 1.0                               ;# rows kept back from every macro edge
+set pin_keepout 0.0                              ;# um of cell-free strip in front of each register file's pins
 set min_row 14.0                                 ;# shorter rows beside a macro get no tap
 set payload_channel 20.0                         ;# shared pin channel of a bank
 set north_band_min 25.0
@@ -62,8 +63,14 @@ set row_channel 35.0                             ;# cell rows between the regist
 set west_end_min 30.0
 set middle_min 170.0                             ;# free span between the register-file halves
 set pick_density 0.55                            ;# local density of the fenced pick cluster
-# Floorplan studies set these from make's command line (UTILIZATION=0.5 and so on).
-foreach {setting name} {utilization UTILIZATION aspect ASPECT row_channel ROW_CHANNEL} {
+set pick_tall 0                                  ;# 1: the pick cluster spans the south band and the row channel
+set payload_split 0                              ;# 1: payload banks 0-3 at the west strip, an open column in the middle
+# PLACEMENT
+set place_density 0.60                           ;# global placement's target density
+set routability_driven 0                         ;# 1: global placement inflates cells where routing estimates congestion
+# Floorplan and placement studies set these from make's command line (UTILIZATION=0.5 and so on).
+foreach {setting name} {utilization UTILIZATION aspect ASPECT row_channel ROW_CHANNEL payload_split PAYLOAD_SPLIT pick_tall PICK_TALL pin_keepout PIN_KEEPOUT
+    place_density PLACE_DENSITY routability_driven ROUTABILITY_DRIVEN} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { set $setting $::env($name) }
 }
 
