@@ -55,10 +55,13 @@ The two timing readings of the routed layout differ widely. The route stage's re
 Sign-off
 --------
 
-The run took the final DEF and GDS in both modes at the slow, typical and fast corners, with ``-j 2`` to stay within this machine's memory (about 24 GB in use on the machine at its peak, other runs included). ``runs/r11_signoff.txt`` holds every check that had finished when this was written. Its DRC check splits the GDS into 485 windows and had checked 182 of them by 07:24 UTC, about 90 minutes after it began, so the run has no verdict yet, and routing, clocks, the SDC audit, mutants and goals had not printed either. At that rate the DRC check alone needs about four more hours.
+The run took the final DEF and GDS in both modes at the slow, typical and fast corners, with ``-j 2`` to stay within this machine's memory (about 24 GB in use on the machine at its peak, other runs included). That first run was stopped in its DRC check, which splits the GDS into 485 windows and checks two at a time at ``-j 2``. A second whole run at ``-j 6``, with the reserved port bits listed under ``[[allow]]`` (commit b44038e), ended after 15,994 s in SIGNOFF FAIL. Its DRC check took 74 minutes and its routing check about 2.6 hours. ``runs/r11_signoff.txt`` holds every check's line.
 
 - Passed: lock, size, design, bench (16 items), coverage, equiv (final netlist against the synthesized one), rtl (124 of 128,807 compare points by 20,000 random cycles), crossings, gatesim (24 runs on both netlists), placement, parasitics, corners, macros, power.
-- Failed: structure (24 constant outputs and 73 unread inputs, the reserved bits of the formats, not yet listed under ``[[allow]]``), lvs (661 shorts from the router's markers), grid (8 supply pins of four ``scan_out`` buffers on no net), electrical (670 pins over the slew limit at SS, 3 over capacitance), slack (setup -470 ps at SS on 2,777 endpoints, a context register-file read into its slice; hold -18.9 ps at FF on 290 shift paths in egress).
+- Passed in the second run too: structure, mutants, exceptions, constrained, clocks, sdc and goals. Record errored, since the run was not made with ``--record``.
+- Failed in the second run: routing (the router's markers by the LEF's rules, 1,570 shorts) and drc (452 markers in 7 rules, such as 286 of M4.S.2, at the same places).
+- Failed in the first run, before the reserved bits were listed: structure (24 constant outputs and 73 unread inputs).
+- Failed in both: lvs (661 shorts from the router's markers), grid (8 supply pins of four ``scan_out`` buffers on no net), electrical (670 pins over the slew limit at SS, 3 over capacitance), slack (setup -470 ps at SS on 2,777 endpoints, a context register-file read into its slice; hold -18.9 ps at FF on 290 shift paths in egress).
 - Error: ir, which cannot count the current of the four buffers whose supply pins are on no net.
 
 Each failing item stands in ``signoff/pending`` with its figure. The unconnected buffers came from the scan stitch, which ran after the floorplan's global connection; the placement stage now connects new cells (commit c4c4a33).

@@ -14,3 +14,11 @@ r10d,2026-12-24,d25a131,flow uncommitted,2,route (stopped),-109.5,-5.6,9.8,17177
 r10e,2026-12-24,d25a131,flow uncommitted,2,route (stopped),-124.7,-8.6,9.3,193074,55968,130749,174452,,42.2,,r08_routing_study.rst
 r10g,2026-12-24,d25a131,flow uncommitted,2,route (stopped),-59.8,-2.4,10.0,153940,19778,130749,172936,,42.1,,r08_routing_study.rst
 r11,2026-12-24,d25a131,ae1c0fe with the finish stage of the next commit,2,final,-19.2,-0.019,-43.4,107155,8513,130749,172942,27834,35.1,123.4,r11_first_routed_layout.rst
+r12-S1,2026-12-24,d25a131,261283f,2,groute,-1126.7,-1343.862,-85.9,150753,,130749,182586,28483,36.2,-299.9,r12_floorplan_study.rst
+r12-S2,2026-12-24,d25a131,261283f,2,groute,-734.6,-434.843,-47.8,74217,,130749,175336,27945,35.9,-289.8,r12_floorplan_study.rst
+r12-S3,2026-12-24,d25a131,261283f,2,groute,-598.7,-577.732,-40.2,31332,,130749,190681,29212,36.5,-85.3,r12_floorplan_study.rst
+r12-S4,2026-12-24,d25a131,261283f,2,groute,-754.1,-572.079,-124.6,57848,,130749,173703,27916,35.9,-209.9,r12_floorplan_study.rst
+r12-S5,2026-12-24,d25a131,261283f,2,groute,-525.1,-363.605,-42.2,18692,,130749,187144,28920,36.4,-156.5,r12_floorplan_study.rst
+r12-S7,2026-12-24,d25a131,261283f,2,groute,-695.6,-463.506,-77.5,19867,,130749,183517,28550,36.2,-106.7,r12_floorplan_study.rst
+r12-S6,2026-12-24,d25a131,261283f,2,route (stopped),-393.8,-132.373,-37.6,,5221,130749,189507,29154,36.5,-72.6,r12_floorplan_study.rst
+r12-S8,2026-12-24,d25a131,261283f,2,route (stopped),-445.2,-209.522,-61.7,,4606,130749,181649,28388,36.1,-33.1,r12_floorplan_study.rst
