@@ -1190,6 +1190,71 @@ module hemstitch_rrs_tb;
                          bytes, span, expected, tolerance));
   endtask
 
+  // RATE_MIN and QP_RATE are 0, so no tokens come back and a QP_RATE write leaves exactly BURST
+  // bytes. Four 256-byte packets, each offered after the debit of the one before has landed,
+  // spend 1 KB to exactly 0, and the fifth must wait for the next QP_RATE write.
+  task automatic exact_tokens(int unsigned q);
+    longint first;
+    setup_qp(q, 0);
+    cfg_write(REG_RATE_MIN, 0, 0);
+    cfg_write(REG_BURST, 0, 1024);
+    cfg_write(REG_QP_RATE, q, 0);
+    cfg_sync();
+    first = model.sent_packets[q];
+    for (int i = 1; i <= 4; i++) begin
+      push_message(q, 256);
+      wait_sent(q, first + i, 400);
+      wait_cycles(40);
+    end
+
+    // longer than two token sweeps at any engine count
+    push_message(q, 256);
+    wait_cycles(1500);
+    $display("QP %0d at rate 0: %0d packets of 256 bytes from a burst of 1 KB", q,
+             model.sent_packets[q] - first);
+    if (model.sent_packets[q] != first + 4)
+      tb_error($sformatf("QP %0d sent %0d packets of 256 bytes on 1 KB of tokens", q,
+                         model.sent_packets[q] - first));
+    cfg_write(REG_QP_RATE, q, 0);
+    cfg_sync();
+    wait_sent(q, first + 5, 400);
+  endtask
+
+  // A QP_RATE read or write at each of 32 phases around the token debit of a 1 KB packet, with
+  // RC at 0 and BURST of 1 KB, so the debit leaves exactly 0 tokens. Whatever the order of the
+  // access and the debit, the next QP_RATE write refills the bucket and the next packet must go.
+  // An access that worked on the state from before the debit would put the spent tokens back
+  // without token_ok, or miss the change of token_ok, and the QP would never be granted again.
+  task automatic access_against_debit(int unsigned q);
+    longint sent;
+    setup_qp(q);
+    cfg_write(REG_RATE_MIN, 0, 0);
+    cfg_write(REG_BURST, 0, 1024);
+    cfg_sync();
+    for (int write = 0; write < 2; write++) begin
+      for (int phase = 0; phase < 32; phase++) begin
+        cfg_write(REG_QP_RATE, q, 0);
+        cfg_sync();
+        sent = model.sent_packets[q];
+        push_message(q, 1024);
+        wait_arrived();
+        wait_cycles(phase);
+        if (write)
+          cfg_write(REG_QP_RATE, q, 0);
+        else
+          cfg_read(REG_QP_RATE, q);
+        wait_sent(q, sent + 1, 400);
+        cfg_sync();
+        wait_cycles(30);
+      end
+    end
+    cfg_write(REG_QP_RATE, q, 0);
+    cfg_sync();
+    sent = model.sent_packets[q];
+    push_message(q, 1024);
+    wait_sent(q, sent + 1, 400);
+  endtask
+
   task automatic test_rate();
     int unsigned slow  = 100;
     int unsigned slower = 205;
@@ -1226,6 +1291,15 @@ module hemstitch_rrs_tb;
     tx_mode = TX_ALWAYS;
     cfg_write(REG_QP_RATE, slow, 40960);
     cfg_write(REG_QP_RATE, slower, 40960);
+    wait_settled();
+
+    // QPs 96 and 104 are in engine 0 at every engine count
+    exact_tokens(96);
+    access_against_debit(104);
+    cfg_write(REG_QP_RATE, 96, 40960);
+    cfg_write(REG_QP_RATE, 104, 40960);
+    cfg_write(REG_RATE_MIN, 0, 128);
+    cfg_write(REG_BURST, 0, 8192);
     final_checks();
   endtask
 
@@ -1421,6 +1495,69 @@ module hemstitch_rrs_tb;
     cfg_sync();
   endtask
 
+  // QP q is set back to PSN 0x300 before each message, and a NAK of 0x300 makes the slice search
+  // for it. Two one-beat messages of a disabled QP then take the page on offer and the page of the
+  // search, so every search for the same PSN finds it in a different page. A search result taken
+  // from an older entry of the result queue would resend the disabled QP's data under PSN 0x300.
+  task automatic nak_reused_psn(int unsigned q, int unsigned holder);
+    int unsigned psn = 'h300;
+    setup_qp(q, 2, 0, 1);
+    for (int phase = 0; phase < 6; phase++) begin
+      setup_qp(holder + phase, 2, 1, 0);
+      cfg_write(REG_QP_PSN, q, psn);
+      cfg_sync();
+      push_message(q, 1024);
+      wait_arrived();
+      wait_all_sent(q);
+      wait_cycles(phase);
+      send_nak(q, psn);
+      cfg_sync();
+      wait_retries(model.retry_packets + 1);
+      send_ack(q, psn);
+      cfg_sync();
+      wait_cycles(40);
+      push_message(holder + phase, 64);
+      push_message(holder + phase, 64);
+      wait_arrived();
+      wait_cycles(20);
+    end
+    for (int phase = 0; phase < 6; phase++)
+      cfg_write(REG_QP_ENABLE, holder + phase, 1);
+    wait_settled();
+  endtask
+
+  // QPs a and b are never acknowledged, and b sends half an RTO after a, so their timeouts take
+  // turns in the window's request queue. Each resend must come at least RTO after the last send
+  // of its own QP. A request taken from an older queue entry would repeat a timeout of the other
+  // QP and rewind it early.
+  task automatic staggered_timeouts(int unsigned a, int unsigned b);
+    int unsigned rto = 256;
+    longint      resent;
+    cfg_write(REG_RTO, 0, rto);
+    setup_qp(a, 2, 0, 1);
+    setup_qp(b, 2, 0, 1);
+    cfg_sync();
+    model.timeout_watch[a] = 1;
+    model.timeout_watch[b] = 1;
+    resent = model.retry_packets;
+    push_message(a, 1024);
+    wait_all_sent(a);
+    wait_cycles(int'(rto / 2 * timer_period / clk_period));
+    push_message(b, 1024);
+    wait_all_sent(b);
+    wait_retries(resent + 6, 40000);
+    $display("QPs %0d and %0d: %0d timeouts, each RTO or later after its own last send", a, b,
+             model.retry_packets - resent);
+
+    model.timeout_watch[a] = 0;
+    model.timeout_watch[b] = 0;
+    send_ack(a, (model.ready[a] - 1) & PSN_MASK);
+    send_ack(b, (model.ready[b] - 1) & PSN_MASK);
+    cfg_write(REG_RTO, 0, 15625);
+    cfg_sync();
+    wait_settled();
+  endtask
+
   task automatic test_window();
     int unsigned w = 77;
     power_up();
@@ -1477,6 +1614,8 @@ module hemstitch_rrs_tb;
 
     nak_beside_config(w);
     late_ack(78);
+    nak_reused_psn(80, 600);
+    staggered_timeouts(81, 82);
     final_checks();
   endtask
 

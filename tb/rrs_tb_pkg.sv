@@ -734,6 +734,7 @@ package rrs_tb_pkg;
     function void reply_seen(logic [63:0] value);
       reply_t      expected;
       int unsigned data = value[31:0];
+      int unsigned slack;
       int unsigned low;
       int unsigned high;
       if (expected_replies.size() == 0) begin
@@ -756,8 +757,9 @@ package rrs_tb_pkg;
             error($sformatf("read of reg %02h QP %0d: %0d, expected %0d", expected.reg_number,
                             expected.qp, data, expected.data));
         REPLY_NEAR: begin
-          low  = expected.data - (expected.data / 100 + 2);
-          high = expected.data + (expected.data / 100 + 2);
+          slack = expected.data / 100 + 2;
+          low   = expected.data > slack ? expected.data - slack : 0;
+          high  = expected.data + slack;
           if (data < low || data > high)
             error($sformatf("read of reg %02h QP %0d: %0d, expected %0d within 1%%",
                             expected.reg_number, expected.qp, data, expected.data));
