@@ -75,3 +75,9 @@ min = 1000
 [[goal]]
 figure = "bench_cnp_to_grant_cycles"
 max = 12
+
+# OUTLINE
+# The 62% starting utilization of the frozen netlist, as a die of 807.3 x 165.2 um (run r08), rounded up.
+[[goal]]
+figure = "die_area_um2"
+max = 133400
