@@ -93,9 +93,73 @@ The macros take 53,677 um2. The register file's ``wmask_in`` is tied high, since
 Size and engine count
 ---------------------
 
-The engine count ``N_ENGINES`` is the design's sizing parameter, in {2, 4, 8}, planned at 8. It is set to the value whose placed cell count comes nearest the planned 85,000. The first synthesis gave about 180,000 cells at 8 engines (47,000 of them flops) and about 154,000 at 2, so every value in the range is far above the plan (run r01). ``N_ENGINES`` is therefore 2. After the map and egress were made smaller, synthesis gives 131,964 cells with 39,352 flops, and placement 165,219 cells (run r04). The remaining excess is listed as open, with its cause by unit, in the run records.
+The engine count ``N_ENGINES`` is the design's sizing parameter, in {2, 4, 8}. The architecture planned 8 engines and about 85,000 placed cells, an estimate made before any synthesis. The first synthesis gave about 180,000 cells at 8 engines and about 154,000 at 2 (run r01), so ``N_ENGINES`` is 2, the value nearest that estimate, and the plan is sized from the design as measured at two engines. Each engine then owns 512 QPs and sweeps them in 512 cycles (80 ticks), and each owns eight register files.
 
-With two engines each engine owns 512 QPs and sweeps them in 512 cycles (80 ticks), and each owns eight register files.
+At the frozen RTL (commit d25a131) the design has about 131,000 cells after synthesis and 173,000 after placement and the clock tree (run r11):
+
+- 130,701 standard cells after synthesis, 39,738 of them registers, and the 48 macros (130,749 cells in all).
+- 172,942 standard cells after the clock tree, tap cells aside. Placement and the tree add about 26,600 buffers of timing and electrical repair, 11,900 hold buffers (4,000 of them in front of macro inputs), 3,200 clock buffers and 2,000 tie cells, one for each register-file mask input, while repair takes out about 1,600 synthesized gates. These figures are counted by instance name and cell in the clock-tree netlist.
+- 27,834 um2 of standard cells and 53,677 um2 of macros.
+
+.. list-table:: Cells by unit, run r11
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized
+     - Registers
+     - After the clock tree
+   * - ``u_context``
+     - 30,022
+     - 6,388
+     - 39,443
+   * - ``u_page_manager``
+     - 25,337
+     - 8,017
+     - 28,975
+   * - ``u_drr``
+     - 22,003
+     - 4,198
+     - 24,902
+   * - ``u_bank_gen``, 8 banks
+     - 17,729 (2,216 each)
+     - 12,456
+     - 30,260 (3,783 each)
+   * - ``u_engine_gen``, 2 engines
+     - 13,938 (6,969 each)
+     - 2,222
+     - 18,271 (9,136 each)
+   * - ``u_egress``
+     - 10,454
+     - 3,023
+     - 13,743
+   * - ``u_ingress``
+     - 7,000
+     - 2,306
+     - 8,973
+   * - ``u_window``
+     - 1,829
+     - 480
+     - 2,055
+   * - ``u_event_rx``
+     - 1,812
+     - 504
+     - 2,329
+   * - ``u_timer``, reset synchronizers, top-level hops, constant outputs
+     - 577
+     - 144
+     - 800
+   * - Clock tree
+     -
+     -
+     - 3,191
+   * - Total
+     - 130,701
+     - 39,738
+     - 172,942
+
+The counts come from ``scripts/unit_cells`` on run r11's synthesized and clock-tree netlists (``synth.v`` and ``cts.v``) with the kit's cell and macro LEFs. Registers, clock gates and macros are counted by their instance names, which is exact. Gates are counted with the unit whose registers or macros they feed, so the split of a gate that feeds several units is approximate, but the totals are exact.
+
+Registers make up 30% of the synthesized cells. The largest units hold most of them: the context's eight slice pipelines with their forwarding and the grant computation, the page manager's 128 page records with their search and locks, and the scheduler's 4,096-bit eligibility map with the one-cycle pick. Every unit has its full function at these counts. The outline, the floorplan bands and the track budget below are sized for them.
 
 Floorplan
 ---------
