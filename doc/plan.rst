@@ -193,6 +193,179 @@ Routing
 
 Global routing keeps a quarter of each layer's tracks back and repairs nothing, since its estimates under congestion are far worse than the routed wires. Detailed routing runs on M2 to M7 with a time limit of 40 minutes, then setup and hold are repaired on extracted wires, and fillers and decaps of both threshold flavours fill the rows. The kit's technology LEF has no antenna rules, so the antenna count can only be zero. The router's DRC count, the wiring faults and the slack are read by ``make route-check`` against ``signoff/pending``.
 
+Routing track budget
+--------------------
+
+The wide buses run along the strip, so each band of the floorplan must hold their horizontal tracks on M2, M4 and M6. We count supply and demand for the specification's 62% outline, a core of 802.9 x 160.9 um (596 rows) in a die of 807.3 x 165.2 um (run r08), with the bands that the floorplan script builds:
+
+- South band, 33.75 um (125 rows), with the register files (33.6 um tall) along the core's south edge.
+- Row channel, 18.09 um (67 rows).
+- Payload row, 84 um, at y = 51.84 to 135.84 um above the core's south edge.
+- North band, 25.08 um.
+
+The register files and the payload row leave 43.2 um of this core for the row channel and the north band. We give the north band its minimum of 25 um and the row channel the rest. Note that the script's default row channel of 35 um does not fit this height.
+
+Supply
+~~~~~~
+
+A band's supply is the number of horizontal tracks that cross a vertical cut through it, after the power grid and the global router's reserve of a quarter of each layer (Routing). Both macros obstruct M1 to M4 over their whole outline, so over a macro only M6 is left.
+
+.. list-table:: Horizontal tracks per um of band height
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Power grid
+     - Free
+     - After the reserve
+   * - M2
+     - 7 per 0.270 um row (25.9 per um)
+     - the rail on every row edge takes one track
+     - 22.2
+     - 16.7
+   * - M4
+     - 0.048 um pitch (20.8 per um)
+     - none in the rows
+     - 20.8
+     - 15.6
+   * - M6
+     - 0.064 um pitch (15.6 per um)
+     - about 13.25 of the 84.4 tracks in each 5.4 um
+     - 13.2
+     - 9.9
+
+The M6 straps come in pairs, 0.288 um wide and 0.096 um apart, at a pitch of 5.4 um. With the kit's spacing of 0.072 um next to wide metal, each pair closes 0.848 um of track centres. A band of cell rows therefore offers 42.2 tracks per um and a band over macros 9.9.
+
+.. list-table:: Supply at a cut, 62% outline
+   :header-rows: 1
+
+   * - Band
+     - Cut through
+     - M2
+     - M4
+     - M6
+     - Tracks
+   * - South band
+     - a register file
+     - 0
+     - 0
+     - 332
+     - 332
+   * - South band
+     - the middle, between the register-file halves
+     - 563
+     - 527
+     - 333
+     - 1,423
+   * - Row channel
+     - cell rows
+     - 302
+     - 283
+     - 179
+     - 763
+   * - Payload row
+     - a payload macro
+     - 0
+     - 0
+     - 830
+     - 830
+   * - North band
+     - cell rows
+     - 418
+     - 392
+     - 248
+     - 1,058
+
+M2 is counted in full. The scan flops' own M2 wiring takes three of the six M2 tracks of a row over most of their width, and M2 also carries every cell's pin access, so the figures for cell rows are an upper bound.
+
+Demand
+~~~~~~
+
+Demand is counted in nets, from the port widths of the RTL, and each net crosses a cut once. The macros stand where the floorplan script's rules put them at this outline, computed from the script rather than from a run, and measured from the core's west edge:
+
+- Bank channels at x = 144.2 + 86.5 b um for bank b, each 20 um wide. The row starts 111 um from the west edge and ends flush with the east edge.
+- Register-file groups at 16.0 to 261.8 um (groups 0 to 3) and 541.2 to 787.0 um (groups 4 to 7), each group 49.4 um wide at a pitch of 65.4 um. Engine 0's state is in groups 0 and 1, context slices 0 to 3 in groups 2 and 3, slices 4 to 7 in groups 4 and 5, and engine 1's state in groups 6 and 7.
+- The pick fence at 311.7 to 491.3 um in the middle of the south band, sized as in run r11 (3,334 um2 at 55%).
+
+The placer decides where the logic goes, and we take the places that it chose in run r11, read from its placed DEF. Ingress lies near the middle of the north band, egress and the grant computation lie in the middle of the strip, the context slices' pipelines lie next to the grant computation, and each engine lies at the inner edge of its two groups. Three cuts are the worst below the payload row:
+
+- Cut E, beside egress. Wherever egress stands, at least four banks' read buses reach it from one side. With egress between the grant computation and the east half, the same cut also carries the four east slices' context nets and engine 1's traffic.
+- Cut H, at the inner edge of a register-file half (x = 541.2 um on the east side). All traffic between the four slices and the engine of that half and the middle crosses it, over register files where the south band has only M6.
+- Cut R, at the inner edge of an engine's groups (x = 672.1 um for engine 1). The engine's state nets cross it, and so do the read bus of bank 7 and the high half of bank 6, whose pins lie east of it.
+
+.. list-table:: Buses along the strip
+   :header-rows: 1
+
+   * - Bus
+     - Nets
+     - Band
+     - Nets at its worst cut
+   * - Payload write: data, address, and per bank a valid and two pending bits
+     - 512 + 8 + 3 per bank
+     - north band
+     - 532 beside ingress, four banks beyond
+   * - Read data, gathered: eight 512-bit buses into egress, the read address, and per bank a valid and a blocked bit
+     - 4,096 + 8 + 16
+     - row channel
+     - 2,064 at cut E, 1,550 at cut H, 780 at cut R
+   * - Read data, distributed: each bank ORs its gated read register into a 512-bit chain that runs through the bank channels from each end of the row, and egress merges the two chains
+     - 2 x 512 + 8 + 16
+     - payload row between banks, row channel for the last hop and the control
+     - 512 in the payload row, 528 at cut E, 14 at cut H, 12 at cut R
+   * - Context words: per slice 128 read and 128 write data, two 7-bit addresses and two enables
+     - 272 per slice
+     - south band and row channel
+     - 1,088 at cuts E and H
+   * - Engine traffic: CNP, token debit, map update, configuration answer and reset done, and the broadcast time, configuration request and globals
+     - 83 + 249 per engine
+     - south band and row channel
+     - 332 at cuts E and H
+   * - Rate state: per engine 512 read and 128 write data, two 7-bit addresses and eight enables
+     - 662 per engine
+     - south band and row channel
+     - 662 at cut R
+   * - Descriptors from the grant computation to egress
+     - 82
+     - row channel
+     - 82 between the two, neither at cut E nor at cut H
+
+An engine reads only part of the configuration globals, so its traffic is somewhat lower than its port widths. A slice's pipeline exchanges 628 nets with the grant computation (302 from the slice, 13 to it and 313 sent to every slice), more than its 272 macro nets. In run r11 the placer put the pipelines of slices 4 to 7 next to the grant computation, so their macro nets make the crossing. With the pipelines beside their macros cut H would carry 1,573 context nets instead of 1,088. The ports' pins are placed next to their registers (``tx_tdata`` spans 75 um in run r11), so their wires are not counted.
+
+Result
+~~~~~~
+
+.. list-table:: Demand against supply, 62% outline
+   :header-rows: 1
+
+   * - Band and cut
+     - Supply
+     - Gathered read data
+     - Distributed read bus
+   * - North band, beside ingress
+     - 1,058
+     - 532 (50%)
+     - 532 (50%)
+   * - Payload row, over a bank
+     - 830
+     - 0
+     - 512 (62%)
+   * - South band and row channel, cut E
+     - 2,186
+     - 3,484 (159%)
+     - 1,948 (89%)
+   * - South band over a register file and row channel, cut H
+     - 1,095
+     - 2,970 (271%)
+     - 1,434 (131%)
+   * - South band over a register file and row channel, cut R
+     - 1,095
+     - 1,442 (132%)
+     - 674 (62%)
+
+With the gathered read data the row channel is over at all three cuts. Even with every M6 track over the payload row added, cut E would stand at 116% and cut H at 154%, so the gather cannot be routed at the 62% outline. With the distributed read bus, cut E and the payload row are under, but the row channel stays over at cut H, where the context nets and the engine traffic of one half leave the register files. The 318 M6 tracks that the chain leaves free over the payload row would bring cut H down to 102%, still over. The north band is under with either read bus, and so is cut R with the distributed bus. On the west side cut H counts 224% with the gather, since only banks 0 and 1 lie west of it, and 131% with the distributed bus. Cut E also runs through the pick fence, whose own loop wiring fills the middle of the south band and is not counted here.
+
+The same count at the outline of run r11, with its 35.1 um row channel, gives 164% at cut H with the gathered read data. That is where run r11's global route was tightest, beside group 4's pin channel, just above the register files (141% of the tracks there).
+
 Power grid
 ----------
 
