@@ -159,7 +159,7 @@ At the frozen RTL (commit d25a131) the design has about 131,000 cells after synt
 
 The counts come from ``scripts/unit_cells`` on run r11's synthesized and clock-tree netlists (``synth.v`` and ``cts.v``) with the kit's cell and macro LEFs. Registers, clock gates and macros are counted by their instance names, which is exact. Gates are counted with the unit whose registers or macros they feed, so the split of a gate that feeds several units is approximate, but the totals are exact.
 
-Registers make up 30% of the synthesized cells. The largest units hold most of them: the context's eight slice pipelines with their forwarding and the grant computation, the page manager's 128 page records with their search and locks, and the scheduler's 4,096-bit eligibility map with the one-cycle pick. Every unit has its full function at these counts. The outline, the floorplan bands and the track budget below are sized for them.
+Registers make up 30% of the synthesized cells, and half of them are the banks' write buffers and read registers (1,557 per bank) and the page manager's 128 page records. The three largest units are the context, with its eight slice pipelines, their forwarding and the grant computation, the page manager, with the search and locks over its page records, and the scheduler, with the 4,096-bit eligibility map and the one-cycle pick. Every unit has its full function at these counts.
 
 Floorplan
 ---------
