@@ -40,3 +40,13 @@ proc stream_gds {technology cells file} {
 proc build_clock_tree {root buffers max_skew max_sink_slew} {
     clock_tree_synthesis -root_buf $root -buf_list $buffers -no_inverters -max_skew $max_skew -max_sink_slew $max_sink_slew
 }
+
+# HAND-OFF VIEWS
+proc write_block_abstract {file} {
+    write_abstract_lef -bloat_occupied_layers $file
+}
+
+# The model takes the one corner that the session has loaded.
+proc write_block_model {library file} {
+    write_timing_model -library_name $library $file
+}

@@ -57,3 +57,8 @@ run_equiv = EQUIV_TOP='$(DESIGN)' EQUIV_RTL='$(RTL_FILES)' EQUIV_PARAMETERS='N_E
 # the bench, the netlist, the macro models and the plusargs.
 # $(call netlist_sim_command,TOP,CELL MODEL FILES)
 netlist_sim_command = $(SIMULATOR) sim --top $(1) --seed 1 --threads 4 --timescale 1ns/1ps -nospecify $(addprefix -v ,$(2))
+
+# HAND-OFF VIEWS
+# $(call run_view,SCRIPT,LOG,MODE,CORNER)
+run_view = VIEW_MODE=$(3) VIEW_CORNER=$(4) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(call run_pnr,$(1),$(2),$(THREADS))
