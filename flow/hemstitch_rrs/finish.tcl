@@ -12,7 +12,7 @@ read_timing_corners $sdc_func
 # The register-file and payload macros have abstract views only, so their cells stay empty in the GDS.
 set cell_gds [lmap vt $vt_tags { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir $vt }]
 stream_gds $platform_dir/KLayout/asap7.lyt $cell_gds $build_dir/final.gds
-write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
+write_block_abstract $build_dir/final.lef
 write_sdc -map_hpins $build_dir/final.sdc
 save_stage final
 
