@@ -27,7 +27,7 @@ LOGS        := $(BUILD_DIR)/logs
 BENCH_DIR   := build/bench_make
 
 .PHONY: all synth floorplan place cts groute route finish picture check early equiv equiv-place lint bench \
-	fourstate rtl-signoff signoff route-check equiv-route ci model clean FORCE
+	fourstate rtl-signoff signoff route-check equiv-route ci model clean handoff handoff-check handoff-bad-model FORCE
 all: finish picture check
 
 # SYNTHESIS
@@ -94,6 +94,73 @@ $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/route.odb FORCE
 		$(SETUP) $(SDC) $(FLOW_LIB) -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(call run_pnr,flow/$(DESIGN)/finish.tcl,$(LOGS)/finish.log,$(THREADS))
+
+# HAND-OFF VIEWS
+# What chip integration takes from a finished layout. HANDOFF_FROM names the layout's folder, so that the B0 ECO's
+# views come from its own folder (HANDOFF_FROM=build/NAME, with HANDOFF_SDC_DIR for its constraints); the A0 layout
+# is finished first when it is out of date.
+HANDOFF_FROM       ?= $(BUILD_DIR)
+HANDOFF_DIR        := $(HANDOFF_FROM)/handoff
+HANDOFF_SDC_DIR    ?= flow/constraints
+VIEW_MODES         := func shift
+VIEW_CORNERS       := ss tt ff
+VIEWS              := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+MODEL_TOLERANCE_PS ?= 5
+HANDOFF_LAYOUT     := $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
+	$(HANDOFF_DIR)/$(DESIGN)_pins.txt
+HANDOFF_LIBS       := $(foreach view,$(VIEWS),$(HANDOFF_DIR)/$(DESIGN)_$(view).lib)
+HANDOFF_FILES      := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+
+handoff: $(HANDOFF_FILES) handoff-check
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_FROM)/final.gds
+	@mkdir -p $(HANDOFF_DIR)/work
+	cp $< $@
+
+# The kit has one set of extraction rules, so every corner's SPEF is the finish stage's extraction.
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_FROM)/final.gds
+	@mkdir -p $(HANDOFF_DIR)/work
+	cp $(HANDOFF_FROM)/final.spef $@
+
+$(HANDOFF_LAYOUT) &: $(HANDOFF_FROM)/final.gds flow/$(DESIGN)/handoff.tcl $(SETUP) $(PNR_HOOKS)
+	@mkdir -p $(HANDOFF_DIR)/work
+	$(call run_view,flow/$(DESIGN)/handoff.tcl,$(HANDOFF_DIR)/work/handoff.log,-,-)
+
+# Each mode and corner in a session of its own, which also writes the flat port timing that the check compares.
+define timing_view
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).lib: $(HANDOFF_FROM)/final.gds $(HANDOFF_DIR)/$(DESIGN)_$(2).spef \
+		$(HANDOFF_SDC_DIR)/$(1).sdc flow/$(DESIGN)/timing_view.tcl flow/lib/port_timing.tcl $(SETUP) $(PNR_HOOKS)
+	VIEW_SDC=$(HANDOFF_SDC_DIR)/$(1).sdc $$(call run_view,flow/$(DESIGN)/timing_view.tcl,$(HANDOFF_DIR)/work/view_$(1)_$(2).log,$(1),$(2))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# The constraints of each mode as the slow corner's session read them.
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_%_ss.lib
+	cp $(HANDOFF_DIR)/work/$*_ss.sdc $@
+
+# Every model against flat timing at the ports, mode by mode and corner by corner (doc/integration.rst).
+handoff-check: $(HANDOFF_LIBS) $(HANDOFF_LAYOUT)
+	@status=0; rm -f $(HANDOFF_DIR)/model_check.txt; \
+	for view in $(VIEWS); do \
+		log=$(HANDOFF_DIR)/work/check_$$view.log; \
+		MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) $(call run_view,scripts/check_model.tcl,$$log,$${view%_*},$${view#*_}) \
+			|| status=1; \
+		grep -E '^(PASS|FAIL)' $$log >> $(HANDOFF_DIR)/model_check.txt \
+			|| { echo "FAIL $(DESIGN)_$$view: the check gave no verdict, see $$log" >> $(HANDOFF_DIR)/model_check.txt; status=1; }; \
+	done; \
+	cat $(HANDOFF_DIR)/model_check.txt; exit $$status
+
+# The check on a model with one setup arc moved by 20 ps, which it must reject.
+handoff-bad-model: $(HANDOFF_DIR)/$(DESIGN)_func_ss.lib $(HANDOFF_LAYOUT)
+	scripts/bad_model $< $(HANDOFF_DIR)/work/bad_func_ss.lib dma_tvalid 20
+	@log=$(HANDOFF_DIR)/work/check_bad_func_ss.log; \
+	MODEL_LIB=$(HANDOFF_DIR)/work/bad_func_ss.lib MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+		$(call run_view,scripts/check_model.tcl,$$log,func,ss); status=$$?; \
+	grep -E '^(PASS|FAIL)' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL' $$log; then echo "PASS handoff-bad-model: the moved arc was caught"; \
+	else echo "FAIL handoff-bad-model: the check passed a wrong model"; exit 1; fi
 
 # ROUTE CHECK
 # Router DRC, wiring, antenna and slack figures of the routed stage, against the project's rows in signoff/pending.
