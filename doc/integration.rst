@@ -38,7 +38,7 @@ Views
      - one mode and corner each
      - Timing model of the block as one cell, for timing the chip with the block as a black box.
 
-Each model is written in a session of its own, with one corner's libraries and SPEF loaded, from the mode's constraints without their ``set_driving_cell`` lines. With several corners loaded the fast model can take the slow clock-to-output, and a driving cell would be counted into every arc. The library's comment names the layout (with its SHA-256), the SPEF, the mode and the corner. The macros have typical views only, which every corner reads with a 10% derate, so every figure that rests on them (the minimum period, the register-file and payload paths) is an estimate.
+Each model is written in a session of its own, with one corner's libraries and SPEF loaded, from the mode's constraints without their ``set_driving_cell`` lines. Some timers give a fast model the slow clock-to-output when several corners are loaded, and count an input's driving cell into every arc. Our router did neither on the S6 study layout (``tools/README.rst``), but the views do not rely on that. The library's comment names the layout (with its SHA-256), the SPEF, the mode and the corner. The macros have typical views only, which every corner reads with a 10% derate, so every figure that rests on them (the minimum period, the register-file and payload paths) is an estimate.
 
 The setup and hold checks of a model already hold the block's 5% derates, and its output arcs do not. The chip applies its own 5% derates to the block's cell as to any other, and the model then gives the flat timing at the ports within the check's tolerance.
 
@@ -51,7 +51,7 @@ The resets' timing bounds are path-delay exceptions, which a model cannot hold, 
 
 ``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On the S6 study layout it failed with ``1 of 2706 port figures over 5 ps``.
 
-.. list-table:: Model check on the S6 study layout (``make handoff HANDOFF_FROM=`` a copy of its finished layout, ``THREADS=3``, commit of this note)
+.. list-table:: Model check on the S6 study layout (``make handoff THREADS=3`` with ``HANDOFF_FROM`` at a copy of its finished layout, commit caa7714)
    :header-rows: 1
 
    * - Mode
