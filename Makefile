@@ -140,7 +140,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timi
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_%_ss.lib
 	cp $(HANDOFF_DIR)/work/$*_ss.sdc $@
 
-# Every model against flat timing at the ports, mode by mode and corner by corner (doc/integration.rst).
+# Every model against flat timing at the ports, mode by mode and corner by corner.
 handoff-check: $(HANDOFF_LIBS) $(HANDOFF_LAYOUT)
 	@status=0; rm -f $(HANDOFF_DIR)/model_check.txt; \
 	for view in $(VIEWS); do \

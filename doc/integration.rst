@@ -38,7 +38,7 @@ Views
      - one mode and corner each
      - Timing model of the block as one cell, for timing the chip with the block as a black box.
 
-Each model is written in a session of its own, with one corner's libraries and SPEF loaded, from the mode's constraints without their ``set_driving_cell`` lines. Some timers give a fast model the slow clock-to-output when several corners are loaded, and count an input's driving cell into every arc. Our router did neither on the S6 study layout (``tools/README.rst``), but the views do not rely on that. The library's comment names the layout (with its SHA-256), the SPEF, the mode and the corner. The macros have typical views only, which every corner reads with a 10% derate, so every figure that rests on them (the minimum period, the register-file and payload paths) is an estimate.
+Each model is written in a session of its own, with one corner's libraries and SPEF loaded, from the mode's constraints without their ``set_driving_cell`` lines. Some timers give a fast model the slow clock-to-output when several corners are loaded, and count an input's driving cell into every arc. Our router did neither on the S6 study layout (tools notes, section Traps met), but the views do not rely on that. The library's comment names the layout (with its SHA-256), the SPEF, the mode and the corner. The macros have typical views only, which every corner reads with a 10% derate, so every figure that rests on them (the minimum period, the register-file and payload paths) is an estimate.
 
 The setup and hold checks of a model already hold the block's 5% derates, and its output arcs do not. The chip applies its own 5% derates to the block's cell as to any other, and the model then gives the flat timing at the ports within the check's tolerance.
 
