@@ -11,14 +11,14 @@ set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $handoff_dir/work
 set library ${design}_${mode}_${corner}
 
-# One corner a session: with several loaded, the fast model takes the slow corner's clock-to-output.
+# One corner a session, so that no view can take another corner's clock-to-output.
 read_corner $corner
 read_db $source_dir/final.odb
 read_spef $handoff_dir/${design}_$corner.spef
 
 # CONSTRAINTS
-# The model is written without the set_driving_cell lines, because it would otherwise count the input driver into
-# every arc, and the top has drivers of its own.
+# The model is written without the set_driving_cell lines, so that no arc can hold the block's own input driver.
+# The top has drivers of its own.
 set ::clock_tree_built 1
 set constraints [open $::env(VIEW_SDC)]
 set without_drivers $work_dir/${mode}_${corner}_source.sdc
@@ -44,6 +44,7 @@ set basis [join [list \
 set model [open $work_dir/${library}_raw.lib]
 set text [read $model]
 close $model
+if {[string first {comment : "";} $text] < 0} { error "no empty comment in $work_dir/${library}_raw.lib to fill" }
 set model [open $handoff_dir/$library.lib w]
 puts -nonewline $model [string map [list {comment : "";} "comment : \"$basis\";"] $text]
 close $model
