@@ -51,7 +51,7 @@ The resets' timing bounds are path-delay exceptions, which a model cannot hold, 
 
 ``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On the S6 study layout it failed with ``1 of 2706 port figures over 5 ps``.
 
-.. list-table:: Model check on the S6 study layout (``make handoff THREADS=3`` with ``HANDOFF_FROM`` at a copy of its finished layout, commit caa7714)
+.. list-table:: Model check on the S6 study layout (``make handoff THREADS=3`` with ``HANDOFF_FROM`` at a copy of its finished layout, commit 7126d06)
    :header-rows: 1
 
    * - Mode
