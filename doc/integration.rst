@@ -45,7 +45,7 @@ The setup and hold checks of a model already hold the block's 5% derates, and it
 Model check
 ~~~~~~~~~~~
 
-``make handoff`` ends with ``handoff-check``, which compares every model with flat timing of the block on the same SPEF. Each timing-view session writes, next to the model, four figures for every port from flat timing: the latest and earliest input arrival that meet setup and hold, and the latest and earliest output arrival. All count from the clock edge at the clock port. A second session instantiates the model under a top with the same ports, gives every port a zero delay on its clock with the flat session's clocks, uncertainty, case analysis, loads and design-wide derates, and writes the same four figures. A figure that differs by more than 5 ps (``MODEL_TOLERANCE_PS``), that has another clock, or that exists on one side only fails the check. We chose 5 ps because it is below the 8 ps hold uncertainty. The comparison is made at zero input slew and 5 fF loads, the points at which the block was closed, and other slews and loads rest on the model's tables unchecked.
+``make handoff`` ends with ``handoff-check``, which compares every model with flat timing of the block on the same SPEF. Each timing-view session writes, next to the model, four figures for every port from flat timing: the latest and earliest input arrival that meet setup and hold, and the latest and earliest output arrival. All count from the clock edge at the clock port. A second session instantiates the model under a top with the same ports, gives every port a zero delay on its clock with the flat session's clocks, uncertainty, case analysis, loads and design-wide derates, and writes the same four figures. A figure that differs by more than 5 ps (``MODEL_TOLERANCE_PS``), that has another clock, or that exists on one side only fails the check. We chose 5 ps because it is below the 8 ps hold uncertainty. The comparison is made at zero input slew and 5 fF loads, so other slews and loads rest on the model's tables unchecked.
 
 The resets' timing bounds are path-delay exceptions, which a model cannot hold, so these two figures are not compared. Ports with no timed path on either side (unread reserved bits, constant outputs, ``scan_en``) are counted on neither side.
 
