@@ -129,7 +129,7 @@ Signal routing inside the block uses M2 to M7, and the abstract blocks M1 to M9 
 Supply
 ------
 
-The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps, and a mesh of M8 and M9 straps. Its top layer is M9, whose straps are the block's supply pins: 45 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 241.39 um (S6 study layout). The chip joins them from above.
+The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps, and a mesh of M8 and M9 straps. Its top layer is M9, whose straps are the block's supply pins: 45 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 241.39 um (S6 study layout). The chip connects to them on M9.
 
 The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. The block's drop has not been computed yet: the sign-off run on r11 could not count four ``scan_out`` buffers whose supply pins were on no net, and the flow has connected them since.
 
