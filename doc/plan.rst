@@ -114,6 +114,95 @@ The specification asks for 62% at the first placement. At that utilization, as a
 - Pins: ``dma_*`` on the north edge, ``tx_*`` on the middle of the south edge between the register-file halves, ``rx_*``, ``timer_*`` and ``scan_*`` on the west edge, ``clk`` and ``rst_n`` on M7 at the middle of the north edge. Signal pins are on M4 (horizontal edges) and M5 (vertical edges).
 - Signal routing uses M2 to M7.
 
+Payload read bus
+----------------
+
+Egress used to take the read registers of all eight banks and select one beat with an AND-OR. Up to 4,096 read wires therefore ended at egress, up to 2,048 from each side, next to the 512-bit write bus. We replace that mux with a read bus that is distributed along the payload row:
+
+- Each bank gates its read register with its own select and ORs the result into a 512-bit bus that enters and leaves through its pin channel.
+- There are two chains, one from each end of the row. Banks 0 to 3 form the west chain (bank 0 starts it) and banks 7 to 4 the east chain (bank 7 starts it).
+- Egress ORs the two chains into the beat that it used to take from the mux. Only one select is high in a cycle, so the result is the same beat.
+
+The select is exactly the mux's old select (``t2_bank_q``), which is the bank's ``read_valid`` two cycles earlier. Each bank registers its own ``read_valid`` twice and uses that flop as its select. Sending ``t2_bank_q`` out from egress would put the wire from egress to the far bank and the bus back again into one cycle, about 1,060 um of wire at the outline of run r11. A copy of ``t1_q.bank`` registered in the bank would also time, but it needs eight more wires, and ``read_valid`` already reaches the bank. Each bank gets two flops and egress loses the eight of ``t2_bank_q``.
+
+The ports of the block, the latencies and ``GRANT_TO_BEAT`` stay as they are, so the interface specification and the reference model do not change.
+
+Timing of the far bank
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bus keeps one cycle from the read register to egress's skid and output registers, as the mux did. The longest path starts at the bank at the far end of a chain. The row is 8 x 86.5 = 692 um long. At the outline of run r11 egress is in the middle of the strip, bank 7's channel is 435 um east of it and the middle of the row about 95 um above it, so the wire is about 530 um. At the specification's 62% outline it is about 420 um. We take 550 um.
+
+For buffered wire we used the kit's OpenROAD layer RC (M5 19.3 ohm/um and 0.172 fF/um, M7 12.5 ohm/um and 0.147 fF/um) and the LVT buffers of the kit's SS Liberty, with Elmore delay on each segment and the buffer delay read from its table at the segment's load and slew. The best repeater spacing and the delay it gives are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Buffer
+     - Spacing (um)
+     - Delay (ps/um)
+   * - M5
+     - ``BUFx8``
+     - 110
+     - 0.69
+   * - M5
+     - ``BUFx12f``
+     - 100
+     - 0.57
+   * - M7
+     - ``BUFx8``
+     - 150
+     - 0.53
+   * - M7
+     - ``BUFx12f``
+     - 130
+     - 0.43
+
+The bus runs horizontally, so it uses M4 and M6, whose RC lies between those of M5 and M7 (M6 with ``BUFx8`` gives 0.58 ps/um). We use the M5 figure with ``BUFx8``, 0.69 ps/um, with the 5% derate 0.72 ps/um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock to output of the read register, derated
+     - 53
+   * - 550 um of buffered wire at 0.72 ps/um
+     - 398
+   * - Select gate, three chain gates, the OR in egress and the two gates of the skid choice (``AO21x1`` at SS about 40 ps each), derated
+     - 250
+   * - Setup, derated
+     - 26
+   * - Setup uncertainty
+     - 30
+   * - Total
+     - 757
+
+This leaves 243 ps at 1.000 ns and 195 ps at 0.952 ns, from which the 30 ps skew allowed at the clock tree must come. The wire could grow to about 800 um before B0 needs a pipeline register, so we add none.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+We count the horizontal tracks at a cut across the 62% outline (core height 160.9 um). M2 has six tracks in each 0.27 um row, M4 a 48 nm pitch and M6 a 64 nm pitch. Over the macros only M6 is free. The M6 straps take 13.6% of M6, and global routing keeps a quarter of every layer back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Free for signals
+     - Mux and write bus, at most
+     - Read bus and write bus
+   * - Payload row only (84 um of macros)
+     - 4,112
+     - 2,560 (62%)
+     - 1,024 (25%)
+   * - Payload row and register files (117.6 um of macros)
+     - 3,027
+     - 2,560 (85%)
+     - 1,024 (34%)
+
+The read bus takes 512 tracks at every cut instead of up to 2,048, so egress now ends 1,024 read wires instead of 4,096. At the outline of run r11 the row is flush with the east edge, so bank 3's channel lies 89 um east of egress and the west chain doubles back over that stretch, where 1,536 read wires cross.
+
 RTL freeze
 ----------
 
