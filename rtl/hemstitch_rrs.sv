@@ -192,12 +192,25 @@ module hemstitch_rrs
   );
 
   // PAYLOAD BANKS
+  // The read bus runs as two chains from the ends of the payload row, banks 0 to 3 from the west and 7 to 4
+  // from the east, and egress merges them.
+  localparam int WEST_BANKS = NUM_BANKS / 2;
+
   logic [NUM_BANKS-1:0]             bank_read_valid;
   logic [BANK_ADDR_W-1:0]           bank_read_address;
   logic [NUM_BANKS-1:0]             bank_read_blocked;
-  logic [NUM_BANKS-1:0][DATA_W-1:0] bank_read_data;
+  logic [NUM_BANKS-1:0][DATA_W-1:0] read_bus_in;
+  logic [NUM_BANKS-1:0][DATA_W-1:0] read_bus_out;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : u_bank_gen
+    if (bank == 0 || bank == NUM_BANKS - 1) begin : u_chain_end
+      assign read_bus_in[bank] = '0;
+    end else if (bank < WEST_BANKS) begin : u_chain_west
+      assign read_bus_in[bank] = read_bus_out[bank - 1];
+    end else begin : u_chain_east
+      assign read_bus_in[bank] = read_bus_out[bank + 1];
+    end
+
     rrs_payload_bank u_bank (
       .clk           (clk),
       .rst_core_n    (rst_core_n),
@@ -209,7 +222,8 @@ module hemstitch_rrs
       .read_valid    (bank_read_valid[bank]),
       .read_address  (bank_read_address),
       .read_blocked  (bank_read_blocked[bank]),
-      .read_data     (bank_read_data[bank])
+      .read_bus_in   (read_bus_in[bank]),
+      .read_bus_out  (read_bus_out[bank])
     );
   end
 
@@ -240,7 +254,8 @@ module hemstitch_rrs
     .bank_read_valid   (bank_read_valid),
     .bank_read_address (bank_read_address),
     .bank_read_blocked (bank_read_blocked),
-    .bank_read_data    (bank_read_data),
+    .read_bus_west     (read_bus_out[WEST_BANKS - 1]),
+    .read_bus_east     (read_bus_out[WEST_BANKS]),
     .tx_tvalid         (tx_tvalid),
     .tx_tready         (tx_tready),
     .tx_tdata          (tx_tdata),

@@ -1,4 +1,4 @@
-// South port: packet read sequencing, bank read mux and output register.
+// South port: packet read sequencing, read bus merge and output register.
 module rrs_egress
   import rrs_pkg::*;
 (
@@ -17,7 +17,8 @@ module rrs_egress
   output logic [7:0]        bank_read_valid,
   output logic [7:0]        bank_read_address,
   input  logic [7:0]        bank_read_blocked,
-  input  logic [7:0][511:0] bank_read_data,
+  input  logic [511:0]      read_bus_west,
+  input  logic [511:0]      read_bus_east,
   output logic              tx_tvalid,
   input  logic              tx_tready,
   output logic [511:0]      tx_tdata,
@@ -324,9 +325,10 @@ module rrs_egress
     end
   end
 
-  // BANK READ MUX
+  // READ BUS
+  // Each bank ORs its read register onto its chain in the cycle that this pipeline holds the read in t2, and
+  // only one bank is read at a time, so the two chains together carry the landing beat.
   logic         t2_valid_q;
-  logic [7:0]   t2_bank_q;
   logic         t2_first_q;
   logic         t2_last_q;
   logic [511:0] landing;
@@ -340,17 +342,11 @@ module rrs_egress
   end
 
   always_ff @(posedge clk) begin
-    t2_bank_q <= t1_q.bank;
     t2_first_q <= t1_q.first;
     t2_last_q <= t1_q.last;
   end
 
-  always_comb begin
-    landing = '0;
-    for (int b = 0; b < 8; b++) begin
-      landing = landing | (bank_read_data[b] & {512{t2_bank_q[b]}});
-    end
-  end
+  assign landing = read_bus_west | read_bus_east;
 
   // SKID BUFFER
   logic [SKID_DEPTH-1:0][511:0] skid_data;

@@ -1,4 +1,4 @@
-// One payload bank of two macros with its write buffer and read register.
+// One payload bank of two macros with its write buffer, read register and stage of the read bus.
 module rrs_payload_bank (
   input  logic         clk,
   input  logic         rst_core_n,
@@ -10,7 +10,8 @@ module rrs_payload_bank (
   input  logic         read_valid,
   input  logic [7:0]   read_address,
   output logic         read_blocked,
-  output logic [511:0] read_data
+  input  logic [511:0] read_bus_in,
+  output logic [511:0] read_bus_out
 );
 
   logic [1:0]   count_q;
@@ -22,6 +23,8 @@ module rrs_payload_bank (
   logic [511:0] entry1_data_q;
   logic         read_done_q;                      // macro output holds a read
   logic [511:0] read_q;
+  logic         read_valid_q;
+  logic         read_select_q;                    // read register drives the bus
 
   logic         hit0;
   logic         hit1;
@@ -126,7 +129,15 @@ module rrs_payload_bank (
     read_q <= macro_read_data;
   end
 
-  assign read_data = read_q;
+  // READ BUS
+  // Egress lands a read two cycles after it offers read_valid, whether or not the read was blocked, so the
+  // select is read_valid delayed twice. It is kept here so that the bus path starts at a local flop.
+  always_ff @(posedge clk) begin
+    read_valid_q <= read_valid;
+    read_select_q <= read_valid_q;
+  end
+
+  assign read_bus_out = read_bus_in | (read_q & {512{read_select_q}});
 
   // CHECKS
   // Ingress counts its own writes in flight, so a write never meets a full buffer that cannot retire.
