@@ -36,10 +36,10 @@ Units
      - North port, message and packet cutting, start-bank rotation, bank write steering, page requests
    * - ``u_bank_gen[b].u_bank``
      - ``rrs_payload_bank``
-     - Two 256x256 macros (bits 255:0 in ``u_sram_lo``, 511:256 in ``u_sram_hi``), two-entry write buffer, read register
+     - Two 256x256 macros (bits 255:0 in ``u_sram_lo``, 511:256 in ``u_sram_hi``), two-entry write buffer, read register, its stage of the read bus
    * - ``u_egress``
      - ``rrs_egress``
-     - Descriptor queue, beat read sequencing, bank read mux, south port
+     - Descriptor queue, beat read sequencing, merge of the two read chains, south port
    * - ``u_page_manager``
      - ``rrs_page_manager``
      - Free list and the 128 page records, locks, retransmit stamps
@@ -62,6 +62,14 @@ Data path
 Ingress takes one beat a cycle. At a message's first beat it takes the offered free page, picks the page's start bank from a rotating counter and sends ``APPEND_MSG_START`` to the QP's context slice, which answers with the QP's MTU. Every operation from ingress to the slices passes through one shared queue of eight entries, which keeps the MTU answers in order. A one-beat message is one packet at every MTU, so it sends no ``APPEND_MSG_START``. Its page log entry is marked, and the cutter emits its packet without waiting for an answer. Beat b of a page whose start bank is s goes to bank (s + b) mod 8 at word 2p + b/8. When a page fills, ingress closes it and links the next one. When a packet's last beat has been written into its bank's write buffer and the MTU is known, ingress sends ``APPEND_PACKET`` with the packet's geometry. The context slice gives it the QP's next PSN and advances ``ready``.
 
 Egress takes packet descriptors from the grant pipeline, reads one beat a cycle, follows page links through the page manager's read port, and counts a packet as started when its first beat is read. A read whose word is still in the bank's write buffer waits a cycle, so a packet's data is always the written data. When a packet's last beat has been read, egress unlocks its first page.
+
+A read passes three stages of egress's pipeline: in t0 its bank and address are on the bank ports, in t1 the macros read, and in t2 the beat is in the bank's read register. The read data reaches egress over a distributed read bus rather than a mux:
+
+- Each bank registers its ``read_valid`` twice (``read_valid_q``, ``read_select_q``). The second flop is high exactly in the cycle that the read is in t2, as the mux's select ``t2_bank_q`` was, also for a read that was blocked and is sent again.
+- Each bank drives ``read_bus_out`` as ``read_bus_in`` ORed with its read register ANDed with ``read_select_q``.
+- Banks 0 to 3 form the west chain, which starts at bank 0, and banks 7 to 4 the east chain, which starts at bank 7. Egress ORs the outputs of banks 3 and 4 into the landing beat, which goes to the skid buffer or the output register in the same cycle.
+
+Egress reads at most one bank in a cycle, so at most one select is high and the landing beat equals the beat that the mux gave. A read register that holds no read yet is masked by its select, so its unknown state stays off the bus.
 
 State slices
 ------------
