@@ -22,3 +22,4 @@ r12-S5,2026-12-24,d25a131,261283f,2,groute,-525.1,-363.605,-42.2,18692,,130749,1
 r12-S7,2026-12-24,d25a131,261283f,2,groute,-695.6,-463.506,-77.5,19867,,130749,183517,28550,36.2,-106.7,r12_floorplan_study.rst
 r12-S6,2026-12-24,d25a131,261283f,2,route (stopped),-393.8,-132.373,-37.6,,5221,130749,189507,29154,36.5,-72.6,r12_floorplan_study.rst
 r12-S8,2026-12-24,d25a131,261283f,2,route (stopped),-445.2,-209.522,-61.7,,4606,130749,181649,28388,36.1,-33.1,r12_floorplan_study.rst
+r13,2026-12-24,3f4b626,clean,2,synth,,,,,,131811,,,,,r13_read_bus.rst
