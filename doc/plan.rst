@@ -206,7 +206,7 @@ The read bus takes 512 tracks at every cut instead of up to 2,048, so egress now
 RTL freeze
 ----------
 
-The RTL is frozen at commit d25a131. Later RTL changes need a reason from a timing report, the sign-off report, a review or a failing test, and each is recorded in ``runs/``. The outline that gives the specification's 62% at the first placement is a core of 802.9 x 160.9 um (129,207 um2, run r08), which does not route. The layout is built on the outline above, 955.9 x 239.2 um of core (228,659 um2).
+The RTL is frozen at commit d25a131. Later RTL changes need a reason from a timing report, the sign-off report, a review or a failing test, and each is recorded in ``runs/``. The distributed payload read bus (run r13) is the first such change, made for the routing congestion of runs r08 and r11. The outline that gives the specification's 62% at the first placement is a core of 802.9 x 160.9 um (129,207 um2, run r08), which does not route. The layout is built on the outline above, 955.9 x 239.2 um of core (228,659 um2).
 
 Clock tree
 ----------
