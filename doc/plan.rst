@@ -132,7 +132,7 @@ Timing of the far bank
 
 The bus keeps one cycle from the read register to egress's skid and output registers, as the mux did. The longest path starts at the bank at the far end of a chain. The row is 8 x 86.5 = 692 um long. At the outline of run r11 egress is in the middle of the strip, bank 7's channel is 435 um east of it and the middle of the row about 95 um above it, so the wire is about 530 um. At the specification's 62% outline it is about 420 um. We take 550 um.
 
-For buffered wire we used the kit's OpenROAD layer RC (M5 19.3 ohm/um and 0.172 fF/um, M7 12.5 ohm/um and 0.147 fF/um) and the LVT buffers of the kit's SS Liberty, with Elmore delay on each segment and the buffer delay read from its table at the segment's load and slew. The best repeater spacing and the delay it gives are:
+For buffered wire we used the kit's OpenROAD layer RC (M5 19.3 ohm/um and 0.172 fF/um, M7 12.5 ohm/um and 0.147 fF/um) and the LVT buffers of the kit's SS Liberty, with Elmore delay on each segment and the buffer delay read from its table at the segment's load and slew. ``scripts/wire_delay`` (commit 5e0dc6b) prints the best repeater spacing and the delay it gives:
 
 .. list-table::
    :header-rows: 1
