@@ -20,7 +20,7 @@ The far bank's path still fits in one cycle. The plan derives about 757 ps for 5
 Results
 -------
 
-Synthesis ran with ``make synth THREADS=4`` on commit 3f4b626, and on commit 45ac50f for the figures before. The unit figures come from synthesizing ``rrs_egress`` and ``rrs_payload_bank`` alone with the same script, without port constraints.
+Synthesis ran with ``make synth THREADS=4`` on commit 3f4b626, and on commit 45ac50f for the figures before. The unit figures come from the same synthesis script with ``SYNTH_TOP`` set to ``rrs_egress`` or ``rrs_payload_bank``, on the same two commits, at two threads and without port constraints.
 
 .. list-table::
    :header-rows: 1
