@@ -102,8 +102,10 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 lappend slot_order {*}[lrange $slots 8 15]
 # With an open payload row, the halves end at the column's edges, so that the context slices sit under it.
-set west_groups_end [expr {$payload_split ? $gap_llx : $core_llx + 4 * $group_pitch}]
-set east_groups_start [expr {$payload_split ? $gap_urx : $core_urx - 4 * $group_pitch}]
+# A column narrower than the middle needs leaves the halves at the core's edges.
+set groups_at_gap [expr {$payload_split && $payload_gap >= $middle_min}]
+set west_groups_end [expr {$groups_at_gap ? $gap_llx : $core_llx + 4 * $group_pitch}]
+set east_groups_start [expr {$groups_at_gap ? $gap_urx : $core_urx - 4 * $group_pitch}]
 for {set group 0} {$group < 8} {incr group} {
     if {$group < 4} {
         set x [expr {$west_groups_end - (4 - $group) * $group_pitch + $min_channel}]
@@ -126,6 +128,47 @@ foreach inst [$block getInsts] {
         odb::dbBox_create $inst [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo]
     }
 }
+
+# REGISTER-FILE MASKS
+# Synthesis gives each of the 64 wmask_in pins of a register file a tie cell of its own, and 2,048 such cells
+# crowd the pin channels. One tie cell a macro, in front of the middle of its mask pins, drives all 64 through
+# a short vertical spine.
+set mask_ties 0
+foreach inst [concat [dict values $state_macros] [dict values $context_macros]] {
+    set mask_iterms [lsearch -all -inline -glob -index 0 [lmap iterm [$inst getITerms] { list [[$iterm getMTerm] getName] $iterm }] {wmask_in*}]
+    if {[llength $mask_iterms] != 64} { error "floorplan: [$inst getName] has [llength $mask_iterms] mask pins" }
+    set name "[$inst getName]_mask"
+    set net [odb::dbNet_create $block $name]
+    set mask_low 1e9
+    set mask_high -1e9
+    foreach pair $mask_iterms {
+        set iterm [lindex $pair 1]
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        set ties [lsearch -all -inline -regexp [lmap other [$old_net getITerms] { list [[[$other getInst] getMaster] getName] [$other getInst] }] {^TIEHI}]
+        if {[llength $ties] != 1} { error "floorplan: [$iterm getName] is not tied high by one cell" }
+        # The tie may also hold flops' set or reset pins, and then it stays.
+        if {[llength [$old_net getITerms]] == 1} {
+            odb::dbInst_destroy [lindex $ties 0 1]
+            odb::dbNet_destroy $old_net
+        }
+        $iterm connect $net
+        set box [$iterm getBBox]
+        set mask_low [expr {min($mask_low, [$box yMin])}]
+        set mask_high [expr {max($mask_high, [$box yMax])}]
+    }
+    set tie [odb::dbInst_create $block [$db findMaster $tie_high] $name]
+    [$tie findITerm H] connect $net
+    set box [$inst getBBox]
+    set x [expr {[$inst getOrient] eq "R0" ? [$box xMin] - [dbu [expr {$macro_halo + 2.0}]] : [$box xMax] + [dbu [expr {$macro_halo + 1.0}]]}]
+    $tie setLocation $x [expr {($mask_low + $mask_high) / 2}]
+    $tie setPlacementStatus PLACED
+    # Placement's repair gives every load of a tie net a tie cell of its own, unless the net is held.
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr mask_ties
+}
+puts "floorplan: one mask tie cell for each of $mask_ties register files"
 
 # PICK CLUSTER
 # The map flops, the pick tree and the pointer form one loop, so they are fenced into the middle of the south
@@ -199,7 +242,10 @@ set west_pins [get_ports {rx_* timer_* scan_*}]
 set tx_left $west_groups_end
 set tx_right $east_groups_start
 if {$payload_split} {
-    set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $gap_llx $gap_urx]
+    # The payload pins take every second M5 track, so a narrow column gets a wider span centred on it.
+    set north_span [expr {max($gap_urx - $gap_llx, 0.1 * [llength $north_pins] + 10.0)}]
+    set north_middle [expr {($gap_llx + $gap_urx) / 2}]
+    set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" [expr {$north_middle - $north_span / 2}] [expr {$north_middle + $north_span / 2}]]
 } else {
     set_io_pin_constraint -pin_names $north_pins -region top:*
 }

@@ -69,7 +69,7 @@ set payload_split 0                              ;# 1: payload banks 0-3 at the 
 set place_density 0.60                           ;# global placement's target density
 set routability_driven 0                         ;# 1: global placement inflates cells where routing estimates congestion
 # Floorplan and placement studies set these from make's command line (UTILIZATION=0.5 and so on).
-foreach {setting name} {utilization UTILIZATION aspect ASPECT row_channel ROW_CHANNEL payload_split PAYLOAD_SPLIT pick_tall PICK_TALL pin_keepout PIN_KEEPOUT
+foreach {setting name} {utilization UTILIZATION aspect ASPECT row_channel ROW_CHANNEL north_band_min NORTH_BAND_MIN pick_density PICK_DENSITY payload_split PAYLOAD_SPLIT pick_tall PICK_TALL pin_keepout PIN_KEEPOUT
     place_density PLACE_DENSITY routability_driven ROUTABILITY_DRIVEN} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { set $setting $::env($name) }
 }
