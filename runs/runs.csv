@@ -23,3 +23,8 @@ r12-S7,2026-12-24,d25a131,261283f,2,groute,-695.6,-463.506,-77.5,19867,,130749,1
 r12-S6,2026-12-24,d25a131,261283f,2,route (stopped),-393.8,-132.373,-37.6,,5221,130749,189507,29154,36.5,-72.6,r12_floorplan_study.rst
 r12-S8,2026-12-24,d25a131,261283f,2,route (stopped),-445.2,-209.522,-61.7,,4606,130749,181649,28388,36.1,-33.1,r12_floorplan_study.rst
 r13,2026-12-24,3f4b626,clean,2,synth,,,,,,131811,,,,,r13_read_bus.rst
+r15-62a,2026-12-24,d25a131,45ac50f with study settings,2,groute,-918.2,-3386.554,-204.7,978380,,130749,187307,28990,66.2,-438.7,r15_outline_62.rst
+r15-62b,2026-12-24,d25a131,29ee634 with study settings,2,groute,-967.6,-3938.669,-155.3,1095822,,130749,186117,29084,66.2,-445.7,r15_outline_62.rst
+r15-62c,2026-12-24,3f4b626,29ee634 with study settings,2,groute,-1072.9,-3172.191,-336.2,893067,,131811,184166,28917,66.0,-375.0,r15_outline_62.rst
+r15-62d,2026-12-24,3f4b626,29ee634 with study settings,2,groute,-1205.5,-2298.675,-181.9,737286,,131811,184598,28823,65.9,-528.4,r15_outline_62.rst
+r15-62e,2026-12-24,3f4b626,29ee634 with study settings,2,groute,-796.0,-1803.299,-132.2,756933,,131811,194584,29723,66.7,-353.7,r15_outline_62.rst
