@@ -25,6 +25,9 @@ set_flatten_separator .
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_func
 set_dont_touch [get_cells -hierarchical *.u_icg]
+# The payload read bus stays a chain of one AND-OR per bank and bit. Left free, synthesis merges the eight
+# banks' read registers into one tree per bit, which gathers 4,096 wires in one place again.
+set_dont_touch [get_nets read_bus_out*]
 
 # BUILD
 synthesize -effort medium -stages $out_dir/stages
