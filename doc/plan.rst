@@ -233,16 +233,24 @@ The bus runs horizontally, so it uses M4 and M6, whose RC lies between those of 
      - 53
    * - 550 um of buffered wire at 0.72 ps/um
      - 398
-   * - Select gate, three chain gates, the OR in egress and the two gates of the skid choice (``AO21x1`` at SS about 40 ps each), derated
-     - 250
+   * - Seven gates (``AO21x1`` at SS about 40 ps each), derated
+     - 294
    * - Setup, derated
      - 26
    * - Setup uncertainty
      - 30
+   * - Clock skew allowed at the clock tree
+     - 30
+   * - Derate of the clock branches to the far bank and to egress
+     - 20
    * - Total
-     - 757
+     - 851
 
-This leaves 243 ps at 1.000 ns and 195 ps at 0.952 ns, from which the 30 ps skew allowed at the clock tree must come. The wire could grow to about 800 um before B0 needs a pipeline register, so we add none.
+The seven gates are those of the RTL path from bank 7's read register (``read_q``) to egress's output register (``out_data_q``). They are the AND with bank 7's ``read_select_q``, the OR into the bus in banks 6, 5 and 4, the OR of the two chains in egress (``landing``), and two levels for the choice between ``landing`` and the three skid entries. The skid registers take ``landing`` directly, so their path is two gates shorter, and the west chain from bank 0 has the same count. The clock derate is 5% of the tree on each of the two branches after their common point, which we take as 100 to 200 ps each, so it costs 10 to 20 ps and the table takes 20.
+
+This leaves 149 ps at 1.000 ns and 101 ps at 0.952 ns (199 and 151 ps before the skew and the clock derate). At 0.952 ns the 101 ps pay for another 140 um of wire, so the wire can grow to about 690 um before B0 needs a pipeline register. The 550 um that we take and the 530 um at the outline of run r11 are below that, so we add none.
+
+The budget holds for the chain as written in the RTL, with each bank's AND-OR in its own channel. The synthesis of commit 29ee634 (``make synth``) does not keep it. It merges the eight read registers of each bit into one tree of gates, and for bit 100 the first gate of that tree takes banks 2, 6 and 7. Such a netlist gathers the read data in one place again, as the mux did, so the bank stages must be kept through synthesis before a layout can show the tracks that the bus saves.
 
 Routing tracks
 ~~~~~~~~~~~~~~

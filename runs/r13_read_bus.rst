@@ -15,7 +15,7 @@ The mux is replaced by a read bus that runs along the payload row (plan, section
 - Each bank ORs its read register, ANDed with the select, into the bus that passes through its pin channel. Banks 0 to 3 form a chain from the west end and banks 7 to 4 a chain from the east end.
 - Egress ORs the two chain outputs into the landing beat. Nothing else in egress changes, and the ports, ``GRANT_TO_BEAT`` and every latency stay as they were.
 
-The far bank's path still fits in one cycle. The plan derives about 757 ps for 550 um of buffered wire with the gates, which leaves 243 ps at 1.000 ns and 195 ps at 0.952 ns, so no pipeline register was added. At every cut across the strip the read data now takes 512 horizontal tracks instead of up to 2,048.
+The far bank's path still fits in one cycle. The plan derives about 851 ps for 550 um of buffered wire with the seven gates of the path, the clock skew and the clock derate, which leaves 149 ps at 1.000 ns and 101 ps at 0.952 ns, so no pipeline register was added. At every cut across the strip the read data now takes 512 horizontal tracks instead of up to 2,048.
 
 Results
 -------
@@ -62,7 +62,7 @@ Two faults planted in copies of the RTL show that the testbench sees the bus. Wi
 Not measured
 ------------
 
-Placement, the clock tree and routing have not been run on this RTL, so the layout's figures after the change are not yet measured. The track counts and the timing of the far bank are estimates in the plan, from the kit's layer RC and Liberty, not from a layout.
+Placement, the clock tree and routing have not been run on this RTL, so the layout's figures after the change are not yet measured. The track counts and the timing of the far bank are estimates in the plan, from the kit's layer RC and Liberty, not from a layout. The 1,024 read wires into egress are those of the RTL. Synthesis does not keep the chains and merges the eight banks' read registers of each bit into one tree (plan, section Timing of the far bank), so the netlist that a layout would take gathers the read data as the mux did.
 
 .. list-table::
    :header-rows: 1
