@@ -16,6 +16,8 @@ RTL_FILES   := $(call design_field,['files'])
 endif
 BENCH_TOP   := $(call design_field,['bench']['top'])
 BENCH_FILES := $(call design_field,['bench']['files'])
+# Bound to internal names, so only the RTL runs of make take it, never a netlist run.
+BENCH_RTL_CHECKS := tb/rrs_read_bus_checks.sv
 CLOCK_PORTS := $(shell python3 -c "import json; print(' '.join(clock['port'] for clock in json.load(open('design.json'))['clocks']))")
 MODELS      := $(sort $(wildcard models/*.sv))
 SLOW_LIBS   := $(shell echo 'source flow/$(DESIGN)/setup.tcl; puts [corner_libs ss]' | tclsh)
@@ -205,13 +207,13 @@ lint:
 bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	scripts/run_bench $(BENCH_DIR)/logs -- $<
 
-$(BENCH_DIR)/obj/$(BENCH_TOP): design.json $(RTL_FILES) $(MODELS) $(BENCH_FILES)
+$(BENCH_DIR)/obj/$(BENCH_TOP): design.json $(RTL_FILES) $(MODELS) $(BENCH_FILES) $(BENCH_RTL_CHECKS)
 	@mkdir -p $(BENCH_DIR)
-	$(call run_bench_build,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES),$(BENCH_DIR)/obj,$(BENCH_DIR)/build.log)
+	$(call run_bench_build,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES) $(BENCH_RTL_CHECKS),$(BENCH_DIR)/obj,$(BENCH_DIR)/build.log)
 
 fourstate:
 	scripts/run_bench --only test=config --timeout 1800 $(BENCH_DIR)/fourstate -- \
-		$(call fourstate_command,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES))
+		$(call fourstate_command,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES) $(BENCH_RTL_CHECKS))
 
 rtl-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
