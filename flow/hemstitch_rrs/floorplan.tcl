@@ -9,6 +9,7 @@ read_verilog $build_dir/synth.v
 link_design $design
 set block [ord::get_db_block]
 set db [ord::get_db]
+set tech [ord::get_db_tech]
 
 # AREA
 # The outline is sized for the netlist as it will be placed, with every flop already swapped to its scan twin.
@@ -90,6 +91,26 @@ set context_macros [instances_by_name $regfile_master {u_context\.u_slice_gen\[(
 if {[dict size $state_macros] != 16 || [dict size $context_macros] != 16} {
     error "floorplan: found [dict size $state_macros] rate-state and [dict size $context_macros] context macros, not 16 each"
 }
+# The router reaches a register file's pins cleanly only from some offsets to the M3 and M5 tracks, and left a
+# marker at nearly every pin of the macros placed at others (run r16). Each back-to-back pair moves east by
+# less than the two pitches' common period, so that its west-facing pins sit 9 nm past an M3 track and 6 nm
+# past an M5 track, and its east-facing pins, one pair's width further, at the offsets seen clean there too.
+set track_origins {}
+foreach layer {M3 M5} {
+    lassign [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] origin count pitch
+    lappend track_origins [list $origin $pitch [dict get {M3 9 M5 6} $layer]]
+}
+proc pin_track_shift {macro_x} {
+    for {set shift 0} {$shift < 1000} {incr shift} {
+        set aligned 1
+        foreach grid $::track_origins {
+            lassign $grid origin pitch offset
+            if {($macro_x + $shift - $origin) % $pitch != $offset} { set aligned 0 }
+        }
+        if {$aligned} { return $shift }
+    }
+    error "floorplan: no register-file offset fits both track grids"
+}
 set group_width [expr {4 * $regfile_width + $min_channel}]
 set group_pitch [snap [expr {$group_width + $min_channel}] $site_width up]
 set slots {}
@@ -116,7 +137,10 @@ for {set group 0} {$group < 8} {incr group} {
     set offsets [list 0 $regfile_width [expr {2 * $regfile_width + $min_channel}] [expr {3 * $regfile_width + $min_channel}]]
     foreach slot {0 1 2 3} orient {R0 MY R0 MY} offset $offsets {
         set inst [lindex $slot_order [expr {4 * $group + $slot}]]
-        place_macro -macro_name [$inst getName] -location [list [expr {$x + $offset}] $core_lly] -orientation $orient
+        set macro_x [dbu [expr {$x + $offset}]]
+        # A back-to-back pair moves as one, so its second macro takes the first one's shift.
+        if {$orient eq "R0"} { set shift [pin_track_shift $macro_x] }
+        place_macro -macro_name [$inst getName] -location [list [microns [expr {$macro_x + $shift}]] $core_lly] -orientation $orient
     }
 }
 set middle [expr {$east_groups_start - $west_groups_end}]
