@@ -521,12 +521,15 @@ module rrs_rate_engine
   end
 
   // X2: NEW STATE
+  logic signed [23:0] tokens_before;
   logic signed [23:0] tokens_start;
   logic signed [23:0] tokens_cap;
   logic signed [23:0] tokens_debit;
   logic signed [23:0] tokens_less_debit;
   logic signed [23:0] tokens_over_cap;
   logic signed [23:0] tokens_result;
+  logic               tokens_above_cap;
+  logic               token_capped;
   rate_t              rate_mean;
   logic        [22:0] byte_sum;
   logic        [21:0] byte_base;
@@ -535,7 +538,8 @@ module rrs_rate_engine
   logic               increase;
 
   always_comb begin
-    tokens_start      = 24'(signed'(x2_state_q.tokens)) + signed'(24'(x2_refill_q));
+    tokens_before     = 24'(signed'(x2_state_q.tokens));
+    tokens_start      = tokens_before + signed'(24'(x2_refill_q));
     tokens_cap        = signed'(24'({x2_cap_q, 3'b000}));
     tokens_debit      = signed'(24'({x2_op.value, 3'b000}));
     if (x2_op.kind != KIND_DEBIT) begin
@@ -543,7 +547,16 @@ module rrs_rate_engine
     end
     tokens_less_debit = tokens_start - tokens_debit;
     tokens_over_cap   = tokens_start - tokens_cap;
-    tokens_result     = (tokens_over_cap >= 0) ? tokens_cap - tokens_debit : tokens_less_debit;
+
+    // Refill past BURST is kept where the QP could not spend it. An operation that finds no positive tokens
+    // ends a wait in which the QP could not be granted, and a debit that finds more than BURST is spending
+    // what such a visit left. Cutting these held a QP below its rate whenever one sweep refills more than
+    // BURST. A CNP always clamps, and the next sweep visit trims whatever is left above BURST.
+    tokens_above_cap  = tokens_before > tokens_cap;
+    token_capped      = (tokens_over_cap >= 0)
+                        && (x2_op.kind == KIND_CNP
+                            || (x2_token_ok_q && !(x2_op.kind == KIND_DEBIT && tokens_above_cap)));
+    tokens_result     = token_capped ? tokens_cap - tokens_debit : tokens_less_debit;
 
     increase  = x2_timer_event_q || x2_byte_event_q;
     // Rounding up lets the current rate reach the target, which a truncated mean stops one step short of.
@@ -557,7 +570,8 @@ module rrs_rate_engine
 
     x2_result             = x2_state_q;
     x2_result.token_stamp = x2_now_q;
-    x2_result.tokens      = (tokens_result < -24'sd1048576) ? 21'h100000 : tokens_result[20:0];
+    x2_result.tokens      = (tokens_result < -24'sd1048576) ? 21'h100000
+                            : (tokens_result > 24'sd1048575) ? 21'h0FFFFF : tokens_result[20:0];
 
     current_next     = x2_state_q.current_rate;
     target_rate_next = x2_state_q.target_rate;
