@@ -150,6 +150,7 @@ module hemstitch_rrs_tb;
 
   int unsigned active_qps [$];
   bit          feed_on = 0;
+  bit          ack_stream_on = 0;
 
   // CLOCKS
   initial begin
@@ -1103,7 +1104,10 @@ module hemstitch_rrs_tb;
     longint      cnp_cycle;
     int unsigned after = 0;
 
-    cfg_write(REG_QP_RATE, d, 256);
+    // RC of 0 with RATE_MIN of 0, so that no refill pays for a packet after the cut at any
+    // clk period, and the tokens left are the BURST of the QP_RATE write
+    cfg_write(REG_RATE_MIN, 0, 0);
+    cfg_write(REG_QP_RATE, d, 0);
     setup_qp(d, 0);
     setup_qp(e, 2);
     cfg_sync();
@@ -1130,6 +1134,7 @@ module hemstitch_rrs_tb;
       tb_error($sformatf("QP %0d sent %0d packets after its CNP, more than %0d granted ahead", d,
                          after, GRANT_LIMIT + 4));
 
+    cfg_write(REG_RATE_MIN, 0, 128);
     cfg_write(REG_QP_RATE, d, 40960);
     tx_mode = TX_ALWAYS;
     wait_settled();
@@ -1179,10 +1184,12 @@ module hemstitch_rrs_tb;
   endtask
 
   // RATE
+  // A QP that has run dry may hold the refill of one token sweep, which can be more than BURST.
   task automatic check_rate(int unsigned q, int unsigned rate, longint bytes, longint span,
-                            int unsigned mtu);
+                            int unsigned mtu, int unsigned burst);
+    real sweep     = real'(TOKEN_SWEEP_CYCLES) * clk_period / timer_period;
     real expected  = real'(rate) / 128.0 * real'(span);
-    real tolerance = 2048.0 + 2.0 * mtu + real'(rate) / 128.0 * 80.0;
+    real tolerance = real'(burst) + 2.0 * mtu + real'(rate) / 128.0 * sweep;
     $display("rate of QP %0d: %0d bytes in %0d ticks, %0.0f expected at %0d", q, bytes, span,
              expected, rate);
     if (real'(bytes) < expected - tolerance || real'(bytes) > expected + tolerance)
@@ -1284,8 +1291,21 @@ module hemstitch_rrs_tb;
     slower_bytes = model.sent_bytes[slower];
     start_tick   = ticks;
     wait_cycles(16000);
-    check_rate(slow, 5120, model.sent_bytes[slow] - slow_bytes, ticks - start_tick, 1024);
-    check_rate(slower, 1280, model.sent_bytes[slower] - slower_bytes, ticks - start_tick, 256);
+    check_rate(slow, 5120, model.sent_bytes[slow] - slow_bytes, ticks - start_tick, 1024, 2048);
+    check_rate(slower, 1280, model.sent_bytes[slower] - slower_bytes, ticks - start_tick, 256, 2048);
+
+    // BURST of 1 KB, which one token sweep refills about three times over at 40 bytes per tick.
+    // Both QPs run dry between visits and must still get their rates. The 256-byte packets keep
+    // the overdraw of the slower QP small, so tokens cut at BURST would show as a loss of a third.
+    cfg_write(REG_BURST, 0, 1024);
+    cfg_write(REG_QP_RATE, slower, 5120);
+    wait_cycles(2000);
+    slow_bytes   = model.sent_bytes[slow];
+    slower_bytes = model.sent_bytes[slower];
+    start_tick   = ticks;
+    wait_cycles(8000);
+    check_rate(slow, 5120, model.sent_bytes[slow] - slow_bytes, ticks - start_tick, 1024, 1024);
+    check_rate(slower, 5120, model.sent_bytes[slower] - slower_bytes, ticks - start_tick, 256, 1024);
 
     feed_on = 0;
     tx_mode = TX_ALWAYS;
@@ -1450,7 +1470,7 @@ module hemstitch_rrs_tb;
     $display("QP %0d: resend of PSN 100 on the port %0d ticks after the last send, RTO is %0d", q,
              idle, rto);
     if (idle + longint'(TIMEOUT_EARLY) < longint'(rto) ||
-        idle > longint'(rto) + longint'(TIMEOUT_LATE))
+        idle > longint'(rto) + model.timeout_late)
       tb_error($sformatf("QP %0d: timeout taken %0d ticks after the last send, RTO is %0d", q,
                          idle, rto));
     wait_cycles(50);
@@ -1558,6 +1578,49 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // At the largest RTO a timeout is found only by a sweep visit in the last 1,536 ticks before
+  // the stored send time wraps. Duplicate ACKs of QP b at one per cycle keep its slice busy, so
+  // the slice's sweep takes one step in 16 cycles, and QP t of the same slice must time out
+  // twice in a row, each time within the specification's bound. Grants are left out, because a
+  // QP granted in every cycle delays timeouts beyond that bound, as the specification says.
+  // This takes about 170,000 cycles at 4.8 ns and four times as many at 1.0 ns, so the run
+  // makes it only at clk periods of 4 ns and more.
+  task automatic timeout_on_busy_slice(int unsigned t, int unsigned b);
+    int unsigned rto = 64000;
+    longint      resent;
+    longint      limit;
+    cfg_write(REG_RTO, 0, rto);
+    setup_qp(t, 2, 0, 1);
+    cfg_sync();
+    model.timeout_watch[t] = 1;
+    resent = model.retry_packets;
+    push_message(t, 1024);
+    wait_arrived();
+    wait_all_sent(t);
+
+    limit = longint'(2.0 * real'(rto + model.timeout_late + 100) * timer_period / clk_period);
+    watchdog_cycles += limit;
+    ack_stream_on = 1;
+    fork
+      while (ack_stream_on) begin
+        if (event_queue.size() < 4)
+          send_ack(b, PSN_MASK);
+        @(posedge clk);
+      end
+    join_none
+    wait_retries(resent + 2, int'(limit));
+    ack_stream_on = 0;
+    $display("QP %0d: %0d timeouts at RTO %0d beside duplicate ACKs of QP %0d", t,
+             model.retry_packets - resent, rto, b);
+
+    model.timeout_watch[t] = 0;
+    send_ack(t, (model.ready[t] - 1) & PSN_MASK);
+    cfg_write(REG_RTO, 0, 15625);
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_sync();
+    wait_settled();
+  endtask
+
   task automatic test_window();
     int unsigned w = 77;
     power_up();
@@ -1616,6 +1679,8 @@ module hemstitch_rrs_tb;
     late_ack(78);
     nak_reused_psn(80, 600);
     staggered_timeouts(81, 82);
+    if (clk_period >= 4.0)
+      timeout_on_busy_slice(83, 91);
     final_checks();
   endtask
 
@@ -2411,12 +2476,14 @@ module hemstitch_rrs_tb;
 
   // MAIN
   initial begin
+    real period = clk_period;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("period_ns=%f", period));
     rng   = new(seed);
-    model = new();
+    model = new(period / timer_period);
     foreach (pending_packets[q])
       pending_packets[q] = 0;
     $display("run %s seed %0d, clk %0.3f ns, timer_clk %0.3f ns", test_name, seed, clk_period,

@@ -11,12 +11,14 @@ package rrs_tb_pkg;
   localparam int READY_BOUND        = 135;   // first clk edge sampling rst_n high to the readys
   localparam int CORE_RESET_CYCLES  = 4;
   localparam int TIMER_RESET_CYCLES = 4;
+  localparam int TOKEN_SWEEP_CYCLES = 512;   // rate engine visits every QP, at the default engine count
+  localparam int TIMEOUT_SWEEP_CYCLES = 2048; // timeout sweep of a busy slice
+  localparam int TIMEOUT_LATE_TICKS = 384;   // timeout precision, without the sweep
 
   // BENCH TOLERANCES
-  // A resend is taken from TIMEOUT_EARLY ticks before to TIMEOUT_LATE ticks after RTO, counted
-  // from the last send seen at the port, which trails its grant by the egress queue. The late
-  // bound is the specification's timeout precision.
-  localparam int TIMEOUT_LATE  = 704;
+  // A resend is taken from TIMEOUT_EARLY ticks before to the model's timeout_late ticks after RTO,
+  // counted from the last send seen at the port, which trails its grant by the egress queue. The
+  // late bound is the specification's timeout precision at the bench's clock periods.
   localparam int TIMEOUT_EARLY = 24;
 
   // Packets of a QP that may still reach the port after a NAK or a late ACK: those between grant and
@@ -245,9 +247,11 @@ package rrs_tb_pkg;
 
     longint      now_cycle;
     longint      now_tick;
+    longint      timeout_late;
     int unsigned errors;
 
-    function new();
+    function new(real clk_ticks);
+      timeout_late  = TIMEOUT_LATE_TICKS + longint'($ceil(real'(TIMEOUT_SWEEP_CYCLES) * clk_ticks));
       ack_delay     = 40;
       log_sends     = 0;
       errors        = 0;
@@ -560,7 +564,7 @@ package rrs_tb_pkg;
       else if (late_reported[q])
         $display("QP %0d: resend of PSN %06h came %0d ticks after the last send, RTO is %0d", q,
                  psn, idle, rto);
-      else if (timeout_watch[q] && idle > rto + longint'(TIMEOUT_LATE))
+      else if (timeout_watch[q] && idle > rto + timeout_late)
         error($sformatf("tx QP %0d PSN %06h: rewind after %0d ticks without a send, RTO is %0d",
                         q, psn, idle, rto));
     endfunction
@@ -583,7 +587,7 @@ package rrs_tb_pkg;
       longint rto = longint'(global_reg[REG_RTO]);
       for (int q = 0; q < NUM_QP; q++)
         if (timeout_watch[q] && enable[q] && outstanding(q) != 0 && !late_reported[q] &&
-            now_tick - last_send_tick[q] > rto + longint'(TIMEOUT_LATE)) begin
+            now_tick - last_send_tick[q] > rto + timeout_late) begin
           error($sformatf("QP %0d: no resend %0d ticks after its last send (RTO %0d)", q,
                           now_tick - last_send_tick[q], rto));
           late_reported[q] = 1;
