@@ -26,7 +26,7 @@ FLOW_LIB    := flow/lib/stage.tcl flow/lib/scan.tcl $(PNR_HOOKS)
 LOGS        := $(BUILD_DIR)/logs
 BENCH_DIR   := build/bench_make
 
-.PHONY: all synth floorplan place cts groute route finish picture check early equiv equiv-place lint bench \
+.PHONY: all synth floorplan place cts groute route finish picture check early equiv equiv-place lint bench bench-periods \
 	fourstate rtl-signoff signoff route-check equiv-route ci model clean FORCE
 all: finish picture check
 
@@ -138,6 +138,14 @@ lint:
 bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	scripts/run_bench $(BENCH_DIR)/logs -- $<
 
+# Every run again at the B0 period and at the longest clk period of the interface specification. At 4.8 ns the
+# south port carries 85 bytes per tick, too little for the rate run's three QPs, so that run is left out there.
+bench-periods: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@status=0; \
+	scripts/run_bench --period 0.952 $(BENCH_DIR)/logs_0.952 -- $< || status=1; \
+	scripts/run_bench --period 4.8 --skip test=rate $(BENCH_DIR)/logs_4.8 -- $< || status=1; \
+	exit $$status
+
 $(BENCH_DIR)/obj/$(BENCH_TOP): design.json $(RTL_FILES) $(MODELS) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
 	$(call run_bench_build,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES),$(BENCH_DIR)/obj,$(BENCH_DIR)/build.log)
@@ -162,7 +170,7 @@ signoff: $(BUILD_DIR)/final.gds
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the ones before it gave, so one run shows every failure.
 # The router gets 10 minutes here, against 40 in a release build, so CI's DRC count is no sign-off figure.
-CI_STEPS := lint rtl-signoff synth floorplan place check early equiv equiv-place cts groute route route-check equiv-route
+CI_STEPS := lint rtl-signoff bench-periods synth floorplan place check early equiv equiv-place cts groute route route-check equiv-route
 ci: export ROUTE_TIME_LIMIT = 600
 ci:
 	@mkdir -p $(LOGS)/ci; passed=0; failed=0; \
