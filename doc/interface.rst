@@ -29,6 +29,29 @@ A cycle is one period of ``clk``. Cycle numbers below count rising edges of ``cl
 
 Time. The block measures time in ticks of 6.4 ns. Each edge of a toggle flop clocked by ``timer_clk`` is one tick. The tick count (``TIME``) lives in the core domain. Every rate, timer and timeout in the registers is in ticks.
 
+Clock ratio. The function holds for every ``clk`` period up to 4.8 ns, three quarters of the ``timer_clk`` period. The layout is timed at 1.0 ns (A0) and 0.952 ns (B0), and nothing in the function sets a shorter limit. The longest period comes from the sweeps that compare stored times with ``TIME``, because a stored time wraps and a sweep that steps over the last units before the wrap misses its event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - How it arises
+     - Longest ``clk`` period
+   * - Tick counting
+     - ``clk`` samples the toggle through a two-flop synchronizer and counts each change, so every level of the toggle (6.4 ns) must be sampled by at least one ``clk`` edge outside the flops' setup and hold window.
+     - below 6.4 ns
+   * - Timeouts
+     - The send time is kept in units of 128 ticks modulo 512 units, and the wait is capped at 500 units. At the largest ``RTO`` a sweep visit must fall in the last 12 units (1,536 ticks) before the wrap, and a busy slice visits each QP every 2,048 cycles.
+     - 4.8 ns
+   * - Rate increases and alpha decay
+     - The last event is kept in units of 64 ticks modulo 1,024 units. With ``TIMER_PERIOD`` and ``ALPHA_PERIOD`` at most 64,000 ticks, a visit must fall within a window of 24 units (1,536 ticks), and the token sweep visits each QP every 512 cycles.
+     - 19.2 ns
+   * - Token refill
+     - The refill is the rate times the ticks since the QP's last operation, taken from a 16-bit stamp, so every QP must be visited within 65,536 ticks.
+     - 819 ns
+
+The token sweep and the slice sweep take longer in cycles while other operations hold their read ports, and the figures above assume an engine that is not held for more than one sweep. One 64-byte beat leaves per cycle, so the south port carries 409.6 / P bytes per tick at a period of P ns, and line rate (320 bytes per tick) needs a period of at most 1.28 ns. At longer periods every rate above that is capped by the port, not by the engines.
+
 Resets
 ~~~~~~
 
@@ -275,7 +298,7 @@ Each QP keeps four PSNs, all modulo 2^24: ``una`` (the oldest unacknowledged PSN
 
 - ACK with PSN a (cumulative: the receiver has every PSN up to a). Accepted only if 1 <= (a + 1 - una) mod 2^24 <= (max - una) mod 2^24. Then una = a + 1, and the pages whose packets are all below ``una`` are freed. If ``nxt`` was behind the new ``una`` (after a rewind), ``nxt`` moves up to ``una``. Otherwise the ACK is dropped and counted in ``CNT_DROP_EVT``. A duplicate ACK (a + 1 = una) is dropped the same way.
 - NAK with PSN n (the receiver expects n). Accepted only if (n - una) mod 2^24 < (max - una) mod 2^24. Then una = n (the packets before n count as acknowledged) and nxt = n: every packet from n on is sent again, marked ``retry``. Otherwise dropped and counted.
-- Timeout. When a QP has a sent, unacknowledged packet whose last send is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 704 ticks after the last send, because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 320 ticks on a busy slice. ``RTO`` is capped at 64,000 ticks.
+- Timeout. When a QP has a sent, unacknowledged packet whose last send is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 384 ticks + 2,048 cycles after the last send (``RTO`` + 704 ticks at 1.0 GHz), because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 2,048 cycles on a busy slice. ``RTO`` is capped at 64,000 ticks.
 
 Bounding ACKs by ``max`` and not by ``nxt`` means that a late ACK after a rewind is still taken, frees its pages and moves the send pointer on, so a rewound QP cannot repeat its packets forever.
 
@@ -293,6 +316,7 @@ Grant-ahead limit. The scheduler grants only while fewer than 8 granted packets 
 Rate control (DCQCN). Each QP has a current rate RC, a target rate RT, an ``alpha`` and a token bucket. Rates are in bytes per tick with 7 fraction bits (line rate 400 Gb/s is 320 bytes per tick, register value 40,960).
 
 - Tokens. Tokens grow by RC per tick up to ``BURST`` bytes. A grant subtracts its length, and tokens may go negative by the packets granted before the debit reaches the engine. A QP has positive tokens while tokens > 0.
+- Token sweep. Each engine brings its QPs' tokens up to date in turn, one QP a cycle, so a QP is visited every 1,024 / ``N_ENGINES`` cycles (512 at the two engines of this design), and also at each of its own debits, CNPs and ``QP_RATE`` accesses. A QP without positive tokens is granted again only after a visit finds them positive. That visit adds the whole refill since the QP's last operation, even past ``BURST``, because the QP could not be granted while it waited. Its debits then spend the tokens above ``BURST`` with their own refill added, and the next visit that finds positive tokens cuts them back to ``BURST``. A backlogged QP therefore gets its rate when one sweep refills at most ``BURST``, and above that as long as the port can give it twice its rate, so that it spends the tokens of a wait before the next visit. A QP may hold more than ``BURST`` until its next visit.
 - CNP. RT = RC, RC = RC x (1 - alpha/2), alpha = (1 - g) x alpha + g with g = 2^-``DCQCN_G``, tokens = min(tokens, ``CNP_BURST``), the increase stages and the byte counter restart. RC never falls below ``RATE_MIN``.
 - Alpha decay. Every ``ALPHA_PERIOD`` ticks without a CNP, alpha = (1 - g) x alpha.
 - Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2. RC and RT never exceed ``RATE_LINE``.
@@ -384,7 +408,7 @@ Registers with the QP column marked use the event's ``qp`` field. The rest ignor
      - no
      - rw
      - 8594
-     - Ticks between timer increases (55 us)
+     - Ticks between timer increases (55 us), at most 64,000
    * - 0x26
      - ``BYTE_COUNT``
      - no
@@ -396,7 +420,7 @@ Registers with the QP column marked use the event's ``qp`` field. The rest ignor
      - no
      - rw
      - 8594
-     - Ticks between alpha decays (55 us)
+     - Ticks between alpha decays (55 us), at most 64,000
    * - 0x28
      - ``FAST_STAGES``
      - no
