@@ -1583,7 +1583,7 @@ module hemstitch_rrs_tb;
   // the slice's sweep takes one step in 16 cycles, and QP t of the same slice must time out
   // twice in a row, each time within the specification's bound. Grants are left out, because a
   // QP granted in every cycle delays timeouts beyond that bound, as the specification says.
-  // This takes about 170,000 cycles at 4.8 ns and four times as many at 1.0 ns, so the run
+  // This takes about 180,000 cycles at 4.8 ns and about 850,000 at 1.0 ns, so the run
   // makes it only at clk periods of 4 ns and more.
   task automatic timeout_on_busy_slice(int unsigned t, int unsigned b);
     int unsigned rto = 64000;
