@@ -81,7 +81,7 @@ Commit e63827b adds a second measurement to the ``rate`` run, with ``BURST`` of 
      - 23,040 of 62,480 (fail)
      - 65,792 of 62,480
 
-All twelve runs pass on e63827b at 0.952, 1.0 and 1.25 ns, and eleven at 4.8 ns, where ``rate`` is left out (``tb/README.rst``).
+All twelve runs pass on e63827b at 0.952, 1.0 and 1.25 ns, and eleven at 4.8 ns, where ``rate`` is left out (``tb/README.rst``). The sign-off command's lock, design, bench, coverage and mutants items pass on commit c4bbd67, with 99.6% of lines, 98.6% of branches and 29 of 30 and 20 of 20 mutants caught.
 
 Not run
 -------
