@@ -52,22 +52,22 @@ set sdc_func flow/constraints/func.sdc
 set sdc_shift flow/constraints/shift.sdc
 
 # FLOORPLAN
-set utilization 0.34                             ;# of the synthesized netlist; the specification's 62% does not route
+set utilization 0.45                             ;# of the synthesized netlist; the specification's 62% does not route (run r15)
 set aspect 4.0
 set macro_halo 1.0                               ;# rows kept back from every macro edge
 set pin_keepout 0.0                              ;# um of cell-free strip in front of each register file's pins
 set min_row 14.0                                 ;# shorter rows beside a macro get no tap
 set payload_channel 20.0                         ;# shared pin channel of a bank
 set north_band_min 25.0
-set row_channel 35.0                             ;# cell rows between the register files and the payload row
+set row_channel 55.0                             ;# cell rows between the register files and the payload row
 set west_end_min 30.0
 set middle_min 170.0                             ;# free span between the register-file halves
-set pick_density 0.55                            ;# local density of the fenced pick cluster
-set pick_tall 0                                  ;# 1: the pick cluster spans the south band and the row channel
-set payload_split 0                              ;# 1: payload banks 0-3 at the west strip, an open column in the middle
+set pick_density 0.45                            ;# local density of the fenced pick cluster
+set pick_tall 1                                  ;# 1: the pick cluster spans the south band and the row channel
+set payload_split 1                              ;# 1: payload banks 0-3 at the west strip, an open column in the middle
 # PLACEMENT
-set place_density 0.60                           ;# global placement's target density
-set routability_driven 0                         ;# 1: global placement inflates cells where routing estimates congestion
+set place_density 0.50                           ;# global placement's target density
+set routability_driven 1                         ;# 1: global placement inflates cells where routing estimates congestion
 # Floorplan and placement studies set these from make's command line (UTILIZATION=0.5 and so on).
 foreach {setting name} {utilization UTILIZATION aspect ASPECT row_channel ROW_CHANNEL north_band_min NORTH_BAND_MIN pick_density PICK_DENSITY payload_split PAYLOAD_SPLIT pick_tall PICK_TALL pin_keepout PIN_KEEPOUT
     place_density PLACE_DENSITY routability_driven ROUTABILITY_DRIVEN} {
