@@ -112,3 +112,33 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - medium
      - A one-beat message takes a single operation. An append and the window's ACK of the QP being granted are merged into the grant's operation.
      - Bench run ``single_qp`` (1,000 beats per kcycle in and out) and the context pipeline model
+
+Review of the read bus
+----------------------
+
+The distributed payload read bus (plan, section Payload read bus) changed the architecture after the RTL freeze, so the changed plan was reviewed in the same way, by a reader who had only the specification and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With the payload row flush with the east edge (run r11's outline), bank 3's channel lies 89 um east of egress, so the west chain runs out to bank 3 and back over the same stretch, where the east chain also passes: 1,536 read wires cross there instead of 512.
+     - medium
+     - The payload row is split into two halves with an open column in the middle, over egress and the transmit pins, so that both chains run towards it and every cut carries one chain.
+     - Global route and detailed route of run r16
+   * - B2
+     - The far bank's budget counted six gates where its own list has seven, so the path is about 801 ps, not 757 ps, and the slack at 0.952 ns about 151 ps before the clock skew.
+     - low
+     - The plan's table and the headroom of the wire are corrected. No pipeline register is needed.
+     - Slack of the read-bus paths at SS in the routed layout of run r16
+   * - B3
+     - The bank's select equals the old mux select only if it follows every read that egress lands, including a replayed one, and sits on an ungated clock. Otherwise a stale beat can be ORed onto the bus.
+     - none found
+     - The select is ``read_valid`` registered twice on the ungated clock, and a blocked read is replayed and never lands (``t2_valid_q`` is low), so the select matches the old one in every cycle. A testbench assertion holds every cycle's selects to zero or one-hot, and to exactly one when egress lands a beat.
+     - Every bench run, with the assertion
