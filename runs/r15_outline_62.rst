@@ -3,12 +3,14 @@ r15: the specification's 62% outline
 
 The specification asks for 62% utilization at the first placement, as a strip of about 5:1. At that size the
 core is about 790 x 159 um, and the payload row and the register files block M1 to M4 over 117.6 um of its
-height. Run r08 stopped there with 1.2 million router markers. We made four attempts at this outline, each
-judged at global route and each aimed at the cause that the one before showed. None came near routing, so the
+height. Run r08 stopped there with 1.2 million router markers. We made five attempts at this outline after a
+baseline, each judged at global route and each aimed at the cause that the one before showed. None came near routing, so the
 outline is a listed miss and the layout is closed on a larger one (run r16).
 
 Every run used four threads, tall pick cluster, routability-driven placement and a placement density of 0.55.
-The synthesized netlists are those of commit d25a131 (62a, 62b) and of the read bus, commit 3f4b626 (62c to 62e).
+The synthesized netlists are those of commit d25a131 (62a, 62b) and of the read bus, commit 3f4b626 (62c to 62f).
+Synthesis of 3f4b626 merged the banks' AND-OR stages into one tree per bit, so 62c to 62e still gathered the
+read data in one place. Commit 0190f5b keeps the chain through synthesis, and 62f is the attempt with it.
 
 Attempts
 --------
@@ -22,6 +24,7 @@ Attempts
   the plan (section Routing track budget) gives for the traffic out of the register-file halves.
 - 62e opens a 58 um column in the payload row so that the two read chains meet over egress, and lowers the
   pick cluster's density to 0.40, since 62a to 62d had their worst gcells inside the cluster.
+- 62f repeats 62d with the read bus kept as a chain by synthesis (136,145 cells).
 
 .. list-table::
    :header-rows: 1
@@ -68,18 +71,25 @@ Attempts
      - 83 / 89 / 107%
      - 306% (490.2, 87.8)
      - -269.7
+   * - 62f
+     - 782.1 x 160.9
+     - 542,686
+     - 54.6%
+     - 69 / 77 / 96%
+     - 575% (404.7, 71.8)
+     - -349.2
 
 Cause
 -----
 
 The horizontal layers are short everywhere, not in a few gcells. M6 is the only horizontal layer left over the
-macros, and its demand stays above its whole derated capacity in every attempt (101 to 107%), with M2 and M4
-at 74 to 90%. The vertical layers sit at 54 to 64%. In a 5:1 strip most wiring runs east and west, and with
+macros, and its demand stays at or above its whole derated capacity in every attempt (96 to 107%), with M2 and
+M4 at 69 to 90%. The vertical layers sit at 54 to 64%. In a 5:1 strip most wiring runs east and west, and with
 117.6 um of the 159 um blocked below M5 the bands above and below the macros carry it. The overflow map
 (40 x 10 um bins of the congestion report) is empty over the payload row and in the west and east ends, and
 full in the south band and row channel from the pick cluster to the inner edges of the register-file halves,
-and in the north band east of the middle. Each attempt removed a share of the demand (the read bus about 9%,
-the wider row channel another 17%), but the overflow stayed above 700,000 tracks and 59% of the die. No
+and in the north band east of the middle. Each attempt removed a share of the demand (the wider row channel
+17%, the read bus kept as a chain another 26%), but the overflow stayed above 540,000 tracks and 54% of the die. No
 placement of this netlist fits the strip's horizontal tracks.
 
 What was not tried

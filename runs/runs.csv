@@ -28,3 +28,4 @@ r15-62b,2026-12-24,d25a131,29ee634 with study settings,2,groute,-967.6,-3938.669
 r15-62c,2026-12-24,3f4b626,29ee634 with study settings,2,groute,-1072.9,-3172.191,-336.2,893067,,131811,184166,28917,66.0,-375.0,r15_outline_62.rst
 r15-62d,2026-12-24,3f4b626,29ee634 with study settings,2,groute,-1205.5,-2298.675,-181.9,737286,,131811,184598,28823,65.9,-528.4,r15_outline_62.rst
 r15-62e,2026-12-24,3f4b626,29ee634 with study settings,2,groute,-796.0,-1803.299,-132.2,756933,,131811,194584,29723,66.7,-353.7,r15_outline_62.rst
+r15-62f,2026-12-24,3f4b626,0190f5b with study settings,2,groute,-876.7,-2555.955,-70.7,542686,,136145,185903,28801,65.8,-320.0,r15_outline_62.rst
