@@ -3,7 +3,8 @@ source flow/constraints/scan_chains.tcl
 if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 
 # CLOCKS
-set clk_period 1000.0
+# B0 runs clk at 952 ps from the same file.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1000.0}]
 set timer_period 6400.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name timer_clk -period $timer_period [get_ports timer_clk]

@@ -4,6 +4,7 @@ if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 
 # CLOCKS
 set shift_period 10000.0
+set functional_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1000.0}]
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name timer_clk -period $shift_period [get_ports timer_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -71,6 +72,6 @@ set_false_path -hold -from [get_ports timer_rst_n]
 set toggle [get_pins u_timer.toggle_q*/CLK]
 set sync_inputs [get_pins u_timer.u_sync.*/D]
 # The timer toggle enters clk only through the two-flop synchronizer; shift mode keeps the functional bound.
-set_max_delay 1000 -ignore_clock_latency -from $toggle -to $sync_inputs
+set_max_delay $functional_period -ignore_clock_latency -from $toggle -to $sync_inputs
 # The synchronizer samples the toggle at any phase, so hold against timer_clk is meaningless.
 set_false_path -hold -from $toggle -to $sync_inputs
