@@ -40,3 +40,28 @@ proc stream_gds {technology cells file} {
 proc build_clock_tree {root buffers max_skew max_sink_slew} {
     clock_tree_synthesis -root_buf $root -buf_list $buffers -no_inverters -max_skew $max_skew -max_sink_slew $max_sink_slew
 }
+
+# ECO REPAIRS
+# The B0 rounds may resize, swap Vt, buffer and move cells, so no repair may rebuild logic, swap pins, copy
+# registers or gates, or touch the clock tree.
+proc keep_netlist_logic {} {
+    set_opt_config -keep_logic 1 -copy_registers off
+}
+
+# The price of area in slack; the default of 1.2 stops sizing early although the die has room.
+proc price_area_per_period {percent} {
+    set_opt_config -area_per_period $percent
+}
+
+proc repair_setup_by_sizing {margin} {
+    repair_timing -setup -sequence size,vt_swap -setup_margin $margin -skip_last_gasp -skip_placing_again
+}
+
+proc repair_setup_by_buffering {margin} {
+    repair_timing -setup -sequence size,vt_swap,buffer -setup_margin $margin -skip_last_gasp -skip_placing_again \
+        -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+}
+
+proc repair_hold_by_buffering {margin buffer_percent} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -skip_placing_again
+}
