@@ -57,11 +57,22 @@ proc repair_setup_by_sizing {margin} {
     repair_timing -setup -sequence size,vt_swap -setup_margin $margin -skip_last_gasp -skip_placing_again
 }
 
-proc repair_setup_by_buffering {margin} {
-    repair_timing -setup -sequence size,vt_swap,buffer -setup_margin $margin -skip_last_gasp -skip_placing_again \
-        -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+# share: percent of the failing endpoints that the repair takes on, the worst first.
+proc repair_setup_by_buffering {margin share} {
+    repair_timing -setup -sequence size,vt_swap,buffer -setup_margin $margin -repair_tns $share -skip_last_gasp \
+        -skip_placing_again -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
 
 proc repair_hold_by_buffering {margin buffer_percent} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -skip_placing_again
+}
+
+# TRIALS
+# A trial that is not kept takes back the design, its wiring and parasitics.
+proc open_trial {} {
+    begin_trial
+}
+
+proc close_trial {keep} {
+    if {$keep} { end_trial -keep } else { end_trial -undo }
 }
