@@ -150,13 +150,15 @@ rtl-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
 
 # SIGN-OFF
-# The whole run of the sign-off command on the finished layout, then the project's own checks. Both run even
-# when the first fails, and the target fails if either does. Memory bounds the command's parallel jobs.
+# The whole run of the sign-off command on the finished layout, then the project's own checks, then both for the
+# B0 ECO. Each runs even when one before it fails, and the target fails if any does. Memory bounds the command's
+# parallel jobs.
 SIGNOFF_JOBS ?= 2
 signoff: $(BUILD_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -184,3 +186,4 @@ model:
 clean:
 	rm -rf $(BUILD_DIR)
 include scripts/own_checks.mk
+include eco/eco.mk

@@ -1,0 +1,89 @@
+# B0 TIMING ECO
+# The rounds run in order on a copy of A0's finished layout and write their databases to B0_DIR. A0_DIR given on
+# make's command line names another finished A0 layout, which make then takes as it is.
+A0_DIR      ?= $(BUILD_DIR)
+B0_DIR      ?= build/$(DESIGN)_b0
+B0_ROUNDS   := round1 round2 round3
+B0_LOGS     := $(B0_DIR)/logs
+ECO_COMMON  := eco/setup.tcl $(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl
+ECO_ENV     := A0_DIR=$(A0_DIR) B0_DIR=$(B0_DIR) ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS)
+ECO_ROUTE_SECONDS ?=
+B0_CONFIG   := signoff/$(DESIGN)_b0.toml
+
+ifeq ($(origin A0_DIR),file)
+$(A0_DIR)/final.odb $(A0_DIR)/final.def: $(A0_DIR)/final.gds ;
+endif
+
+.PHONY: eco eco-measure eco-trials eco-budget eco-equiv own-checks-b0 own-bad-inputs-b0 signoff-b0
+
+eco: $(B0_DIR)/final.gds
+
+$(B0_DIR)/round1.odb: $(A0_DIR)/final.odb eco/round1.tcl $(ECO_COMMON)
+	@mkdir -p $(B0_LOGS)
+	$(ECO_ENV) $(call run_pnr,eco/round1.tcl,$(B0_LOGS)/round1.log,$(THREADS))
+
+$(B0_DIR)/round2.odb: $(B0_DIR)/round1.odb eco/round2.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(call run_pnr,eco/round2.tcl,$(B0_LOGS)/round2.log,$(THREADS))
+
+$(B0_DIR)/round3.odb: $(B0_DIR)/round2.odb eco/round3.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(call run_pnr,eco/round3.tcl,$(B0_LOGS)/round3.log,$(THREADS))
+
+# Layout, views and parasitics of the last round, as A0's finish stage writes them.
+$(B0_DIR)/final.gds: $(B0_DIR)/$(lastword $(B0_ROUNDS)).odb eco/finish.tcl $(ECO_COMMON)
+	$(ECO_ENV) B0_LAST=$(lastword $(B0_ROUNDS)) $(call run_pnr,eco/finish.tcl,$(B0_LOGS)/finish.log,$(THREADS))
+
+# FIGURES
+# Setup, hold, the pick loop and the cells of A0 and of every round, timed at 952 ps on extracted wires.
+B0_MEASURED := a0 $(B0_ROUNDS)
+eco-measure: $(foreach name,$(B0_MEASURED),$(B0_DIR)/$(name)_summary.txt)
+	@scripts/eco_table $(B0_DIR) $(B0_MEASURED)
+
+$(B0_DIR)/a0_summary.txt: $(A0_DIR)/final.odb eco/measure.tcl $(ECO_COMMON)
+	@mkdir -p $(B0_LOGS)
+	MEASURE_ODB=$< MEASURE_NAME=a0 $(ECO_ENV) $(call run_pnr,eco/measure.tcl,$(B0_LOGS)/measure_a0.log,$(THREADS))
+
+$(B0_DIR)/round%_summary.txt: $(B0_DIR)/round%.odb eco/measure.tcl $(ECO_COMMON)
+	MEASURE_ODB=$< MEASURE_NAME=round$* $(ECO_ENV) $(call run_pnr,eco/measure.tcl,$(B0_LOGS)/measure_round$*.log,$(THREADS))
+
+# OWN CHECKS
+# Every round, and B0 against A0, within the change budget; SLVT share and the pick loop on B0's layout.
+eco-budget: $(B0_DIR)/final.gds
+	@status=0; previous=$(A0_DIR)/final.def; \
+	for round in $(B0_ROUNDS); do \
+		scripts/eco_budget $$previous $(B0_DIR)/$$round.def --label b0_budget_$$round || status=1; \
+		previous=$(B0_DIR)/$$round.def; \
+	done; \
+	scripts/eco_budget $(A0_DIR)/final.def $(B0_DIR)/final.def --label b0_budget_total || status=1; \
+	exit $$status
+
+own-checks-b0: eco-budget
+	@mkdir -p $(B0_DIR)/own
+	@status=0; \
+	BUILD_DIR=$(B0_DIR) STAGE=final ITEMS='slvt pick_loop' \
+		$(call run_viewer,$(LAYOUT_FIGURES),$(B0_DIR)/own/layout_final.log) || status=1; \
+	$(call layout_verdicts,$(B0_DIR)/own/layout_final.log) || status=1; \
+	exit $$status
+
+# The budget check on a copy of A0's layout in which every tenth cell is moved one site.
+own-bad-inputs-b0: $(A0_DIR)/final.def
+	@mkdir -p $(B0_DIR)/bad
+	@scripts/own_checks/bad_input move-cells $(A0_DIR)/final.def $(B0_DIR)/bad/moved.def
+	@$(call expect_failure,own_b0_budget_bad,scripts/eco_budget $(A0_DIR)/final.def $(B0_DIR)/bad/moved.def --label b0_budget_bad)
+
+# EQUIVALENCE
+# B0's netlist against the RTL, as for A0's routed netlist.
+eco-equiv: $(B0_DIR)/final.gds
+	$(call run_equiv,$(B0_DIR)/final.v,$(B0_DIR)/equiv,$(B0_LOGS)/equiv.log); status=$$?; \
+		tail -n 1 $(B0_LOGS)/equiv.log; exit $$status
+
+# SIGN-OFF
+signoff-b0: $(B0_DIR)/final.gds
+	@status=0; \
+	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
+	exit $$status
+
+# What setup repair with buffers would change on the last sized round, at several aims; nothing is kept.
+eco-trials: $(B0_DIR)/round2.odb eco/trials.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(call run_pnr,eco/trials.tcl,$(B0_LOGS)/trials.log,$(THREADS))
+	@cat $(B0_DIR)/trials.txt

@@ -1,0 +1,165 @@
+source flow/hemstitch_rrs/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source $::env(PNR_HOOKS)
+
+# DATABASES
+# The rounds start from A0's finished layout and write their own folder.
+set a0_dir [expr {[info exists ::env(A0_DIR)] ? $::env(A0_DIR) : $build_dir}]
+set b0_dir [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "build/hemstitch_rrs_b0"}]
+file mkdir $b0_dir
+
+# CLOCK
+# func.sdc and shift.sdc take the core period from the environment.
+set b0_period_ps 952
+set ::env(CLK_PERIOD_PS) $b0_period_ps
+
+# CELL CHOICE
+# SLVT joins the two flavours of A0, for swaps on late paths only.
+set vt_tags {L R SL}
+set cell_lefs [lmap vt $vt_tags { cell_lef $vt }]
+set slvt_lef [cell_lef SL]
+
+# BUDGET
+set change_budget_pct 5.0                        ;# of A0's cells, taps and fill aside, per round and in all
+set slvt_max_pct 25.0
+
+# READING
+# A0's database holds the LVT and RVT cell views only, so the SLVT ones are added to it. Repairs leave
+# scan_en free as the A0 flow does, and measurements keep the functional mode's case analysis.
+proc read_round_start {odb scan_enable} {
+    read_db $odb
+    if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} { read_lef -library $::slvt_lef }
+    set ::clock_tree_built 1
+    read_timing_corners $::sdc_func
+    if {$scan_enable eq "free"} {
+        source flow/constraints/scan_chains.tcl
+        free_scan_enable
+    }
+    use_extraction_rules $::platform_dir/rcx_patterns.rules
+}
+
+# CELL RECORDS
+# Master and origin of every standard cell, taps and fill aside, keyed by name.
+proc cell_records {} {
+    set records [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        dict set records [$inst getName] [list [$master getName] {*}[$inst getOrigin]]
+    }
+    return $records
+}
+
+proc counted_master {master} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} { return 0 }
+    return [expr {![regexp {^(FILLER|DECAP)} [$master getName]]}]
+}
+
+# Master and origin of every counted cell, keyed by name.
+proc cell_records {} {
+    set records [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![counted_master [$inst getMaster]]} continue
+        dict set records [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+    }
+    return $records
+}
+
+# Cells that are new or have another master than in the records.
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![counted_master [$inst getMaster]]} continue
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# FILL
+# Fill is taken out for the edits and put back after them. Where a filler comes back with the master and place
+# of one taken out, it gets that one's name again, so that the layout differs only around the edits.
+proc remove_fill {} {
+    set records [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            dict set records [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]] [$inst getName]
+        }
+    }
+    remove_fillers
+    return $records
+}
+
+proc restore_fill {records prefix} {
+    set masters {}
+    foreach vt $::vt_tags {
+        foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend masters ${kind}_ASAP7_75t_$vt }
+    }
+    filler_placement -prefix $prefix $masters
+    set renamed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ${prefix}* [$inst getName]]} continue
+        set key [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+        if {[dict exists $records $key] && [$inst rename [dict get $records $key]]} { incr renamed }
+    }
+    return $renamed
+}
+
+# PLACEMENT
+# Only the changed cells are legalized: every other placed cell is locked meanwhile.
+proc place_changed_cells {changed} {
+    set movable [dict create]
+    foreach inst $changed { dict set movable [$inst getName] 1 }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# ROUTING
+# Every net on a changed cell loses its wires and is routed again.
+proc unroute_changed_nets {changed} {
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return [dict size $nets]
+}
+
+# The loop from the eligibility map through the priority tree into the round-robin pointer, as the nets that the
+# fan-in cone of u_drr.pick_qp_q drives.
+proc pick_loop_nets {} {
+    set nets {}
+    foreach pin [get_fanin -to [get_pins u_drr.pick_qp_q*/D] -flat] {
+        if {[get_property $pin direction] ne "output"} continue
+        lappend nets [get_nets -of_objects $pin]
+    }
+    return [lsort -unique $nets]
+}
+
+# The router gets a time limit, as A0's markers are still open around the edits.
+set eco_route_seconds 1800
+if {[info exists ::env(ECO_ROUTE_SECONDS)] && $::env(ECO_ROUTE_SECONDS) ne ""} { set eco_route_seconds $::env(ECO_ROUTE_SECONDS) }
+
+# WRITING
+proc save_round {name} {
+    write_db $::b0_dir/$name.odb
+    write_def $::b0_dir/$name.def
+    write_verilog $::b0_dir/$name.v
+}
