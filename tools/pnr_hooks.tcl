@@ -57,6 +57,11 @@ proc repair_setup_by_sizing {margin} {
     repair_timing -setup -sequence size,vt_swap -setup_margin $margin -skip_last_gasp -skip_placing_again
 }
 
+# Sizing steps that change a few cells at a time, each timed, without the bulk step that can change thousands.
+proc repair_setup_few_cells {margin} {
+    repair_timing -setup -sequence size,vt_swap -setup_margin $margin -few_cells -skip_last_gasp -skip_placing_again
+}
+
 # share: percent of the failing endpoints that the repair takes on, the worst first.
 proc repair_setup_by_buffering {margin share} {
     repair_timing -setup -sequence size,vt_swap,buffer -setup_margin $margin -repair_tns $share -skip_last_gasp \
