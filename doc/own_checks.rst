@@ -66,6 +66,17 @@ The skew bound is the larger of 5% of the period and 30 ps, the figure that the 
 
 The pick loop at 0.952 ns is the B0 target, which the ECO must reach. On the A0 layout it is a figure to track, and its miss stands in ``signoff/pending`` until the ECO closes it.
 
+B0 change budget and SLVT share
+-------------------------------
+
+The B0 ECO may change at most 5% of A0's cells in each round and in all, and keep SLVT within 25% of cells. The sign-off command's frozen check compares B0's layout with A0's only, and it gives no figure for threshold voltages, so both bars are also our own checks (``make own-checks-b0``, run by ``make signoff``).
+
+- ``own_b0_budget_roundN`` and ``own_b0_budget_total`` (``scripts/eco_budget``) read the COMPONENTS of two DEFs, the round's start and its result, or A0's and B0's final layouts. Taps, fill and macros are left out on both sides. A cell is added or removed by its name, resized when its master differs and moved when its origin or orientation differs, and a cell that is both resized and moved counts twice. The bar is the sum of the four counts, at most 5% of the start's cells.
+- ``own_slvt`` is the layout item above, on B0's final DEF.
+- ``own_pick_loop_b0`` is the same item on B0's final layout.
+
+``make own-bad-inputs-b0`` moves every tenth standard cell of A0's final DEF one site east (``bad_input move-cells``) and expects ``own_b0_budget_bad`` to fail. On the study layout of the B0 record (``runs/b0_eco.rst``) it reported 18,950 moved of 189,507 cells (10.00%) and failed, as it should.
+
 Throughput and CNP bound
 ------------------------
 

@@ -3,7 +3,7 @@
 # make's command line names another finished A0 layout, which make then takes as it is.
 A0_DIR      ?= $(BUILD_DIR)
 B0_DIR      ?= build/$(DESIGN)_b0
-B0_ROUNDS   := round1 round2 round3
+B0_ROUNDS   := round1 round2 round3 round4
 B0_LOGS     := $(B0_DIR)/logs
 ECO_COMMON  := eco/setup.tcl $(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl
 ECO_ENV     := A0_DIR=$(A0_DIR) B0_DIR=$(B0_DIR) ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS)
@@ -27,6 +27,9 @@ $(B0_DIR)/round2.odb: $(B0_DIR)/round1.odb eco/round2.tcl $(ECO_COMMON)
 
 $(B0_DIR)/round3.odb: $(B0_DIR)/round2.odb eco/round3.tcl $(ECO_COMMON)
 	$(ECO_ENV) $(call run_pnr,eco/round3.tcl,$(B0_LOGS)/round3.log,$(THREADS))
+
+$(B0_DIR)/round4.odb: $(B0_DIR)/round3.odb eco/round4.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(call run_pnr,eco/round4.tcl,$(B0_LOGS)/round4.log,$(THREADS))
 
 # Layout, views and parasitics of the last round, as A0's finish stage writes them.
 $(B0_DIR)/final.gds: $(B0_DIR)/$(lastword $(B0_ROUNDS)).odb eco/finish.tcl $(ECO_COMMON)
@@ -83,7 +86,7 @@ signoff-b0: $(B0_DIR)/final.gds
 	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
 	exit $$status
 
-# What setup repair with buffers would change on the last sized round, at several aims; nothing is kept.
+# What setup repair with buffers would change on round 2's database, at several aims; nothing is kept.
 eco-trials: $(B0_DIR)/round2.odb eco/trials.tcl $(ECO_COMMON)
 	$(ECO_ENV) $(call run_pnr,eco/trials.tcl,$(B0_LOGS)/trials.log,$(THREADS))
 	@cat $(B0_DIR)/trials.txt

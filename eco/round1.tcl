@@ -4,6 +4,7 @@ set round round1
 read_round_start $a0_dir/final.odb free
 extract_for_timing $platform_dir/rcx_patterns.rules
 set before [cell_records]
+write_records $before $b0_dir/a0_cells.tcl
 
 # SIZING AND VT SWAPS
 # The worst paths are long logic into the context slices, egress and the pick loop, which sizes alone shorten

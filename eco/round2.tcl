@@ -7,8 +7,8 @@ set before [cell_records]
 
 # SIZING AND VT SWAPS AT A LOW PRICE OF AREA
 # Round 1 stopped where a percent of period cost more than 1.2% of area. The die is a third full and only the
-# count of changed cells is bounded, so area is priced at 20% here. Buffering is left out, because its first
-# step changed over 16,000 cells on the study layout (eco/trials.tcl).
+# count of changed cells is bounded, so area is priced at 20% here. Buffering is left out, because from round 1
+# its bulk step changed 16,000 to 52,000 cells at once on the study layout.
 set fill [remove_fill]
 global_route -start_incremental
 keep_netlist_logic

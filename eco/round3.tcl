@@ -7,11 +7,11 @@ set before [cell_records]
 
 # HOLD
 # A0 misses hold at FF on scan-shift paths into egress and the context slices. Delay cells go in front of those
-# inputs, up to 2% of the cells, with setup kept.
+# inputs, with setup kept. The repair's cap of 3% of cells only warns, and the budget check counts the round.
 set fill [remove_fill]
 global_route -start_incremental
 keep_netlist_logic
-repair_hold_by_buffering 0.0 2
+repair_hold_by_buffering 0.0 3
 
 # PLACEMENT AND ROUTING
 set changed [changed_cells $before]

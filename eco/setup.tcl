@@ -57,14 +57,46 @@ proc counted_master {master} {
     return [expr {![regexp {^(FILLER|DECAP)} [$master getName]]}]
 }
 
-# Master and origin of every counted cell, keyed by name.
+# Master, origin and orientation of every counted cell, keyed by name.
 proc cell_records {} {
     set records [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![counted_master [$inst getMaster]]} continue
-        dict set records [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+        dict set records [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
     }
     return $records
+}
+
+proc write_records {records file} {
+    set out [open $file w]
+    puts $out $records
+    close $out
+}
+
+proc read_records {file} {
+    set in [open $file]
+    set records [read $in]
+    close $in
+    return $records
+}
+
+# Cells added, removed, resized and moved against the records, counted as scripts/eco_budget counts them.
+proc changes_against {records} {
+    set now [cell_records]
+    set count 0
+    dict for {name record} $now {
+        if {![dict exists $records $name]} {
+            incr count
+            continue
+        }
+        set old [dict get $records $name]
+        if {[lindex $old 0] ne [lindex $record 0]} { incr count }
+        if {[lrange $old 1 end] ne [lrange $record 1 end]} { incr count }
+    }
+    dict for {name record} $records {
+        if {![dict exists $now $name]} { incr count }
+    }
+    return $count
 }
 
 # Cells that are new or have another master than in the records.
