@@ -22,3 +22,5 @@ r12-S5,2026-12-24,d25a131,261283f,2,groute,-525.1,-363.605,-42.2,18692,,130749,1
 r12-S7,2026-12-24,d25a131,261283f,2,groute,-695.6,-463.506,-77.5,19867,,130749,183517,28550,36.2,-106.7,r12_floorplan_study.rst
 r12-S6,2026-12-24,d25a131,261283f,2,route (stopped),-393.8,-132.373,-37.6,,5221,130749,189507,29154,36.5,-72.6,r12_floorplan_study.rst
 r12-S8,2026-12-24,d25a131,261283f,2,route (stopped),-445.2,-209.522,-61.7,,4606,130749,181649,28388,36.1,-33.1,r12_floorplan_study.rst
+b0-S6-start,2026-12-24,d25a131,6cd4a85,2,A0 study at 952 ps,-441.8,-301.758,-37.6,,5221,130749,189507,29154,36.5,-120.6,b0_eco.rst
+b0-S6,2026-12-24,d25a131,6cd4a85,2,eco round 4,-53.1,-29.332,0.5,,5026,130749,195770,29596,36.7,-30.5,b0_eco.rst

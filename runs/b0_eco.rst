@@ -1,0 +1,173 @@
+B0: timing ECO to 952 ps on the study layout
+=============================================
+
+B0 raises ``clk`` to 1.05 GHz (952 ps) with A0's uncertainty, derates, corners and port shares. The ECO runs as four scripted rounds on A0's routed database (``make eco``), and each round may only resize, swap Vt, add or remove buffers and move standard cells. No RTL or test change was needed, so ``eco/`` holds no patch.
+
+The A0 layout is still being closed, so every figure below comes from a study layout, not from the closed A0. It is the routed and finished layout of floorplan study run S6 (``PAYLOAD_SPLIT=1 PICK_TALL=1 ROUTABILITY_DRIVEN=1 PLACE_DENSITY=0.5``) of the current netlist, copied into ``build/a0_study`` and given to make as ``A0_DIR``:
+
+.. code-block:: sh
+
+   make eco eco-measure eco-budget A0_DIR=build/a0_study B0_DIR=build/b0_study THREADS=4
+
+The figures below are from commit 6cd4a85.
+
+The study layout misses A0's own 1.000 ns by 394 ps at its route stage and keeps 5,221 router markers, so B0 here starts from a layout that is open at A0's period.
+
+Measurement
+-----------
+
+``eco/measure.tcl`` times a database at 952 ps in the router's session: parasitics extracted for timing (the route stage's extraction, which read within 50 ps of the sign-off's on run r11), SS and FF, clocks propagated, the functional mode with ``scan_en`` held at 0. Hold is given at both corners. The finish stage's SPEF is not used, because its extraction despite shorts read +76.8 ps at 1.000 ns on the same layout where the route stage read -393.8 ps.
+
+A0 at 952 ps
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Failing endpoints
+     - Worst (ps)
+   * - context slices
+     - context slices
+     - 639
+     - -441.8
+   * - egress
+     - egress
+     - 536
+     - -341.8
+   * - event decode
+     - engine 1
+     - 62
+     - -328.2
+   * - payload banks 0, 1, 5 to 7
+     - egress
+     - 357
+     - -313.1
+   * - ``u_drr``
+     - ``u_drr``
+     - 1,093
+     - -164.0
+
+In all 4,853 endpoints fail setup (TNS -301.8 ns), and 1,690 fail hold at FF by up to 37.6 ps, nearly all of them scan inputs in egress and the context slices. The pick loop misses by 120.6 ps::
+
+   u_drr.enabled_q[785]/CLK (SDFHx1_R)      558.84   clock arrival
+   u_drr.enabled_q[785]/QN                   178.04   736.87
+   ... 15 gates (OR3, AND2, OA332, AO332, OA211, OR4, AO221, OA332) ...   1488.66 at pick_qp_q[1]/D
+   u_drr.pick_qp_q[1]/CLK                   1407.72   clock arrival (952 ps later)
+   slack                                    -120.6
+
+Its launch flop is a weak RVT flop with a long output, and the pointer's clock arrives 103 ps before the map's. The clock tree is frozen, so the loop can only gain from sizing its cells.
+
+Rounds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Script
+     - What it changes
+   * - 1
+     - ``eco/round1.tcl``
+     - setup repair by sizing and Vt swaps only, at the default price of area
+   * - 2
+     - ``eco/round2.tcl``
+     - the same with area priced at 20% of a percent of period, since only the count of changed cells is bounded
+   * - 3
+     - ``eco/round3.tcl``
+     - hold repair with delay cells and buffers
+   * - 4
+     - ``eco/round4.tcl``
+     - sizing steps of a few cells each, aimed at 0, -10, -20 ps and so on until the changes fit what is left of the budget
+
+Every round removes the fill, opens an incremental global route, repairs, legalizes the changed cells with every other cell locked, destroys the wires of every net on a changed cell, routes again, puts the fill back (a filler that returns with the master and place of one taken out gets its old name) and joins the supplies. No round buffers the pick loop: rounds 1, 2 and 4 only size, and round 3's hold cells went on other paths.
+
+.. list-table:: Before and after, study layout, 952 ps
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Failing
+     - Hold SS / FF (ps)
+     - Pick loop (ps)
+     - Changed cells
+     - SLVT
+   * - A0 (study)
+     - -441.8
+     - -301.8
+     - 4,853
+     - +0.7 / -37.6
+     - -120.6
+     - 
+     - 0.00%
+   * - round 1
+     - -118.1
+     - -169.4
+     - 3,963
+     - +0.9 / -37.6
+     - -109.6
+     - 471 (408 resized, 63 moved)
+     - 0.12%
+   * - round 2
+     - -82.1
+     - -99.7
+     - 3,286
+     - -0.4 / -38.1
+     - -79.1
+     - 510 (3 added, 475 resized, 32 moved)
+     - 0.29%
+   * - round 3
+     - -82.3
+     - -100.4
+     - 3,293
+     - +26.3 / +0.2
+     - -79.9
+     - 6,301 (6,260 added, 41 resized)
+     - 0.28%
+   * - round 4
+     - -53.1
+     - -29.3
+     - 1,994
+     - +23.3 / +0.5
+     - -30.5
+     - 1,736 (1,634 resized, 102 moved)
+     - 0.84%
+   * - B0 against A0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,944 of 189,507 (4.72%)
+     - 0.84%
+
+The changed cells are ``make eco-budget`` (``scripts/eco_budget``), each round against the one before and B0 against A0. Every round and the total pass the 5% bar. The router's markers went from A0's 5,221 to 5,135, 5,077, 5,013 and 5,026, all at A0's open places; no round routed clean.
+
+Why buffering is left out
+-------------------------
+
+A setup repair that may buffer took one bulk step over every failing endpoint. In development tries on round 1's database, whose scripts were not kept, it changed 52,062 cells (20,632 resized and 17,811 buffers added) and closed setup in its own estimate, five times the whole budget. Aimed short of zero it still took that step: 16,622 cells at -85 ps, 17,810 at -80 and 24,587 at -60. ``make eco-trials`` (``eco/trials.tcl``) repeats such tries on round 2's database and takes each back:
+
+.. code-block:: text
+
+   aim_ps          changed       wns_ps         tns_ps
+   -85                   0        -82.1         -99745
+   -70                 338        -70.0         -81155
+   -60               21072        -59.5          -9228
+   0                  3819        -33.5            -55
+
+The same repair aimed at 0 changed 3,819 cells in that session, by sizing alone, but 47,300 when it was the first repair of a session. Round 4 therefore uses the repair's few-cells mode, which never takes the bulk step, and gave 3,762 changed cells at an aim of 0 and 1,634 at -30 ps.
+
+Equivalence and sign-off
+------------------------
+
+See the sections below for the runs made on B0's final database of the study (``build/b0_study``).
+
+Open
+----
+
+- B0 does not meet 952 ps on the study layout: WNS -53.1 ps, 1,994 endpoints, worst the payload banks' read registers into egress. The pick loop misses by 30.5 ps.
+- The budget binds. Hold repair took 3.3% of the cells (6,260 buffers for 1,825 endpoints), leaving 1,768 cells for round 4, which then aimed at -30 ps. Delay cells alone (buffers and the smallest delay cells barred) needed 7,244 cells in a development try, so the repair's own choice was kept. Closing needs an A0 that meets hold, and setup at 1.000 ns with the margin that B0 needs, which the plan already asks for.
+- The router markers are A0's and stay open.
