@@ -74,7 +74,9 @@ own-bad-inputs-b0: $(A0_DIR)/final.def
 	@$(call expect_failure,own_b0_budget_bad,scripts/eco_budget $(A0_DIR)/final.def $(B0_DIR)/bad/moved.def --label b0_budget_bad)
 
 # EQUIVALENCE
-# B0's netlist against the RTL, as for A0's routed netlist.
+# B0's netlist against the RTL, as for A0's routed netlist, with the SLVT views that the swaps use.
+B0_SLOW_LIBS := $(shell echo 'source flow/$(DESIGN)/setup.tcl; set vt_tags {L R SL}; puts [corner_libs ss]' | tclsh)
+eco-equiv: SLOW_LIBS = $(B0_SLOW_LIBS)
 eco-equiv: $(B0_DIR)/final.gds
 	$(call run_equiv,$(B0_DIR)/final.v,$(B0_DIR)/equiv,$(B0_LOGS)/equiv.log); status=$$?; \
 		tail -n 1 $(B0_LOGS)/equiv.log; exit $$status

@@ -160,14 +160,71 @@ A setup repair that may buffer took one bulk step over every failing endpoint. I
 
 The same repair aimed at 0 changed 3,819 cells in that session, by sizing alone, but 47,300 when it was the first repair of a session. Round 4 therefore uses the repair's few-cells mode, which never takes the bulk step, and gave 3,762 changed cells at an aim of 0 and 1,634 at -30 ps.
 
-Equivalence and sign-off
-------------------------
+Sign-off timing
+---------------
 
-See the sections below for the runs made on B0's final database of the study (``build/b0_study``).
+The sign-off command timed B0's final layout of the study with its own extraction:
+
+.. code-block:: sh
+
+   signoff run signoff/hemstitch_rrs_b0.toml --only frozen,slack --out build/signoff_b0_slack \
+       -D a0=build/a0_study -D b0=build/b0_study -j 1
+
+The run took 78 minutes and ended without a verdict, because the shared disk filled up (``OSError: [Errno 28] No space left on device``) while the frozen check wrote its netlist, and the command then stopped on that error. Its six timing sessions had finished, and their reports (``timing/MODE/CORNER/setup.rpt``, ``hold.rpt`` and ``sta.tsv``) give these figures. The frozen check was run again on its own (below).
+
+.. list-table:: Sign-off timing of B0, study layout, 952 ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - -40.3 (980 endpoints, TNS -9.37 ns)
+     - +23.7
+   * - func
+     - TT
+     - +99.0
+     - +13.5
+   * - func
+     - FF
+     - +111.3
+     - -3.7 (4 endpoints)
+   * - shift
+     - SS, TT, FF
+     - +711.1, +793.4, +837.8
+     - +23.7, +13.5, -3.7
+
+The worst setup paths run from egress into a payload macro (-40.3 ps), from a payload macro into its read register (-36.7 ps) and from the context slices into the grant word (-33.8 ps). The sign-off reads setup 13 ps better than the router's extraction (-53.1 ps), and hold 4 ps worse: the four hold misses lie in ``u_drr`` and the engine update registers, where round 3 left 0.5 ps.
+
+Frozen check, equivalence and own checks
+----------------------------------------
+
+``signoff run signoff/hemstitch_rrs_b0.toml --only frozen --out build/signoff_b0_frozen -D a0=build/a0_study -D b0=build/b0_study -j 1`` passed (8.4 minutes): logic, pins, outline and the clock tree have 0 changes, and its figures are 6,263 cells added, 0 removed, 2,486 resized and 195 moved (8,944, 4.72% of A0's 189,507 cells, taps and fill aside), with 28,876 nets rerouted. These equal the own budget check's counts.
+
+``make eco-equiv A0_DIR=build/a0_study B0_DIR=build/b0_study BUILD_DIR=build/a0_study THREADS=3`` proved B0's ``final.v`` equal to the RTL in 49 s (``Verdict: EQUIVALENT (exit 0)``), with ``scan_en`` held at 0 and the reset applied first, as for A0's routed netlist. Its first try failed at once (``REJECTED: candidate-undefined-module ... OA332x2_ASAP7_75t_SL is defined nowhere``), since the A0 job reads only the LVT and RVT views; the B0 target now adds the SLVT ones.
+
+``make own-checks-b0`` gave:
+
+.. code-block:: text
+
+   PASS own_b0_budget_round1: 471 changed of 189507 cells (0.25%, at most 5%)
+   PASS own_b0_budget_round2: 510 changed of 189507 cells (0.27%, at most 5%)
+   PASS own_b0_budget_round3: 6301 changed of 189510 cells (3.32%, at most 5%)
+   PASS own_b0_budget_round4: 1736 changed of 195770 cells (0.89%, at most 5%)
+   PASS own_b0_budget_total: 8944 changed of 189507 cells (4.72%, at most 5%)
+   PASS own_slvt: 1635 of 195770 cells SLVT (0.8% by count, 0.7% by area), at most 25%
+   PASS own_pick_loop_a0: slack 21.7 ps at 1.000 ns, ss, propagated clocks, parasitics extracted
+   FAIL own_pick_loop_b0: slack -26.3 ps at 0.952 ns, ss, propagated clocks, parasitics extracted
+
+``make own-bad-inputs-b0`` moved 18,950 of 189,507 cells one site in a copy of A0's DEF, and the budget check failed on it (10.00%), as it should.
+
+Not run on B0: the other sign-off groups (function, crossings, structure, placement, routing, grid, IR, DRC, LVS, clocks, electrical, sdc, exceptions). Whether B0's configuration binds ``clk`` at 0.952 ns or the included limit of 1.0 ns is unchecked, because the sdc check was not run; the SDC itself sets 0.952 ns in both modes (``effective.sdc``).
 
 Open
 ----
 
-- B0 does not meet 952 ps on the study layout: WNS -53.1 ps, 1,994 endpoints, worst the payload banks' read registers into egress. The pick loop misses by 30.5 ps.
+- B0 does not meet 952 ps on the study layout: the sign-off reads -40.3 ps at SS on 980 endpoints and -3.7 ps of hold at FF on 4, and the pick loop misses by 26.3 ps (own check) or 30.5 ps (router's extraction).
 - The budget binds. Hold repair took 3.3% of the cells (6,260 buffers for 1,825 endpoints), leaving 1,768 cells for round 4, which then aimed at -30 ps. Delay cells alone (buffers and the smallest delay cells barred) needed 7,244 cells in a development try, so the repair's own choice was kept. Closing needs an A0 that meets hold, and setup at 1.000 ns with the margin that B0 needs, which the plan already asks for.
 - The router markers are A0's and stay open.
