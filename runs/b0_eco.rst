@@ -40,7 +40,7 @@ A0 at 952 ps
      - engine 1
      - 62
      - -328.2
-   * - payload banks 0, 1, 5 to 7
+   * - payload banks 0, 1 and 5 to 7
      - egress
      - 357
      - -313.1
@@ -49,15 +49,15 @@ A0 at 952 ps
      - 1,093
      - -164.0
 
-In all 4,853 endpoints fail setup (TNS -301.8 ns), and 1,690 fail hold at FF by up to 37.6 ps, nearly all of them scan inputs in egress and the context slices. The pick loop misses by 120.6 ps::
+In all 4,853 endpoints fail setup (TNS -301.8 ns), and 1,690 fail hold at FF by up to 37.6 ps, the worst of them scan inputs in egress and the context slices. The pick loop misses by 120.6 ps::
 
    u_drr.enabled_q[785]/CLK (SDFHx1_R)      558.84   clock arrival
    u_drr.enabled_q[785]/QN                   178.04   736.87
-   ... 15 gates (OR3, AND2, OA332, AO332, OA211, OR4, AO221, OA332) ...   1488.66 at pick_qp_q[1]/D
+   ... 14 gates (OR3, OR2, AND2, OA211, OA332, AO332, AO331, AO33, OR4, AO221) ...   1488.66 at pick_qp_q[1]/D
    u_drr.pick_qp_q[1]/CLK                   1407.72   clock arrival (952 ps later)
    slack                                    -120.6
 
-Its launch flop is a weak RVT flop with a long output, and the pointer's clock arrives 103 ps before the map's. The clock tree is frozen, so the loop can only gain from sizing its cells.
+Its launch flop is a weak RVT flop with a long output, and the pointer's clock arrives 103 ps before the map's. The clock tree is frozen, so the loop can only gain from sizing and placing its cells.
 
 Rounds
 ------
@@ -81,7 +81,7 @@ Rounds
      - ``eco/round4.tcl``
      - sizing steps of a few cells each, aimed at 0, -10, -20 ps and so on until the changes fit what is left of the budget
 
-Every round removes the fill, opens an incremental global route, repairs, legalizes the changed cells with every other cell locked, destroys the wires of every net on a changed cell, routes again, puts the fill back (a filler that returns with the master and place of one taken out gets its old name) and joins the supplies. No round buffers the pick loop: rounds 1, 2 and 4 only size, and round 3's hold cells went on other paths.
+Every round removes the fill, opens an incremental global route, repairs, legalizes the changed cells with every other cell locked, destroys the wires of every net on a changed cell, routes again, puts the fill back (a filler that returns with the master and place of one taken out gets its old name) and joins the supplies. No round buffers the pick loop: rounds 1, 2 and 4 only size, and none of the 9,275 cells in the fan-in cone of ``u_drr.pick_qp_q`` on B0's final database was added in round 3 (a one-off query of the cone against round 3's new instance names). Round 3 does not bar the loop's nets from hold cells, so the query has to be repeated on the closed A0.
 
 .. list-table:: Before and after, study layout, 952 ps
    :header-rows: 1
