@@ -81,3 +81,13 @@ proc open_trial {} {
 proc close_trial {keep} {
     if {$keep} { end_trial -keep } else { end_trial -undo }
 }
+
+# HAND-OFF VIEWS
+proc write_block_abstract {file} {
+    write_abstract_lef -bloat_occupied_layers $file
+}
+
+# The model takes the one corner that the session has loaded.
+proc write_block_model {library file} {
+    write_timing_model -library_name $library $file
+}
