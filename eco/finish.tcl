@@ -6,7 +6,7 @@ read_round_start $b0_dir/$::env(B0_LAST).odb held
 # SLVT cells join A0's flavours in the GDS.
 set cell_gds [lmap vt $vt_tags { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir $vt }]
 stream_gds $platform_dir/KLayout/asap7.lyt $cell_gds $b0_dir/final.gds
-write_abstract_lef -bloat_occupied_layers $b0_dir/final.lef
+write_block_abstract $b0_dir/final.lef
 write_sdc -map_hpins $b0_dir/final.sdc
 write_db $b0_dir/final.odb
 write_def $b0_dir/final.def
