@@ -203,6 +203,8 @@ Frozen check, equivalence and own checks
 
 ``signoff run signoff/hemstitch_rrs_b0.toml --only frozen --out build/signoff_b0_frozen -D a0=build/a0_study -D b0=build/b0_study -j 1`` passed (8.4 minutes): logic, pins, outline and the clock tree have 0 changes, and its figures are 6,263 cells added, 0 removed, 2,486 resized and 195 moved (8,944, 4.72% of A0's 189,507 cells, taps and fill aside), with 28,876 nets rerouted. These equal the own budget check's counts.
 
+``signoff run signoff/hemstitch_rrs_b0.toml --only frozen,placement,goals --out build/signoff_b0_goals -D a0=build/a0_study -D b0=build/b0_study -j 1`` gave the budget goal ``eco_changed_pct`` = 4.7196 (at most 5) and passed placement (legal, taps within 12.42 um). Its verdict is SIGNOFF FAIL, because the locked die-area goal fails on the study outline (233,840 um2 against 133,400, A0's own miss) and the bench goals had no figures in a run without the bench.
+
 ``make eco-equiv A0_DIR=build/a0_study B0_DIR=build/b0_study BUILD_DIR=build/a0_study THREADS=3`` proved B0's ``final.v`` equal to the RTL in 49 s (``Verdict: EQUIVALENT (exit 0)``), with ``scan_en`` held at 0 and the reset applied first, as for A0's routed netlist. Its first try failed at once (``REJECTED: candidate-undefined-module ... OA332x2_ASAP7_75t_SL is defined nowhere``), since the A0 job reads only the LVT and RVT views; the B0 target now adds the SLVT ones.
 
 ``make own-checks-b0`` gave:
@@ -220,7 +222,7 @@ Frozen check, equivalence and own checks
 
 ``make own-bad-inputs-b0`` moved 18,950 of 189,507 cells one site in a copy of A0's DEF, and the budget check failed on it (10.00%), as it should.
 
-Not run on B0: the other sign-off groups (function, crossings, structure, placement, routing, grid, IR, DRC, LVS, clocks, electrical, sdc, exceptions). Whether B0's configuration binds ``clk`` at 0.952 ns or the included limit of 1.0 ns is unchecked, because the sdc check was not run; the SDC itself sets 0.952 ns in both modes (``effective.sdc``).
+Not run on B0: the other sign-off groups (function, crossings, structure, routing, grid, IR, DRC, LVS, clocks, electrical, sdc, exceptions). Whether B0's configuration binds ``clk`` at 0.952 ns or the included limit of 1.0 ns is unchecked, because the sdc check was not run; the SDC itself sets 0.952 ns in both modes (``effective.sdc``).
 
 Open
 ----
