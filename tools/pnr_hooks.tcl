@@ -41,6 +41,47 @@ proc build_clock_tree {root buffers max_skew max_sink_slew} {
     clock_tree_synthesis -root_buf $root -buf_list $buffers -no_inverters -max_skew $max_skew -max_sink_slew $max_sink_slew
 }
 
+# ECO REPAIRS
+# The B0 rounds may resize, swap Vt, buffer and move cells, so no repair may rebuild logic, swap pins, copy
+# registers or gates, or touch the clock tree.
+proc keep_netlist_logic {} {
+    set_opt_config -keep_logic 1 -copy_registers off
+}
+
+# The price of area in slack; the default of 1.2 stops sizing early although the die has room.
+proc price_area_per_period {percent} {
+    set_opt_config -area_per_period $percent
+}
+
+proc repair_setup_by_sizing {margin} {
+    repair_timing -setup -sequence size,vt_swap -setup_margin $margin -skip_last_gasp -skip_placing_again
+}
+
+# Sizing steps that change a few cells at a time, each timed, without the bulk step that can change thousands.
+proc repair_setup_few_cells {margin} {
+    repair_timing -setup -sequence size,vt_swap -setup_margin $margin -few_cells -skip_last_gasp -skip_placing_again
+}
+
+# share: percent of the failing endpoints that the repair takes on, the worst first.
+proc repair_setup_by_buffering {margin share} {
+    repair_timing -setup -sequence size,vt_swap,buffer -setup_margin $margin -repair_tns $share -skip_last_gasp \
+        -skip_placing_again -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+}
+
+proc repair_hold_by_buffering {margin buffer_percent} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -skip_placing_again
+}
+
+# TRIALS
+# A trial that is not kept takes back the design, its wiring and parasitics.
+proc open_trial {} {
+    begin_trial
+}
+
+proc close_trial {keep} {
+    if {$keep} { end_trial -keep } else { end_trial -undo }
+}
+
 # HAND-OFF VIEWS
 proc write_block_abstract {file} {
     write_abstract_lef -bloat_occupied_layers $file
