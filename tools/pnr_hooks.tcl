@@ -7,9 +7,11 @@ proc route_in_detail {report bottom top seconds} {
     detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $seconds
 }
 
-proc repair_on_extraction {rules hold_margin bottom top} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-        -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+# The rounds' detailed routing shares one time limit, so that a layout whose repair keeps rerouting ends.
+proc repair_on_extraction {rules hold_margin bottom top {seconds 0}} {
+    set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+    if {$seconds > 0} { lappend route_args -droute_time_limit $seconds }
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
 # CHECKS
