@@ -19,7 +19,8 @@ if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne ""} { s
 route_in_detail $build_dir/route_drc.rpt M2 $top_signal_layer $route_time_limit
 
 # REPAIR ON EXTRACTED WIRES
-repair_on_extraction $platform_dir/rcx_patterns.rules $hold_margin M2 $top_signal_layer
+# The repair's reroutes get the same time limit as the first route, in all.
+repair_on_extraction $platform_dir/rcx_patterns.rules $hold_margin M2 $top_signal_layer $route_time_limit
 
 # FILLERS
 # Each threshold flavour has its own fillers, which carry its implant.
