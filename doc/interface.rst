@@ -275,11 +275,18 @@ Each QP keeps four PSNs, all modulo 2^24: ``una`` (the oldest unacknowledged PSN
 
 - ACK with PSN a (cumulative: the receiver has every PSN up to a). Accepted only if 1 <= (a + 1 - una) mod 2^24 <= (max - una) mod 2^24. Then una = a + 1, and the pages whose packets are all below ``una`` are freed. If ``nxt`` was behind the new ``una`` (after a rewind), ``nxt`` moves up to ``una``. Otherwise the ACK is dropped and counted in ``CNT_DROP_EVT``. A duplicate ACK (a + 1 = una) is dropped the same way.
 - NAK with PSN n (the receiver expects n). Accepted only if (n - una) mod 2^24 < (max - una) mod 2^24. Then una = n (the packets before n count as acknowledged) and nxt = n: every packet from n on is sent again, marked ``retry``. Otherwise dropped and counted.
-- Timeout. When a QP has a sent, unacknowledged packet whose last send is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 704 ticks after the last send, because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 320 ticks on a busy slice. ``RTO`` is capped at 64,000 ticks.
+- Timeout. When a QP has a sent, unacknowledged packet whose last send is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 704 ticks after the last send, because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 320 ticks on a busy slice. Each drop of its request adds to this (see Dropped requests below). ``RTO`` is capped at 64,000 ticks.
 
 Bounding ACKs by ``max`` and not by ``nxt`` means that a late ACK after a rewind is still taken, frees its pages and moves the send pointer on, so a rewound QP cannot repeat its packets forever.
 
 A page is returned to the free list only after every packet in it is acknowledged and egress has finished reading every packet that starts in it.
+
+Dropped requests
+~~~~~~~~~~~~~~~~
+
+Timeouts and searches for a QP's send position pass through the window's request queue (8 entries) and its search-result queue (4 entries). The queue takes one request a cycle, and a request or result that finds no room is dropped (see Shared resources and their order). The QP keeps its state, a timeout due or a position being searched, and the sweep of its slice reports it again on its next visit, so every drop is recovered later.
+
+A slice visits its 128 QPs in turn, in every cycle in which it has no other work and at least once in every 16 cycles otherwise, so one round takes at most 128 x 16 = 2,048 cycles (320 ticks at 1.0 GHz). This holds unless the slice is granted in every cycle, as noted under North port. A dropped request is taken again at the next visit, within one round. A dropped search result needs a new search from that visit, which takes 12 cycles to reach the result queue: 4 for the sweep's report to reach the request queue, 2 to reach the slice, 3 through the slice and 3 for the page query. Each drop therefore delays the QP's next packet on ``tx_tdata`` by at most 2,060 cycles, plus any wait behind other requests. A visit's report can itself be dropped, and each further drop adds the same again. The slices report QPs in the same slot in the same cycle when their sweeps are in step, as they are after a reset, and the lower-numbered slice is taken first. When such QPs time out together, the one in slice 7 can be dropped once for each slice before it.
 
 Scheduling
 ----------
@@ -468,6 +475,9 @@ Where requests meet on one resource in one cycle, the outcome is as follows.
    * - A page
      - ACK that covers it, egress reading it
      - The page is freed only when both the ACK has covered it and egress has finished every packet that starts in it.
+   * - The window's request queue
+     - a search of a grant, and the timeout and search reports of the eight slices' sweeps
+     - One request a cycle: the grant's search, else the report of the lowest-numbered slice. The others of that cycle are dropped, and so is a request that finds the 8 entries full or a search result that finds the 4 result entries full. The sweep reports the QP again, as described under Dropped requests.
    * - The event port
      - a configuration access and later events
      - Strict order. No event is taken while an access waits for its reply.

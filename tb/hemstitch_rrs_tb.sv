@@ -1558,6 +1558,78 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // Right after a core reset every slice sweeps in step, so four QPs at the same four slots of all
+  // eight slices, sent together and never acknowledged, are reported expired in the same few cycles.
+  // The window takes one request a cycle and drops the rest until the sweep comes back to them. Once
+  // the first resend shows, stale ACKs to QP quiet, in slice 7, keep that slice busy, so its sweep
+  // slows to one visit every 16 cycles. While timeouts are pending, each resend of the group must
+  // follow the one before within DROP_DELAY.
+  task automatic timeout_storm(int unsigned base, int unsigned quiet);
+    int unsigned rto = 512;
+    int unsigned group [$];
+    longint      resent [int unsigned];
+    longint      times [$];
+    longint      widest = 0;
+    int unsigned waited = 0;
+    int unsigned seen = 0;
+    bit          busy = 0;
+    core_reset_pulse();
+    wait_ready();
+    cfg_write(REG_RTO, 0, rto);
+    for (int slot = 0; slot < 4; slot++)
+      for (int s = 0; s < 8; s++) begin
+        group.push_back(base + 8 * slot + s);
+        setup_qp(base + 8 * slot + s, 2, 0, 1);
+      end
+    cfg_sync();
+
+    // Sends start just after a 128-tick boundary, to put every timeout in one sweep visit.
+    while (ticks % 128 != 8)
+      @(posedge clk);
+    model.send_log.delete();
+    model.log_sends = 1;
+    foreach (group[i])
+      push_message(group[i], 64);
+    wait_arrived();
+    foreach (group[i])
+      wait_all_sent(group[i]);
+
+    while (resent.size() < group.size()) begin
+      @(posedge clk);
+      for (; seen < model.send_log.size(); seen++)
+        if (model.send_log[seen].retry && !resent.exists(model.send_log[seen].qp)) begin
+          resent[model.send_log[seen].qp] = model.send_log[seen].cycle;
+          busy = 1;
+        end
+      if (busy && event_queue.size() < 2)
+        send_ack(quiet, 0);
+      if (++waited > 40000) begin
+        wait_failed($sformatf("%0d of %0d storm QPs resent", resent.size(), group.size()));
+        return;
+      end
+    end
+    model.log_sends = 0;
+
+    foreach (resent[q])
+      times.push_back(resent[q]);
+    times.sort();
+    for (int i = 1; i < times.size(); i++)
+      if (times[i] - times[i - 1] > widest)
+        widest = times[i] - times[i - 1];
+    $display("Timeout storm: %0d QPs resent over %0d cycles, widest gap %0d cycles, slice 7 last at +%0d",
+             group.size(), times[times.size() - 1] - times[0], widest,
+             resent[base + 31] - times[0]);
+    if (widest > longint'(DROP_DELAY))
+      tb_error($sformatf("timeout storm: %0d cycles between resends, more than %0d", widest, DROP_DELAY));
+
+    cfg_sync();
+    foreach (group[i])
+      send_ack(group[i], (model.ready[group[i]] - 1) & PSN_MASK);
+    cfg_write(REG_RTO, 0, 15625);
+    cfg_sync();
+    wait_settled();
+  endtask
+
   task automatic test_window();
     int unsigned w = 77;
     power_up();
@@ -1616,6 +1688,7 @@ module hemstitch_rrs_tb;
     late_ack(78);
     nak_reused_psn(80, 600);
     staggered_timeouts(81, 82);
+    timeout_storm(256, 7);
     final_checks();
   endtask
 

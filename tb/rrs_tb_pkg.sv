@@ -24,6 +24,10 @@ package rrs_tb_pkg;
   // its QP. The specification gives no figure for the NAK or the ACK itself.
   localparam int JUMP_SLACK    = GRANT_TO_BEAT + 12;
 
+  // A request or search result that the window drops delays its QP by at most one sweep round and
+  // one search, the specification's figure for a drop.
+  localparam int DROP_DELAY    = 2060;
+
   // EVENT TYPES
   localparam int EVT_ACK   = 1;
   localparam int EVT_NAK   = 2;
