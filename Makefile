@@ -27,7 +27,7 @@ LOGS        := $(BUILD_DIR)/logs
 BENCH_DIR   := build/bench_make
 
 .PHONY: all synth floorplan place cts groute route finish picture check early equiv equiv-place lint bench \
-	fourstate rtl-signoff signoff route-check equiv-route ci model clean FORCE
+	fourstate formal rtl-signoff signoff route-check equiv-route ci model clean FORCE
 all: finish picture check
 
 # SYNTHESIS
@@ -145,6 +145,13 @@ $(BENCH_DIR)/obj/$(BENCH_TOP): design.json $(RTL_FILES) $(MODELS) $(BENCH_FILES)
 fourstate:
 	scripts/run_bench --only test=config --timeout 1800 $(BENCH_DIR)/fourstate -- \
 		$(call fourstate_command,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES))
+
+# FORMAL
+# The lock-table bound of the page manager, in three tasks: two proofs and one trace that must be found.
+FORMAL_JOBS ?= 3
+formal:
+	@mkdir -p build/formal
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../build/formal/lock_table lock_table.sby
 
 rtl-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
