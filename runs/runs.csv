@@ -31,3 +31,11 @@ r15-62e,2026-12-24,3f4b626,29ee634 with study settings,2,groute,-796.0,-1803.299
 r15-62f,2026-12-24,3f4b626,0190f5b with study settings,2,groute,-876.7,-2555.955,-70.7,542686,,136145,185903,28801,65.8,-320.0,r15_outline_62.rst
 b0-S6-start,2026-12-24,d25a131,6cd4a85,2,A0 study at 952 ps,-441.8,-301.758,-37.6,,5221,130749,189507,29154,36.5,-120.6,b0_eco.rst
 b0-S6,2026-12-24,d25a131,6cd4a85,2,eco round 4,-53.1,-29.332,0.5,,5026,130749,195770,29596,36.7,-30.5,b0_eco.rst
+r16-35a,2026-12-24,3f4b626,study settings on 29ee634 to 9054ee0,2,route,-310.8,-81.592,-22.3,13317,2958,131811,182032,28794,36.3,-29.8,r16_routable_outline.rst
+r16-35b,2026-12-24,3f4b626,study settings on 29ee634 to 9054ee0,2,groute,-149.4,-34.062,-10.0,13643,,131811,180035,28414,36.1,-87.4,r16_routable_outline.rst
+r16-35d,2026-12-24,3f4b626,study settings on 29ee634 to 9054ee0,2,route,1.6,0.0,10.1,10384,264,131811,189486,29015,36.4,2.3,r16_routable_outline.rst
+r16-35e,2026-12-24,3f4b626,synthesis of 0190f5b; study settings on 29ee634 to 9054ee0,2,route,6.4,0.0,10.1,1926,609,136145,188190,28738,36.2,15.5,r16_routable_outline.rst
+r16-45a,2026-12-24,3f4b626,study settings on 29ee634 to 9054ee0,2,groute,-674.0,-764.575,-58.1,60069,,131811,185686,28831,47.9,-118.6,r16_routable_outline.rst
+r16-45b,2026-12-24,3f4b626,synthesis of 0190f5b; study settings on 29ee634 to 9054ee0,2,route,-120.8,-8.846,5.4,4616,4,136145,180542,28325,47.5,-77.6,r16_routable_outline.rst
+r16-55a,2026-12-24,3f4b626,synthesis of 0190f5b; study settings on 29ee634 to 9054ee0,2,route (stopped),-352.5,-188.763,-41.7,27472,834,136145,183942,28696,58.3,-246.0,r16_routable_outline.rst
+r17,2026-12-24,a36298c,f570c61,2,final,-341.0,-21.348,0.1,13911,44,136956,181381,28360,47.6,-93.6,r16_routable_outline.rst
