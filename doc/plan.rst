@@ -166,16 +166,18 @@ Floorplan
 
 The outline is a strip with the host DMA engine on the north long edge and the transmit pipeline on the south one. The floorplan script sizes it from the synthesized netlist, with every flop already counted as its scan twin, for a set utilization and aspect ratio, then snaps the core height to the row pitch (0.27 um) and the width to the site (0.054 um). The core must also hold the register files (33.6 um), a row channel, the payload row (84 um) and a north band of at least 25 um, and eight payload banks (8 x 86.5 um) with a west end of at least 30 um.
 
-The specification asks for 62% at the first placement. At that utilization, as a 5:1 strip of 802.9 x 160.9 um, the design does not route: the detailed router stopped with 1.2 million violations (run r08). The wiring, not the cell area, sets the outline, because the design is about twice its planned size and over the macros only M5 to M7 are free. We therefore size the outline at 34% of the synthesized netlist with an aspect ratio of 4. For the netlist of commit d25a131 this gives a core of 955.9 x 239.2 um (228,659 um2) in a die of 960.2 x 243.5 um, 35.1% full at the first placement. The outline that gives 62% is 802.9 x 160.9 um of core (129,207 um2, run r08). The study behind the choice is in ``runs/r08_routing_study.rst``.
+The specification asks for 62% at the first placement. At that utilization, as a 5:1 strip of about 790 x 160 um of core, the design does not route. Five attempts overflowed global routing by 540,000 tracks or more, with M6, the only horizontal layer over the macros, at 96 to 107% of its capacity (run r15). The wiring, not the cell area, sets the outline. We size the outline at 45% of the synthesized netlist with an aspect ratio of 4, the smallest that routed nearly clean (run r16). For the netlist of run r17 this gives a core of 831.9 x 208.4 um in a die of 836.2 x 212.8 um (177,900 um2), 46.4% full at the first placement, against the specification's limit of 133,400 um2.
 
-- Payload row: banks 0 to 7 from west to east, flush with the east edge, above the row channel. Each bank is a mirrored pair (``u_sram_lo`` MY, ``u_sram_hi`` R0) about a 20 um channel that holds its write buffer and read register, so the macros' M4 pins face the channel. Neighbouring banks meet back to back, which closes the channels between them.
-- South band: the 32 register files in eight groups of four, each group two mirrored pairs about a 16 um pin channel. Each engine reads all eight of its state macros, so engine 0's state fills groups 0 and 1 at the west end and engine 1's groups 6 and 7 at the east end. Context slices 0 to 3 take groups 2 and 3, and slices 4 to 7 groups 4 and 5, next to the middle where the central context logic is placed. The middle stays free for the pick cluster, the grant pipeline and egress, next to the ``tx_*`` pins.
-- Row channel: 35 um of cell rows between the register files and the payload row. Every wire that leaves a register-file channel turns here, since the macros above and below leave only M5 to M7.
-- North band: ingress registers and steering along the ``dma_*`` pins. The write bus reaches the banks over the macros on the upper layers.
+- Payload row: banks 0 to 3 from the west strip eastwards and banks 4 to 7 flush with the east edge, above the row channel, with a column of about 110 um open between them over egress and the ``tx_*`` pins. Each bank is a mirrored pair (``u_sram_lo`` MY, ``u_sram_hi`` R0) about a 20 um channel that holds its write buffer, read register and its stage of the read bus, so the macros' M4 pins face the channel. The two read chains run from the ends of the row towards the column.
+- South band: the 32 register files in eight groups of four, each group two mirrored pairs about a 16 um pin channel. Each engine reads all eight of its state macros, so engine 0's state fills groups 0 and 1 at the west end and engine 1's groups 6 and 7 at the east end. Context slices 0 to 3 take groups 2 and 3, and slices 4 to 7 groups 4 and 5, next to the middle where the central context logic is placed. Where the open column is narrower than the 170 um that the middle needs, the halves stay at the core's edges.
+- Register-file pins: each back-to-back pair is moved east by less than 144 nm so that its west-facing pins sit 9 nm past an M3 track and 6 nm past an M5 track. The router left a marker at nearly every pin of the macros that sat at one other offset (run r16). Each register file's 64 mask pins are driven by one tie cell in front of them, held against placement's repair, in place of 64 tie cells in the pin channel.
+- Row channel: 55 um of cell rows between the register files and the payload row. Every wire that leaves a register-file channel turns here, since the macros above and below leave only M5 to M7, and the traffic out of the inner edge of each half is the limit of the outline (section Routing track budget).
+- North band: ingress registers and steering along the ``dma_*`` pins, which sit over the open column. The write bus reaches the banks over the macros on the upper layers.
 - West end: event decode, configuration, replies and the timer, next to the ``rx_*``, ``timer_*`` and ``scan_*`` pins.
-- Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle of the south band at 55% density. Its cells cover about 3,300 um2 and the band is 33.75 um tall, so the fence is about 180 um wide. A denser fence was the hottest spot of global routing in run r08.
+- Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle, over the south band and the row channel (about 85 x 88 um) at 45% density. The egress pins stay clear of it.
+- Placement is routability-driven at a target density of 0.5.
 - Every macro has a 1 um halo. A row piece shorter than 14 um gets no tap cell, so it is closed to cells by a placement blockage.
-- Pins: ``dma_*`` on the north edge, ``tx_*`` on the middle of the south edge between the register-file halves, ``rx_*``, ``timer_*`` and ``scan_*`` on the west edge, ``clk`` and ``rst_n`` on M7 at the middle of the north edge. Signal pins are on M4 (horizontal edges) and M5 (vertical edges).
+- Pins: ``dma_*`` on the north edge over the open column, ``tx_*`` on the south edge between the register-file halves, ``rx_*``, ``timer_*`` and ``scan_*`` on the west edge, ``clk`` and ``rst_n`` on M7 at the middle of the north edge. Signal pins are on M4 (horizontal edges) and M5 (vertical edges).
 - Signal routing uses M2 to M7.
 
 Payload read bus
