@@ -111,8 +111,10 @@ proc pin_track_shift {macro_x} {
     }
     error "floorplan: no register-file offset fits both track grids"
 }
-set group_width [expr {4 * $regfile_width + $min_channel}]
-set group_pitch [snap [expr {$group_width + $min_channel}] $site_width up]
+# A pair's shift can take up to one common track period out of the channel beside it, so channels get it in hand.
+set pair_channel [expr {$min_channel + 0.144}]
+set group_width [expr {4 * $regfile_width + $pair_channel}]
+set group_pitch [snap [expr {$group_width + $pair_channel}] $site_width up]
 set slots {}
 foreach key [lsort -dictionary [dict keys $state_macros]] { lappend slots [dict get $state_macros $key] }
 # Each engine reads all eight of its state macros, so they form the two outer groups of their half, and the
@@ -129,12 +131,12 @@ set west_groups_end [expr {$groups_at_gap ? $gap_llx : $core_llx + 4 * $group_pi
 set east_groups_start [expr {$groups_at_gap ? $gap_urx : $core_urx - 4 * $group_pitch}]
 for {set group 0} {$group < 8} {incr group} {
     if {$group < 4} {
-        set x [expr {$west_groups_end - (4 - $group) * $group_pitch + $min_channel}]
+        set x [expr {$west_groups_end - (4 - $group) * $group_pitch + $pair_channel}]
     } else {
         set x [expr {$east_groups_start + ($group - 4) * $group_pitch}]
     }
     set x [snap $x $site_width]
-    set offsets [list 0 $regfile_width [expr {2 * $regfile_width + $min_channel}] [expr {3 * $regfile_width + $min_channel}]]
+    set offsets [list 0 $regfile_width [expr {2 * $regfile_width + $pair_channel}] [expr {3 * $regfile_width + $pair_channel}]]
     foreach slot {0 1 2 3} orient {R0 MY R0 MY} offset $offsets {
         set inst [lindex $slot_order [expr {4 * $group + $slot}]]
         set macro_x [dbu [expr {$x + $offset}]]
