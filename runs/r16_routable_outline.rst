@@ -150,3 +150,19 @@ extraction that tolerates the layout's shorts, and it was already optimistic on 
 The worst paths at the route stage are a page-manager search (``found_q`` to ``page_found``, -341.0 ps), a
 context register-file read into its slice (-280.5 ps) and the read bus from bank 0 to egress (-185.7 ps on
 259 endpoints, the far bank of the west chain, whose budget in the plan left 149 ps).
+
+The track shifts of the register-file pairs narrowed eight channels of r17 to 15.97 um, under the 16 um that
+the floorplan check asks for (their rows, 13.97 um long, were closed to cells). Commit 874f31a gives each
+channel 144 nm more, so r17's layout is not what the flow of that commit builds. The CI run of that commit
+places and routes it.
+
+Correlation with the sign-off command
+-------------------------------------
+
+``signoff run --only slack,electrical`` on r17's finished layout (``runs/r17_slack.txt``) reads setup -325.0 ps
+at SS, 16 ps better than the route stage's -341.0 ps with the same worst path (a page-manager search), and hold
+-1.2 ps at FF against the route stage's +0.1 ps. The finish stage's +18.2 ps is 343 ps off, so only the route
+stage's extraction is a flow figure to close by. The 10 ps that the two should agree within is not yet met.
+The command also shows what the flow's reports did not: a context register-file read of slice 0 that misses
+by 239 ps at TT and 217 ps at FF, so its delay is wire, and 9 outputs of ``u_event_rx`` over the west port's
+budget by up to 74 ps.
