@@ -252,7 +252,7 @@ The seven gates are those of the RTL path from bank 7's read register (``read_q`
 
 This leaves 149 ps at 1.000 ns and 101 ps at 0.952 ns (199 and 151 ps before the skew and the clock derate). At 0.952 ns the 101 ps pay for another 140 um of wire, so the wire can grow to about 690 um before B0 needs a pipeline register. The 550 um that we take and the 530 um at the outline of run r11 are below that, so we add none.
 
-The budget holds for the chain as written in the RTL, with each bank's AND-OR in its own channel. The synthesis of commit 29ee634 (``make synth``) does not keep it. It merges the eight read registers of each bit into one tree of gates, and for bit 100 the first gate of that tree takes banks 2, 6 and 7. Such a netlist gathers the read data in one place again, as the mux did, so the bank stages must be kept through synthesis before a layout can show the tracks that the bus saves.
+The budget holds for the chain as written in the RTL, with each bank's AND-OR in its own channel. Left free, synthesis merged the eight read registers of each bit into one tree of gates (commit 29ee634; for bit 100 the first gate took banks 2, 6 and 7), which gathers the read data in one place again. Since commit 0190f5b synthesis holds the chain's nets, so each bank and bit keeps one AND-OR (``AO21``), for 4,334 more cells. In run r17 the far bank of the west chain misses setup by 185.7 ps at the route stage (259 endpoints), so the budget above does not hold in that layout.
 
 Routing tracks
 ~~~~~~~~~~~~~~

@@ -62,7 +62,7 @@ Two faults planted in copies of the RTL show that the testbench sees the bus. Wi
 Not measured
 ------------
 
-Placement, the clock tree and routing have not been run on this RTL, so the layout's figures after the change are not yet measured. The track counts and the timing of the far bank are estimates in the plan, from the kit's layer RC and Liberty, not from a layout. The 1,024 read wires into egress are those of the RTL. Synthesis does not keep the chains and merges the eight banks' read registers of each bit into one tree (plan, section Timing of the far bank), so the netlist that a layout would take gathers the read data as the mux did.
+Placement, the clock tree and routing were first run on this RTL in runs r15 and r16. Synthesis merged the chains there until commit 0190f5b kept them; with the chains kept, global-route overflow fell from 10,384 to 1,926 tracks at r11's outline and from 60,069 to 4,616 at 45% (``runs/r16_routable_outline.rst``).
 
 .. list-table::
    :header-rows: 1
