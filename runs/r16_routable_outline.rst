@@ -166,3 +166,8 @@ stage's extraction is a flow figure to close by. The 10 ps that the two should a
 The command also shows what the flow's reports did not: a context register-file read of slice 0 that misses
 by 239 ps at TT and 217 ps at FF, so its delay is wire, and 9 outputs of ``u_event_rx`` over the west port's
 budget by up to 74 ps.
+
+CI's flow of commit 874f31a, on a clean clone with the router's 10 minutes for the first route and 10 for the
+repair's reroutes, reached 16,898 tracks of overflow, 126 router markers, 18 wiring faults, setup -455.8 ps and
+hold -45.6 ps at the route stage (904 s), and its routed netlist was proved equal to the RTL. Those figures
+stand in ``signoff/pending`` beside r17's.
