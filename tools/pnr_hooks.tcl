@@ -39,8 +39,13 @@ proc stream_gds {technology cells file} {
 }
 
 # CLOCK TREE
-proc build_clock_tree {root buffers max_skew max_sink_slew} {
-    clock_tree_synthesis -root_buf $root -buf_list $buffers -no_inverters -max_skew $max_skew -max_sink_slew $max_sink_slew
+# clone_gates 1: the tree builder may copy clock gates, so that each copy drives a cluster beside it.
+# useful_skew: time (ps) by which the tree may clock registers apart on purpose, where a data path gains.
+proc build_clock_tree {root buffers max_skew max_sink_slew {clone_gates 0} {useful_skew 0}} {
+    set options [list -root_buf $root -buf_list $buffers -no_inverters -max_skew $max_skew -max_sink_slew $max_sink_slew]
+    if {$clone_gates} { lappend options -clone_clock_gates }
+    if {$useful_skew > 0} { lappend options -useful_skew $useful_skew }
+    clock_tree_synthesis {*}$options
 }
 
 # ECO REPAIRS
@@ -53,6 +58,11 @@ proc keep_netlist_logic {} {
 # The price of area in slack; the default of 1.2 stops sizing early although the die has room.
 proc price_area_per_period {percent} {
     set_opt_config -area_per_period $percent
+}
+
+# Setup repair that leaves the clock missed goes on to close the ends within reach, and repairs run more rounds.
+proc repair_harder {} {
+    set_opt_config -close_reachable 1 -effort high
 }
 
 proc repair_setup_by_sizing {margin} {
