@@ -76,7 +76,7 @@ $(BUILD_DIR)/groute.inputs: $(BUILD_DIR)/cts.odb FORCE
 		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.inputs
 	$(call run_pnr,flow/$(DESIGN)/groute.tcl,$(LOGS)/groute.log,$(THREADS))
-	@scripts/route_overflow $(LOGS)/groute.log >> $(BUILD_DIR)/groute_summary.txt
+	@scripts/route_overflow $(LOGS)/groute.log $(BUILD_DIR)/groute_congestion.rpt >> $(BUILD_DIR)/groute_summary.txt
 	@scripts/record_run $(BUILD_DIR) groute N_ENGINES=$(N_ENGINES)
 
 # DETAILED ROUTE, REPAIR AND FILLERS

@@ -176,6 +176,7 @@ The specification asks for 62% at the first placement. At that utilization, as a
 - West end: event decode, configuration, replies and the timer, next to the ``rx_*``, ``timer_*`` and ``scan_*`` pins.
 - Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle, over the south band and the row channel (about 85 x 88 um) at 45% density. The egress pins stay clear of it.
 - Placement is routability-driven at a target density of 0.5.
+- Density cap: global placement keeps cells at 35% density over context slices 2 and 3 and the row channel above them (from 25 um west of slice 2's first register file to 46 um east of slice 3's last, about 191 to 311 um). Without it the page manager's search and the slices' logic packed there, and global routing overflowed by 15,000 tracks, nearly all horizontal and nearly all in that box (run r18); with it the overflow was 6,550 tracks (run r19).
 - Every macro has a 1 um halo. A row piece shorter than 14 um gets no tap cell, so it is closed to cells by a placement blockage.
 - Pins: ``dma_*`` on the north edge over the open column, ``tx_*`` on the south edge between the register-file halves, ``rx_*``, ``timer_*`` and ``scan_*`` on the west edge, ``clk`` and ``rst_n`` on M7 at the middle of the north edge. Signal pins are on M4 (horizontal edges) and M5 (vertical edges).
 - Signal routing uses M2 to M7.
@@ -285,12 +286,14 @@ The RTL is frozen at commit d25a131. Later RTL changes need a reason from a timi
 Clock tree
 ----------
 
-The tree is built from ``clk`` at the middle of the north edge, with LVT buffers of x4 to x16 under an x24 root, no inverters, a skew limit of 30 ps and a slew aim of 45 ps at the registers at the slow corner, which keeps the typical corner under the 60 ps that sign-off allows. Clock estimates before routing use M5's resistance, since the platform's default is far above it. The tree builder gives every macro clock pin a leaf of its own, balanced with the registers, so the macros hang on the register tree. Clock gates sit near the root of their branches and so see the clock about 200 ps before their registers, which costs setup on the paths into their enables. After the tree the functional SDC is read again with propagated clocks, and setup and hold are repaired at the slow and fast corners with a hold margin of 10 ps. The kit's delay cells (``HB*xp67``) are allowed for hold, because every macro input needs 50 ps of hold at every corner.
+The tree is built from ``clk`` at the middle of the north edge, with LVT buffers of x4 to x16 under an x24 root, no inverters, a skew limit of 30 ps and a slew aim of 45 ps at the registers at the slow corner, which keeps the typical corner under the 60 ps that sign-off allows. Clock estimates before routing use M5's resistance, since the platform's default is far above it. The tree builder gives every macro clock pin a leaf of its own, balanced with the registers, so the macros hang on the register tree. Clock gates sit near the root of their branches and so see the clock about 200 to 250 ps before their registers, which costs setup on the paths into their enables. Letting the tree builder copy clock gates beside their registers took 1,047 to 1,331 copies and gained 40 to 80 ps at global route (run r18), but the equivalence check could not prove a netlist with the copies within its budget, so the flow makes none. After the tree the functional SDC is read again with propagated clocks, and setup and hold are repaired at the slow and fast corners with a hold margin of 10 ps. The kit's delay cells (``HB*xp67``) are allowed for hold, because every macro input needs 50 ps of hold at every corner.
+
+Before routing, placement, the tree and global routing estimate wires with the kit's extraction rules, repairs price 1% of the period at 20% of cell area, close every end within reach at high effort with rebuilt logic kept to each cone's own leaves, and no wire runs unbuffered for more than 120 um (run r18).
 
 Routing
 -------
 
-Global routing keeps a quarter of each layer's tracks back and repairs nothing, since its estimates under congestion are far worse than the routed wires. Detailed routing runs on M2 to M7 with a time limit of 40 minutes, then setup and hold are repaired on extracted wires, and fillers and decaps of both threshold flavours fill the rows. The kit's technology LEF has no antenna rules, so the antenna count can only be zero. The router's DRC count, the wiring faults and the slack are read by ``make route-check`` against ``signoff/pending``.
+Global routing keeps a quarter of each layer's tracks back. Its routes read setup far worse than placement's estimates (run r17: -53.7 ps after the tree, -405.2 ps on the global routes), because the long wires between units are longer and more resistive than their estimates, so slew, load, setup and hold are repaired again on the global routes and the routes of what changed are redone (run r18). Detailed routing runs on M2 to M7 with a time limit of 40 minutes, then setup and hold are repaired on extracted wires, and fillers and decaps of both threshold flavours fill the rows. The kit's technology LEF has no antenna rules, so the antenna count can only be zero. The router's DRC count, the wiring faults and the slack are read by ``make route-check`` against ``signoff/pending``.
 
 Routing track budget
 --------------------

@@ -19,7 +19,10 @@ set clock_max_skew 30.0                          ;# ps, port registers must lie 
 set clock_max_slew 45.0                          ;# ps at the slow corner, for 60 ps at the typical one
 # Each macro clock pin gets a leaf of its own inside the register tree, balanced with the registers, so no
 # separate macro tree runs ahead of them. The report below lists their arrivals.
-build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
+if {$estimate_by_rules} { use_extraction_rules $platform_dir/rcx_patterns.rules }
+price_area_per_period $area_per_period
+if {$repair_harder} { repair_harder }
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew $clone_clock_gates $useful_skew
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1

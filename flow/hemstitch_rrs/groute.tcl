@@ -1,6 +1,7 @@
 source flow/hemstitch_rrs/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -17,8 +18,25 @@ set route_adjustment 0.25                        ;# share of each layer's tracks
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -verbose -allow_congestion -congestion_report_file $build_dir/groute_congestion.rpt
 
+# REPAIR ON GLOBAL ROUTES
+# Placement's estimates read the long wires between units far shorter than their global routes do (run r17:
+# -53.7 ps after the tree, -405.2 ps on the global routes), so the slew, load and setup repairs run again on
+# the routes, hold last, and the routes of what they touched are redone.
+if {$estimate_by_rules} { use_extraction_rules $platform_dir/rcx_patterns.rules }
+price_area_per_period $area_per_period
+if {$repair_harder} { repair_harder }
+estimate_parasitics -global_routing
+set before_wns [worst_slack -max]
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion.rpt
+check_placement
+
 # REPORTS
 estimate_parasitics -global_routing
+puts [format "repair on global routes: setup WNS %.1f ps before, %.1f ps after" $before_wns [worst_slack -max]]
 set summary [placement_summary]
 dict set summary setup_wns_ps [format %.1f [worst_slack -max]]
 dict set summary setup_tns_ps [format %.0f [total_negative_slack -max]]

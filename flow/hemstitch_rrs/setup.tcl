@@ -68,11 +68,7 @@ set payload_split 1                              ;# 1: payload banks 0-3 at the 
 # PLACEMENT
 set place_density 0.50                           ;# global placement's target density
 set routability_driven 1                         ;# 1: global placement inflates cells where routing estimates congestion
-# Floorplan and placement studies set these from make's command line (UTILIZATION=0.5 and so on).
-foreach {setting name} {utilization UTILIZATION aspect ASPECT row_channel ROW_CHANNEL north_band_min NORTH_BAND_MIN pick_density PICK_DENSITY payload_split PAYLOAD_SPLIT pick_tall PICK_TALL pin_keepout PIN_KEEPOUT
-    place_density PLACE_DENSITY routability_driven ROUTABILITY_DRIVEN} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { set $setting $::env($name) }
-}
+set slice_cap_percent 35                         ;# cell density cap over context slices 2 and 3 and the rows above them; 0: none
 
 # ROUTING
 set signal_layers M2-M7
@@ -82,6 +78,12 @@ set top_signal_layer M7
 # TIMING REPAIR
 set clock_estimate_layer M5                      ;# the platform's default clock estimate is far above M5's
 set hold_margin 10.0                             ;# ps, flat timing of the extracted layout reads hold a little worse
+set area_per_period 20.0                         ;# percent of cell area that repairs may spend for 1% of period
+set repair_harder 1                              ;# 1: repairs close the ends within reach and run more rounds
+set estimate_by_rules 1                          ;# 1: estimates before routing foretell the extraction rules
+set clone_clock_gates 0                          ;# 1: the tree builder may copy clock gates beside their registers
+set useful_skew 0.0                              ;# ps that the tree may skew registers on purpose where paths gain
+set max_wire_length 120                          ;# um of the longest unbuffered wire before routing; 0: no limit
 
 # SCAN
 set scan_max_chain 1500
@@ -89,3 +91,12 @@ set scan_excluded {u_reset_sync_core.* u_reset_sync_timer.*}
 set scan_never_last {u_timer.u_sync.*}
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+
+# STUDIES
+# Studies set these from the environment or make's command line (UTILIZATION=0.5 and so on).
+foreach {setting name} {utilization UTILIZATION aspect ASPECT row_channel ROW_CHANNEL north_band_min NORTH_BAND_MIN pick_density PICK_DENSITY payload_split PAYLOAD_SPLIT pick_tall PICK_TALL pin_keepout PIN_KEEPOUT
+    place_density PLACE_DENSITY routability_driven ROUTABILITY_DRIVEN area_per_period AREA_PER_PERIOD
+    repair_harder REPAIR_HARDER estimate_by_rules ESTIMATE_BY_RULES clone_clock_gates CLONE_CLOCK_GATES
+    useful_skew USEFUL_SKEW max_wire_length MAX_WIRE_LENGTH slice_cap_percent SLICE_CAP_PERCENT} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { set $setting $::env($name) }
+}
