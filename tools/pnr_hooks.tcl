@@ -61,8 +61,10 @@ proc price_area_per_period {percent} {
 }
 
 # Setup repair that leaves the clock missed goes on to close the ends within reach, and repairs run more rounds.
+# Rebuilt logic still comes from each cone's own leaves (at high effort it would also be written anew from nets
+# nearby), so that the equivalence check can prove the netlist.
 proc repair_harder {} {
-    set_opt_config -close_reachable 1 -effort high
+    set_opt_config -close_reachable 1 -effort high -keep_cones 1
 }
 
 proc repair_setup_by_sizing {margin} {
