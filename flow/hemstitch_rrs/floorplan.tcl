@@ -258,10 +258,11 @@ if {$pin_keepout > 0} {
 
 # PINS
 # Payload in along the north edge, payload out next to egress in the middle of the south edge, and the event,
-# timer and scan ports on the west edge. The clock and reset enter at the middle of the north edge on M7.
+# timer and scan ports on the west edge. The clock and reset enter at the middle of the north edge on M7, as pins
+# of the layer's least width: 0.064 um is not in M7's width table, and the router marked both pins (run r19).
 set middle_x [snap [expr {$die_urx / 2}] 0.064]
-place_pin -pin_name clk -layer M7 -location [list $middle_x $die_ury] -pin_size {0.064 0.64} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M7 -location [list [expr {$middle_x + 1.28}] $die_ury] -pin_size {0.064 0.64} -force_to_die_boundary
+place_pin -pin_name clk -layer M7 -location [list $middle_x $die_ury] -pin_size {0.032 0.64} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M7 -location [list [expr {$middle_x + 1.28}] $die_ury] -pin_size {0.032 0.64} -force_to_die_boundary
 set north_pins [get_ports {dma_*}]
 set south_pins [get_ports {tx_*}]
 set west_pins [get_ports {rx_* timer_* scan_*}]
