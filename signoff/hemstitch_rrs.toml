@@ -2,10 +2,14 @@ include = "signoff/hemstitch_rrs.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout's folder; a study layout is judged with -D build=build/NAME.
+[vars]
+build = "build/hemstitch_rrs"
+
 [files]
-synth = "build/hemstitch_rrs/synth.v"
-def = "build/hemstitch_rrs/final.def"
-gds = "build/hemstitch_rrs/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
