@@ -163,7 +163,10 @@ set mask_ties 0
 foreach inst [concat [dict values $state_macros] [dict values $context_macros]] {
     set mask_iterms [lsearch -all -inline -glob -index 0 [lmap iterm [$inst getITerms] { list [[$iterm getMTerm] getName] $iterm }] {wmask_in*}]
     if {[llength $mask_iterms] != 64} { error "floorplan: [$inst getName] has [llength $mask_iterms] mask pins" }
-    set name "[$inst getName]_mask"
+    # The net and its tie take the macro's name with every run of other characters than letters and digits as one
+    # underscore, and differ from each other: a tie and a net of one name made the netlist that sign-off writes
+    # from the layout unreadable to its readers (run r20).
+    set name "[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} [$inst getName]] _]_mask"
     set net [odb::dbNet_create $block $name]
     set mask_low 1e9
     set mask_high -1e9
@@ -183,7 +186,7 @@ foreach inst [concat [dict values $state_macros] [dict values $context_macros]] 
         set mask_low [expr {min($mask_low, [$box yMin])}]
         set mask_high [expr {max($mask_high, [$box yMax])}]
     }
-    set tie [odb::dbInst_create $block [$db findMaster $tie_high] $name]
+    set tie [odb::dbInst_create $block [$db findMaster $tie_high] ${name}_tie]
     [$tie findITerm H] connect $net
     set box [$inst getBBox]
     set x [expr {[$inst getOrient] eq "R0" ? [$box xMin] - [dbu [expr {$macro_halo + 2.0}]] : [$box xMax] + [dbu [expr {$macro_halo + 1.0}]]}]
