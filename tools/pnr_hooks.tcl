@@ -60,6 +60,12 @@ proc price_area_per_period {percent} {
     set_opt_config -area_per_period $percent
 }
 
+# Every port keeps a buffer of its own, which sign-off's electrical check asks for; without this setting the
+# repairs take out port buffers that do not pay for their delay.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
 # Setup repair that leaves the clock missed goes on to close the ends within reach, and repairs run more rounds.
 # Rebuilt logic still comes from each cone's own leaves (at high effort it would also be written anew from nets
 # nearby), so that the equivalence check can prove the netlist.
