@@ -21,6 +21,7 @@ set clock_max_slew 45.0                          ;# ps at the slow corner, for 6
 # separate macro tree runs ahead of them. The report below lists their arrivals.
 if {$estimate_by_rules} { use_extraction_rules $platform_dir/rcx_patterns.rules }
 price_area_per_period $area_per_period
+keep_port_buffers
 if {$repair_harder} { repair_harder }
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew $clone_clock_gates $useful_skew
 

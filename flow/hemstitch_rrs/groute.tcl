@@ -24,6 +24,7 @@ global_route -verbose -allow_congestion -congestion_report_file $build_dir/grout
 # the routes, hold last, and the routes of what they touched are redone.
 if {$estimate_by_rules} { use_extraction_rules $platform_dir/rcx_patterns.rules }
 price_area_per_period $area_per_period
+keep_port_buffers
 if {$repair_harder} { repair_harder }
 estimate_parasitics -global_routing
 set before_wns [worst_slack -max]

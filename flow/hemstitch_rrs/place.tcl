@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 free_scan_enable
 if {$estimate_by_rules} { use_extraction_rules $platform_dir/rcx_patterns.rules }
 price_area_per_period $area_per_period
+keep_port_buffers
 if {$repair_harder} { repair_harder }
 
 # DENSITY CAP
@@ -54,6 +55,9 @@ global_placement -timing_driven {*}$routability -skip_initial_place -density $de
     -timing_driven_nets_percentage 30 -timing_driven_net_weight_max 10
 # The cap steers global placement only; the taps under it are fixed and legal.
 foreach blockage $density_blockages { odb::dbBlockage_destroy $blockage }
+# Every switching port gets a buffer of its own, which sign-off's electrical check asks for, and the repairs keep
+# them (keep_port_buffers above).
+buffer_ports -inputs -outputs -buffer_cell $port_driver
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
