@@ -175,7 +175,7 @@ The specification asks for 62% at the first placement. At that utilization, as a
 - North band: ingress registers and steering along the ``dma_*`` pins, which sit over the open column. The write bus reaches the banks over the macros on the upper layers.
 - West end: event decode, configuration, replies and the timer, next to the ``rx_*``, ``timer_*`` and ``scan_*`` pins.
 - Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle, over the south band and the row channel (about 85 x 88 um) at 45% density. The egress pins stay clear of it.
-- Placement is routability-driven at a target density of 0.5.
+- Placement is routability-driven at a target density of 0.5. After global placement every switching port gets a ``BUFx2`` of its own, which the repairs keep, since sign-off's electrical check asks for a buffer at each port (run r19 found 215 ports meeting logic directly).
 - Density cap: global placement keeps cells at 35% density over context slices 2 and 3 and the row channel above them (from 25 um west of slice 2's first register file to 46 um east of slice 3's last, about 191 to 311 um). Without it the page manager's search and the slices' logic packed there, and global routing overflowed by 15,000 tracks, nearly all horizontal and nearly all in that box (run r18); with it the overflow was 6,550 tracks (run r19).
 - Every macro has a 1 um halo. A row piece shorter than 14 um gets no tap cell, so it is closed to cells by a placement blockage.
 - Pins: ``dma_*`` on the north edge over the open column, ``tx_*`` on the south edge between the register-file halves, ``rx_*``, ``timer_*`` and ``scan_*`` on the west edge, ``clk`` and ``rst_n`` on M7 at the middle of the north edge. Signal pins are on M4 (horizontal edges) and M5 (vertical edges).

@@ -39,3 +39,7 @@ r16-45a,2026-12-24,3f4b626,study settings on 29ee634 to 9054ee0,2,groute,-674.0,
 r16-45b,2026-12-24,3f4b626,synthesis of 0190f5b; study settings on 29ee634 to 9054ee0,2,route,-120.8,-8.846,5.4,4616,4,136145,180542,28325,47.5,-77.6,r16_routable_outline.rst
 r16-55a,2026-12-24,3f4b626,synthesis of 0190f5b; study settings on 29ee634 to 9054ee0,2,route (stopped),-352.5,-188.763,-41.7,27472,834,136145,183942,28696,58.3,-246.0,r16_routable_outline.rst
 r17,2026-12-24,a36298c,f570c61,2,final,-341.0,-21.348,0.1,13911,44,136956,181381,28360,47.6,-93.6,r16_routable_outline.rst
+r18,2026-12-25,a36298c,b4f904b and f3d08f5 less the density cap,2,route,-14.8,-0.121,10.1,15000,87,136956,195285,29586,48.3,12.0,r18_global_route_repair.rst
+r19,2026-12-25,a36298c,b4f904b,2,route,-13.0,-0.099,10.0,6550,4,136956,201183,29685,48.3,2.0,r18_global_route_repair.rst
+r20,2026-12-25,a36298c,6b2e0b6,2,route,-13.0,-0.096,10.5,6550,0,136956,201143,29683,48.3,3.0,r18_global_route_repair.rst
+r21,2026-12-25,a36298c,4d5825e,2,route,-52.1,-1.705,10.1,6895,0,136956,212000,30524,48.8,5.7,r18_global_route_repair.rst
