@@ -85,10 +85,12 @@ The resets' timing bounds are path-delay exceptions, which a model cannot hold, 
 
 The six models and the check took 4 minutes on three threads. A timing-view session (func, SS) peaked at 2.3 GB.
 
+On the layout of record, run r21 (``make handoff HANDOFF_FROM=build/r21 THREADS=8``, commit 4d5825e), the functional models pass at all three corners, within 1.01 ps of flat timing, and the shift-mode models fail on one port: ``dma_tvalid``'s latest and earliest input arrivals differ from flat timing by -11.18 and +12.85 ps at SS, -8.57 and +8.98 ps at TT and -6.08 and +7.24 ps at FF. Every other shift-mode figure is within 1.01 ps. Since r21 every port has a buffer of its own, and ``dma_tvalid``'s fans out through a tree, which the S6 layout did not have; the cause of the mismatch in shift mode alone has not been found, so the shift-mode models are a listed miss (``signoff/pending``, ``own_handoff_shift``).
+
 Outline and pins
 ----------------
 
-The block is a strip with its long edges north and south. The layout of run r11 and the S6 study both have a die of 960.17 x 243.54 um (233,840 um2) with a core of 955.85 x 239.22 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which has not routed yet (run r08), so the outline will shrink.
+The block is a strip with its long edges north and south. The layout of record, run r21, has a die of 836.24 x 212.76 um (177,900 um2) with a core of 831.92 x 208.44 um; the layout of run r11 and the S6 study, from which the figures below come unless a run is named, have a die of 960.17 x 243.54 um (233,840 um2) with a core of 955.85 x 239.22 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which has not routed yet (run r08), so the outline will shrink.
 
 The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of the S6 study layout, in um from the die's lower left corner.
 
