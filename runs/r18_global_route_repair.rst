@@ -255,3 +255,11 @@ west ports: the worst paths are ``rx_evt_valid`` into 68 of ``u_event_rx``'s hea
 its reply registers to ``rx_rsp_data`` (-34.0 ps). On the first, the port's budget leaves 500 ps of the period,
 and the valid then fans out through 16 stages of inverters, gates and buffers (436 ps) to the enables of the
 whole head register. Everything else is within 11 ps. The floorplan check passed 13 of 13.
+
+A whole sign-off run with ``--record`` on r21 (``-j 4``, started 03:03 UTC) did not finish within the session:
+its drc check runs window by window at about 4 minutes a window, 370 windows in all. By 04:10 UTC it had passed
+its RTL, netlist, equivalence, power, parasitics, macro and corner checks, met every slew and load limit and every
+port's buffer, and read setup -77.8 ps at SS on 192 endpoints (25.7 ps worse than the route stage, on the same
+``rx_evt_valid`` paths), met at TT and FF, with hold met. Its ir check failed: static drop of 4.713% on VDD and
+6.506% on VSS against 3%, both worst at register files along the south edge. The lines are in
+``r21_signoff_partial.txt``.
