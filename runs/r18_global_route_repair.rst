@@ -256,7 +256,7 @@ its reply registers to ``rx_rsp_data`` (-34.0 ps). On the first, the port's budg
 and the valid then fans out through 16 stages of inverters, gates and buffers (436 ps) to the enables of the
 whole head register. Everything else is within 11 ps. The floorplan check passed 13 of 13.
 
-A whole sign-off run with ``--record`` on r21 (``-j 4``, started 03:03 UTC) did not finish within the session:
+A whole sign-off run with ``--record`` on r21 (``-j 4``, started 03:03 UTC) was stopped before it finished:
 its drc check runs window by window at about 4 minutes a window, 370 windows in all. By 04:10 UTC it had passed
 its RTL, netlist, equivalence, power, parasitics, macro and corner checks, met every slew and load limit and every
 port's buffer, and read setup -77.8 ps at SS on 192 endpoints (25.7 ps worse than the route stage, on the same
