@@ -9,6 +9,7 @@ Conventions
 - One clock per domain, rising edge. Core logic uses a synchronous reset from ``rst_core_n``, the output of ``u_reset_sync_core``, because ASAP7's scan flops have no asynchronous reset. Only the reset synchronizers use an asynchronous reset.
 - Every output port is driven from a register. ``dma_tready``, ``rx_evt_ready``, ``tx_tvalid`` and ``rx_rsp_valid`` are that register ANDed with ``rst_core_n``, which falls asynchronously with ``rst_n``.
 - Every input handshake enters through a two-entry skid buffer, so each ready is a register.
+- No late handshake input enables a wide register. A skid entry that is free after the cycle takes the port's data whether or not a beat or event comes (``u_event_rx``, ``u_ingress``), and egress's output and descriptor registers select and gate without ``tx_tready`` (run r22). ``rx_evt_valid``, ``dma_tvalid`` and ``tx_tready`` reach only counts, readies, a few control flops and two clock gates.
 - A record passed between units is registered by the sender. Where a path is long (the engines sit at both ends of the strip), the top adds register hops and the latency tables below count them.
 - Macros, clock gates and synchronizers are reached only through ``rrs_sram_sp_256x256``, ``rrs_sram_1r1w_128x64``, ``rrs_clock_gate``, ``rrs_sync`` and ``rrs_reset_sync``.
 - Each unit that owns register-file state runs an initialization sweep after reset (128 cycles, one word per cycle) and raises ``init_done``. The top ANDs them into ``ready_enable`` for ingress and the event port.

@@ -105,12 +105,15 @@ module rrs_egress
   assign queue_pop = start && queue_count_q != 4'd0;
   assign queue_push = desc_valid && !(start && queue_count_q == 4'd0);
 
+  // The write slot takes every descriptor, also one that bypasses the queue, since start and with it
+  // tx_tready come too late for the clock gates. The slot is free then (the queue is empty), and a
+  // full queue takes a descriptor only while it pops its head from that slot (assertion below).
   for (genvar slot = 0; slot < GRANT_LIMIT; slot++) begin : u_queue_gen
     queued_t entry_q;
 
     rrs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((queue_push && queue_write_q == 3'(slot)) || !rst_core_n),
+      .enable      ((desc_valid && queue_write_q == 3'(slot)) || !rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (queue_clk[slot])
     );
@@ -439,13 +442,16 @@ module rrs_egress
 
   assign skid_keep = keep_of(skid_head_last, skid_head_first ? tag_head.length[5:0] : out_tag_q.length[5:0]);
   assign landing_keep = keep_of(t2_last_q, t2_first_q ? tag_head.length[5:0] : out_tag_q.length[5:0]);
-  assign tag_load = out_fill && (from_skid ? skid_head_first : t2_first_q);
+  // The output registers load only through out_fill, which implies out_load, and then from_skid is
+  // !skid_empty. So their data and the tag's load select on the skid count alone, and tx_tready reaches
+  // only the two clock gates and the counters.
+  assign tag_load = out_fill && (!skid_empty ? skid_head_first : t2_first_q);
   assign tag_pop = tag_load;
 
   always_comb begin
-    next_data = landing & {512{!from_skid}};
+    next_data = landing & {512{skid_empty}};
     for (int slot = 0; slot < SKID_DEPTH; slot++) begin
-      next_data = next_data | (skid_data[slot] & {512{from_skid && skid_read_q[slot]}});
+      next_data = next_data | (skid_data[slot] & {512{!skid_empty && skid_read_q[slot]}});
     end
   end
 
@@ -470,9 +476,9 @@ module rrs_egress
       out_last_q <= 1'b0;
       out_keep_q <= '0;
     end else begin
-      out_first_q <= from_skid ? skid_head_first : t2_first_q;
-      out_last_q <= from_skid ? skid_head_last : t2_last_q;
-      out_keep_q <= from_skid ? skid_keep : landing_keep;
+      out_first_q <= !skid_empty ? skid_head_first : t2_first_q;
+      out_last_q <= !skid_empty ? skid_head_last : t2_last_q;
+      out_keep_q <= !skid_empty ? skid_keep : landing_keep;
     end
   end
 

@@ -106,13 +106,16 @@ module rrs_event_rx
   end
 
   // The port is closed while both entries are full, so a push always finds the head free or leaving.
+  // rx_evt_valid arrives late in the cycle, so it enables neither entry: an entry that is free after this
+  // cycle takes the port's data whether or not an event is pushed, and it is read only once the count
+  // says that it holds one.
   always_ff @(posedge clk) begin
-    if (push & (count_q == 2'd0 | pop)) begin
-      head_q <= incoming;
-    end else if (pop & count_q == 2'd2) begin
+    if (pop & count_q == 2'd2) begin
       head_q <= tail_q;
+    end else if (count_q == 2'd0 | pop) begin
+      head_q <= incoming;
     end
-    if (push & count_q == 2'd1 & !pop) begin
+    if (count_q == 2'd1 & !pop) begin
       tail_q <= incoming;
     end
   end

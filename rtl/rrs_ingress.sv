@@ -91,13 +91,16 @@ module rrs_ingress
     end
   end
 
+  // dma_tvalid arrives late in the cycle, so it enables neither entry: an entry that is free after this
+  // cycle takes the port's beat whether or not one is accepted, and it is read only once the count says
+  // that it holds one.
   always_ff @(posedge clk) begin
     if (pop && skid_count_q == 2'd2) begin
       skid0_q <= skid1_q;
-    end else if (accept && skid_after_pop == 2'd0) begin
+    end else if (skid_after_pop == 2'd0) begin
       skid0_q <= incoming;
     end
-    if (accept && skid_after_pop == 2'd1) begin
+    if (skid_after_pop == 2'd1) begin
       skid1_q <= incoming;
     end
   end
