@@ -14,7 +14,7 @@ write_verilog $b0_dir/final.v
 
 # PARASITICS
 # Extracted for timing as the route stage does, which read within 50 ps of the sign-off's on run r11.
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_round
 write_spef $b0_dir/final.spef
 
 # REPORTS

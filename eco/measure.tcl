@@ -6,7 +6,7 @@ set_thread_count $thread_count
 set odb $::env(MEASURE_ODB)
 set name $::env(MEASURE_NAME)
 read_round_start $odb held
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_round
 
 # FIGURES
 set summary [placement_summary]

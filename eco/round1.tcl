@@ -2,7 +2,7 @@ source eco/setup.tcl
 set_thread_count $thread_count
 set round round1
 read_round_start $a0_dir/final.odb free
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_round
 set before [cell_records]
 write_records $before $b0_dir/a0_cells.tcl
 

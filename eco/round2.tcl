@@ -2,7 +2,7 @@ source eco/setup.tcl
 set_thread_count $thread_count
 set round round2
 read_round_start $b0_dir/round1.odb free
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_round
 set before [cell_records]
 
 # SIZING AND VT SWAPS AT A LOW PRICE OF AREA

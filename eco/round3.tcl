@@ -2,7 +2,7 @@ source eco/setup.tcl
 set_thread_count $thread_count
 set round round3
 read_round_start $b0_dir/round2.odb free
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_round
 set before [cell_records]
 
 # HOLD

@@ -28,6 +28,7 @@ set slvt_max_pct 25.0
 # A0's database holds the LVT and RVT cell views only, so the SLVT ones are added to it. Repairs leave
 # scan_en free as the A0 flow does, and measurements keep the functional mode's case analysis.
 proc read_round_start {odb scan_enable} {
+    set ::round_scan_enable $scan_enable
     read_db $odb
     if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} { read_lef -library $::slvt_lef }
     set ::clock_tree_built 1
@@ -37,6 +38,12 @@ proc read_round_start {odb scan_enable} {
         free_scan_enable
     }
     use_extraction_rules $::platform_dir/rcx_patterns.rules
+}
+
+# Extracted for timing, with the port budgets taken again from the extracted clock tree.
+proc extract_round {} {
+    extract_for_timing $::platform_dir/rcx_patterns.rules
+    read_budgets_on_wires $::sdc_func $::round_scan_enable
 }
 
 # CELL RECORDS

@@ -6,7 +6,7 @@ set_thread_count $thread_count
 # buffering would cost in changed cells.
 set odb [expr {[info exists ::env(TRIAL_ODB)] ? $::env(TRIAL_ODB) : "$b0_dir/round2.odb"}]
 read_round_start $odb free
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_round
 set before [cell_records]
 global_route -start_incremental
 keep_netlist_logic

@@ -27,17 +27,17 @@ build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_sl
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
-read_sdc $sdc_func
-free_scan_enable
+estimate_parasitics -placement
+read_budgets_on_wires $sdc_func
 
 # REPAIR
-estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 # REPORTS
 estimate_parasitics -placement
+read_budgets_on_wires $sdc_func
 set summary [placement_summary]
 dict set summary setup_wns_ps [format %.1f [worst_slack -max]]
 dict set summary setup_tns_ps [format %.0f [total_negative_slack -max]]

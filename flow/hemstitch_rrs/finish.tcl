@@ -23,6 +23,7 @@ extract_despite_shorts $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
 # REPORTS
+read_budgets_on_wires $sdc_func
 set summary [placement_summary]
 dict set summary setup_wns_ps [format %.1f [worst_slack -max]]
 dict set summary setup_tns_ps [format %.0f [total_negative_slack -max]]

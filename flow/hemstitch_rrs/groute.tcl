@@ -27,6 +27,7 @@ price_area_per_period $area_per_period
 keep_port_buffers
 if {$repair_harder} { repair_harder }
 estimate_parasitics -global_routing
+read_budgets_on_wires $sdc_func
 set before_wns [worst_slack -max]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
@@ -37,6 +38,7 @@ check_placement
 
 # REPORTS
 estimate_parasitics -global_routing
+read_budgets_on_wires $sdc_func
 puts [format "repair on global routes: setup WNS %.1f ps before, %.1f ps after" $before_wns [worst_slack -max]]
 set summary [placement_summary]
 dict set summary setup_wns_ps [format %.1f [worst_slack -max]]

@@ -19,7 +19,10 @@ if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne ""} { s
 route_in_detail $build_dir/route_drc.rpt M2 $top_signal_layer $route_time_limit
 
 # REPAIR ON EXTRACTED WIRES
-# The repair's reroutes get the same time limit as the first route, in all.
+# The repair's reroutes get the same time limit as the first route, in all. The port budgets are taken from
+# the extracted clock tree first.
+extract_for_timing $platform_dir/rcx_patterns.rules
+read_budgets_on_wires $sdc_func
 repair_on_extraction $platform_dir/rcx_patterns.rules $hold_margin M2 $top_signal_layer $route_time_limit
 
 # FILLERS
@@ -43,6 +46,7 @@ save_stage route
 # REPORTS
 # Extraction drops the router's patches, so the stage is saved ahead of it.
 extract_for_timing $platform_dir/rcx_patterns.rules
+read_budgets_on_wires $sdc_func
 set summary [placement_summary]
 dict set summary wiring_faults $wiring_faults
 dict set summary drc $route_violations

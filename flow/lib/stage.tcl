@@ -43,6 +43,17 @@ proc free_scan_enable {} {
     set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
+# Port budgets count from the mean clock arrival at the registers, and the SDC picks the register that stands
+# at that mean from the parasitics loaded when it is read. Read before any wire was estimated, it picked one
+# 23 ps ahead of the mean that sign-off finds on the routed layout (run r21), which made every input path look
+# 23 ps easier than sign-off reads it. So each stage reads the SDC again once its wires are estimated or
+# extracted, before it repairs or reports.
+# scan_enable "held" keeps the SDC's case analysis, for measurements in the functional mode.
+proc read_budgets_on_wires {sdc {scan_enable free}} {
+    read_sdc $sdc
+    if {$scan_enable eq "free"} { free_scan_enable }
+}
+
 # WRITING
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
