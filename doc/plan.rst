@@ -57,7 +57,7 @@ Timing budget
 
 At 1,000 ps the setup uncertainty is 30 ps, so 970 ps remain for clock-to-output, logic, wire and setup. With a flop's clock-to-output of about 50 ps and setup of about 25 ps, both derated by 5%, about 890 ps are left for logic and wire on a register-to-register path. A register-file read takes 218 ps at the typical corner, 240 ps with the 10% derate, which leaves about 700 ps to the next flop.
 
-Port budgets count from the mean clock arrival at the registers. North and south ports get 40% of the period outside the block, so 600 ps inside, and west ports get 50%, so 500 ps inside. Every output is driven from a register and every ready is a register behind a skid buffer, so only a flop's clock-to-output and the wire to the pin sit in each port path.
+Port budgets count from the mean clock arrival at the registers. North and south ports get 40% of the period outside the block, so 600 ps inside, and west ports get 50%, so 500 ps inside. Every output is driven from a register and every ready is a register behind a skid buffer, so only a flop's clock-to-output and the wire to the pin sit in each port path. No input valid or ready enables a wide register: in run r21 ``rx_evt_valid`` fanned out to the 104 enables of ``u_event_rx``'s two entries and missed by 77.8 ps at sign-off, and ``tx_tready`` and ``dma_tvalid`` missed by about 20 ps the same way, so since run r22 free entries take the port's data in every cycle (microarchitecture, Conventions).
 
 The one-cycle pick is the critical loop: 5,120 map flops, a two-level 32 x 32 priority tree and the pointer. It is budgeted at 550 ps of logic, which leaves 100 to 145 ps at the slow corner for its 160 um of wire. At B0 the register-to-register budget falls to 952 - 30 = 922 ps before clock-to-output and setup, about 750 ps of logic and wire, so the loop must be placed compactly from A0 on. A0 uses LVT and RVT cells with no SLVT, so that the ECO can still swap the loop's cells.
 
@@ -471,7 +471,7 @@ The same count at the outline of run r11, with its 35.1 um row channel, gives 16
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch), and a mesh of M8 and M9 straps (1.6 um, 21.6 um pitch) whose M9 straps are the block's supply pins. The grid builder joins M6 to M8 only through metal on M7, so a narrow M7 strap runs under each M9 strap. The payload macros' M4 supply pins are reached by the M5 straps that cross them. Vias between M6 and M7 and between M8 and M9 use a widened cut pitch to meet the kit's cut spacing.
+The grid has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch), M7 straps (0.288 um, 7.2 um pitch), M8 straps (1.6 um, 7.2 um pitch) and M9 straps (1.6 um, 21.6 um pitch), whose M9 straps are the block's supply pins. The grid builder joins M6 to M8 only through metal on M7, so the M7 straps run under each M9 strap and twice between. Until run r21 M7 and M8 ran at the 21.6 um pitch of M9, and sign-off's static drop reached 4.7% on VDD and 6.5% on VSS, worst at the register files on the south edge, where each 21.6 um of strip was fed through one M7 strap a net up to 10.8 um from an M8 strap (runs/r22). The payload macros' M4 supply pins are reached by the M5 straps that cross them. Vias between M6 and M7 and between M8 and M9 use a widened cut pitch to meet the kit's cut spacing.
 
 The static IR drop limit is 3% of the supply on each rail, taking 8 mW per payload macro and 2 mW per register file (192 mW for all 48).
 
