@@ -6,8 +6,8 @@ extract_round
 set before [cell_records]
 
 # HOLD
-# A0 misses hold at FF on scan-shift paths into egress and the context slices. Delay cells go in front of those
-# inputs, with setup kept. The repair's cap of 3% of cells only warns, and the budget check counts the round.
+# Delay cells go in front of the inputs that miss hold at FF, or meet it too narrowly for the repair's own
+# margin, with setup kept. The repair's cap of 3% of cells only warns, and the budget check counts the round.
 set fill [remove_fill]
 global_route -start_incremental
 keep_netlist_logic

@@ -7,14 +7,16 @@ patience = 3
 [vars]
 a0 = "build/hemstitch_rrs"
 b0 = "build/hemstitch_rrs_b0"
+start = "$a0/final.def"
+layout = "$b0/final.def"
 
 [files]
 synth = "$a0/synth.v"
-def = "$b0/final.def"
+def = "$layout"
 gds = "$b0/final.gds"
 
 [frozen]
-start = "$a0/final.def"
+start = "$start"
 keep = ["logic", "pins", "outline", "clock_tree"]
 reason = "B0 is a timing ECO on the routed A0 layout: cells may be resized, swapped to another Vt, buffered and moved"
 
