@@ -14,7 +14,7 @@ ifeq ($(origin A0_DIR),file)
 $(A0_DIR)/final.odb $(A0_DIR)/final.def: $(A0_DIR)/final.gds ;
 endif
 
-.PHONY: eco eco-measure eco-trials eco-budget eco-equiv own-checks-b0 own-bad-inputs-b0 signoff-b0
+.PHONY: eco eco-measure eco-trials eco-budget eco-frozen-rounds eco-equiv own-checks-b0 own-bad-inputs-b0 signoff-b0
 
 eco: $(B0_DIR)/final.gds
 
@@ -57,6 +57,17 @@ eco-budget: $(B0_DIR)/final.gds
 		previous=$(B0_DIR)/$$round.def; \
 	done; \
 	scripts/eco_budget $(A0_DIR)/final.def $(B0_DIR)/final.def --label b0_budget_total || status=1; \
+	exit $$status
+
+# The sign-off command's frozen check on each round against the round before, through the configuration's
+# start and layout variables. Its figures are the added, removed, resized and moved cells of that round.
+eco-frozen-rounds: $(B0_DIR)/final.gds
+	@status=0; previous=$(A0_DIR)/final.def; \
+	for round in $(B0_ROUNDS); do \
+		$(SIGNOFF) run $(B0_CONFIG) --only frozen -j 1 -D a0=$(A0_DIR) -D b0=$(B0_DIR) -D start=$$previous \
+			-D layout=$(B0_DIR)/$$round.def --out build/signoff/b0_frozen_$$round || status=1; \
+		previous=$(B0_DIR)/$$round.def; \
+	done; \
 	exit $$status
 
 own-checks-b0: eco-budget

@@ -16,12 +16,13 @@ puts "eco: $used of $budget cells changed before $round, at most $round_cap in i
 
 # SIZING A FEW CELLS AT A TIME
 # Sizing steps that each change a few cells and are timed one by one go on where round 2's steps stopped,
-# without a buffer. The aim is eased until the changes fit the cap, each try taken back if they do not.
+# without a buffer. The aim is eased until the changes fit the cap, each try taken back if they do not. The
+# first aim keeps 10 ps: on run r22, B0 read +0.7 ps here and -1.8 ps in the sign-off command's timing.
 set fill [remove_fill]
 global_route -start_incremental
 keep_netlist_logic
 price_area_per_period 20
-foreach aim {0 -10 -20 -30 -40 -60} {
+foreach aim {10 0 -10 -20 -30 -40 -60} {
     open_trial
     repair_setup_few_cells $aim
     set count [llength [changed_cells $before]]
