@@ -1,25 +1,145 @@
-B0: timing ECO to 952 ps on the study layout
-=============================================
+B0: timing ECO to 952 ps
+========================
 
 B0 raises ``clk`` to 1.05 GHz (952 ps) with A0's uncertainty, derates, corners and port shares. The ECO runs as four scripted rounds on A0's routed database (``make eco``), and each round may only resize, swap Vt, add or remove buffers and move standard cells. No RTL or test change was needed, so ``eco/`` holds no patch.
 
-The A0 layout is still being closed, so every figure below comes from a study layout, not from the closed A0. It is the routed and finished layout of floorplan study run S6 (``PAYLOAD_SPLIT=1 PICK_TALL=1 ROUTABILITY_DRIVEN=1 PLACE_DENSITY=0.5``) of the current netlist, copied into ``build/a0_study`` and given to make as ``A0_DIR``:
+B0 on run r22
+-------------
+
+Run r22 (commit 017c4f0, ``runs/r22_ports_budgets_grid.rst``) is A0's layout of record. The figures below come from the ECO scripts of commit c4a7dc2, run with
+
+.. code-block:: sh
+
+   make eco eco-measure A0_DIR=build/r22 B0_DIR=build/r22_b0 THREADS=4
+   make eco-budget own-checks-b0 A0_DIR=build/r22 B0_DIR=build/r22_b0
+   make eco-equiv A0_DIR=build/r22 B0_DIR=build/r22_b0 BUILD_DIR=build/r22 THREADS=3
+
+Timed at 952 ps by ``eco/measure.tcl`` (the router's extraction for timing, SS and FF, the functional mode), A0 misses setup on 139 endpoints by up to 40.5 ps. By unit (``a0_units.txt``): engine 1's refill into its update register (44 endpoints, -40.5 ps), the context slices into ``u_context.lookup_q`` (20, -35.7), egress's packet page into its tag clock gates (16, -34.8), engine 0 (43, -32.9), ``tx_tready`` into egress's output clock gate (2, -19.8), and eight endpoints in a payload bank, the page manager and the context's grant word. Hold is met at both corners, and the pick loop keeps +5.9 ps at 952 ps before any round.
+
+.. list-table:: Before and after, r22, 952 ps (``make eco-measure``, ``make eco-budget``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Failing
+     - Hold SS / FF (ps)
+     - Pick loop (ps)
+     - Changed cells
+     - SLVT
+   * - A0 (r22)
+     - -40.5
+     - -1.863
+     - 139
+     - +22.7 / +10.4
+     - +5.9
+     - 
+     - 0.00%
+   * - round 1
+     - -1.8
+     - -0.003
+     - 3
+     - +22.7 / +10.5
+     - +5.5
+     - 197 (1 added, 194 resized, 2 moved)
+     - 0.08%
+   * - round 2
+     - +0.7
+     - 0
+     - 0
+     - +22.7 / +10.5
+     - +5.5
+     - 1 (resized)
+     - 0.09%
+   * - round 3
+     - +0.7
+     - 0
+     - 0
+     - +22.8 / +10.5
+     - +5.5
+     - 367 (360 added, 7 resized)
+     - 0.08%
+   * - round 4
+     - +9.5
+     - 0
+     - 0
+     - +22.8 / +10.5
+     - +10.6
+     - 164 (160 resized, 4 moved)
+     - 0.15%
+   * - B0 against A0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 726 of 196,228 (0.37%)
+     - 0.15%
+
+Round 3 found no hold miss; its repair padded 400 endpoints that met hold by less than its own margin, with 360 delay cells. Round 4 first aimed at 0 ps and found nothing to do; the sign-off command's timing then read that B0 at -1.8 ps at SS on 2 endpoints (engine 1's update register) where this measurement read +0.7 ps, so round 4's first aim is now +10 ps (commit c4a7dc2), which sized 160 cells. Every round routed with 0 router markers. The pick loop lost 0.4 ps in round 1, from outside its cells: a one-off query of the fan-in cone of ``u_drr.pick_qp_q`` on B0's final database (9,477 cells) against A0's cell records found none of them added, resized or moved by any round.
+
+- Own checks (``make own-checks-b0``): every round and the total within 5% (0.10%, 0.00%, 0.19%, 0.08%; 726 cells or 0.37% in all: 361 added, 359 resized, 6 moved), SLVT 303 of 196,589 cells (0.15%), pick loop +58.8 ps at 1.000 ns and +10.8 ps at 0.952 ns on B0's extracted layout.
+- Equivalence: ``make eco-equiv`` proved B0's ``final.v`` equal to the RTL (exit 0).
+- Frozen check: on the B0 with round 4 at an aim of 0 ps, ``signoff run signoff/hemstitch_rrs_b0.toml --only frozen -D a0=build/r22 -D b0=build/r22_b0 -j 1`` passed (411 s): logic, pins, outline and clock tree unchanged; 361 cells added, 0 removed, 202 resized, 2 moved, 1,225 nets rerouted, the own budget check's counts. Round 1 against A0 alone (``-D start=build/r22/final.def -D layout=build/r22_b0/round1.def``) passed with 1 added, 194 resized and 2 moved, again the own check's counts. On the B0 of commit c4a7dc2, ``make eco-frozen-rounds A0_DIR=build/r22 B0_DIR=build/r22_b0`` passed every round against the round before (5 to 6 minutes each): round 1 added 1, resized 194 and moved 2 cells (453 nets rerouted); round 2 resized 1 (1); round 3 added 360 and resized 7 (771); round 4 resized 160 and moved 4 (465), each equal to the own budget check's counts.
+
+Sign-off of B0 on r22
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hemstitch_rrs_b0.toml --only slack,clocks,electrical -D a0=build/r22 -D b0=build/r22_b0 -j 2``
+on the B0 of round 4 at an aim of 0 ps read setup -1.8 ps at SS on 2 of 86,706 endpoints (engine 1's
+``x2_op`` into its update register) and met hold; that led to round 4's +10 ps aim. On the B0 of commit c4a7dc2
+the same run (27 minutes) met every timing item on its merits:
+
+.. list-table:: Sign-off timing of B0 on r22, 952 ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +4.2 (engine 1's update register)
+     - +28.0
+   * - func
+     - TT
+     - +137.7
+     - +19.8
+   * - func
+     - FF
+     - +208.5
+     - +8.3
+   * - shift
+     - SS, TT, FF
+     - +719.3, +798.9, +840.5
+     - +28.0, +19.8, +8.3
+
+Electrical passed 13 of 13 items. The slack check's one failing item was the pending row left from the study
+layout, which nothing fails under any longer; it is removed since. The clocks check did not report in that run.
+The sign-off command reads B0's worst setup 5.3 ps under the rounds' own measurement (+9.5 ps).
+
+Not run on B0: a whole sign-off run (``make signoff-b0``), so B0's drc, LVS, routing, IR drop, power and the
+RTL checks were not judged on B0's layout; the rounds change only standard cells and their wires, on A0's
+clean layout.
+
+Earlier: the study layout S6
+----------------------------
+
+Before A0 closed, the rounds ran on a study layout: the routed and finished layout of floorplan study run S6 (``PAYLOAD_SPLIT=1 PICK_TALL=1 ROUTABILITY_DRIVEN=1 PLACE_DENSITY=0.5``) of an earlier netlist, copied into ``build/a0_study`` and given to make as ``A0_DIR``:
 
 .. code-block:: sh
 
    make eco eco-measure eco-budget A0_DIR=build/a0_study B0_DIR=build/b0_study THREADS=4
 
-The figures below are from commit 6cd4a85.
-
-The study layout misses A0's own 1.000 ns by 394 ps at its route stage and keeps 5,221 router markers, so B0 here starts from a layout that is open at A0's period.
+The figures of this section are from commit 6cd4a85. The study layout misses A0's own 1.000 ns by 394 ps at its route stage and keeps 5,221 router markers, so B0 there started from a layout that is open at A0's period.
 
 Measurement
------------
+~~~~~~~~~~~
 
 ``eco/measure.tcl`` times a database at 952 ps in the router's session: parasitics extracted for timing (the route stage's extraction, which read within 50 ps of the sign-off's on run r11), SS and FF, clocks propagated, the functional mode with ``scan_en`` held at 0. Hold is given at both corners. The finish stage's SPEF is not used, because its extraction despite shorts read +76.8 ps at 1.000 ns on the same layout where the route stage read -393.8 ps.
 
 A0 at 952 ps
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +180,7 @@ In all 4,853 endpoints fail setup (TNS -301.8 ns), and 1,690 fail hold at FF by 
 Its launch flop is a weak RVT flop with a long output, and the pointer's clock arrives 103 ps before the map's. The clock tree is frozen, so the loop can only gain from sizing and placing its cells.
 
 Rounds
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +266,7 @@ Every round removes the fill, opens an incremental global route, repairs, legali
 The changed cells are ``make eco-budget`` (``scripts/eco_budget``), each round against the one before and B0 against A0. Every round and the total pass the 5% bar. The router's markers went from A0's 5,221 to 5,135, 5,077, 5,013 and 5,026, all at A0's open places; no round routed clean.
 
 Why buffering is left out
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A setup repair that may buffer took one bulk step over every failing endpoint. In development tries on round 1's database, whose scripts were not kept, it changed 52,062 cells (20,632 resized and 17,811 buffers added) and closed setup in its own estimate, five times the whole budget. Aimed short of zero it still took that step: 16,622 cells at -85 ps, 17,810 at -80 and 24,587 at -60. ``make eco-trials`` (``eco/trials.tcl``) repeats such tries on round 2's database and takes each back:
 
@@ -161,7 +281,7 @@ A setup repair that may buffer took one bulk step over every failing endpoint. I
 The same repair aimed at 0 changed 3,819 cells in that session, by sizing alone, but 47,300 when it was the first repair of a session. Round 4 therefore uses the repair's few-cells mode, which never takes the bulk step, and gave 3,762 changed cells at an aim of 0 and 1,634 at -30 ps.
 
 Sign-off timing
----------------
+~~~~~~~~~~~~~~~
 
 The sign-off command timed B0's final layout of the study with its own extraction:
 
@@ -199,7 +319,7 @@ The run took 78 minutes and ended without a verdict, because the shared disk fil
 The worst setup paths run from egress into a payload macro (-40.3 ps), from a payload macro into its read register (-36.7 ps) and from the context slices into the grant word (-33.8 ps). The sign-off reads setup 13 ps better than the router's extraction (-53.1 ps), and hold 4 ps worse: the four hold misses lie in ``u_drr`` and the engine update registers, where round 3 left 0.5 ps.
 
 Frozen check, equivalence and own checks
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/hemstitch_rrs_b0.toml --only frozen --out build/signoff_b0_frozen -D a0=build/a0_study -D b0=build/b0_study -j 1`` passed (8.4 minutes): logic, pins, outline and the clock tree have 0 changes, and its figures are 6,263 cells added, 0 removed, 2,486 resized and 195 moved (8,944, 4.72% of A0's 189,507 cells, taps and fill aside), with 28,876 nets rerouted. These equal the own budget check's counts.
 
@@ -224,8 +344,8 @@ Frozen check, equivalence and own checks
 
 Not run on B0: the other sign-off groups (function, crossings, structure, routing, grid, IR, DRC, LVS, clocks, electrical, sdc, exceptions). Whether B0's configuration binds ``clk`` at 0.952 ns or the included limit of 1.0 ns is unchecked, because the sdc check was not run; the SDC itself sets 0.952 ns in both modes (``effective.sdc``).
 
-Open
-----
+Open on the study layout
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - B0 does not meet 952 ps on the study layout: the sign-off reads -40.3 ps at SS on 980 endpoints and -3.7 ps of hold at FF on 4, and the pick loop misses by 26.3 ps (own check) or 30.5 ps (router's extraction).
 - The budget binds. Hold repair took 3.3% of the cells (6,260 buffers for 1,825 endpoints), leaving 1,768 cells for round 4, which then aimed at -30 ps. Delay cells alone (buffers and the smallest delay cells barred) needed 7,244 cells in a development try, so the repair's own choice was kept. Closing needs an A0 that meets hold, and setup at 1.000 ns with the margin that B0 needs, which the plan already asks for.
