@@ -3,7 +3,7 @@ Integration notes
 
 hemstitch_rrs is one flat hard block in ASAP7 with its own clock tree and power grid. The chip places it between the host DMA engine on its north edge and the transmit pipeline on its south edge, joins its M9 supply straps to the chip grid, and times it either as a cell from its Liberty models or flat from its netlist, SPEF and SDC. This note gives what chip integration needs for both.
 
-The A0 layout is still being closed, and its outline and floorplan will change. Every figure below that comes from a layout names its run. Most come from the finished study layout S6 of run r12 (record "r12: opening the south band"), which has the outline of run r11, and are not figures of the closed A0 block. The design is not signed off.
+Every figure below that comes from a layout names its run. Unless another run is named, they come from run r22 (commit 017c4f0), the layout of record of A0, and its views (``make handoff HANDOFF_FROM=build/r22``). Earlier notes used the study layout S6 of run r12, whose outline (that of run r11) is larger. The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
 
 Views
 -----
@@ -49,7 +49,41 @@ Model check
 
 The resets' timing bounds are path-delay exceptions, which a model cannot hold, so these two figures are not compared. Ports with no timed path on either side (unread reserved bits, constant outputs, ``scan_en``) are counted on neither side.
 
-``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On the S6 study layout it failed with ``1 of 2706 port figures over 5 ps``.
+``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On run r22 it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should.
+
+.. list-table:: Model check on run r22 (``make handoff HANDOFF_FROM=build/r22 THREADS=4``, commit 017c4f0)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Figures compared
+     - Largest difference
+   * - func
+     - SS
+     - 2,706
+     - +0.74 ps (latest output)
+   * - func
+     - TT
+     - 2,706
+     - +0.98 ps (latest output)
+   * - func
+     - FF
+     - 2,706
+     - -0.34 ps (earliest output); +0.51 ps (latest output)
+   * - shift
+     - SS
+     - 2,770
+     - +0.74 ps (latest output)
+   * - shift
+     - TT
+     - 2,770
+     - +0.98 ps (latest output)
+   * - shift
+     - FF
+     - 2,770
+     - +0.51 ps (latest output)
+
+All six models pass. On run r21 the shift-mode models had failed on one port, ``dma_tvalid``, by up to 12.85 ps at SS, while ``dma_tvalid`` still enabled the ingress skid entries through a buffer tree; since that tree is gone (run r22), the shift-mode figures of ``dma_tvalid`` agree within 0.01 ps. Why the tree differed in shift mode alone was not found.
 
 .. list-table:: Model check on the S6 study layout (``make handoff THREADS=3`` with ``HANDOFF_FROM`` at a copy of its finished layout, commit 7126d06)
    :header-rows: 1
@@ -85,14 +119,14 @@ The resets' timing bounds are path-delay exceptions, which a model cannot hold, 
 
 The six models and the check took 4 minutes on three threads. A timing-view session (func, SS) peaked at 2.3 GB.
 
-On the layout of record, run r21 (``make handoff HANDOFF_FROM=build/r21 THREADS=8``, commit 4d5825e), the functional models pass at all three corners, within 1.01 ps of flat timing, and the shift-mode models fail on one port: ``dma_tvalid``'s latest and earliest input arrivals differ from flat timing by -11.18 and +12.85 ps at SS, -8.57 and +8.98 ps at TT and -6.08 and +7.24 ps at FF. Every other shift-mode figure is within 1.01 ps. Since r21 every port has a buffer of its own, and ``dma_tvalid``'s fans out through a tree, which the S6 layout did not have; the cause of the mismatch in shift mode alone has not been found, so the shift-mode models are a listed miss (``signoff/pending``, ``own_handoff_shift``).
+On run r21 (``make handoff HANDOFF_FROM=build/r21 THREADS=8``, commit 4d5825e) the functional models passed within 1.01 ps, and ``dma_tvalid``'s shift-mode figures differed by -11.18 and +12.85 ps at SS, -8.57 and +8.98 ps at TT and -6.08 and +7.24 ps at FF.
 
 Outline and pins
 ----------------
 
-The block is a strip with its long edges north and south. The layout of record, run r21, has a die of 836.24 x 212.76 um (177,900 um2) with a core of 831.92 x 208.44 um; the layout of run r11 and the S6 study, from which the figures below come unless a run is named, have a die of 960.17 x 243.54 um (233,840 um2) with a core of 955.85 x 239.22 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which has not routed yet (run r08), so the outline will shrink.
+The block is a strip with its long edges north and south. Run r22 has a die of 837.00 x 212.76 um (178,080 um2) with a core of 832.68 x 208.44 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which did not route (runs r08 and r15); that miss is listed (``signoff/pending``).
 
-The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of the S6 study layout, in um from the die's lower left corner.
+The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of run r22 (``hemstitch_rrs_pins.txt``), in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -104,59 +138,59 @@ The floorplan script puts each group of ports on its side, and the pin placer sp
    * - North
      - ``dma_tdata[511:0]``, ``dma_tkeep[63:0]``, ``dma_tuser[63:0]``, ``dma_tvalid``, ``dma_tlast``, ``dma_tready``
      - M5
-     - x = 378.2 to 612.0
+     - x = 378.2 to 488.8
    * - North
      - ``clk``, ``rst_n``
      - M7
-     - x = 480.08 and 481.36, the middle of the edge
+     - x = 418.51 and 419.79, the middle of the edge
    * - South
      - ``tx_tdata[511:0]``, ``tx_tkeep[63:0]``, ``tx_tuser[63:0]``, ``tx_tvalid``, ``tx_tlast``, ``tx_tready``
      - M5
-     - x = 317.8 to 587.7
+     - x = 302.0 to 543.2
    * - West
      - ``rx_evt_data[63:0]``, ``rx_evt_valid``, ``rx_evt_ready``, ``rx_rsp_data[63:0]``, ``rx_rsp_valid``, ``rx_rsp_ready``
      - M4
-     - y = 41.0 to 242.8
+     - y = 45.2 to 212.0
    * - West
      - ``timer_clk``, ``timer_rst_n``
      - M4
-     - y = 36.8 and 37.0
+     - y = 66.88 and 66.97
    * - West
      - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - M4
-     - y = 0.7 to 3.7 (``scan_in``), 99.5 (``scan_en``), 116.3 to 127.2 (``scan_out``)
+     - y = 0.7 to 3.8 (``scan_in``), 106.2 (``scan_en``), 101.0 to 111.8 (``scan_out``)
 
 Signal routing inside the block uses M2 to M7, and the abstract blocks M1 to M9 over the whole die, so the chip routes around the block and not across it.
 
 Supply
 ------
 
-The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps, and a mesh of M8 and M9 straps. Its top layer is M9, whose straps are the block's supply pins: 45 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 241.39 um (S6 study layout). The chip connects to them on M9.
+The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 and M8 straps at 7.2 um, and M9 straps at 21.6 um. Its top layer is M9, whose straps are the block's supply pins: 39 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 210.61 um (run r22). The chip connects to them on M9.
 
-The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. The block's drop has not been computed yet: the sign-off run on r11 could not count four ``scan_out`` buffers whose supply pins were on no net, and the flow has connected them since.
+The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. On run r22 the sign-off command, feeding each net over its 39 M9 straps as ideal sources, read a static drop of 1.89% on VDD (13.2 mV) and 1.98% on VSS (13.8 mV), with the specification's 8 mW per payload macro and 2 mW per register file and the workload's activity at TT. The block therefore uses about two thirds of its 3% share.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's power check on the routed layout of run r11 ran the testbench's workload (7,929.5 ns at 1.0 GHz) on the final netlist at the typical corner. The figures are estimates, since the macros' own power comes from their typical views and the specification's 8 mW per payload macro and 2 mW per register file (192 mW in all) are added to it.
+The sign-off command's power check on run r22 ran the testbench's workload on the final netlist at the typical corner and gave 477.7 mW (figure ``power_mw`` in ``runs/signoff.csv``). The figures are estimates, since the macros' own power comes from their typical views and the specification's 8 mW per payload macro and 2 mW per register file (192 mW in all) are added to it. The groups below are summed by cell from the check's instance table (``power/instances.tsv``), with clock buffers and clock gates as the clock network and the 192 mW added to the macros.
 
-.. list-table:: Power of run r11 at the workload (TT)
+.. list-table:: Power of run r22 at the workload (TT)
    :header-rows: 1
 
    * - Group
      - mW
    * - Macros (48)
-     - 416.9
+     - 414.0
    * - Clock network
-     - 20.1
+     - 17.0
    * - Registers
      - 27.5
    * - Logic
-     - 17.0
+     - 19.2
    * - Total
-     - 481.6
+     - 477.7
 
-Leakage is 6.3 mW of the total, and the workload took 3,818.6 nJ.
+Leakage is 6.3 mW of the total. On run r11 the same check gave 481.6 mW.
 
 Clocks and resets
 -----------------
@@ -184,25 +218,23 @@ The minimum lengths, and what each reset clears, are in the interface specificat
 
 The block's tree delays the clock to its registers. The chip balances its own tree against the latency that the models give (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``), because every port budget counts from the mean arrival at the block's registers.
 
-.. list-table:: ``clk`` insertion delay at zero input slew, rising edge (models of the S6 study layout)
+.. list-table:: ``clk`` insertion delay at zero input slew, rising edge (models of run r22)
    :header-rows: 1
 
    * - Corner
      - Earliest register (ps)
      - Latest register (ps)
-     - Mean, sign-off on r11 (ps)
    * - SS
-     - 428.5
-     - 559.5
-     - 509.3
+     - 390.2
+     - 503.1
    * - TT
-     - 333.4
-     - 443.8
-     - 400.9
+     - 291.5
+     - 397.5
    * - FF
-     - 278.5
-     - 377.5
-     - 338.5
+     - 236.9
+     - 337.0
+
+The mean at SS is 431.9 ps over the 39,791 register clock pins of ``clk`` (own check ``own-layout`` on r22, extracted parasitics), and the 2,077 registers on port paths lie within 24.8 ps of it.
 
 Port budgets
 ------------
@@ -253,16 +285,16 @@ Note that ``scan_en`` is held by case analysis in both modes, so no model has an
 Scan
 ----
 
-Every flop but the four reset-synchronizer flops is a scan flop on one of 32 chains. Chains 0 to 30 are clocked by ``clk`` and hold 1,281 or 1,282 flops each (39,733 in all, S6 study layout). Chain 31 holds the timer toggle flop, the only scan flop on ``timer_clk``. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks.
+Every flop but the four reset-synchronizer flops is a scan flop on one of 32 chains. Chains 0 to 30 are clocked by ``clk`` and hold 1,281 or 1,282 flops each (39,741 in all, run r22). Chain 31 holds the timer toggle flop, the only scan flop on ``timer_clk``. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks.
 
 To shift, the tester holds ``scan_en`` high and runs ``clk`` and ``timer_clk`` at the shift period of 10 ns (the ``shift`` mode). Each bit enters at ``scan_in`` on a rising edge, and after a chain of N flops it appears at ``scan_out`` N - 1 edges later. The kit's scan flops have only an inverted output, so ``scan_out`` shows the bit inverted when N is odd. ``scan_out`` is the last flop ANDed with ``scan_en``, so it is low whenever ``scan_en`` is low. Capture uses the functional clocks with ``scan_en`` low and is timed by the ``func`` mode. The block's own scan shift simulation covers every chain (own check ``own-scan-shift``).
 
-Timing of the S6 study layout
------------------------------
+Timing of run r22
+-----------------
 
-The timing-view sessions report the flat worst slack of each mode and corner on the study layout. They show the open timing that the chip will see through the models, whose minimum ``clk`` period at SS is 1,393.8 ps.
+The timing-view sessions report the flat worst slack of each mode and corner on r22's finish-stage SPEF. The models' minimum ``clk`` period is 992.5 ps at SS, 739.6 ps at TT and 632.0 ps at FF. Sign-off's own figures on r22 are in the README and ``signoff/pending``.
 
-.. list-table:: Flat worst slack of the S6 study layout, from the timing-view sessions (ps)
+.. list-table:: Flat worst slack of run r22, from the timing-view sessions (ps)
    :header-rows: 1
 
    * - Mode
@@ -273,27 +305,39 @@ The timing-view sessions report the flat worst slack of each mode and corner on 
      - Hold TT
      - Hold FF
    * - func
-     - -393.8
-     - -43.1
-     - -26.8
-     - -34.4
-     - -43.5
-     - -49.0
+     - +7.5
+     - +155.7
+     - +219.1
+     - +22.7
+     - +20.2
+     - +10.5
    * - shift
-     - 751.4
-     - 836.8
-     - 882.6
-     - -34.4
-     - -43.5
-     - -49.0
+     - +757.9
+     - +840.8
+     - +884.6
+     - +22.7
+     - +20.2
+     - +10.5
+
+On the S6 study layout (the earlier views), the same sessions read -393.8 ps of setup at SS and hold misses of up to 49.0 ps.
+
+B0 views
+--------
+
+The B0 views are built from the ECO's folder with the core period of B0 in both modes' constraints:
+
+.. code-block:: sh
+
+   CLK_PERIOD_PS=952 make handoff HANDOFF_FROM=build/r22_b0 THREADS=2
+
+On B0 of run r22 (ECO scripts of commit c4a7dc2) all six models pass the model check, within 0.97 ps of flat timing (2,702 functional and 2,766 shift-mode figures). The timing-view sessions read, at 952 ps, setup +10.5 ps at SS, +137.5 ps at TT and +195.0 ps at FF, and hold +22.8, +20.2 and +10.5 ps. B0 keeps A0's outline, pins, grid and clock tree.
 
 Open items
 ----------
 
-- The block is not signed off, and the A0 layout is not closed. The views above come from a study layout, on which no sign-off run was made. Its outline, pin ranges, chain lengths and timing will change.
-- Setup at SS and hold at every corner are not met (table above), and the router left markers and shorts (``signoff/pending``).
-- The block's static IR drop has not been computed.
+- The block is not signed off (``signoff/pending``). On run r22 the sign-off command met setup and hold at every corner, static IR drop (1.89% on VDD, 1.98% on VSS), LVS and DRC, but clock-pin slew at TT reaches 62.3 ps against 60 ps on 65 clock pins of the pick cluster.
+- The outline misses the specification's 62% starting utilization (46.6%, a die of 178,080 um2 against 133,400).
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
 - The model check covers zero input slew and 5 fF loads only. The sign-off command does not judge a block's Liberty against its layout.
-- The B0 views are not built, since the B0 ECO is not started.
+- B0 has had only the sign-off command's slack, electrical and frozen checks, not a whole run.

@@ -57,7 +57,7 @@ Timing budget
 
 At 1,000 ps the setup uncertainty is 30 ps, so 970 ps remain for clock-to-output, logic, wire and setup. With a flop's clock-to-output of about 50 ps and setup of about 25 ps, both derated by 5%, about 890 ps are left for logic and wire on a register-to-register path. A register-file read takes 218 ps at the typical corner, 240 ps with the 10% derate, which leaves about 700 ps to the next flop.
 
-Port budgets count from the mean clock arrival at the registers. North and south ports get 40% of the period outside the block, so 600 ps inside, and west ports get 50%, so 500 ps inside. Every output is driven from a register and every ready is a register behind a skid buffer, so only a flop's clock-to-output and the wire to the pin sit in each port path. No input valid or ready enables a wide register: in run r21 ``rx_evt_valid`` fanned out to the 104 enables of ``u_event_rx``'s two entries and missed by 77.8 ps at sign-off, and ``tx_tready`` and ``dma_tvalid`` missed by about 20 ps the same way, so since run r22 free entries take the port's data in every cycle (microarchitecture, Conventions).
+Port budgets count from the mean clock arrival at the registers. The flow reads the SDC again at each stage once its wires are estimated or extracted, so that the mean is that of the tree as built; read before any wire, it counted from a register 23 ps ahead of sign-off's mean (run r21). North and south ports get 40% of the period outside the block, so 600 ps inside, and west ports get 50%, so 500 ps inside. Every output is driven from a register and every ready is a register behind a skid buffer, so only a flop's clock-to-output and the wire to the pin sit in each port path. No input valid or ready enables a wide register: in run r21 ``rx_evt_valid`` fanned out to the 104 enables of ``u_event_rx``'s two entries and missed by 77.8 ps at sign-off, and ``tx_tready`` and ``dma_tvalid`` missed by about 20 ps the same way, so since run r22 free entries take the port's data in every cycle (microarchitecture, Conventions).
 
 The one-cycle pick is the critical loop: 5,120 map flops, a two-level 32 x 32 priority tree and the pointer. It is budgeted at 550 ps of logic, which leaves 100 to 145 ps at the slow corner for its 160 um of wire. At B0 the register-to-register budget falls to 952 - 30 = 922 ps before clock-to-output and setup, about 750 ps of logic and wire, so the loop must be placed compactly from A0 on. A0 uses LVT and RVT cells with no SLVT, so that the ECO can still swap the loop's cells.
 
