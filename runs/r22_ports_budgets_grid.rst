@@ -230,6 +230,10 @@ started at 05:47 UTC from commit 017c4f0. Its checks up to the static drop, in t
 - The verdict was SIGNOFF FAIL (failed: routing, ir, lvs, slack, clocks, record; open: drc, goals). The run wrote
   16 figures to ``runs/signoff.csv`` (power 477.7 mW at the workload, wire length 3.235 m, setup slack 6.5 ps,
   hold slack 8.4 ps).
+- With the stale rows removed, ``signoff run ... --only lvs,slack,ir,record -j 4 --record --out
+  build/signoff_r22_rerun`` passed lvs (7 of 7), slack (42 of 42) and ir (2 of 2) in 70 minutes and wrote the same
+  three timing figures again. routing and record were not run again; their only failing items were the removed
+  rows.
 
 One attempt at the clock slew: the tree built on r22's placement with a slew aim of 35 ps in place of 45 (a study
 through a variable that the flow does not keep) read 56.1 ps at worst at TT on the route stage's extraction, but
