@@ -88,7 +88,7 @@ Sign-off of B0 on r22
 ``signoff run signoff/hemstitch_rrs_b0.toml --only slack,clocks,electrical -D a0=build/r22 -D b0=build/r22_b0 -j 2``
 on the B0 of round 4 at an aim of 0 ps read setup -1.8 ps at SS on 2 of 86,706 endpoints (engine 1's
 ``x2_op`` into its update register) and met hold; that led to round 4's +10 ps aim. On the B0 of commit c4a7dc2
-the same run (27 minutes) met every timing item on its merits:
+the same run met every timing item on its merits (its slack check ended after 27 minutes):
 
 .. list-table:: Sign-off timing of B0 on r22, 952 ps
    :header-rows: 1
@@ -115,7 +115,7 @@ the same run (27 minutes) met every timing item on its merits:
      - +28.0, +19.8, +8.3
 
 Electrical passed 13 of 13 items. The slack check's one failing item was the pending row left from the study
-layout, which nothing fails under any longer; it is removed since. The clocks check did not report in that run.
+layout, which nothing fails under any longer; it is removed since. The run was stopped after more than two and a half hours with its clocks check unfinished, so B0's clock-pin slew is not judged; B0 keeps A0's clock tree, whose slew at TT fails on r22 (listed for both).
 The sign-off command reads B0's worst setup 5.3 ps under the rounds' own measurement (+9.5 ps).
 
 Not run on B0: a whole sign-off run (``make signoff-b0``), so B0's drc, LVS, routing, IR drop, power and the
