@@ -238,8 +238,8 @@ started at 05:47 UTC from commit 017c4f0. Its checks up to the static drop, in t
 One attempt at the clock slew: the tree built on r22's placement with a slew aim of 35 ps in place of 45 (a study
 through a variable that the flow does not keep) read 56.1 ps at worst at TT on the route stage's extraction, but
 its route stage lost 10.7 ps of setup (-3.2 ps, against +7.5 ps), so it was not taken. A second attempt kept the
-45 ps aim and limited each sink cluster of the tree to 25 um (the tree builder's
-``-sink_clustering_max_diameter 25``, added by hand to the clock-tree hook for the study and not committed). On
+45 ps aim and limited the span of each sink cluster of the tree to 25 um (an option of the tree builder, added by
+hand to the clock-tree hook for the study and not committed). On
 r22's placement it routed with 0 markers and 0 wiring faults, setup +6.4 ps and hold +12.9 ps at the route stage,
 and its worst clock-pin slew at TT was 48.7 ps on the route stage's extraction (59.8 ps on r22's, where sign-off
 read 62.3). It has had no sign-off run, so the item stays open with its figure in ``signoff/pending``; the
