@@ -41,10 +41,12 @@ proc stream_gds {technology cells file} {
 # CLOCK TREE
 # clone_gates 1: the tree builder may copy clock gates, so that each copy drives a cluster beside it.
 # useful_skew: time (ps) by which the tree may clock registers apart on purpose, where a data path gains.
-proc build_clock_tree {root buffers max_skew max_sink_slew {clone_gates 0} {useful_skew 0}} {
+# cluster_span (um) bounds the span of each sink cluster at the lowest level of the tree; 0 leaves the builder's own.
+proc build_clock_tree {root buffers max_skew max_sink_slew {clone_gates 0} {useful_skew 0} {cluster_span 0}} {
     set options [list -root_buf $root -buf_list $buffers -no_inverters -max_skew $max_skew -max_sink_slew $max_sink_slew]
     if {$clone_gates} { lappend options -clone_clock_gates }
     if {$useful_skew > 0} { lappend options -useful_skew $useful_skew }
+    if {$cluster_span > 0} { lappend options -sink_clustering_max_diameter $cluster_span }
     clock_tree_synthesis {*}$options
 }
 
