@@ -17,13 +17,16 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30.0                          ;# ps, port registers must lie within 30 ps of the mean
 set clock_max_slew 45.0                          ;# ps at the slow corner, for 60 ps at the typical one
+set clock_cluster_span 25.0                      ;# um, largest span of a leaf cluster of registers
 # Each macro clock pin gets a leaf of its own inside the register tree, balanced with the registers, so no
 # separate macro tree runs ahead of them. The report below lists their arrivals.
+# Leaf clusters span at most clock_cluster_span, so that no leaf drives a wide spread of registers on long wires.
 if {$estimate_by_rules} { use_extraction_rules $platform_dir/rcx_patterns.rules }
 price_area_per_period $area_per_period
 keep_port_buffers
 if {$repair_harder} { repair_harder }
-build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew $clone_clock_gates $useful_skew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew $clone_clock_gates $useful_skew \
+    $clock_cluster_span
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
