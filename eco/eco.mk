@@ -14,7 +14,7 @@ ifeq ($(origin A0_DIR),file)
 $(A0_DIR)/final.odb $(A0_DIR)/final.def: $(A0_DIR)/final.gds ;
 endif
 
-.PHONY: eco eco-measure eco-trials eco-budget eco-frozen-rounds eco-equiv own-checks-b0 own-bad-inputs-b0 signoff-b0
+.PHONY: eco eco-measure eco-trials eco-budget eco-frozen-rounds eco-equiv eco-equiv-rounds own-checks-b0 own-bad-inputs-b0 signoff-b0
 
 eco: $(B0_DIR)/final.gds
 
@@ -92,11 +92,23 @@ eco-equiv: $(B0_DIR)/final.gds
 	$(call run_equiv,$(B0_DIR)/final.v,$(B0_DIR)/equiv,$(B0_LOGS)/equiv.log); status=$$?; \
 		tail -n 1 $(B0_LOGS)/equiv.log; exit $$status
 
+# Each round's netlist against the RTL in the same way, since every round must be proved on its own.
+eco-equiv-rounds: SLOW_LIBS = $(B0_SLOW_LIBS)
+eco-equiv-rounds: $(B0_DIR)/final.gds
+	@status=0; \
+	for round in $(B0_ROUNDS); do \
+		$(call run_equiv,$(B0_DIR)/$$round.v,$(B0_DIR)/equiv_$$round,$(B0_LOGS)/equiv_$$round.log); code=$$?; \
+		tail -n 1 $(B0_LOGS)/equiv_$$round.log; \
+		[ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
 signoff-b0: $(B0_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks-b0 || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-rounds || status=1; \
 	exit $$status
 
 # What setup repair with buffers would change on round 2's database, at several aims; nothing is kept.
