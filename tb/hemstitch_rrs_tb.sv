@@ -1167,6 +1167,81 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // Four QPs of engine 0, a quarter of its QPs apart, spend a BURST of 1 KB at RC 0 and RATE_MIN
+  // of 0, which leaves exactly 0 tokens, and wait disabled with a fifth packet. Bursts of 256 CNPs
+  // on other QPs of engine 0 hold its read port for the first half of every 512 cycles, so a token
+  // sweep takes 1,024 cycles. RATE_MIN is 1 byte per tick for four bursts, two such sweeps, and
+  // every QP keeps that RC after it returns to 0, so each must be granted once enabled.
+  // The bursts recur at the period of an unheld sweep, so a sweep that stepped on in CNP cycles
+  // would pass over the same QPs in every burst and leave them at RC 0. The QPs stay disabled
+  // through the bursts, since a debit that waits behind a burst would stop such a sweep for the
+  // rest of that burst and move the set of QPs that it passes over.
+  task automatic refill_beside_cnp_bursts();
+    int unsigned dry [$] = '{8, 264, 520, 776};
+    int unsigned targets [$];
+    int unsigned next = 0;
+    longint      first [$];
+    longint      sends [$];
+
+    // tokens at exactly 0
+    cfg_write(REG_RATE_MIN, 0, 0);
+    cfg_write(REG_BURST, 0, 1024);
+    foreach (dry[i]) begin
+      setup_qp(dry[i], 0);
+      cfg_write(REG_QP_RATE, dry[i], 0);
+    end
+    cfg_sync();
+    foreach (dry[i]) begin
+      first.push_back(longint'(model.sent_packets[dry[i]]));
+      push_message(dry[i], 1024);
+    end
+    foreach (dry[i])
+      wait_sent(dry[i], first[i] + 4, 2000);
+    foreach (dry[i]) begin
+      cfg_write(REG_QP_ENABLE, dry[i], 0);
+      push_message(dry[i], 256);
+    end
+    cfg_sync();
+    wait_arrived();
+
+    // CNP bursts, RATE_MIN raised for the first four
+    for (int q = 0; q < NUM_QP; q += 8)
+      if (!(q inside {dry}))
+        targets.push_back(q);
+    for (int period = 0; period < 5; period++) begin
+      if (period == 0)
+        cfg_write(REG_RATE_MIN, 0, 128);
+      if (period == 4)
+        cfg_write(REG_RATE_MIN, 0, 0);
+      repeat (256) begin
+        send_cnp(targets[next]);
+        next = (next + 1) % targets.size();
+      end
+      wait_cycles(TOKEN_SWEEP_CYCLES);
+    end
+
+    // one grant each
+    foreach (dry[i])
+      cfg_write(REG_QP_ENABLE, dry[i], 1, 4000 + i);
+    cfg_sync();
+    wait_cycles(2 * TOKEN_SWEEP_CYCLES);
+    foreach (dry[i]) begin
+      sends_of(dry[i], sends);
+      if (model.sent_packets[dry[i]] != first[i] + 5)
+        tb_error($sformatf("QP %0d not granted in %0d cycles after QP_ENABLE, no refill at RATE_MIN",
+                           dry[i], cycle - accepted_at[4000 + i]));
+      else
+        $display("QP %0d granted %0d cycles after QP_ENABLE, refilled at RATE_MIN beside CNP bursts",
+                 dry[i], sends[$] - longint'(GRANT_TO_BEAT) - accepted_at[4000 + i]);
+    end
+
+    cfg_write(REG_RATE_MIN, 0, 128);
+    cfg_write(REG_BURST, 0, 8192);
+    foreach (dry[i])
+      cfg_write(REG_QP_RATE, dry[i], 40960);
+    wait_settled();
+  endtask
+
   task automatic test_cnp();
     power_up();
     wait_ready();
@@ -1180,6 +1255,7 @@ module hemstitch_rrs_tb;
     cnp_sweep_collisions();
     cnp_busy_port();
     cnp_against_debits(66);
+    refill_beside_cnp_bursts();
     final_checks();
   endtask
 
