@@ -60,12 +60,13 @@ eco-budget: $(B0_DIR)/final.gds
 	exit $$status
 
 # The sign-off command's frozen check on each round against the round before, through the configuration's
-# start and layout variables. Its figures are the added, removed, resized and moved cells of that round.
+# start and layout variables. Its figures are the added, removed, resized and moved cells of that round, and the
+# change-budget goal needs the size, placement and bench figures of the same run.
 eco-frozen-rounds: $(B0_DIR)/final.gds
 	@status=0; previous=$(A0_DIR)/final.def; \
 	for round in $(B0_ROUNDS); do \
-		$(SIGNOFF) run $(B0_CONFIG) --only frozen -j 1 -D a0=$(A0_DIR) -D b0=$(B0_DIR) -D start=$$previous \
-			-D layout=$(B0_DIR)/$$round.def --out build/signoff/b0_frozen_$$round || status=1; \
+		$(SIGNOFF) run $(B0_CONFIG) --only frozen,size,placement,bench,goals -j 1 -D a0=$(A0_DIR) -D b0=$(B0_DIR) \
+			-D start=$$previous -D layout=$(B0_DIR)/$$round.def --out build/signoff/b0_frozen_$$round || status=1; \
 		previous=$(B0_DIR)/$$round.def; \
 	done; \
 	exit $$status
