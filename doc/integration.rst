@@ -3,7 +3,7 @@ Integration notes
 
 hemstitch_rrs is one flat hard block in ASAP7 with its own clock tree and power grid. The chip places it between the host DMA engine on its north edge and the transmit pipeline on its south edge, joins its M9 supply straps to the chip grid, and times it either as a cell from its Liberty models or flat from its netlist, SPEF and SDC. This note gives what chip integration needs for both.
 
-Every figure below that comes from a layout names its run. Unless another run is named, they come from run r22 (commit 017c4f0), the layout of record of A0, and its views (``make handoff HANDOFF_FROM=build/r22``). Earlier notes used the study layout S6 of run r12, whose outline (that of run r11) is larger. The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
+Every figure below that comes from a layout names its run. Unless another run is named, they come from run r23 (commit 3bcbe4a), the layout of record of A0, and its views (``make handoff HANDOFF_FROM=build/r23``). Run r23 differs from r22 only in its clock tree, so its outline, pins, grid and scan chains are those of r22. Earlier notes used the study layout S6 of run r12, whose outline (that of run r11) is larger. The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
 
 Views
 -----
@@ -49,9 +49,9 @@ Model check
 
 The resets' timing bounds are path-delay exceptions, which a model cannot hold, so these two figures are not compared. Ports with no timed path on either side (unread reserved bits, constant outputs, ``scan_en``) are counted on neither side.
 
-``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On run r22 it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should.
+``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On run r23 it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should.
 
-.. list-table:: Model check on run r22 (``make handoff HANDOFF_FROM=build/r22 THREADS=4``, commit 017c4f0)
+.. list-table:: Model check on run r23 (``make handoff HANDOFF_FROM=build/r23 THREADS=2``, commit 3bcbe4a)
    :header-rows: 1
 
    * - Mode
@@ -61,29 +61,29 @@ The resets' timing bounds are path-delay exceptions, which a model cannot hold, 
    * - func
      - SS
      - 2,706
-     - +0.74 ps (latest output)
+     - +0.72 ps (latest output)
    * - func
      - TT
      - 2,706
-     - +0.98 ps (latest output)
+     - +1.07 ps (latest output)
    * - func
      - FF
      - 2,706
-     - -0.34 ps (earliest output); +0.51 ps (latest output)
+     - +0.52 ps (latest output)
    * - shift
      - SS
      - 2,770
-     - +0.74 ps (latest output)
+     - +0.72 ps (latest output)
    * - shift
      - TT
      - 2,770
-     - +0.98 ps (latest output)
+     - +1.07 ps (latest output)
    * - shift
      - FF
      - 2,770
-     - +0.51 ps (latest output)
+     - +0.52 ps (latest output)
 
-All six models pass. On run r21 the shift-mode models had failed on one port, ``dma_tvalid``, by up to 12.85 ps at SS, while ``dma_tvalid`` still enabled the ingress skid entries through a buffer tree; since that tree is gone (run r22), the shift-mode figures of ``dma_tvalid`` agree within 0.01 ps. Why the tree differed in shift mode alone was not found.
+All six models pass. On run r21 the shift-mode models had failed on one port, ``dma_tvalid``, by up to 12.85 ps at SS, while ``dma_tvalid`` still enabled the ingress skid entries through a buffer tree; since that tree is gone (runs r22 and r23), the shift-mode figures of ``dma_tvalid`` agree within 0.01 ps. On run r22 the six models passed within 0.98 ps. Why the tree differed in shift mode alone was not found.
 
 .. list-table:: Model check on the S6 study layout (``make handoff THREADS=3`` with ``HANDOFF_FROM`` at a copy of its finished layout, commit 7126d06)
    :header-rows: 1
@@ -124,9 +124,9 @@ On run r21 (``make handoff HANDOFF_FROM=build/r21 THREADS=8``, commit 4d5825e) t
 Outline and pins
 ----------------
 
-The block is a strip with its long edges north and south. Run r22 has a die of 837.00 x 212.76 um (178,080 um2) with a core of 832.68 x 208.44 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which did not route (runs r08 and r15); that miss is listed (``signoff/pending``).
+The block is a strip with its long edges north and south. Runs r22 and r23 have a die of 837.00 x 212.76 um (178,080 um2) with a core of 832.68 x 208.44 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which did not route (runs r08 and r15); that miss is listed (``signoff/pending``).
 
-The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of run r22 (``hemstitch_rrs_pins.txt``), in um from the die's lower left corner.
+The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of runs r22 and r23 (``hemstitch_rrs_pins.txt``, the same in both), in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -165,16 +165,16 @@ Signal routing inside the block uses M2 to M7, and the abstract blocks M1 to M9 
 Supply
 ------
 
-The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 and M8 straps at 7.2 um, and M9 straps at 21.6 um. Its top layer is M9, whose straps are the block's supply pins: 39 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 210.61 um (run r22). The chip connects to them on M9.
+The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 and M8 straps at 7.2 um, and M9 straps at 21.6 um. Its top layer is M9, whose straps are the block's supply pins: 39 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 210.61 um (runs r22 and r23). The chip connects to them on M9.
 
-The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. On run r22 the sign-off command, feeding each net over its 39 M9 straps as ideal sources, read a static drop of 1.89% on VDD (13.2 mV) and 1.98% on VSS (13.8 mV), with the specification's 8 mW per payload macro and 2 mW per register file and the workload's activity at TT. The block therefore uses about two thirds of its 3% share.
+The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. On run r23 the sign-off command, feeding each net over its 39 M9 straps as ideal sources, read a static drop of 1.89% on VDD (13.3 mV) and 1.98% on VSS (13.8 mV), as on r22, with the specification's 8 mW per payload macro and 2 mW per register file and the workload's activity at TT. The block therefore uses about two thirds of its 3% share.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's power check on run r22 ran the testbench's workload on the final netlist at the typical corner and gave 477.7 mW (figure ``power_mw`` in ``runs/signoff.csv``). The figures are estimates, since the macros' own power comes from their typical views and the specification's 8 mW per payload macro and 2 mW per register file (192 mW in all) are added to it. The groups below are summed by cell from the check's instance table (``power/instances.tsv``), with clock buffers and clock gates as the clock network and the 192 mW added to the macros.
+The sign-off command's power check on run r23 ran the testbench's workload on the final netlist at the typical corner and gave 478.6 mW (figure ``power_mw`` in ``runs/signoff.csv``). The figures are estimates, since the macros' own power comes from their typical views and the specification's 8 mW per payload macro and 2 mW per register file (192 mW in all) are added to it. The groups below are summed by cell from the check's instance table (``power/instances.tsv``), with clock buffers and clock gates as the clock network and the 192 mW added to the macros.
 
-.. list-table:: Power of run r22 at the workload (TT)
+.. list-table:: Power of run r23 at the workload (TT)
    :header-rows: 1
 
    * - Group
@@ -182,15 +182,15 @@ The sign-off command's power check on run r22 ran the testbench's workload on th
    * - Macros (48)
      - 414.0
    * - Clock network
-     - 17.0
+     - 17.7
    * - Registers
      - 27.5
    * - Logic
-     - 19.2
+     - 19.4
    * - Total
-     - 477.7
+     - 478.6
 
-Leakage is 6.3 mW of the total. On run r11 the same check gave 481.6 mW.
+Leakage is 6.3 mW of the total. The smaller leaves of r23's clock tree cost 0.7 mW in the clock network against r22 (477.7 mW in all). On run r11 the same check gave 481.6 mW.
 
 Clocks and resets
 -----------------
@@ -218,23 +218,23 @@ The minimum lengths, and what each reset clears, are in the interface specificat
 
 The block's tree delays the clock to its registers. The chip balances its own tree against the latency that the models give (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``), because every port budget counts from the mean arrival at the block's registers.
 
-.. list-table:: ``clk`` insertion delay at zero input slew, rising edge (models of run r22)
+.. list-table:: ``clk`` insertion delay at zero input slew, rising edge (models of run r23)
    :header-rows: 1
 
    * - Corner
      - Earliest register (ps)
      - Latest register (ps)
    * - SS
-     - 390.2
-     - 503.1
+     - 394.7
+     - 501.0
    * - TT
-     - 291.5
-     - 397.5
+     - 302.4
+     - 399.3
    * - FF
-     - 236.9
-     - 337.0
+     - 249.5
+     - 343.1
 
-The mean at SS is 431.9 ps over the 39,791 register clock pins of ``clk`` (own check ``own-layout`` on r22, extracted parasitics), and the 2,077 registers on port paths lie within 24.8 ps of it.
+The mean at SS is 436.0 ps over the 39,791 register clock pins of ``clk`` (own check ``own-layout`` on r23, extracted parasitics), and the 2,077 registers on port paths lie within 32.9 ps of it.
 
 Port budgets
 ------------
@@ -285,16 +285,16 @@ Note that ``scan_en`` is held by case analysis in both modes, so no model has an
 Scan
 ----
 
-Every flop but the four reset-synchronizer flops is a scan flop on one of 32 chains. Chains 0 to 30 are clocked by ``clk`` and hold 1,281 or 1,282 flops each (39,741 in all, run r22). Chain 31 holds the timer toggle flop, the only scan flop on ``timer_clk``. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks.
+Every flop but the four reset-synchronizer flops is a scan flop on one of 32 chains. Chains 0 to 30 are clocked by ``clk`` and hold 1,281 or 1,282 flops each (39,741 in all, runs r22 and r23). Chain 31 holds the timer toggle flop, the only scan flop on ``timer_clk``. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks.
 
 To shift, the tester holds ``scan_en`` high and runs ``clk`` and ``timer_clk`` at the shift period of 10 ns (the ``shift`` mode). Each bit enters at ``scan_in`` on a rising edge, and after a chain of N flops it appears at ``scan_out`` N - 1 edges later. The kit's scan flops have only an inverted output, so ``scan_out`` shows the bit inverted when N is odd. ``scan_out`` is the last flop ANDed with ``scan_en``, so it is low whenever ``scan_en`` is low. Capture uses the functional clocks with ``scan_en`` low and is timed by the ``func`` mode. The block's own scan shift simulation covers every chain (own check ``own-scan-shift``).
 
-Timing of run r22
+Timing of run r23
 -----------------
 
-The timing-view sessions report the flat worst slack of each mode and corner on r22's finish-stage SPEF. The models' minimum ``clk`` period is 992.5 ps at SS, 739.6 ps at TT and 632.0 ps at FF. Sign-off's own figures on r22 are in the README and ``signoff/pending``.
+The timing-view sessions report the flat worst slack of each mode and corner on r23's finish-stage SPEF. The models' minimum ``clk`` period is 992.3 ps at SS, 729.0 ps at TT and 629.4 ps at FF. Sign-off's own figures on r23 are in the README and ``signoff/pending``.
 
-.. list-table:: Flat worst slack of run r22, from the timing-view sessions (ps)
+.. list-table:: Flat worst slack of run r23, from the timing-view sessions (ps)
    :header-rows: 1
 
    * - Mode
@@ -305,19 +305,19 @@ The timing-view sessions report the flat worst slack of each mode and corner on 
      - Hold TT
      - Hold FF
    * - func
-     - +7.5
-     - +155.7
-     - +219.1
-     - +22.7
-     - +20.2
-     - +10.5
+     - +7.7
+     - +145.1
+     - +210.3
+     - +36.2
+     - +20.4
+     - +12.9
    * - shift
-     - +757.9
-     - +840.8
-     - +884.6
-     - +22.7
-     - +20.2
-     - +10.5
+     - +754.4
+     - +838.4
+     - +882.8
+     - +36.2
+     - +20.4
+     - +12.9
 
 On the S6 study layout (the earlier views), the same sessions read -393.8 ps of setup at SS and hold misses of up to 49.0 ps.
 
@@ -328,9 +328,9 @@ The B0 views are built from the ECO's folder with the core period of B0 in both 
 
 .. code-block:: sh
 
-   CLK_PERIOD_PS=952 make handoff HANDOFF_FROM=build/r22_b0 THREADS=2
+   CLK_PERIOD_PS=952 make handoff HANDOFF_FROM=build/r23_b0 THREADS=2
 
-On B0 of run r22 (ECO scripts of commit c4a7dc2) all six models pass the model check, within 0.97 ps of flat timing (2,702 functional and 2,766 shift-mode figures). The timing-view sessions read, at 952 ps, setup +10.5 ps at SS, +137.5 ps at TT and +195.0 ps at FF, and hold +22.8, +20.2 and +10.5 ps. B0 keeps A0's outline, pins, grid and clock tree.
+On B0 of run r23 (ECO scripts of commit c4a7dc2) all six models pass the model check, within 1.05 ps of flat timing (2,702 functional and 2,766 shift-mode figures). The timing-view sessions read, at 952 ps, setup +10.2 ps at SS, +176.2 ps at TT and +244.9 ps at FF, and hold +36.2, +20.4 and +12.9 ps. On B0 of run r22 the models passed within 0.97 ps. B0 keeps A0's outline, pins, grid and clock tree.
 
 Open items
 ----------

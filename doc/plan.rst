@@ -286,7 +286,7 @@ The RTL is frozen at commit d25a131. Later RTL changes need a reason from a timi
 Clock tree
 ----------
 
-The tree is built from ``clk`` at the middle of the north edge, with LVT buffers of x4 to x16 under an x24 root, no inverters, a skew limit of 30 ps and a slew aim of 45 ps at the registers at the slow corner, which keeps the typical corner under the 60 ps that sign-off allows. Clock estimates before routing use M5's resistance, since the platform's default is far above it. The tree builder gives every macro clock pin a leaf of its own, balanced with the registers, so the macros hang on the register tree. Clock gates sit near the root of their branches and so see the clock about 200 to 250 ps before their registers, which costs setup on the paths into their enables. Letting the tree builder copy clock gates beside their registers took 1,047 to 1,331 copies and gained 40 to 80 ps at global route (run r18), but the equivalence check could not prove a netlist with the copies within its budget, so the flow makes none. After the tree the functional SDC is read again with propagated clocks, and setup and hold are repaired at the slow and fast corners with a hold margin of 10 ps. The kit's delay cells (``HB*xp67``) are allowed for hold, because every macro input needs 50 ps of hold at every corner.
+The tree is built from ``clk`` at the middle of the north edge, with LVT buffers of x4 to x16 under an x24 root, no inverters, a skew limit of 30 ps and a slew aim of 45 ps at the registers at the slow corner, and leaf clusters of at most 25 um. The aim alone did not keep the typical corner under the 60 ps that sign-off allows: wide leaves of the pick cluster, whose routed wires came out longer than estimated, reached 62.3 ps (run r22). With the span bound the worst clock pin reads 48.7 ps at TT after routing, for about 700 more leaf buffers (run r23). Clock estimates before routing use M5's resistance, since the platform's default is far above it. The tree builder gives every macro clock pin a leaf of its own, balanced with the registers, so the macros hang on the register tree. Clock gates sit near the root of their branches and so see the clock about 200 to 250 ps before their registers, which costs setup on the paths into their enables. Letting the tree builder copy clock gates beside their registers took 1,047 to 1,331 copies and gained 40 to 80 ps at global route (run r18), but the equivalence check could not prove a netlist with the copies within its budget, so the flow makes none. After the tree the functional SDC is read again with propagated clocks, and setup and hold are repaired at the slow and fast corners with a hold margin of 10 ps. The kit's delay cells (``HB*xp67``) are allowed for hold, because every macro input needs 50 ps of hold at every corner.
 
 Before routing, placement, the tree and global routing estimate wires with the kit's extraction rules, repairs price 1% of the period at 20% of cell area, close every end within reach at high effort with rebuilt logic kept to each cone's own leaves, and no wire runs unbuffered for more than 120 um (run r18).
 

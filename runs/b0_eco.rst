@@ -3,10 +3,107 @@ B0: timing ECO to 952 ps
 
 B0 raises ``clk`` to 1.05 GHz (952 ps) with A0's uncertainty, derates, corners and port shares. The ECO runs as four scripted rounds on A0's routed database (``make eco``), and each round may only resize, swap Vt, add or remove buffers and move standard cells. No RTL or test change was needed, so ``eco/`` holds no patch.
 
+B0 on run r23
+-------------
+
+Run r23 (commit 3bcbe4a, ``runs/r23_clock_leaves.rst``) is A0's layout of record. It differs from r22 only in
+its clock tree. The ECO scripts are those of commit c4a7dc2, run with
+
+.. code-block:: sh
+
+   make eco eco-measure A0_DIR=build/r23 B0_DIR=build/r23_b0 THREADS=4
+   make own-checks-b0 A0_DIR=build/r23 B0_DIR=build/r23_b0 THREADS=2
+   make eco-equiv eco-equiv-rounds A0_DIR=build/r23 B0_DIR=build/r23_b0 BUILD_DIR=build/r23 THREADS=3
+   make eco-frozen-rounds A0_DIR=build/r23 B0_DIR=build/r23_b0
+
+Timed at 952 ps by ``eco/measure.tcl``, A0 misses setup on 93 endpoints by up to 40.3 ps. By unit
+(``a0_units.txt``): the context slices into ``u_context.lookup_q`` (31 endpoints, -28.6 ps) and inside one slice
+(1, -40.3), egress into its tag clock gates (6, -37.4), the context's descriptor into egress (1, -32.4), engine 0
+(37, -15.7), engine 1 (12, -9.2), and six endpoints in the page manager, the payload banks' addresses and
+egress's skid. Hold is met at both corners, and the pick loop keeps +3.9 ps at 952 ps before any round.
+
+.. list-table:: Before and after, r23, 952 ps (``make eco-measure``, ``make own-checks-b0``)
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Failing
+     - Hold SS / FF (ps)
+     - Pick loop (ps)
+     - Changed cells
+     - SLVT
+   * - A0 (r23)
+     - -40.3
+     - -0.901
+     - 93
+     - +36.2 / +12.9
+     - +3.9
+     - 
+     - 0.00%
+   * - round 1
+     - -0.9
+     - -0.001
+     - 2
+     - +36.2 / +12.9
+     - +4.1
+     - 133 (132 resized, 1 moved)
+     - 0.05%
+   * - round 2
+     - -0.0
+     - 0
+     - 1
+     - +36.2 / +12.9
+     - +4.1
+     - 1 (resized)
+     - 0.05%
+   * - round 3
+     - -1.2
+     - -0.001
+     - 3
+     - +36.2 / +12.9
+     - +4.1
+     - 460 (440 added, 20 resized)
+     - 0.05%
+   * - round 4
+     - +9.7
+     - 0
+     - 0
+     - +32.8 / +12.5
+     - +11.1
+     - 87 (85 resized, 2 moved)
+     - 0.09%
+   * - B0 against A0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 678 of 202,459 (0.33%)
+     - 0.09%
+
+Round 3 found no hold miss and padded 530 endpoints that met hold too narrowly for its margin, with 440 delay
+cells, which cost 1.2 ps of setup on 3 endpoints. Round 4 aimed at +10 ps and sized 85 cells. Every round routed
+with 0 router markers.
+
+- Own checks: every round and the total within 5% (0.07%, 0.00%, 0.23%, 0.04%; 678 cells or 0.33% in all: 440
+  added, 235 resized, 3 moved), SLVT 178 of 202,899 cells (0.09%), pick loop +61.3 ps at 1.000 ns and +13.3 ps
+  at 0.952 ns on B0's extracted layout.
+- Equivalence: ``make eco-equiv`` proved B0's ``final.v`` equal to the RTL, and ``make eco-equiv-rounds`` proved
+  each round's netlist (``round1.v`` to ``round4.v``) equal to the RTL, every run with exit 0.
+- Frozen check: ``make eco-frozen-rounds`` passed every round against the round before (6 to 8 minutes each),
+  with logic, pins, outline and clock tree unchanged: round 1 resized 132 cells and moved 1 (341 nets rerouted),
+  round 2 resized 1 (3), round 3 added 440 and resized 20 (994), round 4 resized 85 and moved 2 (310), each
+  equal to the own budget check's counts. Since commit 3b020c5 the same runs take the size, placement and bench
+  checks as well, so that the goals check can judge the change budget of each round: ``eco_changed_pct`` read
+  0.066%, 0.0005%, 0.227% and 0.043% against 5%. The goals check stayed open in each run on the die area alone,
+  which B0 inherits from A0 (``signoff/pending``).
+- Hand-off views at 952 ps: all six models pass the model check (``doc/integration.rst``, section B0 views).
+
 B0 on run r22
 -------------
 
-Run r22 (commit 017c4f0, ``runs/r22_ports_budgets_grid.rst``) is A0's layout of record. The figures below come from the ECO scripts of commit c4a7dc2, run with
+Run r22 (commit 017c4f0, ``runs/r22_ports_budgets_grid.rst``) was A0's layout of record before r23. The figures below come from the ECO scripts of commit c4a7dc2, run with
 
 .. code-block:: sh
 

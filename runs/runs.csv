@@ -44,3 +44,4 @@ r19,2026-12-25,a36298c,b4f904b,2,route,-13.0,-0.099,10.0,6550,4,136956,201183,29
 r20,2026-12-25,a36298c,6b2e0b6,2,route,-13.0,-0.096,10.5,6550,0,136956,201143,29683,48.3,3.0,r18_global_route_repair.rst
 r21,2026-12-25,a36298c,4d5825e,2,route,-52.1,-1.705,10.1,6895,0,136956,212000,30524,48.8,5.7,r18_global_route_repair.rst
 r22,2026-12-25,e0e72a9,017c4f0,2,route,7.5,0,10.4,3914,0,138121,196228,29219,48.0,53.9,r22_ports_budgets_grid.rst
+r23,2026-12-25,e0e72a9,3bcbe4a,2,route,6.4,0,12.9,4011,0,138121,202459,29761,48.3,51.9,r23_clock_leaves.rst
