@@ -84,3 +84,44 @@ Own checks on r23 (``make own-checks BUILD_DIR=build/r23 OWN_DIR=build/own_r23``
 X-check on the final netlist pass, SLVT 0%, port registers within 32.9 ps of the mean insertion delay of 436.0
 ps at SS (bound 50 ps; 24.8 ps on r22), pick loop +51.9 ps at 1.000 ns and +3.9 ps at 0.952 ns. Utilization
 at the first placement stays 46.6% against 62%, the listed miss.
+
+Sign-off
+--------
+
+The whole run with ``--record`` on r23 (``runs/r23_signoff.txt``, 2 h 58 min at ``-j 4``) ended in SIGNOFF OPEN:
+27 checks passed, and the only open item is the die-area goal of the 62% outline, listed in ``signoff/pending``.
+The clocks check passed, with the worst clock pin at TT at 49.3 ps (``u_drr.rate_ok_q[381]``, 0 of 39,746 pins
+over 60 ps), 0.6 ps above the route stage's reading.
+
+.. list-table:: Sign-off figures, r22 against r23 (items of ``report.json``)
+   :header-rows: 1
+
+   * - Item
+     - r22
+     - r23
+   * - Clock-pin slew at TT (ps, at most 60)
+     - 62.3, 65 pins over
+     - 49.3, 0 pins over
+   * - Setup at SS, TT, FF (ps)
+     - +6.5, +149.7, +227.4
+     - +4.6, +147.3, +231.3
+   * - Hold at SS, TT, FF (ps)
+     - +28.1, +19.8, +8.4
+     - +36.2, +20.2, +10.9
+   * - Port-register skew at SS (ps, at most 50)
+     - 31.3 (mean 433.3)
+     - 35.3 (mean 439.4)
+   * - Static IR drop, VDD and VSS (%)
+     - 1.89, 1.98
+     - 1.89, 1.98
+   * - Power at the workload, TT (mW)
+     - 477.7
+     - 478.6
+   * - Wire length (m)
+     - 3.235
+     - 3.255
+
+The worst setup path at SS is ``tx_tready`` into the enable of egress's tag clock gate (``u_egress.u_tag_gen[0]``),
+a port path whose budget counts from the mean clock arrival. DRC ran on 370 of the die's 1,848 windows and
+passed; 285,295 markers in 16 rules that stock blocks break too are not judged. LVS, routing, electrical,
+equivalence, the RTL check, gate-level simulation, power, mutants and coverage passed on their merits.
