@@ -335,9 +335,9 @@ On B0 of run r23 (ECO scripts of commit c4a7dc2) all six models pass the model c
 Open items
 ----------
 
-- The block is not signed off (``signoff/pending``). On run r22 the sign-off command met setup and hold at every corner, static IR drop (1.89% on VDD, 1.98% on VSS), LVS and DRC, but clock-pin slew at TT reaches 62.3 ps against 60 ps on 65 clock pins of the pick cluster.
+- The block is not signed off (``signoff/pending``). On run r23 every check of the sign-off command passed, among them setup and hold at every corner, clock-pin slew (49.3 ps at TT against 60 ps), static IR drop (1.89% on VDD, 1.98% on VSS), LVS and DRC, and only the die-area goal stays open.
 - The outline misses the specification's 62% starting utilization (46.6%, a die of 178,080 um2 against 133,400).
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
 - The model check covers zero input slew and 5 fF loads only. The sign-off command does not judge a block's Liberty against its layout.
-- B0 has had only the sign-off command's slack, electrical and frozen checks, not a whole run.
+- B0 has had the sign-off command's slack and electrical checks, and the frozen and goals checks on each round, not a whole run. Its clocks check is not judged yet.
