@@ -4,7 +4,8 @@ module lock_table_proof
 #(
   parameter bit FOLLOW     = 1'b0,   // follow each packet's own entry, else count the table
   parameter int BOUND      = 13,
-  parameter int REACH      = 0      // nonzero: show that this many entries can be held
+  parameter int REACH      = 0,     // nonzero: show that this many entries can be held
+  parameter int PLACE      = 0      // follow part: the held place whose claim is checked
 ) (
   input  logic                   rst_n,
   input  logic                   timer_clk,
@@ -213,30 +214,33 @@ module lock_table_proof
                        && dut.u_egress.slot_valid_q == (dut.u_egress.t1_valid_q && dut.u_egress.t1_cancelled_q);
 
   // OWNERSHIP
-  // Every held packet owns a valid entry of its page, and no two own the same entry.
-  logic follow_ok;
+  // Every held packet owns a valid entry of its page, and no two own the same entry. The claim is checked
+  // one place at a time, because the solvers did not finish the step for all places at once.
+  logic [HELD-1:0] owner_ok;
+  logic            owner_lost_q;
 
   always_comb begin
-    follow_ok = 1'b1;
     for (int h = 0; h < HELD; h++) begin
-      if (held[h] && !(dut.u_page_manager.entry_valid[own[h]]
-                       && dut.u_page_manager.entry_page[own[h]] == held_page[h])) begin
-        follow_ok = 1'b0;
-      end
-      for (int other = h + 1; other < HELD; other++) begin
-        if (held[h] && held[other] && own[h] == own[other]) begin
-          follow_ok = 1'b0;
+      owner_ok[h] = !held[h] || (dut.u_page_manager.entry_valid[own[h]]
+                                 && dut.u_page_manager.entry_page[own[h]] == held_page[h]);
+      for (int other = 0; other < HELD; other++) begin
+        if (other != h && held[h] && held[other] && own[h] == own[other]) begin
+          owner_ok[h] = 1'b0;
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    owner_lost_q <= reset_seen && !(&owner_ok);
+  end
+
   // PROPERTIES
   // The reach part must fail, with a trace that fills the table to REACH entries under both assumptions.
-  // The part that follows each packet's entry assumes that no lock was lost to a full table, and the part
-  // that counts the table assumes that no unlock missed its entry, each in the cycles before the one checked.
-  // The two together prove both, since the first cycle in which either failed would fail the other part's
-  // check.
+  // The part that follows each packet's entry assumes that no lock was lost to a full table and that every
+  // place kept its entry, and the part that counts the table assumes that no unlock missed its entry, each
+  // in the cycles before the one checked. Together they prove every claim, since the first cycle in which
+  // one failed would fail the check of the part that makes it.
   if (REACH != 0) begin : g_reach
     always_comb begin
       assume (!lock_lost_q && !unlock_missed_q);
@@ -246,10 +250,10 @@ module lock_table_proof
     end
   end else if (FOLLOW) begin : g_follow
     always_comb begin
-      assume (!lock_lost_q);
+      assume (!lock_lost_q && !owner_lost_q);
       if (reset_seen) begin
         assume (queue_room && pipeline_ok);
-        assert (follow_ok && !unlock_missed);
+        assert (owner_ok[PLACE] && (PLACE != HELD - 1 || !unlock_missed));
       end
     end
   end else begin : g_count
