@@ -340,4 +340,4 @@ Open items
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
 - The model check covers zero input slew and 5 fF loads only. The sign-off command does not judge a block's Liberty against its layout.
-- B0 has had the sign-off command's slack and electrical checks, and the frozen and goals checks on each round, not a whole run. Its clocks check is not judged yet.
+- B0 has had the sign-off command's slack, electrical and clocks checks, and the frozen and goals checks on each round, not a whole run.

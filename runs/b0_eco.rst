@@ -100,6 +100,48 @@ with 0 router markers.
   which B0 inherits from A0 (``signoff/pending``).
 - Hand-off views at 952 ps: all six models pass the model check (``doc/integration.rst``, section B0 views).
 
+Sign-off of B0 on r23
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hemstitch_rrs_b0.toml --only slack,clocks,electrical -D a0=build/r23 -D b0=build/r23_b0
+-j 2 --out build/signoff_b0_r23`` met every timing item on its merits (its slack check ended after 27 minutes),
+and electrical passed 13 of 13 items. The figures are the worst slacks of the check's tables
+(``timing/MODE/CORNER/sta.tsv``):
+
+.. list-table:: Sign-off timing of B0 on r23, 952 ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +9.4 (engine 0's update register)
+     - +32.2
+   * - func
+     - TT
+     - +142.5
+     - +20.2
+   * - func
+     - FF
+     - +216.5
+     - +10.6
+   * - shift
+     - SS, TT, FF
+     - +718.5, +797.8, +839.6
+     - +32.2, +20.2, +10.6
+
+The sign-off command reads B0's worst setup 0.3 ps under the rounds' own measurement (+9.7 ps). Its clocks check
+passed 16 of 16 items after 3 h 42 min: clock-pin slew at TT 49.6 ps (0 of 39,746 pins over 60 ps), and the
+port registers within 35.4 ps of the mean insertion delay at SS against B0's bar of 47.6 ps (5% of 952 ps).
+The run ended in SIGNOFF PARTIAL with 3 checks passed.
+
+Not run on B0: a whole sign-off run (``make signoff-b0``), so B0's drc, LVS, routing, IR drop, power and the
+RTL checks were not judged on B0's layout; the rounds change only standard cells and their wires, on A0's
+layout, which passed them. Rounds 1 to 3 had equivalence and the frozen, size, placement, bench and goals
+checks, but no sign-off timing of their own; the rounds' own measurement (table above) is their only timing.
+
 B0 on run r22
 -------------
 
