@@ -1,5 +1,5 @@
 r23: leaf clusters of at most 25 um for clock-pin slew
-=====================================================
+======================================================
 
 Run r23 is the flow's defaults at commit 3bcbe4a (RTL unchanged since e0e72a9), built with
 ``make finish picture check BUILD_DIR=build/r23 THREADS=8``. Synthesis, floorplan and placement are those of
