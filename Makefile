@@ -224,10 +224,14 @@ fourstate:
 		$(call fourstate_command,$(BENCH_TOP),$(RTL_FILES) $(MODELS) $(BENCH_FILES) $(BENCH_RTL_CHECKS))
 
 # FORMAL
-# The lock-table bound of the page manager, in three tasks: two proofs and one trace that must be found.
+# The payload bank's clock-gate survivor, proved equal to the bank with a bad copy that must fail and a trace
+# that must be found; then the lock-table bound of the page manager, in proofs and one trace that must be found.
 FORMAL_JOBS ?= 3
 formal:
-	@mkdir -p build/formal
+	@mkdir -p build/formal/mutants
+	formal/mutate_bank survivor rtl/rrs_payload_bank.sv build/formal/mutants/bank_survivor.sv
+	formal/mutate_bank bad rtl/rrs_payload_bank.sv build/formal/mutants/bank_bad.sv
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../build/formal/bank_gate bank_gate.sby
 	cd formal && sby -f -j $(FORMAL_JOBS) --prefix ../build/formal/lock_table lock_table.sby
 
 rtl-signoff:
