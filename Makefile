@@ -237,18 +237,6 @@ formal:
 rtl-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rtl
 
-# SIGN-OFF
-# The whole run of the sign-off command on the finished layout, then the project's own checks, then both for the
-# B0 ECO. Each runs even when one before it fails, and the target fails if any does. Memory bounds the command's
-# parallel jobs.
-SIGNOFF_JOBS ?= 2
-signoff: $(BUILD_DIR)/final.gds
-	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory signoff-b0 || status=1; \
-	exit $$status
-
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the ones before it gave, so one run shows every failure.
 # The router gets 10 minutes here, against 40 in a release build, so CI's DRC count is no sign-off figure.
@@ -275,3 +263,48 @@ clean:
 	rm -rf $(BUILD_DIR)
 include scripts/own_checks.mk
 include eco/eco.mk
+
+# SIGN-OFF
+# make signoff builds A0 and B0 first, then runs five parts in turn: the sign-off command's whole run on B0, B0's
+# own checks, the equivalence of each B0 round, the whole run on A0 and A0's own checks. B0 rests on A0's layout
+# and on the ECO as well, so its parts come first and a fault in either shows early. Each part runs even when
+# one before it failed, and leaves its exit code and its output under SIGNOFF_STATUS, keyed by the content of the
+# project's files and of the layouts that it judges. A make signoff that was stopped therefore reruns only the
+# parts that had not ended, and the target fails if any part failed. Memory bounds the command's parallel jobs,
+# and the whole runs go one at a time.
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_STATUS ?= build/signoff_status
+SIGNOFF_PARTS  := b0 b0-own b0-rounds a0 a0-own
+SIGNOFF_KEY    := $(sort design.json Makefile runs/signoff.csv $(shell find rtl tb models flow signoff scripts eco tools formal -type f))
+A0_LAYOUT      := $(A0_DIR)/final.gds $(A0_DIR)/final.def $(A0_DIR)/final.v
+SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>/dev/null | head -n 1)
+B0_LAYOUT      := $(B0_DIR)/final.gds $(B0_DIR)/final.def $(B0_DIR)/final.v $(foreach round,$(B0_ROUNDS),$(B0_DIR)/$(round).v)
+
+# $(call signoff_part,NAME,COMMAND)
+signoff_part = { $(2); echo $$? > $(SIGNOFF_STATUS)/$(1).code; } 2>&1 | tee $(SIGNOFF_STATUS)/$(1).log; \
+	mv $(SIGNOFF_STATUS)/$(1).code $(SIGNOFF_STATUS)/$(1)
+
+signoff: $(A0_DIR)/final.gds $(B0_DIR)/final.gds $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_PARTS))
+	@failed=0; \
+	for part in $(SIGNOFF_PARTS); do \
+		code=$$(cat $(SIGNOFF_STATUS)/$$part); \
+		echo "signoff part $$part: exit $$code ($(SIGNOFF_STATUS)/$$part.log)"; \
+		[ "$$code" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+$(SIGNOFF_STATUS)/a0.inputs $(SIGNOFF_STATUS)/a0-own.inputs: $(A0_DIR)/final.gds FORCE
+	@scripts/inputs_hash $@ $(SIGNOFF_KEY) $(A0_LAYOUT) -- '$(SIGNOFF_VERSION)'
+$(SIGNOFF_STATUS)/b0.inputs $(SIGNOFF_STATUS)/b0-own.inputs $(SIGNOFF_STATUS)/b0-rounds.inputs: $(B0_DIR)/final.gds FORCE
+	@scripts/inputs_hash $@ $(SIGNOFF_KEY) $(A0_LAYOUT) $(B0_LAYOUT) -- '$(SIGNOFF_VERSION)'
+
+$(SIGNOFF_STATUS)/a0: $(SIGNOFF_STATUS)/a0.inputs
+	@$(call signoff_part,a0,$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(A0_DIR))
+$(SIGNOFF_STATUS)/a0-own: $(SIGNOFF_STATUS)/a0-own.inputs
+	@$(call signoff_part,a0-own,$(MAKE) --no-print-directory own-checks OWN_STAGE=final BUILD_DIR=$(A0_DIR))
+$(SIGNOFF_STATUS)/b0: $(SIGNOFF_STATUS)/b0.inputs
+	@$(call signoff_part,b0,$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR))
+$(SIGNOFF_STATUS)/b0-own: $(SIGNOFF_STATUS)/b0-own.inputs
+	@$(call signoff_part,b0-own,$(MAKE) --no-print-directory own-checks-b0)
+$(SIGNOFF_STATUS)/b0-rounds: $(SIGNOFF_STATUS)/b0-rounds.inputs
+	@$(call signoff_part,b0-rounds,$(MAKE) --no-print-directory eco-equiv-rounds)

@@ -6,7 +6,9 @@ B0_DIR      ?= build/$(DESIGN)_b0
 B0_ROUNDS   := round1 round2 round3 round4
 B0_LOGS     := $(B0_DIR)/logs
 ECO_COMMON  := eco/setup.tcl $(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl
-ECO_ENV     := A0_DIR=$(A0_DIR) B0_DIR=$(B0_DIR) ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS)
+# The rounds of record ran at 4 threads, and the router's result can depend on the thread count, so it is pinned.
+ECO_THREADS ?= 4
+ECO_ENV     := A0_DIR=$(A0_DIR) B0_DIR=$(B0_DIR) ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS) THREADS=$(ECO_THREADS)
 ECO_ROUTE_SECONDS ?=
 B0_CONFIG   := signoff/$(DESIGN)_b0.toml
 
@@ -14,26 +16,26 @@ ifeq ($(origin A0_DIR),file)
 $(A0_DIR)/final.odb $(A0_DIR)/final.def: $(A0_DIR)/final.gds ;
 endif
 
-.PHONY: eco eco-measure eco-trials eco-budget eco-frozen-rounds eco-equiv eco-equiv-rounds own-checks-b0 own-bad-inputs-b0 signoff-b0
+.PHONY: eco eco-measure eco-trials eco-budget eco-frozen-rounds eco-timing-rounds eco-equiv eco-equiv-rounds own-checks-b0 own-bad-inputs-b0 signoff-b0
 
 eco: $(B0_DIR)/final.gds
 
 $(B0_DIR)/round1.odb: $(A0_DIR)/final.odb eco/round1.tcl $(ECO_COMMON)
 	@mkdir -p $(B0_LOGS)
-	$(ECO_ENV) $(call run_pnr,eco/round1.tcl,$(B0_LOGS)/round1.log,$(THREADS))
+	$(ECO_ENV) $(call run_pnr,eco/round1.tcl,$(B0_LOGS)/round1.log,$(ECO_THREADS))
 
 $(B0_DIR)/round2.odb: $(B0_DIR)/round1.odb eco/round2.tcl $(ECO_COMMON)
-	$(ECO_ENV) $(call run_pnr,eco/round2.tcl,$(B0_LOGS)/round2.log,$(THREADS))
+	$(ECO_ENV) $(call run_pnr,eco/round2.tcl,$(B0_LOGS)/round2.log,$(ECO_THREADS))
 
 $(B0_DIR)/round3.odb: $(B0_DIR)/round2.odb eco/round3.tcl $(ECO_COMMON)
-	$(ECO_ENV) $(call run_pnr,eco/round3.tcl,$(B0_LOGS)/round3.log,$(THREADS))
+	$(ECO_ENV) $(call run_pnr,eco/round3.tcl,$(B0_LOGS)/round3.log,$(ECO_THREADS))
 
 $(B0_DIR)/round4.odb: $(B0_DIR)/round3.odb eco/round4.tcl $(ECO_COMMON)
-	$(ECO_ENV) $(call run_pnr,eco/round4.tcl,$(B0_LOGS)/round4.log,$(THREADS))
+	$(ECO_ENV) $(call run_pnr,eco/round4.tcl,$(B0_LOGS)/round4.log,$(ECO_THREADS))
 
 # Layout, views and parasitics of the last round, as A0's finish stage writes them.
 $(B0_DIR)/final.gds: $(B0_DIR)/$(lastword $(B0_ROUNDS)).odb eco/finish.tcl $(ECO_COMMON)
-	$(ECO_ENV) B0_LAST=$(lastword $(B0_ROUNDS)) $(call run_pnr,eco/finish.tcl,$(B0_LOGS)/finish.log,$(THREADS))
+	$(ECO_ENV) B0_LAST=$(lastword $(B0_ROUNDS)) $(call run_pnr,eco/finish.tcl,$(B0_LOGS)/finish.log,$(ECO_THREADS))
 
 # FIGURES
 # Setup, hold, the pick loop and the cells of A0 and of every round, timed at 952 ps on extracted wires.
@@ -43,10 +45,10 @@ eco-measure: $(foreach name,$(B0_MEASURED),$(B0_DIR)/$(name)_summary.txt)
 
 $(B0_DIR)/a0_summary.txt: $(A0_DIR)/final.odb eco/measure.tcl $(ECO_COMMON)
 	@mkdir -p $(B0_LOGS)
-	MEASURE_ODB=$< MEASURE_NAME=a0 $(ECO_ENV) $(call run_pnr,eco/measure.tcl,$(B0_LOGS)/measure_a0.log,$(THREADS))
+	MEASURE_ODB=$< MEASURE_NAME=a0 $(ECO_ENV) $(call run_pnr,eco/measure.tcl,$(B0_LOGS)/measure_a0.log,$(ECO_THREADS))
 
 $(B0_DIR)/round%_summary.txt: $(B0_DIR)/round%.odb eco/measure.tcl $(ECO_COMMON)
-	MEASURE_ODB=$< MEASURE_NAME=round$* $(ECO_ENV) $(call run_pnr,eco/measure.tcl,$(B0_LOGS)/measure_round$*.log,$(THREADS))
+	MEASURE_ODB=$< MEASURE_NAME=round$* $(ECO_ENV) $(call run_pnr,eco/measure.tcl,$(B0_LOGS)/measure_round$*.log,$(ECO_THREADS))
 
 # OWN CHECKS
 # Every round, and B0 against A0, within the change budget; SLVT share and the pick loop on B0's layout.
@@ -68,6 +70,19 @@ eco-frozen-rounds: $(B0_DIR)/final.gds
 		$(SIGNOFF) run $(B0_CONFIG) --only frozen,size,placement,bench,goals -j 1 -D a0=$(A0_DIR) -D b0=$(B0_DIR) \
 			-D start=$$previous -D layout=$(B0_DIR)/$$round.def --out build/signoff/b0_frozen_$$round || status=1; \
 		previous=$(B0_DIR)/$$round.def; \
+	done; \
+	exit $$status
+
+# The sign-off command's timing and electrical checks on each round's layout at 952 ps. A round before the last
+# may still miss by the little that the next round mends, so its verdict is recorded and only a run that could not
+# judge (exit 2 or more) fails the target; the last round must pass.
+eco-timing-rounds: $(B0_DIR)/final.gds
+	@status=0; \
+	for round in $(B0_ROUNDS); do \
+		$(SIGNOFF) run $(B0_CONFIG) --only slack,electrical -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR) \
+			-D layout=$(B0_DIR)/$$round.def --out build/signoff/b0_timing_$$round; code=$$?; \
+		if [ $$round = $(lastword $(B0_ROUNDS)) ]; then [ $$code -eq 0 ] || status=1; \
+		else [ $$code -le 1 ] || status=1; fi; \
 	done; \
 	exit $$status
 
@@ -114,5 +129,5 @@ signoff-b0: $(B0_DIR)/final.gds
 
 # What setup repair with buffers would change on round 2's database, at several aims; nothing is kept.
 eco-trials: $(B0_DIR)/round2.odb eco/trials.tcl $(ECO_COMMON)
-	$(ECO_ENV) $(call run_pnr,eco/trials.tcl,$(B0_LOGS)/trials.log,$(THREADS))
+	$(ECO_ENV) $(call run_pnr,eco/trials.tcl,$(B0_LOGS)/trials.log,$(ECO_THREADS))
 	@cat $(B0_DIR)/trials.txt
