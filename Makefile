@@ -269,22 +269,28 @@ include eco/eco.mk
 # own checks, the equivalence of each B0 round, the whole run on A0 and A0's own checks. B0 rests on A0's layout
 # and on the ECO as well, so its parts come first and a fault in either shows early. Each part runs even when
 # one before it failed, and leaves its exit code and its output under SIGNOFF_STATUS, keyed by the content of the
-# project's files and of the layouts that it judges. A make signoff that was stopped therefore reruns only the
-# parts that had not ended, and the target fails if any part failed. Memory bounds the command's parallel jobs,
-# and the whole runs go one at a time.
+# files that it reads, its command line and the layouts that it judges. A make signoff that was stopped therefore
+# reruns only the parts that had not ended or whose inputs changed, and the target fails if any part failed.
+# Memory bounds the command's parallel jobs, and the whole runs go one at a time.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_STATUS ?= build/signoff_status
 SIGNOFF_PARTS  := b0 b0-own b0-rounds a0 a0-own
-SIGNOFF_KEY    := $(sort design.json Makefile runs/signoff.csv $(shell find rtl tb models flow signoff scripts eco tools formal -type f))
-A0_LAYOUT      := $(A0_DIR)/final.gds $(A0_DIR)/final.def $(A0_DIR)/final.v
+# The files that a whole run reads besides its configuration and layout, and those of the own checks and the
+# equivalence, which the project's scripts and tool calls run.
+RUN_KEY        := $(sort design.json doc/interface.rst signoff/$(DESIGN).limits.toml signoff/pending \
+	$(shell find rtl tb models flow -type f))
+OWN_KEY        := $(sort Makefile design.json $(shell find rtl tb models flow scripts tools eco -type f))
 SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>/dev/null | head -n 1)
+A0_LAYOUT      := $(A0_DIR)/synth.v $(A0_DIR)/final.gds $(A0_DIR)/final.def $(A0_DIR)/final.v
 B0_LAYOUT      := $(B0_DIR)/final.gds $(B0_DIR)/final.def $(B0_DIR)/final.v $(foreach round,$(B0_ROUNDS),$(B0_DIR)/$(round).v)
+A0_RUN         = $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(A0_DIR)
+B0_RUN         = $(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR)
 
 # $(call signoff_part,NAME,COMMAND)
 signoff_part = { $(2); echo $$? > $(SIGNOFF_STATUS)/$(1).code; } 2>&1 | tee $(SIGNOFF_STATUS)/$(1).log; \
 	mv $(SIGNOFF_STATUS)/$(1).code $(SIGNOFF_STATUS)/$(1)
 
-signoff: $(A0_DIR)/final.gds $(B0_DIR)/final.gds $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_PARTS))
+signoff: $(A0_DIR)/final.gds $(B0_DIR)/final.gds $(B0_DESIGN) $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_PARTS))
 	@failed=0; \
 	for part in $(SIGNOFF_PARTS); do \
 		code=$$(cat $(SIGNOFF_STATUS)/$$part); \
@@ -293,17 +299,23 @@ signoff: $(A0_DIR)/final.gds $(B0_DIR)/final.gds $(addprefix $(SIGNOFF_STATUS)/,
 	done; \
 	exit $$failed
 
-$(SIGNOFF_STATUS)/a0.inputs $(SIGNOFF_STATUS)/a0-own.inputs: $(A0_DIR)/final.gds FORCE
-	@scripts/inputs_hash $@ $(SIGNOFF_KEY) $(A0_LAYOUT) -- '$(SIGNOFF_VERSION)'
-$(SIGNOFF_STATUS)/b0.inputs $(SIGNOFF_STATUS)/b0-own.inputs $(SIGNOFF_STATUS)/b0-rounds.inputs: $(B0_DIR)/final.gds FORCE
-	@scripts/inputs_hash $@ $(SIGNOFF_KEY) $(A0_LAYOUT) $(B0_LAYOUT) -- '$(SIGNOFF_VERSION)'
+$(SIGNOFF_STATUS)/a0.inputs: $(A0_DIR)/final.gds FORCE
+	@scripts/inputs_hash $@ $(RUN_KEY) signoff/$(DESIGN).toml runs/signoff.csv $(A0_LAYOUT) \
+		-- '$(A0_RUN)' '$(SIGNOFF_VERSION)'
+$(SIGNOFF_STATUS)/b0.inputs: $(B0_DIR)/final.gds $(B0_DESIGN) FORCE
+	@scripts/inputs_hash $@ $(RUN_KEY) $(B0_CONFIG) $(B0_DESIGN) $(A0_LAYOUT) $(B0_LAYOUT) \
+		-- '$(B0_RUN)' '$(SIGNOFF_VERSION)'
+$(SIGNOFF_STATUS)/a0-own.inputs: $(A0_DIR)/final.gds FORCE
+	@scripts/inputs_hash $@ $(OWN_KEY) $(A0_LAYOUT)
+$(SIGNOFF_STATUS)/b0-own.inputs $(SIGNOFF_STATUS)/b0-rounds.inputs: $(B0_DIR)/final.gds FORCE
+	@scripts/inputs_hash $@ $(OWN_KEY) $(A0_LAYOUT) $(B0_LAYOUT)
 
 $(SIGNOFF_STATUS)/a0: $(SIGNOFF_STATUS)/a0.inputs
-	@$(call signoff_part,a0,$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(A0_DIR))
+	@$(call signoff_part,a0,$(A0_RUN))
 $(SIGNOFF_STATUS)/a0-own: $(SIGNOFF_STATUS)/a0-own.inputs
 	@$(call signoff_part,a0-own,$(MAKE) --no-print-directory own-checks OWN_STAGE=final BUILD_DIR=$(A0_DIR))
 $(SIGNOFF_STATUS)/b0: $(SIGNOFF_STATUS)/b0.inputs
-	@$(call signoff_part,b0,$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR))
+	@$(call signoff_part,b0,$(B0_RUN))
 $(SIGNOFF_STATUS)/b0-own: $(SIGNOFF_STATUS)/b0-own.inputs
 	@$(call signoff_part,b0-own,$(MAKE) --no-print-directory own-checks-b0)
 $(SIGNOFF_STATUS)/b0-rounds: $(SIGNOFF_STATUS)/b0-rounds.inputs

@@ -11,6 +11,8 @@ ECO_THREADS ?= 4
 ECO_ENV     := A0_DIR=$(A0_DIR) B0_DIR=$(B0_DIR) ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS) THREADS=$(ECO_THREADS)
 ECO_ROUTE_SECONDS ?=
 B0_CONFIG   := signoff/$(DESIGN)_b0.toml
+B0_PERIOD_NS := 0.952
+B0_DESIGN   := $(B0_DIR)/design.json
 
 ifeq ($(origin A0_DIR),file)
 $(A0_DIR)/final.odb $(A0_DIR)/final.def: $(A0_DIR)/final.gds ;
@@ -36,6 +38,11 @@ $(B0_DIR)/round4.odb: $(B0_DIR)/round3.odb eco/round4.tcl $(ECO_COMMON)
 # Layout, views and parasitics of the last round, as A0's finish stage writes them.
 $(B0_DIR)/final.gds: $(B0_DIR)/$(lastword $(B0_ROUNDS)).odb eco/finish.tcl $(ECO_COMMON)
 	$(ECO_ENV) B0_LAST=$(lastword $(B0_ROUNDS)) $(call run_pnr,eco/finish.tcl,$(B0_LOGS)/finish.log,$(ECO_THREADS))
+
+# B0's design file for the sign-off command: design.json at B0's period (scripts/b0_design).
+$(B0_DESIGN): design.json scripts/b0_design
+	@mkdir -p $(B0_DIR)
+	scripts/b0_design design.json $(B0_PERIOD_NS) $@
 
 # FIGURES
 # Setup, hold, the pick loop and the cells of A0 and of every round, timed at 952 ps on extracted wires.
@@ -64,7 +71,7 @@ eco-budget: $(B0_DIR)/final.gds
 # The sign-off command's frozen check on each round against the round before, through the configuration's
 # start and layout variables. Its figures are the added, removed, resized and moved cells of that round, and the
 # change-budget goal needs the size, placement and bench figures of the same run.
-eco-frozen-rounds: $(B0_DIR)/final.gds
+eco-frozen-rounds: $(B0_DIR)/final.gds $(B0_DESIGN)
 	@status=0; previous=$(A0_DIR)/final.def; \
 	for round in $(B0_ROUNDS); do \
 		$(SIGNOFF) run $(B0_CONFIG) --only frozen,size,placement,bench,goals -j 1 -D a0=$(A0_DIR) -D b0=$(B0_DIR) \
@@ -76,7 +83,7 @@ eco-frozen-rounds: $(B0_DIR)/final.gds
 # The sign-off command's timing and electrical checks on each round's layout at 952 ps. A round before the last
 # may still miss by the little that the next round mends, so its verdict is recorded and only a run that could not
 # judge (exit 2 or more) fails the target; the last round must pass.
-eco-timing-rounds: $(B0_DIR)/final.gds
+eco-timing-rounds: $(B0_DIR)/final.gds $(B0_DESIGN)
 	@status=0; \
 	for round in $(B0_ROUNDS); do \
 		$(SIGNOFF) run $(B0_CONFIG) --only slack,electrical -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR) \
@@ -120,7 +127,7 @@ eco-equiv-rounds: $(B0_DIR)/final.gds
 	exit $$status
 
 # SIGN-OFF
-signoff-b0: $(B0_DIR)/final.gds
+signoff-b0: $(B0_DIR)/final.gds $(B0_DESIGN)
 	@status=0; \
 	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks-b0 || status=1; \

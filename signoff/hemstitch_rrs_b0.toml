@@ -1,6 +1,10 @@
 include = "signoff/hemstitch_rrs.limits.toml"
-design = "design.json"
 patience = 3
+
+# DESIGN
+# design.json with clk at 952 ps and that period passed to every testbench run, so that the bench, gate-level
+# simulation and the power workload run at B0's clock. make writes it into B0's folder (scripts/b0_design).
+design = "$b0/design.json"
 
 # DATABASES
 # A0 is the finished layout that make builds, B0 the last ECO round on it.
