@@ -299,11 +299,14 @@ signoff: $(A0_DIR)/final.gds $(B0_DIR)/final.gds $(B0_DESIGN) $(addprefix $(SIGN
 	done; \
 	exit $$failed
 
+# A whole run's record check reads the rows of its own configuration in runs/signoff.csv, and only those.
 $(SIGNOFF_STATUS)/a0.inputs: $(A0_DIR)/final.gds FORCE
-	@scripts/inputs_hash $@ $(RUN_KEY) signoff/$(DESIGN).toml runs/signoff.csv $(A0_LAYOUT) \
+	@mkdir -p $(SIGNOFF_STATUS); grep '^$(DESIGN),' runs/signoff.csv > $(SIGNOFF_STATUS)/a0.record || true
+	@scripts/inputs_hash $@ $(RUN_KEY) signoff/$(DESIGN).toml $(SIGNOFF_STATUS)/a0.record $(A0_LAYOUT) \
 		-- '$(A0_RUN)' '$(SIGNOFF_VERSION)'
 $(SIGNOFF_STATUS)/b0.inputs: $(B0_DIR)/final.gds $(B0_DESIGN) FORCE
-	@scripts/inputs_hash $@ $(RUN_KEY) $(B0_CONFIG) $(B0_DESIGN) $(A0_LAYOUT) $(B0_LAYOUT) \
+	@mkdir -p $(SIGNOFF_STATUS); grep '^$(DESIGN)_b0,' runs/signoff.csv > $(SIGNOFF_STATUS)/b0.record || true
+	@scripts/inputs_hash $@ $(RUN_KEY) $(B0_CONFIG) $(B0_DESIGN) $(SIGNOFF_STATUS)/b0.record $(A0_LAYOUT) $(B0_LAYOUT) \
 		-- '$(B0_RUN)' '$(SIGNOFF_VERSION)'
 $(SIGNOFF_STATUS)/a0-own.inputs: $(A0_DIR)/final.gds FORCE
 	@scripts/inputs_hash $@ $(OWN_KEY) $(A0_LAYOUT)

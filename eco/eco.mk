@@ -18,7 +18,7 @@ ifeq ($(origin A0_DIR),file)
 $(A0_DIR)/final.odb $(A0_DIR)/final.def: $(A0_DIR)/final.gds ;
 endif
 
-.PHONY: eco eco-measure eco-trials eco-budget eco-frozen-rounds eco-timing-rounds eco-equiv eco-equiv-rounds own-checks-b0 own-bad-inputs-b0 signoff-b0
+.PHONY: eco eco-measure eco-trials eco-budget eco-frozen-rounds eco-timing-rounds eco-equiv eco-equiv-rounds own-checks-b0 own-bad-inputs-b0 signoff-b0 signoff-b0-record
 
 eco: $(B0_DIR)/final.gds
 
@@ -100,6 +100,11 @@ own-checks-b0: eco-budget
 		$(call run_viewer,$(LAYOUT_FIGURES),$(B0_DIR)/own/layout_final.log) || status=1; \
 	$(call layout_verdicts,$(B0_DIR)/own/layout_final.log) || status=1; \
 	exit $$status
+
+# B0's whole run with --record, which writes its main figures into runs/signoff.csv for the record check of
+# later runs to compare. Run once on the layout of record, and commit the file.
+signoff-b0-record: $(B0_DIR)/final.gds $(B0_DESIGN)
+	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) -D a0=$(A0_DIR) -D b0=$(B0_DIR) --record --out build/signoff/b0_record
 
 # The budget check on a copy of A0's layout in which every tenth cell is moved one site.
 own-bad-inputs-b0: $(A0_DIR)/final.def
