@@ -167,12 +167,12 @@ Supply
 
 The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 and M8 straps at 7.2 um, and M9 straps at 21.6 um. Its top layer is M9, whose straps are the block's supply pins: 39 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 210.61 um (runs r22 and r23). The chip connects to them on M9.
 
-The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. On run r23 the sign-off command, feeding each net over its 39 M9 straps as ideal sources, read a static drop of 1.89% on VDD (13.3 mV) and 1.98% on VSS (13.8 mV), as on r22, with the specification's 8 mW per payload macro and 2 mW per register file and the workload's activity at TT. The block therefore uses about two thirds of its 3% share.
+The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. On run r23 the sign-off command, feeding each net over its 39 M9 straps as ideal sources, read a static drop of 1.89% on VDD (13.3 mV) and 1.98% on VSS (13.8 mV), as on r22, with the specification's 8 mW per payload macro and 2 mW per register file and the workload's activity at TT. The block therefore uses about two thirds of its 3% share. At B0's 952 ps, B0's whole sign-off run read 1.96% on VDD (13.7 mV) and 2.05% on VSS (14.3 mV), both at the same engine register file (``runs/release_signoff.rst``).
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's power check on run r23 ran the testbench's workload on the final netlist at the typical corner and gave 478.6 mW (figure ``power_mw`` in ``runs/signoff.csv``). The figures are estimates, since the macros' own power comes from their typical views and the specification's 8 mW per payload macro and 2 mW per register file (192 mW in all) are added to it. The groups below are summed by cell from the check's instance table (``power/instances.tsv``), with clock buffers and clock gates as the clock network and the 192 mW added to the macros.
+The sign-off command's power check on run r23 ran the testbench's workload on the final netlist at the typical corner and gave 478.6 mW (figure ``power_mw`` in ``runs/signoff.csv``). The figures are estimates, since the macros' own power comes from their typical views and the specification's 8 mW per payload macro and 2 mW per register file (192 mW in all) are added to it. The groups below are summed by cell from the check's instance table (``power/instances.tsv``), with clock buffers and clock gates as the clock network and the 192 mW added to the macros. B0's whole sign-off run gave 492.7 mW on the same workload at 952 ps, 3.0% more than A0 at 1 ns (``runs/release_signoff.rst``).
 
 .. list-table:: Power of run r23 at the workload (TT)
    :header-rows: 1
@@ -340,4 +340,4 @@ Open items
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
 - The model check covers zero input slew and 5 fF loads only. The sign-off command does not judge a block's Liberty against its layout.
-- B0 has had the sign-off command's slack, electrical and clocks checks, and the frozen and goals checks on each round, not a whole run.
+- B0's first whole sign-off run (``runs/release_signoff.rst``) passed 28 checks at 952 ps, among them timing, clocks, IR drop (1.96% on VDD, 2.05% on VSS), power (492.7 mW on the workload at 952 ps), DRC and LVS; its goals check is open on the inherited die area, and its record check could not run for want of a recorded run of B0. Release 1.0 has not been made.

@@ -137,10 +137,16 @@ passed 16 of 16 items after 3 h 42 min: clock-pin slew at TT 49.6 ps (0 of 39,74
 port registers within 35.4 ps of the mean insertion delay at SS against B0's bar of 47.6 ps (5% of 952 ps).
 The run ended in SIGNOFF PARTIAL with 3 checks passed.
 
-Not run on B0: a whole sign-off run (``make signoff-b0``), so B0's drc, LVS, routing, IR drop, power and the
-RTL checks were not judged on B0's layout; the rounds change only standard cells and their wires, on A0's
-layout, which passed them. Rounds 1 to 3 had equivalence and the frozen, size, placement, bench and goals
-checks, but no sign-off timing of their own; the rounds' own measurement (table above) is their only timing.
+B0's first whole sign-off run came later, in ``make signoff`` from a clean checkout of commit 40a9b18, which
+rebuilt this B0 byte for byte (``runs/release_signoff.rst``, ``runs/release_b0_signoff.txt``). It passed 28
+checks at 952 ps with the same timing figures as above, and DRC, LVS, routing, IR drop (1.96% on VDD, 2.05% on
+VSS), power (492.7 mW), and the bench, gate-level simulation and mutants at 952 ps. Its goals check is open on
+the inherited die area, and its record check could not run, since no recorded run of B0's configuration is
+committed. An earlier run of ``make signoff`` (commit f69aa8e) had found that B0's configuration ran its
+testbench, and so the power workload, at 1 ns; B0's configuration now reads a design file at 952 ps. Rounds 1 to
+3 had equivalence and the frozen, size, placement, bench and goals checks; their sign-off timing is in
+``runs/release_signoff.rst`` where it was run, and otherwise the rounds' own measurement (table above) is their
+only timing.
 
 B0 on run r22
 -------------
