@@ -144,9 +144,9 @@ VSS), power (492.7 mW), and the bench, gate-level simulation and mutants at 952 
 the inherited die area, and its record check could not run, since no recorded run of B0's configuration is
 committed. An earlier run of ``make signoff`` (commit f69aa8e) had found that B0's configuration ran its
 testbench, and so the power workload, at 1 ns; B0's configuration now reads a design file at 952 ps. Rounds 1 to
-3 had equivalence and the frozen, size, placement, bench and goals checks; their sign-off timing is in
-``runs/release_signoff.rst`` where it was run, and otherwise the rounds' own measurement (table above) is their
-only timing.
+3 had equivalence and the frozen, size, placement, bench and goals checks, and later the sign-off command's slack
+and electrical checks (``runs/release_signoff.rst``): setup -2.9, -1.7 and -1.7 ps at SS on 2 endpoints, hold and
+electrical met.
 
 B0 on run r22
 -------------

@@ -77,12 +77,48 @@ B0's whole run is the first on B0. Its figures at 952 ps, each from that run's `
 
 The two mutant survivors of the draw are those of A0's run on r23 (``tb/README.rst``, Coverage and mutants).
 
-B0's sign-off timing of rounds 1 and 3
---------------------------------------
+B0's sign-off timing of rounds 1 to 3
+-------------------------------------
 
-After the second run was stopped, the sign-off command's slack and electrical checks ran on the layouts of
-rounds 1 and 3 of the same B0 (the commands of ``make eco-timing-rounds``, one round at a time, with
-``-j 4``). Their results are in the section below when they ended.
+After the second run was stopped, the sign-off command's slack and electrical checks ran on the layouts of rounds
+1 to 3 of the same B0, with the commands of ``make eco-timing-rounds`` (``-D layout=`` each round's DEF; rounds 1
+and 3 one after the other at ``-j 4``, round 2 beside them at ``-j 3``). Round 4 is B0's final layout, whose whole
+run is above. Figures at 952 ps, from each run's ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+     - Result
+     - Rounds' own measurement (``runs/b0_eco.rst``)
+   * - 1
+     - -2.9 / +132.8 / +211.0
+     - +36.2 / +20.2 / +10.6
+     - slack 41 of 42 items: 2 of 86,706 endpoints miss at SS, worst ``tx_tready`` to the enable of egress's tag
+       clock gate 0; electrical 13 of 13
+     - -0.9 ps on 2 endpoints
+   * - 2
+     - -1.7 / +133.5 / +210.7
+     - +36.2 / +20.2 / +10.6
+     - slack 41 of 42 items: the same 2 endpoints, the same worst path; electrical 13 of 13
+     - -0.0 ps on 1 endpoint
+   * - 3
+     - -1.7 / +133.8 / +210.6
+     - +36.2 / +20.2 / +10.6
+     - slack 41 of 42 items: the same 2 endpoints, the same worst path; electrical 13 of 13
+     - -1.2 ps on 3 endpoints
+   * - 4 (B0)
+     - +9.4 / +142.5 / +216.5
+     - +32.2 / +20.2 / +10.6
+     - whole run above
+     - +9.7 ps
+
+The sign-off command reads rounds 1 to 3 up to 2 ps worse at SS than the rounds' own measurement, on one path
+from ``tx_tready``, which round 4 closes (+9.4 ps). Round 3's 440 delay cells leave the sign-off command's worst
+hold at FF where it was (+10.6 ps), so they padded endpoints other than the worst one. A round before the last may miss by what a later round
+mends, so ``make eco-timing-rounds`` fails only on the last round's miss.
 
 What is left for release 1.0
 ----------------------------
@@ -90,5 +126,8 @@ What is left for release 1.0
 - A recorded whole run of B0 (``make signoff-b0-record``, since commit 5062353), whose figures
   ``runs/signoff.csv`` then holds, so that the record check of B0's part has something to compare. make signoff
   keys each whole run by its own configuration's rows of that file, so recording B0 leaves A0's part standing.
-- Then ``make signoff`` once from a clean checkout: B0's part, about 3 hours, and A0's part, about 3 hours (r23's
-  recorded run took 2 h 58 min). A stopped run resumes at the first part that had not ended.
+- Then ``make signoff`` once from a clean checkout: the build, about 16 minutes; B0's part, about 2 h 45 min; B0's
+  own checks and equivalence, about 20 minutes; A0's part, about 3 hours (r23's recorded run took 2 h 58 min); and
+  A0's own checks. A stopped run resumes at the first part that had not ended. One whole run at a time fits in
+  memory: the second run peaked at 34.6 GB in use at 4 parallel jobs, and the sign-off command's own process held
+  about 18 GB of it.
