@@ -15,3 +15,20 @@ hemstitch_rrs,setup_slack_ns,0.004598
 hemstitch_rrs,synth_cells,138073
 hemstitch_rrs,timed_endpoints,174822
 hemstitch_rrs,wire_length_um,3.25504e+06
+hemstitch_rrs_b0,bench_cnp_to_grant_cycles,11
+hemstitch_rrs_b0,bench_egress_beats_per_kcycle,1000
+hemstitch_rrs_b0,bench_ingress_beats_per_kcycle,1000
+hemstitch_rrs_b0,cell_area_um2,29785.5
+hemstitch_rrs_b0,core_area_um2,173564
+hemstitch_rrs_b0,die_area_um2,178080
+hemstitch_rrs_b0,eco_changed_pct,0.334883
+hemstitch_rrs_b0,excepted_endpoints,20
+hemstitch_rrs_b0,exceptions,14
+hemstitch_rrs_b0,hold_slack_ns,0.010636
+hemstitch_rrs_b0,max_delays_ns,17.352
+hemstitch_rrs_b0,period_ns,0.952
+hemstitch_rrs_b0,power_mw,492.731
+hemstitch_rrs_b0,setup_slack_ns,0.009429
+hemstitch_rrs_b0,synth_cells,138073
+hemstitch_rrs_b0,timed_endpoints,174822
+hemstitch_rrs_b0,wire_length_um,3.25549e+06
