@@ -340,4 +340,4 @@ Open items
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
 - The model check covers zero input slew and 5 fF loads only. The sign-off command does not judge a block's Liberty against its layout.
-- B0's first whole sign-off run (``runs/release_signoff.rst``) passed 28 checks at 952 ps, among them timing, clocks, IR drop (1.96% on VDD, 2.05% on VSS), power (492.7 mW on the workload at 952 ps), DRC and LVS; its goals check is open on the inherited die area, and its record check could not run for want of a recorded run of B0. Release 1.0 has not been made.
+- B0's whole sign-off runs (``runs/release_signoff.rst``) passed every check at 952 ps but the goals check, among them timing, clocks, IR drop (1.96% on VDD, 2.05% on VSS), power (492.7 mW on the workload at 952 ps), DRC, LVS and, against B0's recorded run, the record check; the goals check is open on the inherited die area. Release 1.0 has not been made: A0's whole run in ``make signoff`` is left.

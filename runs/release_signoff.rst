@@ -2,8 +2,8 @@ make signoff from a clean checkout
 ==================================
 
 Release 1.0 needs one run of ``make signoff`` from a clean checkout whose results match the README. This record
-holds the two runs made so far. Neither has ended: both were stopped by hand, the second after B0's three parts,
-so release 1.0 has not been made.
+holds the three runs made so far. None has ended: the first two were stopped by hand, the second after B0's three
+parts; the third has ended every part but A0's whole run. Release 1.0 has not been made.
 
 Both runs used a clone of the repository with ``build/`` linked to an empty folder, and ``make signoff`` with its
 defaults (8 threads for A0's flow, 4 for the ECO, 4 parallel jobs for the sign-off command).
@@ -77,6 +77,44 @@ B0's whole run is the first on B0. Its figures at 952 ps, each from that run's `
 
 The two mutant survivors of the draw are those of A0's run on r23 (``tb/README.rst``, Coverage and mutants).
 
+Third run: commits e0965df and 2259a22
+--------------------------------------
+
+A fresh clone of commit e0965df with ``build/`` linked to an empty folder, started 22:36 UTC on 2026-12-25. The
+checkout stayed clean throughout; it moved to commit 2259a22 by a fast-forward pull once B0's recorded run was
+committed. The commits between change only ``runs/signoff.csv`` and ``runs/``'s records, and ``runs/signoff.csv``
+enters the keys of the whole runs only through each configuration's own rows.
+
+- Build: make rebuilt A0 and B0 in about 15 minutes, for the third time byte for byte as r23 and r23's B0 (the
+  same SHA-256 for A0's ``final.def``, ``final.v``, ``final.gds``, B0's ``final.def``, ``final.v``,
+  ``final.gds``, ``design.json`` and ``round1.v`` to ``round3.v``). It ran beside B0's recorded run below.
+- B0's recorded whole run (``make signoff-b0-record SIGNOFF_JOBS=6``, on the second run's checkout pulled to
+  commit e0965df, whose layouts are the same bytes; ``runs/b0_record_signoff.txt``): SIGNOFF OPEN in 2 h 42 min,
+  28 checks passed, goals open on the inherited die area alone (listed), the record check not applicable as the
+  run wrote B0's 17 figures to ``runs/signoff.csv``. Every figure is the second run's: setup +9.4/+142.5/+216.5
+  ps, hold +32.2/+20.2/+10.6 ps, power 492.7 mW, ``eco_changed_pct`` 0.335%. Commit 2259a22 holds those rows.
+- ``make signoff SIGNOFF_PARTS="b0-own b0-rounds a0-own"`` at commit e0965df, beside the recorded run (17
+  minutes): ``b0-own`` exit 0 (the same figures as the second run), ``b0-rounds`` exit 0 (all four rounds equal to
+  the RTL), ``a0-own`` exit 2 on ``own_utilization`` alone (46.6% against 62%, listed); the other own checks of
+  A0 passed: scan shift over 32 chains, four-state reset on both netlists, SLVT 0%, port-register skew 32.9 ps
+  against 50 ps, pick loop +51.9 ps at 1.000 ns and +3.9 ps at 0.952 ns. The keys of these parts hold the
+  project's scripts and the Makefile, which commit 2259a22 did not change.
+- ``make signoff SIGNOFF_PARTS="b0 b0-own b0-rounds"`` at commit 2259a22, with make's default of 4 parallel
+  jobs (``runs/release_b0_part_signoff.txt``): part ``b0``, B0's whole run, exit 0 in 2 h 42 min, SIGNOFF OPEN
+  with 29 checks passed, the record check among them (19 of 19 items: every figure within its tolerance of the
+  recorded run), and goals open on the inherited die area alone (listed). Its figures are those of the recorded
+  run: setup +9.4/+142.5/+216.5 ps, hold +32.2/+20.2/+10.6 ps, IR drop 1.96% on VDD and 2.05% on VSS, power
+  492.7 mW at 952 ps, DRC, LVS and routing passed. Parts ``b0-own`` and ``b0-rounds`` were not rerun, since their
+  keys had not changed since they ended above.
+- Left of this run: part ``a0``, A0's whole run (about 3 hours; r23's recorded run took 2 h 58 min), on the same
+  checkout, where ``make signoff`` reruns only that part.
+
+Memory and time. At 6 parallel jobs the recorded run peaked at 31.8 GB in use on its own in its first 12
+minutes, and at 34.0 GB with the build and the own checks beside it; it took as long as the run at 4 jobs. The
+mutants check (35 minutes against 94) and DRC (59 minutes against 110) ran faster, but the run's end is set by
+the sign-off command's constraint audit at SS, one single-threaded process for each mode, which ended about
+2 h 10 min after the start at both job counts, and by the LVS, IR and routing checks that end after it.
+
 B0's sign-off timing of rounds 1 to 3
 -------------------------------------
 
@@ -123,11 +161,7 @@ mends, so ``make eco-timing-rounds`` fails only on the last round's miss.
 What is left for release 1.0
 ----------------------------
 
-- A recorded whole run of B0 (``make signoff-b0-record``, since commit 5062353), whose figures
-  ``runs/signoff.csv`` then holds, so that the record check of B0's part has something to compare. make signoff
-  keys each whole run by its own configuration's rows of that file, so recording B0 leaves A0's part standing.
-- Then ``make signoff`` once from a clean checkout: the build, about 16 minutes; B0's part, about 2 h 45 min; B0's
-  own checks and equivalence, about 20 minutes; A0's part, about 3 hours (r23's recorded run took 2 h 58 min); and
-  A0's own checks. A stopped run resumes at the first part that had not ended. One whole run at a time fits in
-  memory: the second run peaked at 34.6 GB in use at 4 parallel jobs, and the sign-off command's own process held
-  about 18 GB of it.
+- Part ``a0`` of the third run: ``make signoff`` on the third run's checkout at commit 2259a22 or a later commit
+  that changes no file of the parts' keys, about 3 hours. A whole run peaked at about 35 GB in use at 4 or 6
+  parallel jobs, the sign-off command's own process about 18 GB of it, so one whole run goes at a time.
+- Then the release commit, which names the commit of that checkout, with the README's results from its runs.
