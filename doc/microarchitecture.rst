@@ -88,6 +88,17 @@ A window operation that cannot ride with a grant (NAK, timeout, search result, o
 
 The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
 
+QP_PSN check
+------------
+
+A ``QP_PSN`` write may change the PSNs only while nothing of the QP lies between the north port and its state. We look in three places:
+
+- The page manager compares the owner of every page with the QP. The context sends this page check through the window's operation queue and the QP's slice, and the answer comes back at least 9 cycles after the request.
+- Ingress compares the QP with the message starts in its two-entry input buffer, two cycles after the request. The second entry starts a message only if the head ends a message or is dropped. Beats inside a message need no compare, because the message took a page with its first beat.
+- The slice refuses the write while the QP has a tail page or a ready packet. The write issues only after the ingress operations queued before the request have been taken.
+
+A beat that leaves the input buffer between the ingress compare and the page check has taken its page by then. So every beat accepted before the request reaches the context, at least two cycles after the write is accepted at the west port, is seen by one of the checks. Beats accepted later can be seen too, and the write is then refused.
+
 Scheduling
 ----------
 

@@ -162,6 +162,7 @@ module hemstitch_rrs
   logic                        mtu_valid;
   qp_t                         mtu_qp;
   logic [2:0]                  mtu_code;
+  logic                        holds_message;
 
   rrs_ingress u_ingress (
     .clk                (clk),
@@ -188,6 +189,9 @@ module hemstitch_rrs
     .mtu_valid          (mtu_valid),
     .mtu_qp             (mtu_qp),
     .mtu_code           (mtu_code),
+    .config_valid       (cfg_req.valid),
+    .config_qp          (cfg_req.qp),
+    .holds_message      (holds_message),
     .drop_beat          (drop_beat)
   );
 
@@ -346,6 +350,7 @@ module hemstitch_rrs
     .lock_page       (lock_page),
     .holds_valid     (holds_valid),
     .holds_page      (holds_page),
+    .holds_message   (holds_message),
     .window_op       (window_op),
     .window_take     (window_take),
     .window_result   (window_result),

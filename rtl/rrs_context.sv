@@ -36,6 +36,7 @@ module rrs_context
   output page_t                      lock_page,
   input  logic                       holds_valid,
   input  logic                       holds_page,
+  input  logic                       holds_message,
 
   // window
   input  window_op_t                 window_op,
@@ -268,7 +269,7 @@ module rrs_context
             config_q.register_number <= cfg_req.register;
             config_q.qp         <= cfg_req.qp;
             config_q.data       <= cfg_req.data;
-            config_q.holds_page <= 1'b0;
+            config_q.in_use     <= 1'b0;
             drain_count         <= ingress_count - 4'(ingress_take);
             if (cfg_req.write && cfg_req.register == REG_QP_PSN) begin
               check_request.valid <= 1'b1;
@@ -279,9 +280,11 @@ module rrs_context
             end
           end
         end
+        // Ingress sets holds_message two cycles after the request and keeps it until the next one,
+        // long before the page check returns.
         CONFIG_CHECK: begin
           if (holds_valid) begin
-            config_q.holds_page <= holds_page;
+            config_q.in_use     <= holds_page || holds_message;
             config_state        <= CONFIG_ISSUE;
           end
         end

@@ -389,7 +389,7 @@ module rrs_context_slice
 
       REG_QP_PSN: begin
         if (c2_config.write) begin
-          if (!c2_config.holds_page && !c2_forward.tail_valid && c2_forward.ready == '0) begin
+          if (!c2_config.in_use && !c2_forward.tail_valid && c2_forward.ready == '0) begin
             after_config.una       = c2_config.data[PSN_W-1:0];
             after_config.nxt       = '0;
             after_config.max       = '0;

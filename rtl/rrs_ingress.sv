@@ -30,6 +30,9 @@ module rrs_ingress
   input  qp_t             mtu_qp,                 // answers come back in message order
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]      mtu_code,
+  input  logic            config_valid,
+  input  qp_t             config_qp,
+  output logic            holds_message,          // a message of config_qp waits in the input buffer
   output logic            drop_beat
 );
 
@@ -185,6 +188,37 @@ module rrs_ingress
       if (need_page) begin
         rotate_q <= rotate_q + 3'd1;
       end
+    end
+  end
+
+  // ARRIVING MESSAGES
+  // A message owns no page until its first beat leaves the input buffer, so the QP_PSN check of the
+  // context cannot see it. Each configuration request is compared here with the message starts that
+  // wait in the buffer. A beat behind the head starts a message only if the head ends one or is dropped.
+  logic config_valid_q;
+  qp_t  config_qp_q;
+  logic head_starts;
+  logic second_starts;
+
+  assign head_starts   = head_valid && !in_message_q && head.sof;
+  assign second_starts = skid_count_q == 2'd2 && skid1_q.sof && (head.last || discard);
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      config_valid_q <= 1'b0;
+      holds_message <= 1'b0;
+    end else begin
+      config_valid_q <= config_valid;
+      if (config_valid_q) begin
+        holds_message <= (head_starts && head.qp == config_qp_q)
+                         || (second_starts && skid1_q.qp == config_qp_q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_valid) begin
+      config_qp_q <= config_qp;
     end
   end
 

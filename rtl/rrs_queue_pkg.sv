@@ -71,7 +71,7 @@ package rrs_queue_pkg;
     logic [5:0]  register_number;
     qp_t         qp;
     logic [31:0] data;
-    logic        holds_page;             // QP_PSN write: the page check found a page
+    logic        in_use;                 // QP_PSN write: a page or an arriving message was found
   } config_op_t;
 
   // PAGE MANAGER
