@@ -473,6 +473,8 @@ Registers with the QP column marked use the event's ``qp`` field. The rest ignor
 
 A write or read of any other register number gets a reply with ``error`` set and changes nothing. Counters saturate at 2^32 - 1.
 
+A ``QP_PSN`` write counts as arriving every message of the QP whose first beat was accepted at the north port in or before the cycle in which the write is accepted, also while its beats still wait in ingress. A message whose first beat is accepted after that cycle and before the write's reply is offered (``rx_rsp_valid`` high) may either count, and the write is then refused, or follow the write and be sent from the new PSN. A message whose first beat is accepted later always follows the write.
+
 Shared resources and their order
 --------------------------------
 
