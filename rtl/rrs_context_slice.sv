@@ -313,8 +313,11 @@ module rrs_context_slice
         end
       end
 
+      // The timeout was judged from the timer that the sweep read, and its request can wait in the
+      // window and for a slice cycle. Every grant and rewind sets the timer, so the QP is rewound
+      // only if its timer is still the one judged.
       WINDOW_TIMEOUT: begin
-        if (after_ingress.max != '0) begin
+        if (after_ingress.max != '0 && after_ingress.timer == c2_window.timer) begin
           after_window.nxt       = '0;
           after_window.pos_state = POS_WAIT;
           after_window.timer     = time_units;

@@ -136,6 +136,7 @@ package rrs_queue_pkg;
     psn_t         psn;
     page_t        page;
     logic [3:0]   beat;
+    logic [TIMER_W-1:0] timer;           // timeout: the send time that the sweep judged
   } window_op_t;
 
   typedef struct packed {

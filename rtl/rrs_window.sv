@@ -36,8 +36,9 @@ module rrs_window
   localparam logic [TIMER_W-1:0] WAIT_LIMIT = TIMER_W'(500);
 
   typedef struct packed {
-    logic timeout;                       // else a search for the send position
-    qp_t  qp;
+    logic               timeout;         // else a search for the send position
+    qp_t                qp;
+    logic [TIMER_W-1:0] timer;
   } request_t;
 
   // EVENTS
@@ -106,12 +107,14 @@ module rrs_window
     request_in_valid   = grant_search.valid;
     request_in.timeout = 1'b0;
     request_in.qp      = grant_search.qp;
+    request_in.timer   = '0;
     if (!grant_search.valid) begin
       for (int s = NUM_SLICES - 1; s >= 0; s--) begin
         if (expired[s] || retry[s]) begin
           request_in_valid   = 1'b1;
           request_in.timeout = expired[s];
           request_in.qp      = sweep_report[s].qp;
+          request_in.timer   = sweep_report[s].timer;
         end
       end
     end
@@ -238,6 +241,7 @@ module rrs_window
         next_op.valid = 1'b1;
         next_op.kind  = request_head.timeout ? WINDOW_TIMEOUT : WINDOW_SEARCH;
         next_op.qp    = request_head.qp;
+        next_op.timer = request_head.timer;
       end else if (event_count != '0) begin
         event_pop     = 1'b1;
         next_op.valid = 1'b1;
