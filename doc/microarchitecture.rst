@@ -49,7 +49,7 @@ Units
      - Eight slices (``u_slice_gen[s]``, macros ``u_word_a`` and ``u_word_b``), the grant computation, per-QP PSNs, send position, deficit, MTU, quantum
    * - ``u_window``
      - ``rrs_window``
-     - ACK and NAK checks, timeout sweep over the page records, rewinds
+     - ACK and NAK intake, timeout judgment, search requests, page queries
    * - ``u_drr``
      - ``rrs_drr``
      - Eligibility map (four bits per QP), one-cycle pick, pointer, rounds, grant-ahead count
@@ -88,6 +88,17 @@ A window operation that cannot ride with a grant (NAK, timeout, search result, o
 
 The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
 
+Timeouts
+--------
+
+The sweep of each slice reads the next QP's word in every cycle without other work, and at least once in 16 cycles. In C2 it reports the QP's ``timer`` (bits 15:7 of ``now`` at its last grant or rewind), whether it has sent packets that wait for an ACK (``max`` != 0) and whether a search for its send position is under way. ``u_context`` registers the reports. The window judges a report due when bits 15:7 of ``now`` minus ``timer`` reach the wait, which is (``RTO`` + 254) / 128 rounded down and at most 500 units, and queues a timeout request that carries the judged ``timer``.
+
+The request can wait in the window's queue, in its operation register and for a slice cycle, and the QP can be granted in that time. The slice's ``WINDOW_TIMEOUT`` operation therefore compares the forwarded ``timer`` in C2 with the one the request carries. It rewinds only when they are equal and ``max`` is not zero, because every grant and every rewind writes ``timer``. A request judged before a send retires without effect, and a later visit judges the QP again from its new ``timer``.
+
+A rewind sets ``nxt`` = 0, the send position to ``POS_WAIT`` and ``timer`` to the current unit, and sends the page manager a search for ``una``. The result returns through the window as ``WINDOW_FOUND``, which makes the position valid, and the QP is picked again. Counted from its last grant, a QP that stops sending resends within ``RTO`` + 254 ticks, one sweep round (2,048 cycles) and the latency from judgment to resent beat (see Latencies). This is inside the interface bound at every allowed ``clk`` period.
+
+We compare the stored ``timer`` rather than reading ``now`` again in C2. A request judged in the last unit before the stored time wraps would otherwise find less than the wait and be lost for another 512 units. The compare cannot tell a send made exactly 512 units after the judged ``timer``, which needs a QP first found due in the last unit before the wrap.
+
 Scheduling
 ----------
 
@@ -110,6 +121,12 @@ Latencies
    * - grant (pick registered)
      - first beat on ``tx_tdata``, egress idle
      - ``GRANT_TO_BEAT`` = 9
+   * - timeout judged in the window (sweep report registered)
+     - rewind in slice stage C2, empty request queue
+     - 5
+   * - timeout judged
+     - first resent beat on ``tx_tdata``, nothing else granted
+     - 26
    * - CNP accepted at ``rx_evt``
      - ``hold`` set in the map
      - 2
