@@ -25,6 +25,7 @@ module rrs_rate_engine
   localparam int BANKS       = NUM_QP / N_ENGINES / 128;
   localparam int MACROS      = 2 * BANKS;
   localparam int CNP_DEPTH   = 4;
+  localparam int CNP_COUNT_W = 16;
   localparam int DEBIT_DEPTH = 8;
 
   typedef logic [INDEX_W-1:0] index_t;
@@ -69,8 +70,9 @@ module rrs_rate_engine
   } write_back_t;
 
   typedef struct packed {
-    logic   valid;
-    index_t index;
+    logic                   valid;
+    index_t                 index;
+    logic [CNP_COUNT_W-1:0] count;     // CNPs of the QP not yet issued
   } cnp_entry_t;
 
   typedef struct packed {
@@ -168,13 +170,13 @@ module rrs_rate_engine
   // CNP AND DEBIT QUEUES
   cnp_entry_t   cnp_queue   [CNP_DEPTH];
   debit_entry_t debit_queue [DEBIT_DEPTH];
-  cnp_entry_t   cnp_head;
+  debit_entry_t debit_retry_q;
   debit_entry_t debit_head;
   logic         cnp_full;
   logic         debit_full;
 
-  assign cnp_head   = cnp_queue[0].valid ? cnp_queue[0] : '{valid: cnp.valid, index: cnp_index};
-  assign debit_head = debit_queue[0].valid ? debit_queue[0]
+  assign debit_head = debit_retry_q.valid ? debit_retry_q
+                      : debit_queue[0].valid ? debit_queue[0]
                       : '{valid: token_debit.valid, index: debit_index, bytes: 16'(token_debit.length)};
   assign cnp_full   = cnp_queue[CNP_DEPTH-1].valid;
   assign debit_full = debit_queue[DEBIT_DEPTH-1].valid;
@@ -188,25 +190,85 @@ module rrs_rate_engine
 
   // READ PORT ARBITRATION
   // An operation waits a cycle when its QP was issued in the cycle before, because it would reach X1 before
-  // that one has a result, or when its QP is in X2, because its read would meet that write-back in one cycle.
-  // A sweep visit issued just before is dropped instead of holding a CNP or debit back, since every operation
-  // also does the visit's refill and increases.
-  logic       take_cfg;
-  logic       take_cnp;
-  logic       take_debit;
-  logic       take_sweep;
-  logic       debit_first;
-  logic       squash;
-  operation_t issue;
+  // that one has a result. A CNP does not wait for a sweep visit or a debit of its QP issued just before.
+  // That operation is dropped from R instead, since every operation also does the visit's refill and
+  // increases, and a dropped debit is issued again from debit_retry_q.
+  logic                 take_cfg;
+  logic                 take_cnp;
+  logic                 take_debit;
+  logic                 take_sweep;
+  logic                 debit_first;
+  logic                 cfg_ready;
+  logic                 cfg_behind_cnp;
+  logic                 debit_ready;
+  logic [CNP_DEPTH-1:0] cnp_join;
+  logic [CNP_DEPTH-1:0] cnp_ready;
+  logic [CNP_DEPTH-1:0] cnp_single;
+  logic [CNP_DEPTH-1:0] cnp_pick;
+  logic                 cnp_input_ready;
+  logic                 cnp_input_pick;
+  logic                 cnp_picked;
+  index_t               cnp_pick_index;
+  logic                 squash;
+  logic                 squash_debit;
+  operation_t           issue;
 
-  function automatic logic blocked(input operation_t issued, input operation_t writing, input index_t index);
-    return (issued.valid && issued.kind != KIND_SWEEP && issued.index == index)
-           || (writing.valid && writing.index == index);
+  function automatic logic r_holds(input operation_t issued, input index_t index);
+    return issued.valid && issued.kind != KIND_SWEEP && issued.index == index;
   endfunction
 
-  // A full debit queue goes ahead of CNPs while the CNP queue has room, so that debits are lost only when both
-  // queues are full.
-  assign debit_first = debit_full && !cnp_full;
+  function automatic logic r_holds_cnp(input operation_t issued, input index_t index);
+    return issued.valid && (issued.kind == KIND_CNP || issued.kind == KIND_CONFIG) && issued.index == index;
+  endfunction
+
+  // CNP choice
+  // Entries with a single CNP go first, then the arriving CNP, then entries with several. A QP with several
+  // CNPs waiting issues only every other cycle, and this order keeps it from holding the queue full.
+  always_comb begin
+    cfg_behind_cnp = cnp.valid && cnp_index == cfg_pending_q.index;
+    for (int j = 0; j < CNP_DEPTH; j++) begin
+      cnp_join[j]   = cnp.valid && cnp_queue[j].valid && cnp_queue[j].index == cnp_index;
+      cnp_ready[j]  = cnp_queue[j].valid && !r_holds_cnp(r_op, cnp_queue[j].index);
+      cnp_single[j] = cnp_ready[j] && cnp_queue[j].count == CNP_COUNT_W'(1);
+      if (cnp_queue[j].valid && cnp_queue[j].index == cfg_pending_q.index) begin
+        cfg_behind_cnp = 1'b1;
+      end
+    end
+    cnp_input_ready = cnp.valid && !(|cnp_join) && !r_holds_cnp(r_op, cnp_index);
+
+    cnp_pick       = '0;
+    cnp_input_pick = 1'b0;
+    for (int j = CNP_DEPTH - 1; j >= 0; j--) begin
+      if (cnp_single[j]) begin
+        cnp_pick = CNP_DEPTH'(1) << j;
+      end
+    end
+    if (!(|cnp_single)) begin
+      if (cnp_input_ready) begin
+        cnp_input_pick = 1'b1;
+      end else begin
+        for (int j = CNP_DEPTH - 1; j >= 0; j--) begin
+          if (cnp_ready[j]) begin
+            cnp_pick = CNP_DEPTH'(1) << j;
+          end
+        end
+      end
+    end
+    cnp_picked     = cnp_input_pick || |cnp_pick;
+    cnp_pick_index = cnp_index;
+    for (int j = 0; j < CNP_DEPTH; j++) begin
+      if (cnp_pick[j]) begin
+        cnp_pick_index = cnp_queue[j].index;
+      end
+    end
+  end
+
+  // A QP_RATE access waits for the CNPs of its QP that are already in the engine, so that it sees them. A
+  // full debit queue goes ahead of CNPs only while at most one CNP entry waits, because the CNP queue has
+  // room for the CNPs of that wait only when it is nearly empty.
+  assign cfg_ready   = cfg_pending_q.valid && !cfg_behind_cnp && !r_holds(r_op, cfg_pending_q.index);
+  assign debit_ready = debit_head.valid && !r_holds(r_op, debit_head.index);
+  assign debit_first = debit_full && !cnp_queue[1].valid;
 
   always_comb begin
     take_cfg   = 1'b0;
@@ -214,15 +276,15 @@ module rrs_rate_engine
     take_debit = 1'b0;
     take_sweep = 1'b0;
     if (init_done_q) begin
-      if (cfg_pending_q.valid && !blocked(r_op, x2_op, cfg_pending_q.index)) begin
+      if (cfg_ready) begin
         take_cfg = 1'b1;
-      end else if (debit_first && debit_head.valid && !blocked(r_op, x2_op, debit_head.index)) begin
+      end else if (debit_first && debit_ready) begin
         take_debit = 1'b1;
-      end else if (cnp_head.valid && !blocked(r_op, x2_op, cnp_head.index)) begin
+      end else if (cnp_picked) begin
         take_cnp = 1'b1;
-      end else if (debit_head.valid && !blocked(r_op, x2_op, debit_head.index)) begin
+      end else if (debit_ready) begin
         take_debit = 1'b1;
-      end else if (sweep_active && !blocked(r_op, x2_op, sweep_index_q)) begin
+      end else if (sweep_active && !r_holds(r_op, sweep_index_q)) begin
         take_sweep = 1'b1;
       end
     end
@@ -233,7 +295,7 @@ module rrs_rate_engine
     end else if (take_cnp) begin
       issue.valid = 1'b1;
       issue.kind  = KIND_CNP;
-      issue.index = cnp_head.index;
+      issue.index = cnp_pick_index;
     end else if (take_debit) begin
       issue.valid = 1'b1;
       issue.kind  = KIND_DEBIT;
@@ -246,57 +308,64 @@ module rrs_rate_engine
       issue.pass_end = sweep_index_q == index_t'(LAST_INDEX);
     end
 
-    squash = r_op.valid && r_op.kind == KIND_SWEEP && issue.valid && issue.kind != KIND_SWEEP
-             && issue.index == r_op.index;
+    squash_debit = r_op.valid && r_op.kind == KIND_DEBIT && take_cnp && cnp_pick_index == r_op.index;
+    squash       = squash_debit
+                   || (r_op.valid && r_op.kind == KIND_SWEEP && issue.valid && issue.kind != KIND_SWEEP
+                       && issue.index == r_op.index);
   end
 
   // QUEUE UPDATE
-  // A CNP or debit that finds one of its QP still waiting joins it. Merged CNPs cut the rate once.
-  logic         cnp_pop;
-  logic         cnp_merge;
-  logic         cnp_push;
-  logic         debit_pop;
-  logic         debit_push;
+  // A CNP that finds its QP waiting adds one to that entry's count, and each issue takes one, so every CNP
+  // is applied. A debit that finds its QP waiting adds its bytes.
+  logic                 cnp_push;
+  logic [CNP_DEPTH-1:0] cnp_issued;
+  logic [CNP_DEPTH-1:0] cnp_leave;
+  logic                 debit_pop;
+  logic                 debit_push;
   logic [DEBIT_DEPTH-1:0] debit_hit;
-  cnp_entry_t   cnp_queue_next   [CNP_DEPTH];
-  debit_entry_t debit_queue_next [DEBIT_DEPTH];
-  logic         cnp_placed;
-  logic         debit_placed;
-  logic [16:0]  merged_bytes;
+  cnp_entry_t           cnp_queue_kept   [CNP_DEPTH];
+  cnp_entry_t           cnp_queue_next   [CNP_DEPTH];
+  debit_entry_t         debit_queue_next [DEBIT_DEPTH];
+  logic                 cnp_placed;
+  logic                 debit_placed;
+  logic [16:0]          merged_bytes;
 
   always_comb begin
-    cnp_pop   = take_cnp && cnp_queue[0].valid;
-    cnp_merge = 1'b0;
     for (int j = 0; j < CNP_DEPTH; j++) begin
-      if (cnp_queue[j].valid && cnp_queue[j].index == cnp_index && !(j == 0 && cnp_pop)) begin
-        cnp_merge = 1'b1;
+      cnp_issued[j]     = take_cnp && cnp_pick[j];
+      cnp_leave[j]      = cnp_issued[j] && cnp_queue[j].count == CNP_COUNT_W'(1) && !cnp_join[j];
+      cnp_queue_kept[j] = cnp_queue[j];
+      if (cnp_join[j] && !cnp_issued[j]) begin
+        cnp_queue_kept[j].count = cnp_queue[j].count + 1'b1;
+      end else if (cnp_issued[j] && !cnp_join[j]) begin
+        cnp_queue_kept[j].count = cnp_queue[j].count - 1'b1;
       end
     end
-    cnp_push = cnp.valid && !cnp_merge && !(take_cnp && !cnp_queue[0].valid);
+    cnp_push = cnp.valid && !(|cnp_join) && !(take_cnp && cnp_input_pick);
 
-    cnp_queue_next = cnp_queue;
-    if (cnp_pop) begin
-      for (int j = 0; j < CNP_DEPTH - 1; j++) begin
-        cnp_queue_next[j] = cnp_queue[j + 1];
+    for (int j = 0; j < CNP_DEPTH; j++) begin
+      cnp_queue_next[j] = cnp_queue_kept[j];
+      if (|(cnp_leave & CNP_DEPTH'((2 << j) - 1))) begin
+        cnp_queue_next[j] = (j == CNP_DEPTH - 1) ? '0 : cnp_queue_kept[(j + 1) % CNP_DEPTH];
       end
-      cnp_queue_next[CNP_DEPTH-1] = '0;
     end
     cnp_placed = 1'b0;
     for (int j = 0; j < CNP_DEPTH; j++) begin
       if (cnp_push && !cnp_placed && !cnp_queue_next[j].valid) begin
-        cnp_queue_next[j] = '{valid: 1'b1, index: cnp_index};
+        cnp_queue_next[j] = '{valid: 1'b1, index: cnp_index, count: CNP_COUNT_W'(1)};
         cnp_placed = 1'b1;
       end
     end
   end
 
   always_comb begin
-    debit_pop = take_debit && debit_queue[0].valid;
+    debit_pop = take_debit && !debit_retry_q.valid && debit_queue[0].valid;
     for (int j = 0; j < DEBIT_DEPTH; j++) begin
       debit_hit[j] = token_debit.valid && debit_queue[j].valid && debit_queue[j].index == debit_index
                      && !(j == 0 && debit_pop);
     end
-    debit_push = token_debit.valid && !(|debit_hit) && !(take_debit && !debit_queue[0].valid);
+    debit_push = token_debit.valid && !(|debit_hit)
+                 && !(take_debit && !debit_retry_q.valid && !debit_queue[0].valid);
 
     debit_queue_next = debit_queue;
     for (int j = 0; j < DEBIT_DEPTH; j++) begin
@@ -328,10 +397,16 @@ module rrs_rate_engine
       for (int j = 0; j < DEBIT_DEPTH; j++) begin
         debit_queue[j] <= '0;
       end
+      debit_retry_q <= '0;
       cfg_pending_q <= '0;
     end else begin
       cnp_queue   <= cnp_queue_next;
       debit_queue <= debit_queue_next;
+      if (squash_debit) begin
+        debit_retry_q <= '{valid: 1'b1, index: r_op.index, bytes: r_op.value};
+      end else if (take_debit) begin
+        debit_retry_q.valid <= 1'b0;
+      end
       if (cfg_mine) begin
         cfg_pending_q.valid <= 1'b1;
         cfg_pending_q.kind  <= KIND_CONFIG;
@@ -379,18 +454,34 @@ module rrs_rate_engine
   end
 
   // D: READ DATA AND FORWARDING
-  // The read misses the write-backs of the two operations ahead of it. The one in W is taken here, the one
-  // now in X2 is taken from W in the next cycle. Its stamps are already known in X2, so the elapsed times and
-  // the timer and alpha events are computed here, off the multiplier's path in X1.
+  // The read misses the write-backs of the three operations ahead of it. The one that W wrote in the read
+  // cycle is taken from written_state_q, because a read of the word being written returns undefined data.
+  // The one in W is taken here, and the one now in X2 is taken from W in the next cycle. Its stamps are
+  // already known in X2, so the elapsed times and the timer and alpha events are computed here, off the
+  // multiplier's path in X1.
   rate_state_t d_state;
   rate_state_t x2_result;
+  rate_state_t written_state_q;
+  logic        read_meets_write;
+  logic        d_written_q;
   logic        d_behind_x2;
   stamp_t      token_stamp;
   logic [9:0]  timer_stamp;
   logic [9:0]  alpha_stamp;
 
+  assign read_meets_write = r_op.valid && w_op.valid && r_op.index == w_op.index;
+
+  always_ff @(posedge pipe_clk) begin
+    if (read_meets_write) begin
+      written_state_q <= w_state;
+    end
+  end
+
   always_comb begin
     d_state = {macro_read_data[2 * bank_of(d_op.index) + 1], macro_read_data[2 * bank_of(d_op.index)]};
+    if (d_written_q) begin
+      d_state = written_state_q;
+    end
     if (w_op.valid && w_op.index == d_op.index) begin
       d_state = w_state;
     end
@@ -403,11 +494,13 @@ module rrs_rate_engine
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_core_n) begin
-      d_op  <= '0;
-      x1_op <= '0;
+      d_op        <= '0;
+      d_written_q <= 1'b0;
+      x1_op       <= '0;
     end else begin
-      d_op  <= squash ? '0 : r_op;
-      x1_op <= d_op;
+      d_op        <= squash ? '0 : r_op;
+      d_written_q <= read_meets_write && !squash;
+      x1_op       <= d_op;
     end
   end
 
@@ -706,7 +799,7 @@ module rrs_rate_engine
               && w_state.byte_count < {cfg_global_q.byte_count, 6'd0};
     w_dirty = w_op.valid && (w_op.kind != KIND_SWEEP || !settled);
     other_work = cfg_mine || cfg_pending_q.valid || cnp.valid || token_debit.valid
-                 || cnp_queue[0].valid || debit_queue[0].valid
+                 || cnp_queue[0].valid || debit_queue[0].valid || debit_retry_q.valid
                  || (r_op.valid && r_op.kind != KIND_SWEEP)
                  || (d_op.valid && d_op.kind != KIND_SWEEP)
                  || (x1_op.valid && x1_op.kind != KIND_SWEEP)
@@ -745,7 +838,11 @@ module rrs_rate_engine
     if (rst_core_n) begin
       assert (!cnp.valid || cnp.qp[ENGINE_W-1:0] == ENGINE_W'(ENGINE));
       assert (!token_debit.valid || token_debit.qp[ENGINE_W-1:0] == ENGINE_W'(ENGINE));
-      assert (!(cnp_push && cnp_full && !cnp_pop));
+      assert (!(cnp_push && cnp_full && !(|cnp_leave)));
+      for (int j = 0; j < CNP_DEPTH; j++) begin
+        assert (!(cnp_join[j] && cnp_queue[j].count == '1));
+      end
+      assert (!(squash_debit && debit_retry_q.valid));
       assert (!(debit_push && debit_full && !debit_pop));
       assert (!(cfg_mine && cfg_pending_q.valid));
       assert (!(x1_op.valid && x2_op.valid && x1_op.kind != KIND_SWEEP && x1_op.index == x2_op.index));
