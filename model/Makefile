@@ -41,9 +41,13 @@ engine_interlock_r.model := engine_pipeline
 engine_interlock_r.edit := s/^  BLOCK_R: true;/  BLOCK_R: false;/
 engine_interlock_r.expect := operation computed from stale rate state
 
-engine_interlock_x2.model := engine_pipeline
-engine_interlock_x2.edit := s/^  BLOCK_X2: true;/  BLOCK_X2: false;/
-engine_interlock_x2.expect := read data taken from a word written in the read cycle
+engine_forward_written.model := engine_pipeline
+engine_forward_written.edit := s/^  FORWARD_WRITTEN: true;/  FORWARD_WRITTEN: false;/
+engine_forward_written.expect := read data taken from a word written in the read cycle
+
+engine_join_uncounted.model := engine_pipeline
+engine_join_uncounted.edit := s/^  COUNT_JOINS: true;/  COUNT_JOINS: false;/
+engine_join_uncounted.expect := every CNP is applied
 
 engine_window_short.model := engine_pipeline
 engine_window_short.edit := s/^  MAP_LOOKBACK: 3;/  MAP_LOOKBACK: 2;/
@@ -54,8 +58,8 @@ engine_later_input.edit := s/^  LATER_AT_INPUT: true;/  LATER_AT_INPUT: false;/
 engine_later_input.expect := rate_ok stays clear while a CNP is in flight
 
 VARIANTS := ack_limit_nxt window_over_half context_forward_short context_set_early \
-  context_clear_wins engine_forward_w engine_forward_x2 engine_interlock_r engine_interlock_x2 \
-  engine_window_short engine_later_input
+  context_clear_wins engine_forward_w engine_forward_x2 engine_interlock_r engine_forward_written \
+  engine_join_uncounted engine_window_short engine_later_input
 
 .PHONY: all models variants summary clean
 .SECONDARY:

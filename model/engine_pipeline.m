@@ -6,13 +6,17 @@ const
   TOKEN_MAX: 2;
   FORWARD_W: true;      -- D takes the word that W writes
   FORWARD_X2: true;     -- X1 takes the word of the operation that was in X2 when it was in D
+  FORWARD_WRITTEN: true; -- D takes the word that W wrote in the read cycle
   BLOCK_R: true;        -- wait while the QP was issued the cycle before
-  BLOCK_X2: true;       -- wait while the QP sits in X2
+  SQUASH_DEBIT: true;   -- a CNP drops a debit of its QP from R and the debit is issued again
+  COUNT_JOINS: true;    -- a CNP that joins a waiting entry of its QP adds one to its count
+  CNP_LIMIT: 3;         -- CNPs of one QP decoded and not yet applied, a bound on the inputs
   MAP_LOOKBACK: 3;      -- earlier cnp_hold cycles that also cancel an update at the map
   LATER_AT_INPUT: true; -- the engine also counts a CNP at its input as a later one
 
 type
   qp_t: 0..QPS-1;
+  count_t: 0..CNP_LIMIT;
   rate_t: 1..RATE_MAX;
   token_t: -1..TOKEN_MAX;
   client_t: enum { CNP, DEBIT, SWEEP };
@@ -36,6 +40,12 @@ type
     qp: qp_t;
   end;
 
+  entry_t: record
+    valid: boolean;
+    qp: qp_t;
+    count: count_t;       -- CNPs of the QP waiting in this entry
+  end;
+
   update_t: record
     valid: boolean;
     qp: qp_t;
@@ -51,9 +61,9 @@ var
   hop_1: tag_t;         -- CNP decoded at the map last cycle, in the top's first register
   hop_2: tag_t;         -- in the second register, at the engine input
   hop_3: tag_t;         -- decoded three cycles ago, only in the map's history
-  queue_1: tag_t;       -- CNP queue head
-  queue_2: tag_t;
+  queue: array [qp_t] of entry_t;  -- CNP queue, one entry per waiting QP, oldest first
   debit: tag_t;         -- debit waiting for the read port
+  retry: tag_t;         -- debit dropped from R for a CNP, issued again first
   sweep: qp_t;
 
   in_r: operation_t;
@@ -66,6 +76,7 @@ var
   update_2: update_t;   -- the top's register, applied to the map at the end of this cycle
 
   shadow: array [qp_t] of rate_state_t;
+  pending: array [qp_t] of count_t;     -- CNPs decoded and not yet applied in X1
 
 -- HELPERS
 
@@ -113,30 +124,46 @@ begin
   return op.valid & op.client = CNP & op.qp = qp;
 end;
 
+function Queued(qp: qp_t): boolean;
+begin
+  return exists i: qp_t do queue[i].valid & queue[i].qp = qp endexists;
+end;
+
 -- CNP for qp decoded at the map and not yet past write-back
 function CnpInFlight(qp: qp_t): boolean;
 begin
-  return Holds(hop_1, qp) | Holds(hop_2, qp) | Holds(queue_1, qp) | Holds(queue_2, qp)
+  return Holds(hop_1, qp) | Holds(hop_2, qp) | Queued(qp)
        | CnpAt(in_r, qp) | CnpAt(in_d, qp) | CnpAt(in_x1, qp) | CnpAt(in_x2, qp) | CnpAt(in_w, qp);
 end;
 
 function DebitInFlight(qp: qp_t): boolean;
 begin
-  return (At(in_d, qp) & in_d.client = DEBIT) | (At(in_x1, qp) & in_x1.client = DEBIT)
+  return Holds(retry, qp) | (At(in_d, qp) & in_d.client = DEBIT) | (At(in_x1, qp) & in_x1.client = DEBIT)
        | (At(in_x2, qp) & in_x2.client = DEBIT) | (At(in_w, qp) & in_w.client = DEBIT);
 end;
 
 -- nothing for qp between the map and the memory
 function Settled(qp: qp_t): boolean;
 begin
-  return !CnpInFlight(qp) & !At(in_r, qp) & !At(in_d, qp) & !At(in_x1, qp) & !At(in_x2, qp) & !At(in_w, qp)
+  return !CnpInFlight(qp) & !Holds(retry, qp)
+       & !At(in_r, qp) & !At(in_d, qp) & !At(in_x1, qp) & !At(in_x2, qp) & !At(in_w, qp)
        & !(update_1.valid & update_1.qp = qp) & !(update_2.valid & update_2.qp = qp);
 end;
 
+-- a debit or sweep waits for any CNP or debit of its QP in R
 function Blocked(qp: qp_t): boolean;
 begin
-  return (BLOCK_R & in_r.valid & in_r.client != SWEEP & in_r.qp = qp)
-       | (BLOCK_X2 & At(in_x2, qp));
+  return BLOCK_R & in_r.valid & in_r.client != SWEEP & in_r.qp = qp;
+end;
+
+-- a CNP waits only for a CNP of its QP in R
+function CnpBlocked(qp: qp_t): boolean;
+begin
+  if SQUASH_DEBIT then
+    return BLOCK_R & CnpAt(in_r, qp);
+  else
+    return Blocked(qp);
+  endif;
 end;
 
 procedure ClearOperation(var op: operation_t);
@@ -153,6 +180,13 @@ procedure ClearTag(var tag: tag_t);
 begin
   tag.valid := false;
   undefine tag.qp;
+end;
+
+procedure ClearEntry(var entry: entry_t);
+begin
+  entry.valid := false;
+  undefine entry.qp;
+  undefine entry.count;
 end;
 
 procedure SetTag(var tag: tag_t; qp: qp_t);
@@ -173,8 +207,10 @@ end;
 procedure Cycle(decoded: tag_t; arriving_debit: tag_t);
 var
   taken: operation_t;
-  from_queue: boolean;
-  head: tag_t;
+  joins: boolean;
+  picked: boolean;
+  pick: qp_t;             -- queue slot issued, when picked
+  from_input: boolean;
   squash: boolean;
   sample: rate_state_t;
   input: rate_state_t;
@@ -185,56 +221,111 @@ var
   next_x1: operation_t;
   next_x2: operation_t;
   next_update: update_t;
+  slot: qp_t;
+  placed: boolean;
 begin
   -- X2 looks for a later CNP of its QP before the queue moves
   later := in_x2.valid
-         & ((LATER_AT_INPUT & Holds(hop_2, in_x2.qp)) | Holds(queue_1, in_x2.qp) | Holds(queue_2, in_x2.qp)
+         & ((LATER_AT_INPUT & Holds(hop_2, in_x2.qp)) | Queued(in_x2.qp)
             | CnpAt(in_r, in_x2.qp) | CnpAt(in_d, in_x2.qp));
 
-  -- read port: CNP, then debit, then sweep
-  ClearOperation(taken);
-  from_queue := queue_1.valid;
-  if from_queue then
-    head := queue_1;
-  else
-    head := hop_2;
+  -- CNP choice: waiting entries with one CNP, then the input, then entries with more
+  joins := hop_2.valid & Queued(hop_2.qp);
+  picked := false;
+  from_input := false;
+  for i: qp_t do
+    if !picked & queue[i].valid & queue[i].count = 1 & !CnpBlocked(queue[i].qp) then
+      picked := true;
+      pick := i;
+    endif;
+  endfor;
+  if !picked & hop_2.valid & !joins & !CnpBlocked(hop_2.qp) then
+    picked := true;
+    from_input := true;
   endif;
-  if head.valid & !Blocked(head.qp) then
+  for i: qp_t do
+    if !picked & queue[i].valid & !CnpBlocked(queue[i].qp) then
+      picked := true;
+      pick := i;
+    endif;
+  endfor;
+
+  -- read port: CNP, then debit (the dropped one first), then sweep
+  ClearOperation(taken);
+  if picked then
     taken.valid := true;
     taken.client := CNP;
-    taken.qp := head.qp;
+    if from_input then
+      taken.qp := hop_2.qp;
+    else
+      taken.qp := queue[pick].qp;
+    endif;
+  elsif retry.valid then
+    if !Blocked(retry.qp) then
+      taken.valid := true;
+      taken.client := DEBIT;
+      taken.qp := retry.qp;
+      ClearTag(retry);
+      cover "dropped debit issued again" true;
+    endif;
   elsif debit.valid & !Blocked(debit.qp) then
     taken.valid := true;
     taken.client := DEBIT;
     taken.qp := debit.qp;
     ClearTag(debit);
-  elsif !Blocked(sweep) then
+  endif;
+  if !taken.valid & !Blocked(sweep) then
     taken.valid := true;
     taken.client := SWEEP;
     taken.qp := sweep;
     sweep := (sweep + 1) % QPS;
   endif;
 
-  -- a sweep visit in R is dropped for a CNP or debit of its QP
-  squash := taken.valid & taken.client != SWEEP & in_r.valid & in_r.client = SWEEP & in_r.qp = taken.qp;
-  cover "sweep visit dropped for a CNP or debit" squash;
-  cover "CNP, debit and sweep meet on one QP" squash
+  -- a sweep visit in R is dropped for a CNP or debit of its QP, a debit in R for a CNP of its QP
+  squash := taken.valid & in_r.valid & in_r.qp = taken.qp
+          & ((in_r.client = SWEEP & taken.client != SWEEP) | (in_r.client = DEBIT & taken.client = CNP));
+  if squash & in_r.client = DEBIT then
+    assert !retry.valid "dropped debit finds the retry register full";
+    SetTag(retry, in_r.qp);
+    cover "debit dropped for a CNP" true;
+  endif;
+  cover "sweep visit dropped for a CNP or debit" squash & in_r.client = SWEEP;
+  cover "CNP, debit and sweep meet on one QP" squash & in_r.client = SWEEP
     & ((taken.client = CNP & DebitInFlight(taken.qp)) | (taken.client = DEBIT & CnpInFlight(taken.qp)));
 
-  -- CNP queue: a CNP at the input joins a waiting one of its QP
-  if taken.valid & taken.client = CNP & from_queue then
-    queue_1 := queue_2;
-    ClearTag(queue_2);
+  -- CNP queue: a CNP at the input adds one to the entry of its QP, an issue takes one
+  if picked & !from_input then
+    queue[pick].count := queue[pick].count - 1;
   endif;
-  if hop_2.valid & !(taken.valid & taken.client = CNP & !from_queue) then
-    if Holds(queue_1, hop_2.qp) | Holds(queue_2, hop_2.qp) then
-      cover "CNP joins a waiting one" true;
-    elsif !queue_1.valid then
-      queue_1 := hop_2;
-    else
-      assert !queue_2.valid "CNP queue overflow";
-      queue_2 := hop_2;
+  if joins then
+    for i: qp_t do
+      if queue[i].valid & queue[i].qp = hop_2.qp & COUNT_JOINS then
+        queue[i].count := queue[i].count + 1;
+        cover "CNP joins a waiting one" true;
+        cover "QP with two CNPs waiting" queue[i].count = 2;
+      endif;
+    endfor;
+  endif;
+  for i: qp_t do
+    if queue[i].valid & queue[i].count = 0 then
+      ClearEntry(queue[i]);
     endif;
+  endfor;
+  if !queue[0].valid & queue[1].valid then
+    queue[0] := queue[1];
+    ClearEntry(queue[1]);
+  endif;
+  if hop_2.valid & !joins & !from_input then
+    placed := false;
+    for i: qp_t do
+      if !placed & !queue[i].valid then
+        queue[i].valid := true;
+        queue[i].qp := hop_2.qp;
+        queue[i].count := 1;
+        placed := true;
+      endif;
+    endfor;
+    assert placed "CNP queue overflow";
   endif;
 
   -- R: the word read now is the data of D next cycle
@@ -242,7 +333,12 @@ begin
   if in_r.valid & !squash then
     next_d := in_r;
     if in_w.valid & in_w.qp = in_r.qp then
-      undefine next_d.data;
+      if FORWARD_WRITTEN then
+        next_d.data := in_w.data;
+        cover "read met the write, written word taken" true;
+      else
+        undefine next_d.data;
+      endif;
     else
       next_d.data := memory[in_r.qp];
     endif;
@@ -272,11 +368,14 @@ begin
     next_x2.before := input.tokens > 0;
     undefine next_x2.forward;
     shadow[in_x1.qp] := Apply(in_x1.client, shadow[in_x1.qp]);
+    if in_x1.client = CNP then
+      pending[in_x1.qp] := pending[in_x1.qp] - 1;
+    endif;
 
     cover "forwarded from W into X1" in_x1.forward;
     cover "two CNPs on one QP in flight" in_x1.client = CNP
       & (CnpAt(in_w, in_x1.qp) | CnpAt(in_x2, in_x1.qp) | CnpAt(in_d, in_x1.qp) | CnpAt(in_r, in_x1.qp)
-         | Holds(queue_1, in_x1.qp) | Holds(queue_2, in_x1.qp));
+         | Queued(in_x1.qp));
   endif;
 
   -- X2: the update leaves unless a later CNP of the QP is behind it in the engine
@@ -319,6 +418,7 @@ begin
   endif;
   if decoded.valid then
     rate_ok[decoded.qp] := false;
+    pending[decoded.qp] := pending[decoded.qp] + 1;
   endif;
 
   -- advance
@@ -356,9 +456,12 @@ begin
   ClearTag(hop_1);
   ClearTag(hop_2);
   ClearTag(hop_3);
-  ClearTag(queue_1);
-  ClearTag(queue_2);
+  for q: qp_t do
+    ClearEntry(queue[q]);
+    pending[q] := 0;
+  endfor;
   ClearTag(debit);
+  ClearTag(retry);
   sweep := 0;
   ClearOperation(in_r);
   ClearOperation(in_d);
@@ -374,7 +477,7 @@ end;
 -- Choice 0 is no event, choice q + 1 is an event for QP q.
 ruleset cnp_choice: 0..QPS; debit_choice: 0..QPS do
   rule "cycle"
-    debit_choice = 0 | !debit.valid
+    (debit_choice = 0 | !debit.valid) & (cnp_choice = 0 | pending[cnp_choice - 1] < CNP_LIMIT)
   ==>
   var
     decoded: tag_t;
@@ -402,4 +505,9 @@ invariant "rate_ok stays clear while a CNP is in flight"
 invariant "rate_ok follows the tokens once the QP has settled"
   forall q: qp_t do
     !Settled(q) | rate_ok[q] = (memory[q].tokens > 0)
+  end;
+
+invariant "every CNP is applied"
+  forall q: qp_t do
+    !Settled(q) | pending[q] = 0
   end;
