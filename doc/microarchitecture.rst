@@ -88,6 +88,17 @@ A window operation that cannot ride with a grant (NAK, timeout, search result, o
 
 The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
 
+Rate engines
+------------
+
+Each engine is one read-modify-write pipeline over its register files, taking one operation a cycle: a ``QP_RATE`` access, a CNP, a token debit or a sweep visit, in that order. An operation passes R (address to the macros), D (read data), X1 (products), X2 (new state and the map update) and W (write).
+
+- D takes the state of the operation in W, and the state that W wrote in the read cycle from ``written_state_q``, because a read of the word being written returns undefined data. X1 takes the result of the operation that was in X2 when it was in D.
+- Two operations of one QP are therefore at least two cycles apart, and an operation waits a cycle when its QP was issued in the cycle before. A CNP does not wait for a sweep visit or a debit of its QP in R. That operation is dropped, and a dropped debit is issued again from ``debit_retry_q`` ahead of the debit queue.
+- The CNP queue has four entries, each holding one QP and a 16-bit count of its CNPs. A CNP whose QP has an entry adds one to the count and each issue takes one, so every CNP is applied once. Entries with one CNP go first, then the arriving CNP, then entries with several, so a QP whose CNPs come faster than one in two cycles builds up a count and does not fill the queue. The count would overflow only after about 131,000 CNPs of one QP at one a cycle.
+- A full debit queue goes ahead of CNPs only while at most one CNP entry waits.
+- A ``QP_RATE`` access waits while a CNP of its QP is at the engine input or in the queue, so it sees every CNP that has reached the engine.
+
 Scheduling
 ----------
 
@@ -117,11 +128,11 @@ Latencies
      - engine input, after two register hops
      - 4
    * - CNP accepted
-     - engine update registered (second compute stage)
-     - 8
+     - engine update registered (X2)
+     - 8, or 9 when a CNP or ``QP_RATE`` access of its QP was issued in the cycle before it reached the engine
    * - CNP accepted
      - ``rate_ok`` in the map, after one hop
-     - 10
+     - 10, or 11 as above
    * - CNP accepted
      - first grant of that QP
-     - 11, at most 12 when the CNP's QP is in the engine's pipeline
+     - 11, or 12 as above (the second of two CNPs in consecutive cycles). One more when the QP's DRR credit ran out during the stop, because the new round starts only once the QP is waiting again.
