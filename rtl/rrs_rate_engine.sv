@@ -263,10 +263,11 @@ module rrs_rate_engine
     end
   end
 
-  // A QP_RATE access waits for the CNPs of its QP that are already in the engine, so that it sees them. A
-  // full debit queue goes ahead of CNPs only while at most one CNP entry waits, because the CNP queue has
-  // room for the CNPs of that wait only when it is nearly empty.
-  assign cfg_ready   = cfg_pending_q.valid && !cfg_behind_cnp && !r_holds(r_op, cfg_pending_q.index);
+  // A QP_RATE access waits for the CNPs of its QP that are already in the engine, so that it sees them, and
+  // for a CNP that would find the queue full. A full debit queue goes ahead of CNPs only while at most one
+  // CNP entry waits, because the CNP queue has room for the CNPs of that wait only when it is nearly empty.
+  assign cfg_ready   = cfg_pending_q.valid && !cfg_behind_cnp && !r_holds(r_op, cfg_pending_q.index)
+                       && !(cnp_full && cnp.valid && !(|cnp_join));
   assign debit_ready = debit_head.valid && !r_holds(r_op, debit_head.index);
   assign debit_first = debit_full && !cnp_queue[1].valid;
 
@@ -316,7 +317,10 @@ module rrs_rate_engine
 
   // QUEUE UPDATE
   // A CNP that finds its QP waiting adds one to that entry's count, and each issue takes one, so every CNP
-  // is applied. A debit that finds its QP waiting adds its bytes.
+  // is applied. A debit that finds its QP waiting adds its bytes. The queue fills only when CNPs come at
+  // one a cycle for a long stretch in which several QPs get them faster than one in two cycles. A CNP that
+  // then finds no room is folded into the CNP of its QP issued in the cycle before and cuts nothing, and
+  // that CNP's update releases the stop of both.
   logic                 cnp_push;
   logic [CNP_DEPTH-1:0] cnp_issued;
   logic [CNP_DEPTH-1:0] cnp_leave;
@@ -838,7 +842,7 @@ module rrs_rate_engine
     if (rst_core_n) begin
       assert (!cnp.valid || cnp.qp[ENGINE_W-1:0] == ENGINE_W'(ENGINE));
       assert (!token_debit.valid || token_debit.qp[ENGINE_W-1:0] == ENGINE_W'(ENGINE));
-      assert (!(cnp_push && cnp_full && !(|cnp_leave)));
+      assert (!(cnp_push && cnp_full && !(|cnp_leave)) || r_holds_cnp(r_op, cnp_index) && r_op.kind == KIND_CNP);
       for (int j = 0; j < CNP_DEPTH; j++) begin
         assert (!(cnp_join[j] && cnp_queue[j].count == '1));
       end
