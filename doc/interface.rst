@@ -61,7 +61,7 @@ A packet that is being sent when the core reset starts is cut: ``tx_tvalid`` fal
 
 The DMA engine may be in mid-message when a core reset ends. After every core reset, ingress discards beats until a beat with start-of-message set (``dma_tuser[63]``) arrives, and counts the discarded beats in ``CNT_DROP_BEAT``. A message that starts after the reset is taken whole.
 
-Timer reset (``timer_rst_n`` low) clears only the timer domain. Time stops while the timer is in reset or ``timer_clk`` is stopped, and continues from the same ``TIME`` value afterwards. No timeout or rate increase is lost or caused by it, they are only delayed. The core domain is not reset by it, and no port is affected.
+Timer reset (``timer_rst_n`` low) clears only the timer domain. Time stops while the timer is in reset or ``timer_clk`` is stopped, and continues afterwards. ``TIME`` can gain one tick at a timer reset, because the reset returns the toggle flop to 0. No timeout or rate increase is lost or caused by it, they are only delayed. The core domain is not reset by it, and no port is affected.
 
 Both resets together behave as a core reset.
 
@@ -113,7 +113,7 @@ The message descriptor on the first beat:
 
 A message is a run of beats from a beat with ``sof`` = 1 to the next beat with ``dma_tlast`` = 1 (a one-beat message has both). Its last beat has ``dma_tkeep`` contiguous from bit 0, with at least one bit set, so a message of L bytes has ceil(L/64) beats. Messages of one QP are numbered in arrival order. There is no limit on a message's length other than the PSN space.
 
-When ingress is between messages (and after a reset), a beat with ``sof`` = 0 is accepted and discarded, and counted in ``CNT_DROP_BEAT``. Inside a message ``sof`` is not looked at.
+When ingress is between messages (and after a reset), a beat with ``sof`` = 0 is accepted and discarded, and counted in ``CNT_DROP_BEAT``. It is counted when ingress reaches it, which can be long after its acceptance while beats wait for a page. Inside a message ``sof`` is not looked at.
 
 Segmentation. Ingress cuts a message into packets of the QP's MTU (register ``QP_MTU``, as it was when the message's first beat was accepted). Every packet but the last carries MTU bytes, the last carries the rest. Each packet gets the QP's next PSN, counting by one modulo 2^24.
 
@@ -171,7 +171,7 @@ South port: payload out
      - Last beat of a packet
    * - ``tx_tuser[63:0]``
      - out
-     - Packet descriptor, the same on every beat of a packet
+     - Packet descriptor, the same on every beat of a packet except ``sop``
 
 The packet descriptor:
 
@@ -208,7 +208,7 @@ The packet descriptor:
 
 A packet's opcode is ``only`` when the message has one packet, else ``first`` for its first packet, ``last`` for its last and ``middle`` between. A packet's data and ``tx_tkeep`` are the message's bytes at offset (PSN - message's first PSN) x MTU. The block sends a packet's beats back to back while ``tx_tready`` is high, and holds every output while ``tx_tvalid`` is high and ``tx_tready`` is low.
 
-Grant latency. A grant is the scheduler's decision to send one packet. With no other packet queued for egress and ``tx_tready`` high, the packet's first beat is on ``tx_tdata`` with ``tx_tvalid`` high exactly ``GRANT_TO_BEAT`` cycles after its grant. ``GRANT_TO_BEAT`` is 9. The testbench uses this figure to see grants at the port.
+Grant latency. A grant is the scheduler's decision to send one packet. With no other packet queued for egress and ``tx_tready`` high, the packet's first beat is on ``tx_tdata`` with ``tx_tvalid`` high exactly ``GRANT_TO_BEAT`` cycles after its grant. ``GRANT_TO_BEAT`` is 9. The testbench uses this figure to see grants at the port. Packets leave in grant order.
 
 West port: events and replies
 -----------------------------
@@ -298,7 +298,7 @@ Each QP keeps four PSNs, all modulo 2^24: ``una`` (the oldest unacknowledged PSN
 
 - ACK with PSN a (cumulative: the receiver has every PSN up to a). Accepted only if 1 <= (a + 1 - una) mod 2^24 <= (max - una) mod 2^24. Then una = a + 1, and the pages whose packets are all below ``una`` are freed. If ``nxt`` was behind the new ``una`` (after a rewind), ``nxt`` moves up to ``una``. Otherwise the ACK is dropped and counted in ``CNT_DROP_EVT``. A duplicate ACK (a + 1 = una) is dropped the same way.
 - NAK with PSN n (the receiver expects n). Accepted only if (n - una) mod 2^24 < (max - una) mod 2^24. Then una = n (the packets before n count as acknowledged) and nxt = n: every packet from n on is sent again, marked ``retry``. Otherwise dropped and counted.
-- Timeout. When a QP has a sent, unacknowledged packet whose last send is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 384 ticks + 2,048 cycles after the last send (``RTO`` + 704 ticks at 1.0 GHz), because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 2,048 cycles on a busy slice. Each drop of its request adds to this (see Dropped requests below). ``RTO`` is capped at 64,000 ticks.
+- Timeout. When a QP has a sent, unacknowledged packet and its last send of any packet is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 384 ticks + 2,048 cycles after the last send (``RTO`` + 704 ticks at 1.0 GHz), because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 2,048 cycles on a busy slice. Each drop of its request adds to this (see Dropped requests below). ``RTO`` is capped at 64,000 ticks. When nothing else is granted, the first beat of the resent packet is on ``tx_tdata`` at most 26 cycles after the timeout fires.
 
 Bounding ACKs by ``max`` and not by ``nxt`` means that a late ACK after a rewind is still taken, frees its pages and moves the send pointer on, so a rewound QP cannot repeat its packets forever.
 
@@ -324,9 +324,10 @@ Rate control (DCQCN). Each QP has a current rate RC, a target rate RT, an ``alph
 
 - Tokens. Tokens grow by RC per tick up to ``BURST`` bytes. A grant subtracts its length, and tokens may go negative by the packets granted before the debit reaches the engine. A QP has positive tokens while tokens > 0.
 - Token sweep. Each engine brings its QPs' tokens up to date in turn, one QP a cycle, so a QP is visited every 1,024 / ``N_ENGINES`` cycles (512 at the two engines of this design), and also at each of its own debits, CNPs and ``QP_RATE`` accesses. A QP without positive tokens is granted again only after a visit finds them positive. That visit adds the whole refill since the QP's last operation, even past ``BURST``, because the QP could not be granted while it waited. Its debits then spend the tokens above ``BURST`` with their own refill added, and the next visit that finds positive tokens cuts them back to ``BURST``. A backlogged QP therefore gets its rate when one sweep refills at most ``BURST``, and above that as long as the port can give it twice its rate, so that it spends the tokens of a wait before the next visit. A QP may hold more than ``BURST`` until its next visit.
-- CNP. RT = RC, RC = RC x (1 - alpha/2), alpha = (1 - g) x alpha + g with g = 2^-``DCQCN_G``, tokens = min(tokens, ``CNP_BURST``), the increase stages and the byte counter restart. RC never falls below ``RATE_MIN``.
-- Alpha decay. Every ``ALPHA_PERIOD`` ticks without a CNP, alpha = (1 - g) x alpha.
-- Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2. RC and RT never exceed ``RATE_LINE``.
+- CNP. RT = RC, RC = RC x (1 - alpha/2) rounded up, alpha = (1 - g) x alpha + g with g = 2^-``DCQCN_G``, tokens = min(tokens, ``CNP_BURST``), the increase stages and the byte counter restart. RC never falls below ``RATE_MIN``.
+- Alpha decay. Every ``ALPHA_PERIOD`` ticks without a CNP, alpha = (1 - g) x alpha. Alpha is kept with 10 fraction bits, truncated at each update.
+- Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP, the increase being applied included, and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2, rounded up. RC and RT never exceed ``RATE_LINE``. Each visit of the token sweep applies at most one increase, and bytes beyond ``BYTE_COUNT`` KB count towards the next.
+- Periods. ``TIMER_PERIOD`` and ``ALPHA_PERIOD`` are compared in whole units of 64 ticks (bits 15:6 of the tick count), so an event can come up to 127 ticks before the period, and a period under 64 ticks gives one at every visit.
 
 A CNP for a QP stops its grants from the cycle after the CNP is accepted until the rate engine has applied it. A later CNP for the same QP that arrives before the first has been applied extends the stop until the later one is applied too. Each CNP is applied with its own cut, and an engine applies at most one CNP of a QP in two cycles. An engine holds waiting CNPs for at most four QPs, so a CNP that arrives while four other QPs of its engine have CNPs waiting, in the cycle after a CNP of its own QP was applied, is folded into that CNP and cuts nothing. This needs CNPs at one per cycle over a long stretch in which several QPs of one engine each get them faster than one in two cycles. From a CNP accepted in cycle c, the first grant of that QP comes at the latest in cycle c + 12 when the QP is otherwise eligible and nothing else is granted, as long as at most k of the QP's earlier CNPs were accepted in the 2k cycles before c, for every k (CNPs in cycles c - 1 and c are within the bound, and so is a third in c - 3, but not one in c - 2). Otherwise the bound is two cycles after the bound of the QP's CNP before it. A ``QP_RATE`` access sees every CNP of its QP accepted before it.
 
@@ -355,7 +356,7 @@ Registers with the QP column marked use the event's ``qp`` field. The rest ignor
      - yes
      - rw
      - 2
-     - Bits 2:0: MTU 256, 512, 1,024, 2,048, 4,096 bytes for 0 to 4. Values 5 to 7 are refused. Used by messages whose first beat comes after the write.
+     - Bits 2:0: MTU 256, 512, 1,024, 2,048, 4,096 bytes for 0 to 4. Values 5 to 7 are refused. Used by messages whose first beat comes after the write. A message whose first beat is accepted between the write's acceptance and its reply gets either MTU, the same for all its packets.
    * - 0x02
      - ``QP_QUANTUM``
      - yes
@@ -391,43 +392,43 @@ Registers with the QP column marked use the event's ``qp`` field. The rest ignor
      - no
      - rw
      - 640
-     - Additive increase (5 Gb/s)
+     - Bits 15:0: additive increase (5 Gb/s)
    * - 0x22
      - ``RATE_HAI``
      - no
      - rw
      - 6400
-     - Hyper increase (50 Gb/s)
+     - Bits 15:0: hyper increase (50 Gb/s)
    * - 0x23
      - ``RATE_MIN``
      - no
      - rw
      - 128
-     - Lowest rate (1 byte per tick, 1.25 Gb/s)
+     - Bits 15:0: lowest rate (1 byte per tick, 1.25 Gb/s)
    * - 0x24
      - ``RATE_LINE``
      - no
      - rw
      - 40960
-     - Highest rate (400 Gb/s)
+     - Bits 15:0: highest rate (400 Gb/s)
    * - 0x25
      - ``TIMER_PERIOD``
      - no
      - rw
      - 8594
-     - Ticks between timer increases (55 us), at most 64,000
+     - Bits 15:0: ticks between timer increases (55 us), at most 64,000
    * - 0x26
      - ``BYTE_COUNT``
      - no
      - rw
      - 10240
-     - KB between byte-counter increases (10 MB)
+     - Bits 15:0: KB between byte-counter increases (10 MB)
    * - 0x27
      - ``ALPHA_PERIOD``
      - no
      - rw
      - 8594
-     - Ticks between alpha decays (55 us), at most 64,000
+     - Bits 15:0: ticks between alpha decays (55 us), at most 64,000
    * - 0x28
      - ``FAST_STAGES``
      - no
@@ -445,13 +446,13 @@ Registers with the QP column marked use the event's ``qp`` field. The rest ignor
      - no
      - rw
      - 4096
-     - Token cap right after a CNP
+     - Bits 15:0: token cap in bytes right after a CNP
    * - 0x2B
      - ``RTO``
      - no
      - rw
      - 15625
-     - Retransmit timeout in ticks (100 us), bits 15:0
+     - Bits 15:0: retransmit timeout in ticks (100 us)
    * - 0x30
      - ``CNT_DROP_EVT``
      - no
@@ -469,9 +470,11 @@ Registers with the QP column marked use the event's ``qp`` field. The rest ignor
      - no
      - r
      - 0
-     - Tick count, bits 31:0
+     - Bits 31:0: tick count. A read returns the count at a cycle between the read's acceptance and its reply.
 
-A write or read of any other register number gets a reply with ``error`` set and changes nothing. Counters saturate at 2^32 - 1.
+A write ignores the bits above a register's field, and a read returns them as 0. A write or read of any other register number gets a reply with ``error`` set and changes nothing. Counters saturate at 2^32 - 1.
+
+``RTO``, ``TIMER_PERIOD`` and ``ALPHA_PERIOD`` may be 0, and the bounds stated for them hold. A ``RATE_LINE`` of 0 holds every RC at 0, so a QP stops once its tokens are spent. With ``RATE_MIN`` above ``RATE_LINE``, RC is ``RATE_LINE``.
 
 A ``QP_PSN`` write counts as arriving every message of the QP whose first beat was accepted at the north port in or before the cycle in which the write is accepted, also while its beats still wait in ingress. A message whose first beat is accepted after that cycle and before the write's reply is offered (``rx_rsp_valid`` high) may either count, and the write is then refused, or follow the write and be sent from the new PSN. A message whose first beat is accepted later always follows the write.
 
