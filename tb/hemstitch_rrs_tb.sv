@@ -2190,6 +2190,36 @@ module hemstitch_rrs_tb;
     cfg_sync();
   endtask
 
+  // QP q has two one-beat messages taken at ingress while the disabled QP holder holds every page,
+  // so they wait before the page manager and the QP's state. A QP_PSN write must be refused, and
+  // the two packets must leave with the PSNs from before it.
+  task automatic psn_behind_full_buffer(int unsigned holder, int unsigned q);
+    int unsigned psn = 'h45_6700;
+    longint      seen;
+    int unsigned quiet = 0;
+    setup_qp(holder, 2, 1, 0);
+    setup_qp(q, 2, 1, 1);
+    cfg_write(REG_QP_PSN, q, psn);
+    cfg_sync();
+    repeat (NUM_PAGES) push_message(holder, 64);
+    repeat (2) push_message(q, 64);
+    seen = dma_accepted;
+    while (quiet < 50) begin
+      @(posedge clk);
+      quiet = (dma_accepted == seen) ? quiet + 1 : 0;
+      seen  = dma_accepted;
+    end
+    $display("QP %0d: %0d one-beat messages taken at ingress with every page held", q,
+             psn_dist(model.ready[q], psn));
+    cfg_write(REG_QP_PSN, q, psn + 'h1000);
+    cfg_read(REG_QP_PSN, q);
+    cfg_read(REG_QP_NEXT, q);
+    cfg_sync();
+    cfg_write(REG_QP_ENABLE, holder, 1);
+    wait_arrived();
+    wait_settled();
+  endtask
+
   task automatic test_config();
     int unsigned value;
     int unsigned qps [$];
@@ -2288,6 +2318,7 @@ module hemstitch_rrs_tb;
     push_message(4, 300);
     wait_arrived();
     wait_settled();
+    psn_behind_full_buffer(20, 21);
 
     // beats outside a message
     repeat (5) push_stray();
