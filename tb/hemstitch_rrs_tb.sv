@@ -1769,6 +1769,64 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // Duplicate ACKs of QP a at one per cycle keep a window operation waiting for the slice of a in
+  // every cycle. One message of QP b, in that slice, and 20 of QP c, in another slice, follow. Each
+  // packet of c must be granted within ACK_FLOOD_GRANT_BOUND cycles of its acceptance. The
+  // specification gives no bound for b, which must go once the duplicates stop.
+  task automatic duplicates_beside_messages(int unsigned a, int unsigned b, int unsigned c);
+    longint      sent;
+    longint      late;
+    longint      longest = 0;
+    int unsigned waited = 0;
+    setup_qp(a, 2, 0, 1);
+    setup_qp(b, 2, 1, 1);
+    setup_qp(c, 2, 1, 1);
+    cfg_sync();
+    push_message(a, 64);
+    wait_arrived();
+    wait_all_sent(a);
+
+    ack_stream_on = 1;
+    fork
+      while (ack_stream_on) begin
+        if (event_queue.size() < 4)
+          send_ack(a, model.una[a] - 1);
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(20);
+    sent = model.sent_packets[c];
+    push_message(b, 64);
+    repeat (20) push_message(c, 64);
+    while (model.sent_packets[c] < sent + 20) begin
+      @(posedge clk);
+      if (model.queued(c) != 0) begin
+        late = cycle - model.store[model.key(c, model.send_next[c])].formed;
+        if (late > longest)
+          longest = late;
+        if (late > longint'(ACK_FLOOD_GRANT_BOUND + GRANT_TO_BEAT)) begin
+          tb_error($sformatf("QP %0d: PSN %06h not sent %0d cycles after its beat was taken, %s %0d",
+                             c, model.send_next[c], late, "beside duplicate ACKs of QP", a));
+          break;
+        end
+      end
+      if (++waited > 2000) begin
+        tb_error($sformatf("QP %0d: %0d of 20 packets sent beside duplicate ACKs of QP %0d", c,
+                           model.sent_packets[c] - sent, a));
+        break;
+      end
+    end
+    $display("QP %0d: %0d packets beside duplicate ACKs of QP %0d, at most %0d cycles from beat to port",
+             c, model.sent_packets[c] - sent, a, longest);
+    ack_stream_on = 0;
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_sync();
+    wait_all_sent(b);
+    send_ack(a, model.una[a]);
+    cfg_sync();
+    wait_settled();
+  endtask
+
   task automatic test_window();
     int unsigned w = 77;
     power_up();
@@ -1829,6 +1887,7 @@ module hemstitch_rrs_tb;
     staggered_timeouts(81, 82);
     if (clk_period >= 4.0)
       timeout_on_busy_slice(83, 91);
+    duplicates_beside_messages(100, 108, 101);
 
     timeout_storm(256, 7);
     final_checks();

@@ -30,6 +30,11 @@ package rrs_tb_pkg;
   // one search, the specification's figure for a drop.
   localparam int DROP_DELAY    = 2060;
 
+  // A one-beat page is held 40 cycles beyond the round trip in the specification's table of full
+  // rate (128 pages at one beat a cycle, 88-cycle round trip), and the time from the beat's
+  // acceptance to its grant lies within them.
+  localparam int ACK_FLOOD_GRANT_BOUND = 40;
+
   // EVENT TYPES
   localparam int EVT_ACK   = 1;
   localparam int EVT_NAK   = 2;
@@ -85,6 +90,7 @@ package rrs_tb_pkg;
     logic [7:0]  opcode;
     logic [63:0] last_keep;
     bit          sent;
+    longint      formed;        // cycle that its last beat was accepted
   } packet_t;
 
   typedef struct {
@@ -390,6 +396,7 @@ package rrs_tb_pkg;
       packet.last_keep  = last ? keep : '1;
       packet.length     = (packet.beats - 1) * 64 + keep_bytes(packet.last_keep);
       packet.sent       = 0;
+      packet.formed     = now_cycle;
       if (packet_index == 0)
         packet.opcode = last ? OP_ONLY : OP_FIRST;
       else
