@@ -1769,6 +1769,53 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // After a core reset, duplicate ACKs of QPs 1 to 7 (16 for each slice step) take sweep cycles from
+  // their slices and so set the sweeps apart. QPs base to base + 47, in six slots of every slice,
+  // are then sent together just after a 128-tick boundary and never acknowledged, so their timeouts
+  // fall due together. As the first resend shows, each of them gets a new message, and some are
+  // granted after a sweep visit has found them due and before the rewind that it asked for. That
+  // rewind must not happen.
+  task automatic timeout_behind_send(int unsigned base);
+    int unsigned rto = 128;
+    int unsigned group [$];
+    longint      resent;
+    core_reset_pulse();
+    wait_ready();
+    for (int s = 1; s < 8; s++)
+      repeat (16 * s) send_ack(s, PSN_MASK);
+    cfg_write(REG_RTO, 0, rto);
+    for (int q = base; q < base + 48; q++) begin
+      group.push_back(q);
+      setup_qp(q, 2, 0, 1);
+    end
+    cfg_sync();
+
+    while (ticks % 128 != 8)
+      @(posedge clk);
+    foreach (group[i])
+      push_message(group[i], 64);
+    wait_arrived();
+    foreach (group[i])
+      wait_all_sent(group[i]);
+
+    resent = model.retry_packets;
+    wait_retries(resent + 1,
+                 int'(4.0 * real'(rto + model.timeout_late) * timer_period / clk_period));
+    foreach (group[i])
+      push_message(group[i], 64);
+    wait_arrived();
+    foreach (group[i])
+      wait_all_sent(group[i]);
+    $display("QPs %0d to %0d: %0d resends beside new messages", base, base + 47,
+             model.retry_packets - resent);
+
+    foreach (group[i])
+      send_ack(group[i], (model.ready[group[i]] - 1) & PSN_MASK);
+    cfg_write(REG_RTO, 0, 15625);
+    cfg_sync();
+    wait_settled();
+  endtask
+
   // Duplicate ACKs of QP a at one per cycle keep a window operation waiting for the slice of a in
   // every cycle. One message of QP b, in that slice, and 20 of QP c, in another slice, follow. Each
   // packet of c must be granted within ACK_FLOOD_GRANT_BOUND cycles of its acceptance. The
@@ -1887,6 +1934,7 @@ module hemstitch_rrs_tb;
     staggered_timeouts(81, 82);
     if (clk_period >= 4.0)
       timeout_on_busy_slice(83, 91);
+    timeout_behind_send(704);
     duplicates_beside_messages(100, 108, 101);
 
     timeout_storm(256, 7);
