@@ -1769,6 +1769,111 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // After a core reset, duplicate ACKs of QPs 1 to 7 (16 for each slice step) take sweep cycles from
+  // their slices and so set the sweeps apart. QPs base to base + 47, in six slots of every slice,
+  // are then sent together just after a 128-tick boundary and never acknowledged, so their timeouts
+  // fall due together. As the first resend shows, each of them gets a new message, and some are
+  // granted after a sweep visit has found them due and before the rewind that it asked for. That
+  // rewind must not happen.
+  task automatic timeout_behind_send(int unsigned base);
+    int unsigned rto = 128;
+    int unsigned group [$];
+    longint      resent;
+    core_reset_pulse();
+    wait_ready();
+    for (int s = 1; s < 8; s++)
+      repeat (16 * s) send_ack(s, PSN_MASK);
+    cfg_write(REG_RTO, 0, rto);
+    for (int q = base; q < base + 48; q++) begin
+      group.push_back(q);
+      setup_qp(q, 2, 0, 1);
+    end
+    cfg_sync();
+
+    while (ticks % 128 != 8)
+      @(posedge clk);
+    foreach (group[i])
+      push_message(group[i], 64);
+    wait_arrived();
+    foreach (group[i])
+      wait_all_sent(group[i]);
+
+    resent = model.retry_packets;
+    wait_retries(resent + 1,
+                 int'(4.0 * real'(rto + model.timeout_late) * timer_period / clk_period));
+    foreach (group[i])
+      push_message(group[i], 64);
+    wait_arrived();
+    foreach (group[i])
+      wait_all_sent(group[i]);
+    $display("QPs %0d to %0d: %0d resends beside new messages", base, base + 47,
+             model.retry_packets - resent);
+
+    foreach (group[i])
+      send_ack(group[i], (model.ready[group[i]] - 1) & PSN_MASK);
+    cfg_write(REG_RTO, 0, 15625);
+    cfg_sync();
+    wait_settled();
+  endtask
+
+  // Duplicate ACKs of QP a at one per cycle keep a window operation waiting for the slice of a in
+  // every cycle. One message of QP b, in that slice, and 20 of QP c, in another slice, follow. Each
+  // packet of c must be granted within ACK_FLOOD_GRANT_BOUND cycles of its acceptance. The
+  // specification gives no bound for b, which must go once the duplicates stop.
+  task automatic duplicates_beside_messages(int unsigned a, int unsigned b, int unsigned c);
+    longint      sent;
+    longint      late;
+    longint      longest = 0;
+    int unsigned waited = 0;
+    setup_qp(a, 2, 0, 1);
+    setup_qp(b, 2, 1, 1);
+    setup_qp(c, 2, 1, 1);
+    cfg_sync();
+    push_message(a, 64);
+    wait_arrived();
+    wait_all_sent(a);
+
+    ack_stream_on = 1;
+    fork
+      while (ack_stream_on) begin
+        if (event_queue.size() < 4)
+          send_ack(a, model.una[a] - 1);
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(20);
+    sent = model.sent_packets[c];
+    push_message(b, 64);
+    repeat (20) push_message(c, 64);
+    while (model.sent_packets[c] < sent + 20) begin
+      @(posedge clk);
+      if (model.queued(c) != 0) begin
+        late = cycle - model.store[model.key(c, model.send_next[c])].formed;
+        if (late > longest)
+          longest = late;
+        if (late > longint'(ACK_FLOOD_GRANT_BOUND + GRANT_TO_BEAT)) begin
+          tb_error($sformatf("QP %0d: PSN %06h not sent %0d cycles after its beat was taken, %s %0d",
+                             c, model.send_next[c], late, "beside duplicate ACKs of QP", a));
+          break;
+        end
+      end
+      if (++waited > 2000) begin
+        tb_error($sformatf("QP %0d: %0d of 20 packets sent beside duplicate ACKs of QP %0d", c,
+                           model.sent_packets[c] - sent, a));
+        break;
+      end
+    end
+    $display("QP %0d: %0d packets beside duplicate ACKs of QP %0d, at most %0d cycles from beat to port",
+             c, model.sent_packets[c] - sent, a, longest);
+    ack_stream_on = 0;
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    cfg_sync();
+    wait_all_sent(b);
+    send_ack(a, model.una[a]);
+    cfg_sync();
+    wait_settled();
+  endtask
+
   task automatic test_window();
     int unsigned w = 77;
     power_up();
@@ -1829,6 +1934,8 @@ module hemstitch_rrs_tb;
     staggered_timeouts(81, 82);
     if (clk_period >= 4.0)
       timeout_on_busy_slice(83, 91);
+    timeout_behind_send(704);
+    duplicates_beside_messages(100, 108, 101);
 
     timeout_storm(256, 7);
     final_checks();
@@ -2190,6 +2297,36 @@ module hemstitch_rrs_tb;
     cfg_sync();
   endtask
 
+  // QP q has two one-beat messages taken at ingress while the disabled QP holder holds every page,
+  // so they wait before the page manager and the QP's state. A QP_PSN write must be refused, and
+  // the two packets must leave with the PSNs from before it.
+  task automatic psn_behind_full_buffer(int unsigned holder, int unsigned q);
+    int unsigned psn = 'h45_6700;
+    longint      seen;
+    int unsigned quiet = 0;
+    setup_qp(holder, 2, 1, 0);
+    setup_qp(q, 2, 1, 1);
+    cfg_write(REG_QP_PSN, q, psn);
+    cfg_sync();
+    repeat (NUM_PAGES) push_message(holder, 64);
+    repeat (2) push_message(q, 64);
+    seen = dma_accepted;
+    while (quiet < 50) begin
+      @(posedge clk);
+      quiet = (dma_accepted == seen) ? quiet + 1 : 0;
+      seen  = dma_accepted;
+    end
+    $display("QP %0d: %0d one-beat messages taken at ingress with every page held", q,
+             psn_dist(model.ready[q], psn));
+    cfg_write(REG_QP_PSN, q, psn + 'h1000);
+    cfg_read(REG_QP_PSN, q);
+    cfg_read(REG_QP_NEXT, q);
+    cfg_sync();
+    cfg_write(REG_QP_ENABLE, holder, 1);
+    wait_arrived();
+    wait_settled();
+  endtask
+
   task automatic test_config();
     int unsigned value;
     int unsigned qps [$];
@@ -2288,6 +2425,7 @@ module hemstitch_rrs_tb;
     push_message(4, 300);
     wait_arrived();
     wait_settled();
+    psn_behind_full_buffer(20, 21);
 
     // beats outside a message
     repeat (5) push_stray();
