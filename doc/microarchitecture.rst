@@ -84,7 +84,7 @@ One QP can be granted in every cycle, so its other operations ride with its gran
 - Any other accepted ACK blocks the grant. It retires as a null grant, W writes the slice's own word, and the QP is picked again.
 - A dropped ACK leaves the state as it was, and the grant goes ahead unchanged.
 
-A window operation that cannot ride with a grant (NAK, timeout, search result, or an ACK of another QP) waits for a slice cycle without a grant. After 4 cycles of waiting it takes the slice from the grant, which retires as a null grant. A starved sweep still goes ahead of it. A slice whose QP is granted in every cycle otherwise runs no sweep, which delays the timeouts of its other QPs until those grants pause.
+A window operation that cannot ride with a grant (NAK, timeout, search result, or an ACK of another QP) waits for a slice cycle without a grant. The ingress head also goes ahead of it, because the updates of all slices leave through the one ingress queue, and a head held by a busy slice would stall the others. After 4 cycles of waiting the window operation goes ahead of both, and a grant that it displaces retires as a null grant. A starved sweep still goes ahead of it. Duplicate ACKs at one per cycle to one QP therefore take only the slice cycles that ingress and the grants leave free, and the other QPs of that slice keep receiving their updates. A slice whose QP is granted in every cycle otherwise runs no sweep, which delays the timeouts of its other QPs until those grants pause.
 
 The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
 

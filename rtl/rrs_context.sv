@@ -305,7 +305,9 @@ module rrs_context
   // ride with its grants (NAK, timeout, search, or an ACK of another QP)
   // takes the slice from the grant once it has waited WINDOW_PATIENCE
   // cycles. The grant then retires as a null grant. A starved sweep still
-  // goes first, so it also gets its turn this way.
+  // goes first, so it also gets its turn this way. The ingress head goes
+  // ahead of a window operation that has waited less, because every slice's
+  // updates leave through the one ingress queue.
   localparam int WINDOW_PATIENCE = 4;
 
   logic [2:0] window_wait;
@@ -321,7 +323,7 @@ module rrs_context
   // ISSUE
   // A grant takes its slice first and carries an ingress head and a window
   // ACK of the same QP with it. A slice that has not swept for 16 cycles
-  // takes its sweep ahead of the window, ingress and configuration.
+  // takes its sweep ahead of the ingress head, window and configuration.
   logic [7:0] grant_aimed;
   logic [7:0] bump_here;
   logic [7:0] grant_here;
@@ -342,7 +344,8 @@ module rrs_context
       merge_here[s]   = grant_here[s] && ingress_aimed && ingress_head.qp == pick_qp;
       ack_merge_here[s] = grant_here[s] && window_op.valid && window_op.kind == WINDOW_ACK && window_op.qp == pick_qp;
       free            = init_done && !grant_here[s] && !sweep_urgent[s];
-      window_here[s]  = free && window_op.valid && window_op.qp[2:0] == 3'(s);
+      window_here[s]  = free && window_op.valid && window_op.qp[2:0] == 3'(s)
+                        && (!ingress_aimed || window_wait == 3'(WINDOW_PATIENCE));
       ingress_here[s] = free && !window_here[s] && ingress_aimed;
       config_here[s]  = free && !window_here[s] && !ingress_here[s] && config_ready && config_q.qp[2:0] == 3'(s);
 
