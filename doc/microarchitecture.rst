@@ -34,7 +34,7 @@ Units
      - West port, decode, global registers and counters, configuration sequencing, replies
    * - ``u_ingress``
      - ``rrs_ingress``
-     - North port, message and packet cutting, start-bank rotation, bank write steering, page requests
+     - North port, message and packet cutting, bank rotation, bank write steering, page requests
    * - ``u_bank_gen[b].u_bank``
      - ``rrs_payload_bank``
      - Two 256x256 macros (bits 255:0 in ``u_sram_lo``, 511:256 in ``u_sram_hi``), two-entry write buffer, read register, its stage of the read bus
@@ -60,7 +60,7 @@ Units
 Data path
 ---------
 
-Ingress takes one beat a cycle. At a message's first beat it takes the offered free page, picks the page's start bank from a rotating counter and sends ``APPEND_MSG_START`` to the QP's context slice, which answers with the QP's MTU. Every operation from ingress to the slices passes through one shared queue of eight entries, which keeps the MTU answers in order. A one-beat message is one packet at every MTU, so it sends no ``APPEND_MSG_START``. Its page log entry is marked, and the cutter emits its packet without waiting for an answer. Beat b of a page whose start bank is s goes to bank (s + b) mod 8 at word 2p + b/8. When a page fills, ingress closes it and links the next one. When a packet's last beat has been written into its bank's write buffer and the MTU is known, ingress sends ``APPEND_PACKET`` with the packet's geometry. The context slice gives it the QP's next PSN and advances ``ready``.
+Ingress takes one beat a cycle. At a message's first beat it takes the offered free page and sends ``APPEND_MSG_START`` to the QP's context slice, which answers with the QP's MTU. Every operation from ingress to the slices passes through one shared queue of eight entries, which keeps the MTU answers in order. A one-beat message is one packet at every MTU, so it sends no ``APPEND_MSG_START``. Its page log entry is marked, and the cutter emits its packet without waiting for an answer. Beat b of a page whose start bank is s goes to bank (s + b) mod 8 at word 2p + b/8. A new page starts in the bank after the last beat written, so ingress writes the banks in turn whatever the message lengths, and the last beat of a short message and the first beat of the next never meet in one bank. When a page fills, ingress closes it and links the next one. When a packet's last beat has been written into its bank's write buffer and the MTU is known, ingress sends ``APPEND_PACKET`` with the packet's geometry. The context slice gives it the QP's next PSN and advances ``ready``.
 
 Egress takes packet descriptors from the grant pipeline, reads one beat a cycle, follows page links through the page manager's read port, and counts a packet as started when its first beat is read. A read whose word is still in the bank's write buffer waits a cycle, so a packet's data is always the written data. When a packet's last beat has been read, egress unlocks its first page.
 

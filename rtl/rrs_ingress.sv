@@ -110,13 +110,11 @@ module rrs_ingress
   page_t      page_q;                             // page that takes the next beat
   qp_t        qp_q;
   logic [4:0] page_beat_q;                        // beats already in page_q
-  bank_t      next_bank_q;
-  bank_t      rotate_q;                           // start bank of the next new page
+  bank_t      next_bank_q;                        // bank of the next beat, also the start of a new page
   logic [7:0] room_q;                             // bank can take a write in the next cycle
 
   logic       discard;
   logic       need_page;
-  bank_t      target_bank;
   logic [3:0] log_count_q;
   logic [2:0] op_count_q;
   logic       cut_valid_q;                        // packet_fields_q waits for the operation queue
@@ -134,7 +132,6 @@ module rrs_ingress
 
   assign discard = !in_message_q && !head.sof;
   assign need_page = !in_message_q || page_beat_q == 5'd16;
-  assign target_bank = need_page ? rotate_q : next_bank_q;
   assign start_room = op_count_q + {2'd0, cut_valid_q} < 3'(OP_DEPTH);
 
   // A one-beat message is one packet at every MTU, so it sends no message start and waits for no answer.
@@ -145,7 +142,7 @@ module rrs_ingress
               && !discard
               && (!need_page || (free_valid && log_count_q != 4'(LOG_DEPTH)))
               && (in_message_q || head.last || start_room)
-              && room_q[target_bank];
+              && room_q[next_bank_q];
   assign pop = head_valid && (discard || steer);
   assign take_page = steer && need_page;
   assign ask_mtu = steer && !in_message_q && !head.last;
@@ -164,27 +161,24 @@ module rrs_ingress
 
   always_comb begin
     write_onehot = 8'd0;
-    write_onehot[target_bank] = steer;
+    write_onehot[next_bank_q] = steer;
   end
 
   assign page_alloc.valid = take_page;
   assign page_alloc.qp = message_qp;
-  assign page_alloc.start_bank = rotate_q;
+  assign page_alloc.start_bank = next_bank_q;
   assign page_alloc.msg_start = !in_message_q;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       in_message_q <= 1'b0;
-      rotate_q <= '0;
+      next_bank_q <= '0;
     end else if (steer) begin
       in_message_q <= !head.last;
       page_q <= write_page;
       qp_q <= message_qp;
       page_beat_q <= {1'b0, write_beat} + 5'd1;
-      next_bank_q <= target_bank + 3'd1;
-      if (need_page) begin
-        rotate_q <= rotate_q + 3'd1;
-      end
+      next_bank_q <= next_bank_q + 3'd1;
     end
   end
 
