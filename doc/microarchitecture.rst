@@ -88,6 +88,8 @@ A window operation that cannot ride with a grant (NAK, timeout, search result, o
 
 The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
 
+A packet that ends its page moves the send position to the page linked behind it. When the link is from a message start that left C2 one cycle earlier (in ``page_append``) or rides with the grant, the page record that C1 read does not hold it yet, so C2 takes the linked page from the append itself. This saves the grant a search and its result through the window, which runs one operation a cycle. The grant behind it in C1 predicted no position and retires as a null grant. A prediction is only made behind a grant whose own lookup held, so the null grant's successor reads the state, and a QP picked in every cycle cannot go on predicting from null grants.
+
 Scheduling
 ----------
 

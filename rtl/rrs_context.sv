@@ -71,6 +71,7 @@ module rrs_context
     logic        last;
     logic        stay;                   // the next packet starts in the same page
     logic        crosses;                // the next packet starts at beat 0 of next_page
+    logic        open_end;               // it would, but the page has no link yet
     page_t       next_page;
     logic [3:0]  next_beat;
   } geometry_t;
@@ -457,7 +458,10 @@ module rrs_context
   logic       lookup_ok;
   logic [3:0] lookup_beat;
 
-  assign predicted   = lookup_position.behind_grant;
+  // A grant ahead whose own lookup failed is a null grant and moves nothing,
+  // so the lookup behind it reads the state. A prediction from it would fail
+  // in turn, and a QP picked in every cycle would then never be granted.
+  assign predicted   = lookup_position.behind_grant && geometry_q.ok;
   assign c1_packet   = grant_c1.merged && ingress_c1.op.kind == APPEND_PACKET;
   assign c1_from_op  = !predicted && lookup_position.state == POS_NONE && c1_packet;
 
@@ -554,6 +558,7 @@ module rrs_context
     geometry_q.beat      = lookup_q.beat;
     geometry_q.stay      = !special_hit && !next_beat[4];
     geometry_q.crosses   = !geometry_q.stay && !spans && lookup_q.record.next_valid;
+    geometry_q.open_end  = !geometry_q.stay && !spans && !lookup_q.record.next_valid;
     geometry_q.next_page = lookup_q.record.next;
     geometry_q.next_beat = next_beat[3:0];
   end
@@ -647,6 +652,19 @@ module rrs_context
   assign deficit_next = charged < -(2 ** (DEFICIT_W - 1)) ? DEFICIT_W'(-(2 ** (DEFICIT_W - 1)))
                                                           : DEFICIT_W'(charged);
 
+  // LINK IN FLIGHT (C2)
+  // An append that opens the QP's next message links its page behind the
+  // tail. One that left C2 a cycle ago is in page_append and not yet in the
+  // record that the lookup read, and a merged one is in C2 now. Either gives
+  // the next position here, which saves the grant a search.
+  logic  link_landing;
+  logic  link_merged;
+  page_t link_page;
+
+  assign link_landing = page_append.valid && page_append.link && page_append.link_from == geometry_q.page;
+  assign link_merged  = c2_packet && ingress_c2.op.first && state.tail_valid && state.tail == geometry_q.page;
+  assign link_page    = link_merged ? ingress_c2.op.page : page_append.page;
+
   always_comb begin
     next_page = geometry_q.page;
     next_beat = geometry_q.next_beat;
@@ -657,6 +675,10 @@ module rrs_context
     end else if (geometry_q.crosses) begin
       next_state = POS_VALID;
       next_page  = geometry_q.next_page;
+      next_beat  = '0;
+    end else if (geometry_q.open_end && (link_landing || link_merged)) begin
+      next_state = POS_VALID;
+      next_page  = link_page;
       next_beat  = '0;
     end else begin
       next_state = POS_WAIT;
