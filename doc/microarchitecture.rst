@@ -84,6 +84,8 @@ One QP can be granted in every cycle, so its other operations ride with its gran
 - Any other accepted ACK blocks the grant. It retires as a null grant, W writes the slice's own word, and the QP is picked again.
 - A dropped ACK leaves the state as it was, and the grant goes ahead unchanged.
 
+An ingress head issued without a grant also takes the window's ACK of its QP with it, applied after the append. With one QP in each slice, the ingress updates and the ACKs then never take a slice cycle from each other, and both queues move at one a cycle.
+
 A window operation that cannot ride with a grant (NAK, timeout, search result, or an ACK of another QP) waits for a slice cycle without a grant. The ingress head also goes ahead of it, because the updates of all slices leave through the one ingress queue, and a head held by a busy slice would stall the others. After 4 cycles of waiting the window operation goes ahead of both, and a grant that it displaces retires as a null grant. A starved sweep still goes ahead of it. Duplicate ACKs at one per cycle to one QP therefore take only the slice cycles that ingress and the grants leave free, and the other QPs of that slice keep receiving their updates. A slice whose QP is granted in every cycle otherwise runs no sweep, which delays the timeouts of its other QPs until those grants pause.
 
 The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
@@ -95,7 +97,7 @@ Scheduling
 
 The eligibility map holds ``has_data``, ``rate_ok``, ``credit`` and ``enabled`` for every QP in flops. ``rate_ok`` is the engine's ``token_ok`` and the absence of a CNP in flight in one bit: a CNP clears it, and the engine's update sets it again only when no later CNP of that QP is in the engine, while the map ignores engine updates of a QP for four cycles after each CNP, which covers the CNPs still in the two register hops. Every update reaches the map through a register, so the loop inside one cycle is the map, the picker and the pointer. The picker finds the first eligible QP at or after the pointer over all 1,024 bits with a two-level 32 x 32 priority tree, registers it as the grant and moves the pointer past it.
 
-A new round starts when no QP that is eligible but for credit holds credit. For a QP picked in every cycle that would cost one cycle without a pick at each round, between the clear of its credit and the refill. So when the pointer's QP is the only eligible QP and its credit clear arrives, the round starts in that cycle and the refill wins over the clear. The check reuses the picker's group summaries and its copy of the pointer's group.
+A new round starts when no QP that is eligible but for credit holds credit. Waiting for the last clear to land would cost one cycle without a pick at each round, between the clear and the refill. So the round starts in the cycle that the credit clear of the last eligible QP arrives, and the refill wins over the clear. A grant clears at most one credit a cycle, so the check is an OR over the eligible bits with the arriving clear masked out, beside the picker.
 
 Latencies
 ---------

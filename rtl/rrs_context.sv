@@ -323,13 +323,15 @@ module rrs_context
 
   // ISSUE
   // A grant takes its slice first and carries an ingress head and a window
-  // ACK of the same QP with it. A slice that has not swept for 16 cycles
+  // ACK of the same QP with it. An ingress head without a grant carries the
+  // ACK of its QP in the same way. A slice that has not swept for 16 cycles
   // takes its sweep ahead of the ingress head, window and configuration.
   logic [7:0] grant_aimed;
   logic [7:0] bump_here;
   logic [7:0] grant_here;
   logic [7:0] merge_here;
   logic [7:0] ack_merge_here;
+  logic [7:0] ack_ride_here;
   logic [7:0] window_here;
   logic [7:0] ingress_here;
   logic [7:0] config_here;
@@ -348,10 +350,12 @@ module rrs_context
       window_here[s]  = free && window_op.valid && window_op.qp[2:0] == 3'(s)
                         && (!ingress_aimed || window_wait == 3'(WINDOW_PATIENCE));
       ingress_here[s] = free && !window_here[s] && ingress_aimed;
+      ack_ride_here[s] = ingress_here[s] && window_op.valid && window_op.kind == WINDOW_ACK
+                         && window_op.qp == ingress_head.qp;
       config_here[s]  = free && !window_here[s] && !ingress_here[s] && config_ready && config_q.qp[2:0] == 3'(s);
 
       issue[s].merged     = merge_here[s];
-      issue[s].merged_ack = ack_merge_here[s];
+      issue[s].merged_ack = ack_merge_here[s] || ack_ride_here[s];
       if (grant_here[s]) begin
         issue[s].kind    = SLICE_GRANT;
         issue[s].address = pick_qp[9:3];
@@ -371,7 +375,7 @@ module rrs_context
     end
   end
 
-  assign window_take  = |(window_here | ack_merge_here);
+  assign window_take  = |(window_here | ack_merge_here | ack_ride_here);
   assign ingress_take = |(ingress_here | merge_here);
   assign config_take  = |config_here;
 

@@ -257,8 +257,9 @@ module rrs_context_slice
 
   // An ACK merged into a grant is applied after the grant's append and before the grant itself, so it
   // works on after_ingress. The grant computation shifts its own result by the ACK, and gives way to
-  // it when the ACK moves the send position or drains the QP.
-  assign window_here = c2_q.valid && (c2_q.kind == SLICE_WINDOW || (c2_q.kind == SLICE_GRANT && c2_q.merged_ack));
+  // it when the ACK moves the send position or drains the QP. An ACK merged into an append alone is
+  // applied after it in the same way.
+  assign window_here = c2_q.valid && (c2_q.kind == SLICE_WINDOW || c2_q.merged_ack);
   assign distance    = c2_target - after_ingress.una;
   assign step        = distance[OFFSET_W-1:0];
   assign near        = distance[PSN_W-1:OFFSET_W] == '0;
@@ -446,7 +447,7 @@ module rrs_context_slice
   // WRITE-BACK
   always_comb begin
     unique case (c2_q.kind)
-      SLICE_INGRESS: next_state = after_ingress;
+      SLICE_INGRESS: next_state = c2_q.merged_ack ? after_window : after_ingress;
       SLICE_GRANT:   next_state = after_window;
       SLICE_WINDOW:  next_state = after_window;
       SLICE_CONFIG:  next_state = after_config;

@@ -48,7 +48,6 @@ module rrs_drr
 
   // PICK
   logic               found;
-  logic               only_last;
   qp_t                next_pick;
   logic               pick_now;
   logic               pick_valid_q;
@@ -63,8 +62,7 @@ module rrs_drr
     .last          (pick_qp_q),
     .group_current (group_current_q),
     .found         (found),
-    .pick          (next_pick),
-    .only_last     (only_last)
+    .pick          (next_pick)
   );
 
   assign pick_now = found && ready_enable && below_limit_q;
@@ -110,17 +108,14 @@ module rrs_drr
   end
 
   // ROUNDS
-  // A QP picked in every cycle would lose a cycle at each round, between the clear of its credit and the
-  // refill. So when the pointer's QP is the only eligible one and its credit is being cleared, the round
-  // starts in that cycle and the refill wins over the clear.
+  // A round that waited for the last credit clear to land would lose a cycle without a pick before the
+  // refill. So the round starts in the cycle that the credit of the last eligible QP is being cleared, and
+  // the refill wins over the clear. A grant clears at most one credit a cycle, so masking that clear is enough.
+  logic [NUM_QP-1:0]  clearing;
   logic               new_round;
-  logic               last_cleared;
   logic [ROUND_W-1:0] round_q;
-  credit_clear_t      last_lane;
 
-  assign last_lane    = credit_clear[pick_qp_q[SLICE_W-1:0]];
-  assign last_cleared = last_lane.valid && last_lane.round == round_q && last_lane.qp == pick_qp_q;
-  assign new_round    = |waiting && (!(|eligible) || (only_last && last_cleared));
+  assign new_round = |waiting && !(|(eligible & ~clearing));
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -290,6 +285,8 @@ module rrs_drr
     localparam int ENGINE_COL = q / N_ENGINES % ENGINE_COLS;
     localparam int QP_ROW     = q / QP_COLS;
     localparam int QP_COL     = q % QP_COLS;
+
+    assign clearing[q] = credit_row[SLICE][SLICE_ROW] && credit_clear_column[SLICE][SLICE_COL];
 
     always_ff @(posedge clk) begin
       has_data_q[q] <= write_bit(has_data_q[q], data_row[SLICE][SLICE_ROW], data_set[SLICE][SLICE_COL],

@@ -6,8 +6,7 @@ module rrs_pick_tree
   input  qp_t               last,
   input  logic [31:0]       group_current,  // the last group, one-hot
   output logic              found,
-  output qp_t               pick,
-  output logic              only_last       // no eligible QP other than last
+  output qp_t               pick
 );
 
   localparam int GROUPS = 32;
@@ -101,17 +100,6 @@ module rrs_pick_tree
     search_any  = node_any[0];
     search_pick = node_pick[0];
   end
-
-  // ONLY THE LAST QP
-  logic [WIDTH-1:0] last_onehot;
-
-  always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
-      last_onehot[i] = slot_t'(i) == last_bit;
-    end
-  end
-
-  assign only_last = !(|(group_any & ~group_current)) && !(|(last_group_bits & ~last_onehot));
 
   // RESULT
   assign found = rest_any | search_any;
