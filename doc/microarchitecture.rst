@@ -34,7 +34,7 @@ Units
      - West port, decode, global registers and counters, configuration sequencing, replies
    * - ``u_ingress``
      - ``rrs_ingress``
-     - North port, message and packet cutting, start-bank rotation, bank write steering, page requests
+     - North port, message and packet cutting, bank rotation, bank write steering, page requests
    * - ``u_bank_gen[b].u_bank``
      - ``rrs_payload_bank``
      - Two 256x256 macros (bits 255:0 in ``u_sram_lo``, 511:256 in ``u_sram_hi``), two-entry write buffer, read register, its stage of the read bus
@@ -60,7 +60,7 @@ Units
 Data path
 ---------
 
-Ingress takes one beat a cycle. At a message's first beat it takes the offered free page, picks the page's start bank from a rotating counter and sends ``APPEND_MSG_START`` to the QP's context slice, which answers with the QP's MTU. Every operation from ingress to the slices passes through one shared queue of eight entries, which keeps the MTU answers in order. A one-beat message is one packet at every MTU, so it sends no ``APPEND_MSG_START``. Its page log entry is marked, and the cutter emits its packet without waiting for an answer. Beat b of a page whose start bank is s goes to bank (s + b) mod 8 at word 2p + b/8. When a page fills, ingress closes it and links the next one. When a packet's last beat has been written into its bank's write buffer and the MTU is known, ingress sends ``APPEND_PACKET`` with the packet's geometry. The context slice gives it the QP's next PSN and advances ``ready``.
+Ingress takes one beat a cycle. At a message's first beat it takes the offered free page and sends ``APPEND_MSG_START`` to the QP's context slice, which answers with the QP's MTU. Every operation from ingress to the slices passes through one shared queue of eight entries, which keeps the MTU answers in order. A one-beat message is one packet at every MTU, so it sends no ``APPEND_MSG_START``. Its page log entry is marked, and the cutter emits its packet without waiting for an answer. Beat b of a page whose start bank is s goes to bank (s + b) mod 8 at word 2p + b/8. A new page starts in the bank after the last beat written, so ingress writes the banks in turn whatever the message lengths, and the last beat of a short message and the first beat of the next never meet in one bank. When a page fills, ingress closes it and links the next one. When a packet's last beat has been written into its bank's write buffer and the MTU is known, ingress sends ``APPEND_PACKET`` with the packet's geometry. The context slice gives it the QP's next PSN and advances ``ready``.
 
 Egress takes packet descriptors from the grant pipeline, reads one beat a cycle, follows page links through the page manager's read port, and counts a packet as started when its first beat is read. A read whose word is still in the bank's write buffer waits a cycle, so a packet's data is always the written data. When a packet's last beat has been read, egress unlocks its first page.
 
@@ -84,9 +84,13 @@ One QP can be granted in every cycle, so its other operations ride with its gran
 - Any other accepted ACK blocks the grant. It retires as a null grant, W writes the slice's own word, and the QP is picked again.
 - A dropped ACK leaves the state as it was, and the grant goes ahead unchanged.
 
-A window operation that cannot ride with a grant (NAK, timeout, search result, or an ACK of another QP) waits for a slice cycle without a grant. After 4 cycles of waiting it takes the slice from the grant, which retires as a null grant. A starved sweep still goes ahead of it. A slice whose QP is granted in every cycle otherwise runs no sweep, which delays the timeouts of its other QPs until those grants pause.
+An ingress head issued without a grant also takes the window's ACK of its QP with it, applied after the append. With one QP in each slice, the ingress updates and the ACKs then never take a slice cycle from each other, and both queues move at one a cycle.
+
+A window operation that cannot ride with a grant (NAK, timeout, search result, or an ACK of another QP) waits for a slice cycle without a grant. The ingress head also goes ahead of it, because the updates of all slices leave through the one ingress queue, and a head held by a busy slice would stall the others. After 4 cycles of waiting the window operation goes ahead of both, and a grant that it displaces retires as a null grant. A starved sweep still goes ahead of it. Duplicate ACKs at one per cycle to one QP therefore take only the slice cycles that ingress and the grants leave free, and the other QPs of that slice keep receiving their updates. A slice whose QP is granted in every cycle otherwise runs no sweep, which delays the timeouts of its other QPs until those grants pause.
 
 The grant computation finds the packet at the QP's send position from the page records, builds the descriptor (PSN, opcode, length, first page and beat, beat count), charges the deficit (adding the quantum first when the QP's round stamp is old), moves the send position, locks the packet's first page, stamps it for the timeout, and sends the token debit to the QP's engine. A grant that finds no complete packet is a null grant: it writes ``has_data`` = 0 and is retired at once.
+
+A packet that ends its page moves the send position to the page linked behind it. When the link is from a message start that left C2 one cycle earlier (in ``page_append``) or rides with the grant, the page record that C1 read does not hold it yet, so C2 takes the linked page from the append itself. This saves the grant a search and its result through the window, which runs one operation a cycle. The grant behind it in C1 predicted no position and retires as a null grant. A prediction is only made behind a grant whose own lookup held, so the null grant's successor reads the state, and a QP picked in every cycle cannot go on predicting from null grants.
 
 QP_PSN check
 ------------
@@ -127,7 +131,7 @@ Scheduling
 
 The eligibility map holds ``has_data``, ``rate_ok``, ``credit`` and ``enabled`` for every QP in flops. ``rate_ok`` is the engine's ``token_ok`` and the absence of a CNP in flight in one bit: a CNP clears it, and the engine's update sets it again only when no later CNP of that QP is in the engine, while the map ignores engine updates of a QP for four cycles after each CNP, which covers the CNPs still in the two register hops. Every update reaches the map through a register, so the loop inside one cycle is the map, the picker and the pointer. The picker finds the first eligible QP at or after the pointer over all 1,024 bits with a two-level 32 x 32 priority tree, registers it as the grant and moves the pointer past it.
 
-A new round starts when no QP that is eligible but for credit holds credit. For a QP picked in every cycle that would cost one cycle without a pick at each round, between the clear of its credit and the refill. So when the pointer's QP is the only eligible QP and its credit clear arrives, the round starts in that cycle and the refill wins over the clear. The check reuses the picker's group summaries and its copy of the pointer's group.
+A new round starts when no QP that is eligible but for credit holds credit. Waiting for the last clear to land would cost one cycle without a pick at each round, between the clear and the refill. So the round starts in the cycle that the credit clear of the last eligible QP arrives, and the refill wins over the clear. A grant clears at most one credit a cycle, so the check is an OR over the eligible bits with the arriving clear masked out, beside the picker.
 
 Latencies
 ---------

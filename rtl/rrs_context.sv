@@ -72,6 +72,7 @@ module rrs_context
     logic        last;
     logic        stay;                   // the next packet starts in the same page
     logic        crosses;                // the next packet starts at beat 0 of next_page
+    logic        open_end;               // it would, but the page has no link yet
     page_t       next_page;
     logic [3:0]  next_beat;
   } geometry_t;
@@ -308,7 +309,9 @@ module rrs_context
   // ride with its grants (NAK, timeout, search, or an ACK of another QP)
   // takes the slice from the grant once it has waited WINDOW_PATIENCE
   // cycles. The grant then retires as a null grant. A starved sweep still
-  // goes first, so it also gets its turn this way.
+  // goes first, so it also gets its turn this way. The ingress head goes
+  // ahead of a window operation that has waited less, because every slice's
+  // updates leave through the one ingress queue.
   localparam int WINDOW_PATIENCE = 4;
 
   logic [2:0] window_wait;
@@ -323,13 +326,15 @@ module rrs_context
 
   // ISSUE
   // A grant takes its slice first and carries an ingress head and a window
-  // ACK of the same QP with it. A slice that has not swept for 16 cycles
-  // takes its sweep ahead of the window, ingress and configuration.
+  // ACK of the same QP with it. An ingress head without a grant carries the
+  // ACK of its QP in the same way. A slice that has not swept for 16 cycles
+  // takes its sweep ahead of the ingress head, window and configuration.
   logic [7:0] grant_aimed;
   logic [7:0] bump_here;
   logic [7:0] grant_here;
   logic [7:0] merge_here;
   logic [7:0] ack_merge_here;
+  logic [7:0] ack_ride_here;
   logic [7:0] window_here;
   logic [7:0] ingress_here;
   logic [7:0] config_here;
@@ -345,12 +350,15 @@ module rrs_context
       merge_here[s]   = grant_here[s] && ingress_aimed && ingress_head.qp == pick_qp;
       ack_merge_here[s] = grant_here[s] && window_op.valid && window_op.kind == WINDOW_ACK && window_op.qp == pick_qp;
       free            = init_done && !grant_here[s] && !sweep_urgent[s];
-      window_here[s]  = free && window_op.valid && window_op.qp[2:0] == 3'(s);
+      window_here[s]  = free && window_op.valid && window_op.qp[2:0] == 3'(s)
+                        && (!ingress_aimed || window_wait == 3'(WINDOW_PATIENCE));
       ingress_here[s] = free && !window_here[s] && ingress_aimed;
+      ack_ride_here[s] = ingress_here[s] && window_op.valid && window_op.kind == WINDOW_ACK
+                         && window_op.qp == ingress_head.qp;
       config_here[s]  = free && !window_here[s] && !ingress_here[s] && config_ready && config_q.qp[2:0] == 3'(s);
 
       issue[s].merged     = merge_here[s];
-      issue[s].merged_ack = ack_merge_here[s];
+      issue[s].merged_ack = ack_merge_here[s] || ack_ride_here[s];
       if (grant_here[s]) begin
         issue[s].kind    = SLICE_GRANT;
         issue[s].address = pick_qp[9:3];
@@ -370,7 +378,7 @@ module rrs_context
     end
   end
 
-  assign window_take  = |(window_here | ack_merge_here);
+  assign window_take  = |(window_here | ack_merge_here | ack_ride_here);
   assign ingress_take = |(ingress_here | merge_here);
   assign config_take  = |config_here;
 
@@ -457,7 +465,10 @@ module rrs_context
   logic       lookup_ok;
   logic [3:0] lookup_beat;
 
-  assign predicted   = lookup_position.behind_grant;
+  // A grant ahead whose own lookup failed is a null grant and moves nothing,
+  // so the lookup behind it reads the state. A prediction from it would fail
+  // in turn, and a QP picked in every cycle would then never be granted.
+  assign predicted   = lookup_position.behind_grant && geometry_q.ok;
   assign c1_packet   = grant_c1.merged && ingress_c1.op.kind == APPEND_PACKET;
   assign c1_from_op  = !predicted && lookup_position.state == POS_NONE && c1_packet;
 
@@ -554,6 +565,7 @@ module rrs_context
     geometry_q.beat      = lookup_q.beat;
     geometry_q.stay      = !special_hit && !next_beat[4];
     geometry_q.crosses   = !geometry_q.stay && !spans && lookup_q.record.next_valid;
+    geometry_q.open_end  = !geometry_q.stay && !spans && !lookup_q.record.next_valid;
     geometry_q.next_page = lookup_q.record.next;
     geometry_q.next_beat = next_beat[3:0];
   end
@@ -647,6 +659,19 @@ module rrs_context
   assign deficit_next = charged < -(2 ** (DEFICIT_W - 1)) ? DEFICIT_W'(-(2 ** (DEFICIT_W - 1)))
                                                           : DEFICIT_W'(charged);
 
+  // LINK IN FLIGHT (C2)
+  // An append that opens the QP's next message links its page behind the
+  // tail. One that left C2 a cycle ago is in page_append and not yet in the
+  // record that the lookup read, and a merged one is in C2 now. Either gives
+  // the next position here, which saves the grant a search.
+  logic  link_landing;
+  logic  link_merged;
+  page_t link_page;
+
+  assign link_landing = page_append.valid && page_append.link && page_append.link_from == geometry_q.page;
+  assign link_merged  = c2_packet && ingress_c2.op.first && state.tail_valid && state.tail == geometry_q.page;
+  assign link_page    = link_merged ? ingress_c2.op.page : page_append.page;
+
   always_comb begin
     next_page = geometry_q.page;
     next_beat = geometry_q.next_beat;
@@ -657,6 +682,10 @@ module rrs_context
     end else if (geometry_q.crosses) begin
       next_state = POS_VALID;
       next_page  = geometry_q.next_page;
+      next_beat  = '0;
+    end else if (geometry_q.open_end && (link_landing || link_merged)) begin
+      next_state = POS_VALID;
+      next_page  = link_page;
       next_beat  = '0;
     end else begin
       next_state = POS_WAIT;
