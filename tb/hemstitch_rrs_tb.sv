@@ -808,6 +808,14 @@ module hemstitch_rrs_tb;
     end
   endtask
 
+  task automatic feed_one_beat(int unsigned q);
+    while (feed_on) begin
+      if (dma_queue.size() < 4)
+        push_message(q, 64);
+      @(posedge clk);
+    end
+  endtask
+
   task automatic feed_random(int unsigned qps [$], int unsigned max_length, int unsigned spacing);
     while (feed_on) begin
       if (dma_queue.size() < 2)
@@ -872,11 +880,7 @@ module hemstitch_rrs_tb;
     longint egress;
     feed_on = 1;
     fork
-      while (feed_on) begin
-        if (dma_queue.size() < 4)
-          push_message(q, 64);
-        @(posedge clk);
-      end
+      feed_one_beat(q);
     join_none
     wait_cycles(500);
 
@@ -988,6 +992,71 @@ module hemstitch_rrs_tb;
     model.ack_delay = 16;
   endtask
 
+  // SHORT MESSAGES OVER SLICES
+  // dma_tvalid is high in every cycle, and every beat offered in the window must be taken. The
+  // messages go to a random QP of the set, or to each QP in turn.
+  task automatic ingress_over_slices(int unsigned qps [$], int unsigned beats, bit in_turn,
+                                     int unsigned window);
+    int unsigned next = 0;
+    real         rate;
+    feed_on = 1;
+    fork
+      while (feed_on) begin
+        if (dma_queue.size() < 4) begin
+          push_message(qps[in_turn ? next : rng.below(qps.size())], 64 * beats);
+          next = (next + 1) % qps.size();
+        end
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(400);
+
+    meter_start();
+    wait_cycles(window);
+    meter_on = 0;
+    feed_on  = 0;
+    rate = real'(meter_dma_beats) * 1000.0 / real'(meter_dma_valid);
+    $display("%0d-beat messages over %0d slices: ingress %0.1f beats per kcycle", beats,
+             qps.size(), rate);
+    if (meter_dma_valid != window)
+      tb_error($sformatf("bench: DMA offered beats in only %0d of %0d cycles", meter_dma_valid,
+                         window));
+    if (meter_dma_beats < meter_dma_valid)
+      tb_error($sformatf("%0d-beat messages over %0d slices: %0d beats taken in %0d cycles", beats,
+                         qps.size(), meter_dma_beats, meter_dma_valid));
+    wait_settled();
+  endtask
+
+  // One-beat messages over four and over eight slices, each packet acknowledged a fixed time
+  // after its grant. Then messages of 2 to 5 beats, the receiver acknowledging every fourth
+  // packet and each message end 10 to 40 cycles after the packet leaves.
+  task automatic short_messages();
+    int unsigned qps [$];
+    for (int s = 0; s < 8; s++) begin
+      qps.push_back(200 + s);
+      setup_qp(200 + s);
+    end
+    cfg_sync();
+
+    // An ACK is due ack_delay cycles after the beat leaves, and the beat leaves GRANT_TO_BEAT
+    // cycles after its grant plus at most GRANT_LIMIT beats queued ahead of it at egress, so
+    // 76 cycles keeps the round trip within the 88 of one-beat messages.
+    model.ack_delay = 60 - GRANT_TO_BEAT;
+    ingress_over_slices(qps[0:3], 1, 1, 4000);
+    model.ack_delay = 76 - GRANT_TO_BEAT;
+    ingress_over_slices(qps, 1, 1, 4000);
+
+    model.ack_random    = rng;
+    model.ack_every     = 4;
+    model.ack_delay     = 10;
+    model.ack_delay_max = 40;
+    for (int beats = 2; beats <= 5; beats++)
+      ingress_over_slices(qps, beats, 0, 2000);
+    model.ack_every     = 1;
+    model.ack_delay_max = 0;
+    model.ack_delay     = 16;
+  endtask
+
   // QP 46 sits at slot 14 of group 1, so the round restart of a lone QP is also checked away
   // from slot 0 of group 0.
   task automatic test_single_qp();
@@ -1007,6 +1076,8 @@ module hemstitch_rrs_tb;
     cfg_sync();
     one_beat_stream(46, 2000);
     feed_on = 0;
+    wait_settled();
+    short_messages();
     final_checks();
   endtask
 

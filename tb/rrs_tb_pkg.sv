@@ -237,7 +237,11 @@ package rrs_tb_pkg;
     // receiver in front of the event port
     bit          auto_ack     [NUM_QP];
     int unsigned receiver_next [NUM_QP];
+    int unsigned unacknowledged [NUM_QP];
     int unsigned ack_delay;
+    int unsigned ack_delay_max;   // above ack_delay: each ACK waits a random delay up to it
+    int unsigned ack_every;       // packets per ACK inside a message
+    rrs_random   ack_random;
     ack_t        ack_queue [$];
 
     // statistics
@@ -257,6 +261,9 @@ package rrs_tb_pkg;
     function new(real clk_ticks);
       timeout_late  = TIMEOUT_LATE_TICKS + longint'($ceil(real'(TIMEOUT_SWEEP_CYCLES) * clk_ticks));
       ack_delay     = 40;
+      ack_delay_max = 0;
+      ack_every     = 1;
+      ack_random    = new(1);
       log_sends     = 0;
       errors        = 0;
       core_reset();
@@ -316,6 +323,7 @@ package rrs_tb_pkg;
       ready[q]          = psn;
       send_next[q]      = psn;
       receiver_next[q]  = psn;
+      unacknowledged[q] = 0;
       jump_pending[q]   = 0;
       nak_pending[q]    = 0;
       last_send_tick[q] = now_tick;
@@ -580,7 +588,15 @@ package rrs_tb_pkg;
       if (psn != receiver_next[q])
         return;
       receiver_next[q] = (psn + 1) & PSN_MASK;
+
+      // one ACK for every ack_every packets and at the end of each message
+      unacknowledged[q]++;
+      if (unacknowledged[q] < ack_every && store[key(q, psn)].opcode inside {OP_FIRST, OP_MIDDLE})
+        return;
+      unacknowledged[q] = 0;
       ack.due = now_cycle + longint'(ack_delay);
+      if (ack_delay_max > ack_delay)
+        ack.due += longint'(ack_random.range(0, ack_delay_max - ack_delay));
       ack.qp  = q;
       ack.psn = psn;
       ack_queue.push_back(ack);
