@@ -149,6 +149,7 @@ module hemstitch_rrs_tb;
   longint      meter_tx_bubbles = 0;
 
   int unsigned active_qps [$];
+  longint      cnp_worst = -1;
   bit          feed_on = 0;
   bit          ack_stream_on = 0;
 
@@ -1089,6 +1090,14 @@ module hemstitch_rrs_tb;
         cycles.push_back(model.send_log[i].cycle);
   endfunction
 
+  task automatic note_cnp_to_grant(int unsigned q, longint cycles, string what);
+    if (cycles > cnp_worst)
+      cnp_worst = cycles;
+    if (cycles > CNP_TO_GRANT)
+      tb_error($sformatf("QP %0d first granted %0d cycles after %s, more than %0d", q, cycles,
+                         what, CNP_TO_GRANT));
+  endtask
+
   // CNP_BURST is 1 byte, so the first grant after the cut leaves the tokens near -1 KB. The
   // second packet is offered after that debit has landed and must wait for 1 KB at the cut
   // rate. A first grant taken from the old state would leave positive tokens behind it, and
@@ -1126,8 +1135,9 @@ module hemstitch_rrs_tb;
 
     cnp_cycle = accepted_at[1000 + q + cnps - 1];
     grant     = sends[0] - longint'(GRANT_TO_BEAT);
+    note_cnp_to_grant(q, grant - cnp_cycle, "its CNP");
     if (cnps == 1)
-      $display("FIGURE cnp_to_grant_cycles %0d", grant - cnp_cycle);
+      $display("CNP on idle QP %0d: grant %0d cycles after it", q, grant - cnp_cycle);
     else
       $display("CNP pair %0d cycles apart on QP %0d: second CNP to grant %0d cycles",
                accepted_at[1000 + q + 1] - accepted_at[1000 + q], q, grant - cnp_cycle);
@@ -1313,6 +1323,212 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // The model has no rate increase or alpha decay, so both periods go to their largest while
+  // a test reads back cut rates. At 4.8 ns both would otherwise come within the test.
+  task automatic hold_rate_timers(bit hold);
+    cfg_write(REG_TIMER_PERIOD, 0, hold ? 64000 : 8594);
+    cfg_write(REG_ALPHA_PERIOD, 0, hold ? 64000 : 8594);
+    cfg_sync();
+  endtask
+
+  // n CNPs in consecutive cycles on an idle QP at alpha 1, so each must halve RC, also where
+  // several of them wait in the engine together.
+  task automatic cnp_runs_on_idle(int unsigned q);
+    for (int n = 1; n <= 8; n++) begin
+      cfg_write(REG_QP_RATE, q, 64000);
+      cfg_sync();
+      for (int k = 0; k < n; k++)
+        send_cnp(q, 6000 + k);
+      cfg_sync();
+      $display("%0d CNPs on idle QP %0d in cycles %0d to %0d, QP_RATE of %0.0f expected", n, q,
+               accepted_at[6000], accepted_at[6000 + n - 1], model.rate_rc[q]);
+      wait_cycles(100);
+      cfg_read(REG_QP_RATE, q);
+      cfg_sync();
+    end
+  endtask
+
+  // QP q is granted in every cycle, so its own token debits meet its CNP in the engine. Every
+  // third trial adds a second CNP 1 to 12 cycles after the first, behind dropped events of
+  // unknown type. The stop shows as a gap in the QP's beats, and egress drains during it, so the
+  // first beat after the gap comes exactly GRANT_TO_BEAT cycles after its grant.
+  task automatic cnp_on_backlog(int unsigned q, int unsigned trials);
+    longint      sends [$];
+    longint      first;
+    longint      last;
+    longint      grant;
+    int unsigned tag;
+    int unsigned streak;
+    for (int trial = 0; trial < trials; trial++) begin
+      cfg_write(REG_QP_RATE, q, 65535);
+      wait_events();
+      wait_cycles(rng.range(200, 250));
+      model.send_log.delete();
+      tag = 5000;
+      send_cnp(q, tag);
+      if (trial % 3 == 2) begin
+        repeat (rng.range(0, 11))
+          send_event(make_event(0, 0, 0, 0));
+        tag = 5001;
+        send_cnp(q, tag);
+      end
+      wait_events();
+      wait_cycles(40);
+      first = accepted_at[5000];
+      last  = accepted_at[tag];
+      sends_of(q, sends);
+
+      // one beat a cycle up to the stop
+      streak = 0;
+      foreach (sends[i])
+        if (sends[i] > first && sends[i] <= first + longint'(GRANT_TO_BEAT))
+          streak++;
+      if (streak != GRANT_TO_BEAT)
+        tb_error($sformatf("bench: QP %0d sent %0d beats in the %0d cycles after its CNP", q,
+                           streak, GRANT_TO_BEAT));
+
+      grant = -1;
+      for (int i = 1; i < sends.size() && grant < 0; i++)
+        if (sends[i] - longint'(GRANT_TO_BEAT) > last + 2 && sends[i - 1] != sends[i] - 1)
+          grant = sends[i] - longint'(GRANT_TO_BEAT);
+      if (grant < 0) begin
+        tb_error($sformatf("QP %0d: no stop and new grant within 40 cycles of its CNP", q));
+        continue;
+      end
+      if (tag == 5000)
+        $display("CNP on backlogged QP %0d: grant %0d cycles after it", q, grant - last);
+      else
+        $display("CNPs on backlogged QP %0d %0d cycles apart: grant %0d cycles after the second",
+                 q, last - first, grant - last);
+      note_cnp_to_grant(q, grant - last, tag == 5000 ? "its CNP" : "its second CNP");
+    end
+  endtask
+
+  // Two CNPs in consecutive cycles on QP q while it is granted in every cycle, at a new phase
+  // against its debits in each trial. Both must cut, from 40000 to 10000.
+  task automatic cnp_pair_on_backlog(int unsigned q, int unsigned trials);
+    for (int k = 0; k < trials; k++) begin
+      cfg_write(REG_QP_RATE, q, 40000);
+      wait_events();
+      wait_cycles(rng.range(10, 40));
+      send_cnp(q, 5100);
+      send_cnp(q, 5101);
+      wait_events();
+      if (accepted_at[5101] != accepted_at[5100] + 1)
+        $display("CNP pair on QP %0d taken %0d cycles apart", q,
+                 accepted_at[5101] - accepted_at[5100]);
+      wait_cycles(16);
+      cfg_read(REG_QP_RATE, q);
+      wait_events();
+    end
+  endtask
+
+  // RATE_LINE, CNP_BURST and QP_RATE at 65535, so the backlogged QP runs at one beat a cycle
+  // before and after a cut at every clk period that the bench runs.
+  task automatic cnp_beside_traffic(int unsigned q);
+    hold_rate_timers(1);
+    cfg_write(REG_RATE_LINE, 0, 65535);
+    cfg_write(REG_CNP_BURST, 0, 65535);
+    cfg_sync();
+    cnp_runs_on_idle(q + 2);
+
+    setup_qp(q);
+    cfg_sync();
+    model.ack_delay = 16;
+    feed_on = 1;
+    fork
+      feed_one_beat(q);
+    join_none
+    wait_cycles(300);
+    cnp_on_backlog(q, 24);
+    cnp_pair_on_backlog(q, 160);
+    feed_on = 0;
+    cfg_write(REG_QP_RATE, q, 40960);
+    wait_settled();
+    cfg_write(REG_RATE_LINE, 0, 40960);
+    cfg_write(REG_CNP_BURST, 0, 1);
+    hold_rate_timers(0);
+    cfg_sync();
+    model.ack_delay = 40;
+  endtask
+
+  // CNPs at one a cycle on QPs that share an engine at every engine count, each waiting disabled
+  // with a one-beat packet. Every ninth CNP is for the QP four CNPs before it, so it waits for
+  // that QP's own CNP in the engine, and the others are for QPs with no other CNP. Every CNP must
+  // cut its QP's rate, and every QP must then be granted within CNP_TO_GRANT cycles of its
+  // QP_ENABLE write.
+  task automatic cnp_flood(int unsigned count);
+    int unsigned order [$];
+    int unsigned qps [$];
+    longint      sends [$];
+    longint      grant;
+    longint      slowest = 0;
+    int unsigned held = 0;
+    int unsigned q;
+
+    q = 2;
+    for (int t = 0; t < count; t++) begin
+      if (t % 9 == 1 && t >= 4) begin
+        order.push_back(order[t - 4]);
+      end
+      else begin
+        while (model.enable[q] || model.sent_packets[q] != 0)
+          q += 8;
+        order.push_back(q);
+        qps.push_back(q);
+        q += 8;
+      end
+    end
+    hold_rate_timers(1);
+    foreach (qps[i]) begin
+      cfg_write(REG_QP_RATE, qps[i], 40960);
+      model.auto_ack[qps[i]] = 1;
+      add_active(qps[i]);
+      push_message(qps[i], 64);
+    end
+    cfg_sync();
+    wait_arrived();
+    wait_cycles(20);
+    model.send_log.delete();
+
+    foreach (order[t])
+      send_cnp(order[t], 7000 + t);
+    cfg_sync();
+    $display("%0d CNPs on %0d QPs of one engine in cycles %0d to %0d", count, qps.size(),
+             accepted_at[7000], accepted_at[7000 + count - 1]);
+    wait_cycles(20);
+    foreach (qps[i])
+      cfg_read(REG_QP_RATE, qps[i]);
+    hold_rate_timers(0);
+
+    foreach (qps[i])
+      cfg_write(REG_QP_ENABLE, qps[i], 1, 8000 + i);
+    cfg_sync();
+    wait_cycles(CNP_TO_GRANT + GRANT_TO_BEAT);
+    foreach (qps[i]) begin
+      sends_of(qps[i], sends);
+      if (sends.size() == 0) begin
+        held++;
+        tb_error($sformatf("QP %0d not granted %0d cycles after QP_ENABLE, CNPs ended in cycle %0d",
+                           qps[i], cycle - accepted_at[8000 + i], accepted_at[7000 + count - 1]));
+        continue;
+      end
+      grant = sends[0] - longint'(GRANT_TO_BEAT);
+      if (grant - accepted_at[8000 + i] > slowest)
+        slowest = grant - accepted_at[8000 + i];
+      if (grant - accepted_at[8000 + i] > CNP_TO_GRANT)
+        tb_error($sformatf("QP %0d granted %0d cycles after QP_ENABLE, behind a flood of CNPs",
+                           qps[i], grant - accepted_at[8000 + i]));
+    end
+    $display("after the CNPs, %0d of %0d QPs granted, at most %0d cycles after QP_ENABLE",
+             qps.size() - held, qps.size(), slowest);
+
+    // a held QP never settles
+    if (held != 0)
+      finish_run();
+    wait_settled();
+  endtask
+
   task automatic test_cnp();
     power_up();
     wait_ready();
@@ -1324,9 +1540,12 @@ module hemstitch_rrs_tb;
     cnp_latency(47, 2, 7);
     cnp_latency(49, 2, 8);
     cnp_sweep_collisions();
+    cnp_beside_traffic(71);
+    $display("FIGURE cnp_to_grant_cycles %0d", cnp_worst);
     cnp_busy_port();
     cnp_against_debits(66);
     refill_beside_cnp_bursts();
+    cnp_flood(90);
     final_checks();
   endtask
 

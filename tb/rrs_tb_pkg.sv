@@ -14,6 +14,7 @@ package rrs_tb_pkg;
   localparam int TOKEN_SWEEP_CYCLES = 512;   // rate engine visits every QP, at the default engine count
   localparam int TIMEOUT_SWEEP_CYCLES = 2048; // timeout sweep of a busy slice
   localparam int TIMEOUT_LATE_TICKS = 384;   // timeout precision, without the sweep
+  localparam int CNP_TO_GRANT       = 12;    // CNP accepted to the first grant of its QP
 
   // BENCH TOLERANCES
   // A resend is taken from TIMEOUT_EARLY ticks before to the model's timeout_late ticks after RTO,
