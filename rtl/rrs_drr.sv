@@ -111,11 +111,15 @@ module rrs_drr
   // A round that waited for the last credit clear to land would lose a cycle without a pick before the
   // refill. So the round starts in the cycle that the credit of the last eligible QP is being cleared, and
   // the refill wins over the clear. A grant clears at most one credit a cycle, so masking that clear is enough.
+  // A QP whose clear lands while a CNP or its tokens hold it also starts the round, so that it has credit
+  // again as soon as it is released and a CNP's stop gains no cycle.
   logic [NUM_QP-1:0]  clearing;
+  logic               held_clearing;
   logic               new_round;
   logic [ROUND_W-1:0] round_q;
 
-  assign new_round = |waiting && !(|(eligible & ~clearing));
+  assign held_clearing = |(clearing & has_data_q & enabled_q);
+  assign new_round     = (|waiting || held_clearing) && !(|(eligible & ~clearing));
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
