@@ -38,6 +38,8 @@ module hemstitch_rrs
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  localparam int CNP_DEPTH = 4;
+
   function automatic int engine_of(qp_t qp);
     return int'(qp) % N_ENGINES;
   endfunction
@@ -99,18 +101,22 @@ module hemstitch_rrs
   end
 
   // WEST PORT
-  logic        ack_valid;
-  ack_event_t  ack_event;
-  logic        ack_ready;
-  qp_event_t   cnp_event;
-  cfg_req_t    cfg_req;
-  cfg_rsp_t    cfg_rsp;
-  cfg_global_t cfg_global;
-  logic        drop_event;
-  logic        ack_done;
-  logic        drop_beat;
+  logic                 ack_valid;
+  ack_event_t           ack_event;
+  logic                 ack_ready;
+  qp_event_t            cnp_event;
+  logic [N_ENGINES-1:0] cnp_applied_q;
+  cfg_req_t             cfg_req;
+  cfg_rsp_t             cfg_rsp;
+  cfg_global_t          cfg_global;
+  logic                 drop_event;
+  logic                 ack_done;
+  logic                 drop_beat;
 
-  rrs_event_rx u_event_rx (
+  rrs_event_rx #(
+    .N_ENGINES   (N_ENGINES),
+    .CNP_CREDITS (CNP_DEPTH)
+  ) u_event_rx (
     .clk          (clk),
     .rst_core_n   (rst_core_n),
     .ready_enable (ready_enable_event_q),
@@ -124,6 +130,7 @@ module hemstitch_rrs
     .ack_event    (ack_event),
     .ack_ready    (ack_ready),
     .cnp_event    (cnp_event),
+    .cnp_applied  (cnp_applied_q),
     .cfg_req      (cfg_req),
     .cfg_rsp      (cfg_rsp),
     .cfg_global   (cfg_global),
@@ -430,13 +437,16 @@ module hemstitch_rrs
   end
 
   // RATE ENGINES
+  // The credit returns cross the strip through one register, as the CNPs do.
   engine_update_t [N_ENGINES-1:0] engine_update;
   engine_update_t [N_ENGINES-1:0] engine_update_q;
+  logic           [N_ENGINES-1:0] cnp_applied;
 
   for (genvar engine = 0; engine < N_ENGINES; engine++) begin : u_engine_gen
     rrs_rate_engine #(
       .ENGINE    (engine),
-      .N_ENGINES (N_ENGINES)
+      .N_ENGINES (N_ENGINES),
+      .CNP_DEPTH (CNP_DEPTH)
     ) u_engine (
       .clk         (clk),
       .rst_core_n  (rst_core_n),
@@ -447,6 +457,7 @@ module hemstitch_rrs
       .cnp         (engine_cnp_q[engine]),
       .token_debit (engine_debit_q[engine]),
       .update      (engine_update[engine]),
+      .cnp_applied (cnp_applied[engine]),
       .cfg_req     (cfg_req),
       .cfg_rsp     (engine_cfg_rsp[engine])
     );
@@ -454,8 +465,10 @@ module hemstitch_rrs
     always_ff @(posedge clk) begin
       if (!rst_core_n) begin
         engine_update_q[engine].valid <= 1'b0;
+        cnp_applied_q[engine]         <= 1'b0;
       end else begin
         engine_update_q[engine].valid <= engine_update[engine].valid;
+        cnp_applied_q[engine]         <= cnp_applied[engine];
       end
     end
 

@@ -1,7 +1,10 @@
 // West port: event decode, global registers, configuration sequencing and replies.
 module rrs_event_rx
   import rrs_pkg::*;
-(
+#(
+  parameter int N_ENGINES   = 2,
+  parameter int CNP_CREDITS = 4
+) (
   input  logic        clk,
   input  logic        rst_core_n,
   input  logic        ready_enable,
@@ -21,6 +24,7 @@ module rrs_event_rx
   input  logic        ack_ready,
 
   output qp_event_t   cnp_event,
+  input  logic [N_ENGINES-1:0] cnp_applied,  // one pulse per CNP issued by each engine
 
   output cfg_req_t    cfg_req,
   input  cfg_rsp_t    cfg_rsp,
@@ -68,6 +72,7 @@ module rrs_event_rx
   logic        config_push;
   logic        reply_taken;
   logic        reply_valid_q;
+  logic        credit_room;
 
   assign incoming.kind     = rx_evt_data[63:60];
   assign incoming.address  = rx_evt_data[59:54];
@@ -101,7 +106,7 @@ module rrs_event_rx
     end else begin
       count_q <= count_next;
       hold_q  <= hold_next;
-      ready_q <= (count_next != 2'd2) & !hold_next;
+      ready_q <= (count_next != 2'd2) & !hold_next & credit_room;
     end
   end
 
@@ -121,14 +126,18 @@ module rrs_event_rx
   end
 
   // DECODE
-  logic head_valid;
-  logic head_ack;
-  logic head_cnp;
-  logic head_config;
-  logic head_unknown;
-  logic head_write;
-  logic head_outside;                  // answered by a QP state owner
-  logic ack_valid_q;
+  localparam int ENGINE_W = (N_ENGINES == 8) ? 3 : (N_ENGINES == 4) ? 2 : 1;
+  localparam int CREDIT_W = $clog2(CNP_CREDITS + 1);
+
+  logic                 head_valid;
+  logic                 head_ack;
+  logic                 head_cnp;
+  logic                 head_config;
+  logic                 head_unknown;
+  logic                 head_write;
+  logic                 head_outside;  // answered by a QP state owner
+  logic [ENGINE_W-1:0]  head_engine;
+  logic                 ack_valid_q;
 
   assign head_valid   = count_q != 2'd0;
   assign head_ack     = head_q.kind == EVT_ACK | head_q.kind == EVT_NAK;
@@ -136,6 +145,7 @@ module rrs_event_rx
   assign head_config  = head_q.kind == EVT_WRITE | head_q.kind == EVT_READ;
   assign head_unknown = !(head_ack | head_cnp | head_config);
   assign head_write   = head_q.kind == EVT_WRITE;
+  assign head_engine  = head_q.qp[ENGINE_W-1:0];
 
   // QP_NEXT is read-only, so a write to it is refused here and never reaches its owner.
   assign head_outside = (head_q.address <= REG_QP_NEXT) & !(head_write & head_q.address == REG_QP_NEXT);
@@ -182,6 +192,43 @@ module rrs_event_rx
     end else begin
       ack_done_q  <= ack_done;
       acks_open_q <= acks_open_q + 4'(ack_valid_q & ack_ready) - 4'(ack_done_q);
+    end
+  end
+
+  // CNP CREDITS
+  // Each engine has CNP_CREDITS credits, one for each entry of its CNP queue. A CNP takes one when it leaves
+  // the buffer and the engine returns it with cnp_applied once the CNP has issued, so the CNPs in the three
+  // hops and in the queue never outnumber the entries.
+  logic [CREDIT_W-1:0]  cnp_credits_q [N_ENGINES];
+  logic [CREDIT_W-1:0]  cnp_credits_next [N_ENGINES];
+  logic [N_ENGINES-1:0] cnp_spent;
+
+  always_comb begin
+    for (int e = 0; e < N_ENGINES; e++) begin
+      cnp_spent[e]        = pop & head_cnp & head_engine == ENGINE_W'(e);
+      cnp_credits_next[e] = cnp_credits_q[e] + CREDIT_W'(cnp_applied[e]) - CREDIT_W'(cnp_spent[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      for (int e = 0; e < N_ENGINES; e++) begin
+        cnp_credits_q[e] <= CREDIT_W'(CNP_CREDITS);
+      end
+    end else begin
+      cnp_credits_q <= cnp_credits_next;
+    end
+  end
+
+  // The port takes an event only while every engine has a credit for each buffered event and one more, as
+  // if all of them were its CNPs. A CNP then never waits in the buffer for a credit, so its stop and its
+  // cut keep their latencies from acceptance.
+  always_comb begin
+    credit_room = 1'b1;
+    for (int e = 0; e < N_ENGINES; e++) begin
+      if (cnp_credits_next[e] <= CREDIT_W'(count_next)) begin
+        credit_room = 1'b0;
+      end
     end
   end
 
@@ -380,5 +427,15 @@ module rrs_event_rx
 
   assign rx_rsp_valid = reply_valid_q & rst_core_n;
   assign rx_rsp_data  = {3'b010, reply_read_q, reply_address_q, reply_qp_q, 11'd0, reply_error_q, reply_data_q};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_core_n) begin
+      assert (!(pop && head_cnp && cnp_credits_q[head_engine] == '0));
+      for (int e = 0; e < N_ENGINES; e++) begin
+        assert (cnp_credits_next[e] <= CREDIT_W'(CNP_CREDITS));
+      end
+    end
+  end
 
 endmodule

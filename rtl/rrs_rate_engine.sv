@@ -3,7 +3,8 @@ module rrs_rate_engine
   import rrs_pkg::*;
 #(
   parameter int ENGINE    = 0,
-  parameter int N_ENGINES = 8
+  parameter int N_ENGINES = 8,
+  parameter int CNP_DEPTH = 4
 ) (
   input  logic              clk,
   input  logic              rst_core_n,
@@ -14,6 +15,7 @@ module rrs_rate_engine
   input  qp_event_t         cnp,
   input  token_debit_t      token_debit,
   output engine_update_t    update,
+  output logic              cnp_applied,
   input  cfg_req_t          cfg_req,
   output cfg_rsp_t          cfg_rsp
 );
@@ -24,8 +26,7 @@ module rrs_rate_engine
   localparam int LAST_INDEX  = NUM_QP / N_ENGINES - 1;
   localparam int BANKS       = NUM_QP / N_ENGINES / 128;
   localparam int MACROS      = 2 * BANKS;
-  localparam int CNP_DEPTH   = 4;
-  localparam int CNP_COUNT_W = 16;
+  localparam int CNP_COUNT_W = $clog2(CNP_DEPTH + 1);
   localparam int DEBIT_DEPTH = 8;
 
   typedef logic [INDEX_W-1:0] index_t;
@@ -263,11 +264,9 @@ module rrs_rate_engine
     end
   end
 
-  // A QP_RATE access waits for the CNPs of its QP that are already in the engine, so that it sees them, and
-  // for a CNP that would find the queue full. A full debit queue goes ahead of CNPs only while at most one
-  // CNP entry waits, because the CNP queue has room for the CNPs of that wait only when it is nearly empty.
-  assign cfg_ready   = cfg_pending_q.valid && !cfg_behind_cnp && !r_holds(r_op, cfg_pending_q.index)
-                       && !(cnp_full && cnp.valid && !(|cnp_join));
+  // A QP_RATE access waits for the CNPs of its QP that are already in the engine, so that it sees them. A
+  // full debit queue goes ahead of CNPs only while at most one CNP entry waits.
+  assign cfg_ready   = cfg_pending_q.valid && !cfg_behind_cnp && !r_holds(r_op, cfg_pending_q.index);
   assign debit_ready = debit_head.valid && !r_holds(r_op, debit_head.index);
   assign debit_first = debit_full && !cnp_queue[1].valid;
 
@@ -317,10 +316,9 @@ module rrs_rate_engine
 
   // QUEUE UPDATE
   // A CNP that finds its QP waiting adds one to that entry's count, and each issue takes one, so every CNP
-  // is applied. A debit that finds its QP waiting adds its bytes. The queue fills only when CNPs come at
-  // one a cycle for a long stretch in which several QPs get them faster than one in two cycles. A CNP that
-  // then finds no room is folded into the CNP of its QP issued in the cycle before and cuts nothing, and
-  // that CNP's update releases the stop of both.
+  // is applied. A debit that finds its QP waiting adds its bytes. The event unit sends a CNP only while the
+  // engine holds fewer than CNP_DEPTH CNPs from the hops on, counted by cnp_applied, so the CNP queue
+  // always has room.
   logic                 cnp_push;
   logic [CNP_DEPTH-1:0] cnp_issued;
   logic [CNP_DEPTH-1:0] cnp_leave;
@@ -768,15 +766,18 @@ module rrs_rate_engine
   end
 
   engine_update_t update_q;
+  logic           cnp_applied_q;
   logic           rsp_valid_q;
   rate_t          rsp_rate_q;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      update_q    <= '0;
-      rsp_valid_q <= 1'b0;
-      rsp_rate_q  <= '0;
+      update_q      <= '0;
+      cnp_applied_q <= 1'b0;
+      rsp_valid_q   <= 1'b0;
+      rsp_rate_q    <= '0;
     end else begin
+      cnp_applied_q         <= take_cnp;
       update_q.valid        <= send_update;
       update_q.qp           <= {x2_op.index, ENGINE_W'(ENGINE)};
       update_q.token_ok     <= send_update && token_ok_now;
@@ -833,18 +834,19 @@ module rrs_rate_engine
 
   // OUTPUTS
   // The top ORs every owner's response, so the data stays zero outside a response.
-  assign init_done = init_done_q;
-  assign update    = update_q;
-  assign cfg_rsp   = '{valid: rsp_valid_q, error: 1'b0, data: {16'd0, rsp_rate_q}};
+  assign init_done   = init_done_q;
+  assign update      = update_q;
+  assign cnp_applied = cnp_applied_q;
+  assign cfg_rsp     = '{valid: rsp_valid_q, error: 1'b0, data: {16'd0, rsp_rate_q}};
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_core_n) begin
       assert (!cnp.valid || cnp.qp[ENGINE_W-1:0] == ENGINE_W'(ENGINE));
       assert (!token_debit.valid || token_debit.qp[ENGINE_W-1:0] == ENGINE_W'(ENGINE));
-      assert (!(cnp_push && cnp_full && !(|cnp_leave)) || r_holds_cnp(r_op, cnp_index) && r_op.kind == KIND_CNP);
+      assert (!(cnp_push && cnp_full));
       for (int j = 0; j < CNP_DEPTH; j++) begin
-        assert (!(cnp_join[j] && cnp_queue[j].count == '1));
+        assert (!(cnp_join[j] && cnp_queue[j].count >= CNP_COUNT_W'(CNP_DEPTH)));
       end
       assert (!(squash_debit && debit_retry_q.valid));
       assert (!(debit_push && debit_full && !debit_pop));
