@@ -28,6 +28,7 @@ module rrs_rate_engine
   localparam int MACROS      = 2 * BANKS;
   localparam int CNP_COUNT_W = $clog2(CNP_DEPTH + 1);
   localparam int DEBIT_DEPTH = 8;
+  localparam int DEBIT_FIRST = DEBIT_DEPTH - 4;
 
   typedef logic [INDEX_W-1:0] index_t;
 
@@ -264,11 +265,14 @@ module rrs_rate_engine
     end
   end
 
-  // A QP_RATE access waits for the CNPs of its QP that are already in the engine, so that it sees them. A
-  // full debit queue goes ahead of CNPs only while at most one CNP entry waits.
+  // A QP_RATE access waits for the CNPs of its QP that are already in the engine, so that it sees them.
+  // From DEBIT_FIRST entries on, the debit queue takes every cycle it can, ahead of QP_RATE accesses and
+  // CNPs, because debits arrive at up to one a cycle and cannot be held back. The four entries above cover
+  // the three cycles in which no debit leaves after a CNP has dropped one from R: the retried debit waits
+  // behind the CNP, issues without popping the queue, and the head can then wait behind it.
   assign cfg_ready   = cfg_pending_q.valid && !cfg_behind_cnp && !r_holds(r_op, cfg_pending_q.index);
   assign debit_ready = debit_head.valid && !r_holds(r_op, debit_head.index);
-  assign debit_first = debit_full && !cnp_queue[1].valid;
+  assign debit_first = debit_queue[DEBIT_FIRST-1].valid;
 
   always_comb begin
     take_cfg   = 1'b0;
@@ -276,10 +280,14 @@ module rrs_rate_engine
     take_debit = 1'b0;
     take_sweep = 1'b0;
     if (init_done_q) begin
-      if (cfg_ready) begin
+      if (debit_first) begin
+        if (debit_ready) begin
+          take_debit = 1'b1;
+        end else if (sweep_active && !r_holds(r_op, sweep_index_q)) begin
+          take_sweep = 1'b1;
+        end
+      end else if (cfg_ready) begin
         take_cfg = 1'b1;
-      end else if (debit_first && debit_ready) begin
-        take_debit = 1'b1;
       end else if (cnp_picked) begin
         take_cnp = 1'b1;
       end else if (debit_ready) begin
@@ -849,7 +857,7 @@ module rrs_rate_engine
         assert (!(cnp_join[j] && cnp_queue[j].count >= CNP_COUNT_W'(CNP_DEPTH)));
       end
       assert (!(squash_debit && debit_retry_q.valid));
-      assert (!(debit_push && debit_full && !debit_pop));
+      assert (!(debit_push && debit_full));
       assert (!(cfg_mine && cfg_pending_q.valid));
       assert (!(x1_op.valid && x2_op.valid && x1_op.kind != KIND_SWEEP && x1_op.index == x2_op.index));
     end
