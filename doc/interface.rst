@@ -264,6 +264,8 @@ Events:
 
 Events are taken in order. An ACK, NAK or CNP is accepted at up to one per cycle. A configuration access holds ``rx_evt_ready`` low until its reply has been accepted at the reply port, so accesses and their replies never overlap and every event after an access sees its effect.
 
+A rate engine (QPs with equal qp mod ``N_ENGINES``) holds at most four CNPs that it has not yet applied. ``rx_evt_ready`` is low in any cycle in which the event could be a fifth CNP for some engine, counting every event not yet passed on as a possible CNP, and every kind of event then waits. An engine applies a CNP at the earliest in cycle c + 4 after the CNP is accepted in cycle c, and the port can take a CNP in its place from c + 7. CNPs offered in every cycle to different idle QPs of one engine are therefore accepted four in every seven cycles: ``rx_evt_ready`` falls after the fourth and stays low for three cycles. CNPs to a single QP are taken one in two cycles, since an engine applies at most one CNP of a QP in two cycles. An engine whose debit queue holds four or more debits applies no CNPs until it has fewer, which needs grants of its QPs at nearly one per cycle, and the port then stops once four CNPs for it are waiting.
+
 Replies (one for every configuration write and read, in order):
 
 .. list-table::
@@ -328,7 +330,7 @@ Rate control (DCQCN). Each QP has a current rate RC, a target rate RT, an ``alph
 - Alpha decay. Every ``ALPHA_PERIOD`` ticks without a CNP, alpha = (1 - g) x alpha.
 - Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2. RC and RT never exceed ``RATE_LINE``.
 
-A CNP for a QP stops its grants from the cycle after the CNP is accepted until the rate engine has applied it. A later CNP for the same QP that arrives before the first has been applied extends the stop until the later one is applied too. Each CNP is applied with its own cut, and an engine applies at most one CNP of a QP in two cycles. An engine holds waiting CNPs for at most four QPs, so a CNP that arrives while four other QPs of its engine have CNPs waiting, in the cycle after a CNP of its own QP was applied, is folded into that CNP and cuts nothing. This needs CNPs at one per cycle over a long stretch in which several QPs of one engine each get them faster than one in two cycles. From a CNP accepted in cycle c, the first grant of that QP comes at the latest in cycle c + 12 when the QP is otherwise eligible and nothing else is granted, as long as at most k of the QP's earlier CNPs were accepted in the 2k cycles before c, for every k (CNPs in cycles c - 1 and c are within the bound, and so is a third in c - 3, but not one in c - 2). Otherwise the bound is two cycles after the bound of the QP's CNP before it. A ``QP_RATE`` access sees every CNP of its QP accepted before it.
+A CNP for a QP stops its grants from the cycle after the CNP is accepted until the rate engine has applied it. A later CNP for the same QP that arrives before the first has been applied extends the stop until the later one is applied too. Each CNP is applied with its own cut, and an engine applies at most one CNP of a QP in two cycles. From a CNP accepted in cycle c, the first grant of that QP comes at the latest in cycle c + 12 when the QP is otherwise eligible and nothing else is granted, as long as at most k of the QP's earlier CNPs were accepted in the 2k cycles before c, for every k (CNPs in cycles c - 1 and c are within the bound, and so is a third in c - 3, but not one in c - 2). Otherwise the bound is two cycles after the bound of the QP's CNP before it. A ``QP_RATE`` access sees every CNP of its QP accepted before it.
 
 Registers
 ---------

@@ -31,7 +31,7 @@ Units
      - Toggle flop (timer domain), synchronizer, edge detect, tick count ``now``
    * - ``u_event_rx``
      - ``rrs_event_rx``
-     - West port, decode, global registers and counters, configuration sequencing, replies
+     - West port, decode, global registers and counters, configuration sequencing, replies, CNP credits of the rate engines
    * - ``u_ingress``
      - ``rrs_ingress``
      - North port, message and packet cutting, start-bank rotation, bank write steering, page requests
@@ -117,10 +117,10 @@ Each engine is one read-modify-write pipeline over its register files, taking on
 
 - D takes the state of the operation in W, and the state that W wrote in the read cycle from ``written_state_q``, because a read of the word being written returns undefined data. X1 takes the result of the operation that was in X2 when it was in D.
 - Two operations of one QP are therefore at least two cycles apart, and an operation waits a cycle when its QP was issued in the cycle before. A CNP does not wait for a sweep visit or a debit of its QP in R. That operation is dropped, and a dropped debit is issued again from ``debit_retry_q`` ahead of the debit queue.
-- The CNP queue has four entries, each holding one QP and a 16-bit count of its CNPs. A CNP whose QP has an entry adds one to the count and each issue takes one, so every CNP is applied once. Entries with one CNP go first, then the arriving CNP, then entries with several, so a QP whose CNPs come faster than one in two cycles builds up a count and does not fill the queue. The count would overflow only after about 131,000 CNPs of one QP at one a cycle.
-- The queue fills only when CNPs come at one a cycle for a long stretch in which several QPs get them faster than one in two cycles. A CNP that then finds no room is folded into the CNP of its QP issued in the cycle before. It cuts nothing, and the update of that CNP releases the stop of both. A random stress of one engine (CNPs at 30 to 100% of cycles for 600,000 cycles, in phases on one to four QPs or on random QPs) folded up to 4 CNPs per run. With eight entries it folded none.
-- A full debit queue goes ahead of CNPs only while at most one CNP entry waits.
-- A ``QP_RATE`` access waits while a CNP of its QP is at the engine input or in the queue, so it sees every CNP that has reached the engine. It also waits for a CNP at the input that would find the queue full.
+- The CNP queue has four entries, each holding one QP and a count of its CNPs. A CNP whose QP has an entry adds one to the count and each issue takes one, so every CNP is applied once. Entries with one CNP go first, then the arriving CNP, then entries with several, so a QP whose CNPs come faster than one in two cycles builds up a count and leaves the other entries free.
+- The event unit holds four credits for each engine, one for each entry of its CNP queue. A CNP takes a credit when it leaves the event buffer, and the engine returns it (``cnp_applied``, through one register of the top) when it issues the CNP. The CNPs in the three hops and in the queue never outnumber the entries, so the queue always has room, no CNP is merged or lost, and a count never exceeds four. ``rx_evt_ready`` is raised only while every engine has a credit for each event in the buffer and one more, as if all of them were its CNPs. A CNP therefore never waits in the buffer for a credit, and its stop and its cut keep their latencies. A CNP accepted in cycle c reaches the engine in c + 4 and issues there at the earliest, and its credit is back in c + 6, so the port can accept an event on it in c + 7.
+- From four entries on, the debit queue takes every cycle that it can, ahead of ``QP_RATE`` accesses and CNPs. Debits arrive at up to one a cycle and cannot be held back, because the grant loop has no stall. Once the queue has four entries, at most three cycles pass without a debit leaving: the retried debit waits a cycle behind the CNP that dropped it, then issues without popping the queue, and the head can wait a cycle behind it. The queue therefore holds at most seven of its eight entries. CNPs wait meanwhile, and once the engine's credits are spent the port stops taking events.
+- A ``QP_RATE`` access waits while a CNP of its QP is at the engine input or in the queue, so it sees every CNP that has reached the engine.
 
 Scheduling
 ----------
