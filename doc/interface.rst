@@ -61,7 +61,7 @@ A packet that is being sent when the core reset starts is cut: ``tx_tvalid`` fal
 
 The DMA engine may be in mid-message when a core reset ends. After every core reset, ingress discards beats until a beat with start-of-message set (``dma_tuser[63]``) arrives, and counts the discarded beats in ``CNT_DROP_BEAT``. A message that starts after the reset is taken whole.
 
-Timer reset (``timer_rst_n`` low) clears only the timer domain. Time stops while the timer is in reset or ``timer_clk`` is stopped, and continues afterwards. ``TIME`` can gain one tick at a timer reset, because the reset returns the toggle flop to 0. No timeout or rate increase is lost or caused by it, they are only delayed. The core domain is not reset by it, and no port is affected.
+Timer reset (``timer_rst_n`` low) clears only the timer domain. Time stops while the timer is in reset, up to the second ``timer_clk`` edge after ``timer_rst_n`` rises, or while ``timer_clk`` is stopped, and continues afterwards. ``TIME`` can gain one tick when the timer reset starts, because the reset returns the toggle flop to 0. No timeout or rate increase is lost or caused by it, they are only delayed. The core domain is not reset by it, and no port is affected.
 
 Both resets together behave as a core reset.
 
@@ -117,9 +117,8 @@ When ingress is between messages (and after a reset), a beat with ``sof`` = 0 is
 
 Segmentation. Ingress cuts a message into packets of the QP's MTU (register ``QP_MTU``, as it was when the message's first beat was accepted). Every packet but the last carries MTU bytes, the last carries the rest. Each packet gets the QP's next PSN, counting by one modulo 2^24.
 
-Ingress stalls. ``dma_tready`` is low:
+Ingress stalls. ``dma_tready`` is low during a core reset and the initialization after it. Otherwise the list below gives why the oldest beat waits in ingress's two-entry input buffer, and ``dma_tready`` falls once that beat and the beat behind it are in the buffer:
 
-- during a core reset and the initialization after it;
 - when the write buffer of the bank that the next beat goes to is full (two beats). This needs egress to read one bank in at least three cycles out of the last few while ingress writes it, which runs of one-beat packets whose pages share a start bank can cause;
 - when a beat needs a new page and none is free (all 128 pages hold unacknowledged data);
 - when the queue of updates from ingress to the QP state slices is full (8 entries, shared by all slices). A one-beat message takes one update. A longer message takes a message-start update and one update per packet. Each slice takes one operation a cycle, and a grant takes an update of its own QP with it, so the queue fills only when several QPs of one slice (QPs equal modulo 8) send runs of short messages while other QPs of that slice are granted.
@@ -262,7 +261,7 @@ Events:
      - ``data``
      - ACK, NAK: PSN in bits 23:0. Configuration write: the value.
 
-Events are taken in order. An ACK, NAK or CNP is accepted at up to one per cycle. A configuration access holds ``rx_evt_ready`` low until its reply has been accepted at the reply port, so accesses and their replies never overlap and every event after an access sees its effect.
+Events are taken in order. An ACK, NAK or CNP is accepted at up to one per cycle. A configuration access holds ``rx_evt_ready`` low until its reply has been accepted at the reply port, so accesses and their replies never overlap and every event after an access sees its effect. An access sees the effect of every ACK and NAK accepted before it. While ``rx_rsp_ready`` is high, the reply comes within 16 cycles of the access's acceptance for a register without the QP column and for ``QP_ENABLE``, within 24 for ``QP_RATE`` and within 40 for the other QP registers. An access to one of those waits for a cycle in which its QP's state slice has no grant, so it can take one cycle more for each grant of that slice (QPs equal modulo 8) while it waits.
 
 A rate engine (QPs with equal qp mod ``N_ENGINES``) holds at most four CNPs that it has not yet applied. ``rx_evt_ready`` is low in any cycle in which the event could be a fifth CNP for some engine, counting every event not yet passed on as a possible CNP, and every kind of event then waits. An engine applies a CNP at the earliest in cycle c + 4 after the CNP is accepted in cycle c, and the port can take a CNP in its place from c + 7. CNPs offered in every cycle to different idle QPs of one engine are therefore accepted four in every seven cycles: ``rx_evt_ready`` falls after the fourth and stays low for three cycles. CNPs to a single QP are taken one in two cycles, since an engine applies at most one CNP of a QP in two cycles. An engine whose debit queue holds four or more debits applies no CNPs until it has fewer, which needs grants of its QPs at nearly one per cycle, and the port then stops once four CNPs for it are waiting.
 
@@ -320,7 +319,7 @@ A QP is eligible for a grant when it has a complete unsent packet (``nxt`` != ``
 
 Deficit round-robin. Each QP has a deficit counter in bytes and a quantum (``QP_QUANTUM``, at least the QP's MTU). The first grant of a QP in a new round first sets deficit = min(deficit, 0) + quantum. Each grant subtracts the packet's length. A QP with deficit <= 0 loses its credit. A new round starts when no eligible-but-for-credit QP holds credit, and every QP then regains credit. Over many rounds, backlogged QPs get bytes in proportion to their quanta, within one MTU per QP.
 
-Grant-ahead limit. The scheduler grants only while fewer than 8 granted packets have not yet started at egress, so that decisions stay within a few packets of the port.
+Grant-ahead limit. The scheduler grants only while fewer than 8 granted packets have not yet started at egress, so that decisions stay within a few packets of the port. Egress holds up to 4 beats that it has read but not sent, so at most 12 granted packets wait behind a stalled port.
 
 Rate control (DCQCN). Each QP has a current rate RC, a target rate RT, an ``alpha`` and a token bucket. Rates are in bytes per tick with 7 fraction bits (line rate 400 Gb/s is 320 bytes per tick, register value 40,960).
 
@@ -331,7 +330,7 @@ Rate control (DCQCN). Each QP has a current rate RC, a target rate RT, an ``alph
 - Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP, the increase being applied included, and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2, rounded up. RC and RT never exceed ``RATE_LINE``. Each visit of the token sweep applies at most one increase, and bytes beyond ``BYTE_COUNT`` KB count towards the next.
 - Periods. ``TIMER_PERIOD`` and ``ALPHA_PERIOD`` are compared in whole units of 64 ticks (bits 15:6 of the tick count), so an event can come up to 127 ticks before the period, and a period under 64 ticks gives one at every visit.
 
-A CNP for a QP stops its grants from the cycle after the CNP is accepted until the rate engine has applied it. A later CNP for the same QP that arrives before the first has been applied extends the stop until the later one is applied too. Each CNP is applied with its own cut, and an engine applies at most one CNP of a QP in two cycles. From a CNP accepted in cycle c, the first grant of that QP comes at the latest in cycle c + 12 when the QP is otherwise eligible and nothing else is granted, as long as at most k of the QP's earlier CNPs were accepted in the 2k cycles before c, for every k (CNPs in cycles c - 1 and c are within the bound, and so is a third in c - 3, but not one in c - 2). Otherwise the bound is two cycles after the bound of the QP's CNP before it. A ``QP_RATE`` access sees every CNP of its QP accepted before it.
+A CNP for a QP accepted in cycle c stops the QP's grants from cycle c + 3 until the rate engine has applied it. A later CNP for the same QP that arrives before the first has been applied extends the stop until the later one is applied too. Each CNP is applied with its own cut, and an engine applies at most one CNP of a QP in two cycles. From a CNP accepted in cycle c, the first grant of that QP comes at the latest in cycle c + 12 when the QP is otherwise eligible and nothing else is granted, as long as at most k of the QP's earlier CNPs were accepted in the 2k cycles before c, for every k (CNPs in cycles c - 1 and c are within the bound, and so is a third in c - 3, but not one in c - 2). Otherwise the bound is two cycles after the bound of the QP's CNP before it. A ``QP_RATE`` access sees every CNP of its QP accepted before it.
 
 Registers
 ---------

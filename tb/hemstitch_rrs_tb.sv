@@ -2608,6 +2608,9 @@ module hemstitch_rrs_tb;
     end
     $display("QP %0d: %0d one-beat messages taken at ingress with every page held", q,
              psn_dist(model.ready[q], psn));
+    if (psn_dist(model.ready[q], psn) != 2)
+      tb_error($sformatf("QP %0d: %0d one-beat messages taken with every page held, not the 2 of the input buffer",
+                         q, psn_dist(model.ready[q], psn)));
     cfg_write(REG_QP_PSN, q, psn + 'h1000);
     cfg_read(REG_QP_PSN, q);
     cfg_read(REG_QP_NEXT, q);
