@@ -1,0 +1,108 @@
+r24: port-level defects of the RTL of d4223e2 and their fixes
+============================================================
+
+Seven defects were found by driving the ports of the RTL of commit d4223e2 at two and eight engines, each
+against a rule of the interface specification or the requirements. This record gives the cause of each, the
+fix, and the bench check that fails on d4223e2 and passes on the fixed RTL. The bench checks were written from
+the interface specification and the failing cases, apart from the RTL fixes. The layout of the fixed RTL is
+run r24 (section Layout below).
+
+Defects, causes and fixes
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Defect
+     - Cause
+     - Fix
+   * - A ``QP_PSN`` write is accepted while messages of the QP wait in ingress's input buffer, and those
+       messages are later sent from the new PSN
+     - The check saw only a page owned by the QP and the slice's own state. A message takes its first page
+       only when its first beat leaves the two-entry input buffer.
+     - Ingress compares the written QP with the message starts in its input buffer two cycles after the
+       request, and the context refuses the write if that compare or the page check finds the QP (12 flops).
+   * - Two to eight CNPs of one QP in consecutive cycles cut the rate fewer times than they arrive (``n`` = 4
+       reads 8000 for 4000), and two CNPs on a backlogged QP lose a cut in about one trial in five
+     - A CNP that met a queued CNP of its QP was merged into it. A CNP waited in the queue whenever its own
+       QP's debit had issued in the cycle before or was in X2, which a backlogged QP causes.
+     - The CNP queue counts the CNPs of each QP and every CNP is applied with its own operation. D takes the
+       state written in the read cycle from a copy of it, so a CNP no longer waits for its QP's debit in X2,
+       and a CNP drops its QP's debit from R, which is issued again from a one-entry retry register.
+   * - A CNP pushed into the full four-entry CNP queue is lost, and its QP can stay held for good (one QP of
+       512 never sent again after 20,000 CNPs at one per cycle)
+     - The port took CNPs at one per cycle whatever the engine could apply, and nothing released the hold
+       that a lost CNP had set. The same flood also filled the debit queue, and debits pushed into it were
+       lost.
+     - The west port keeps four CNP credits per engine and takes an event only while every engine has a
+       credit for every event not yet passed on. A debit queue of four or more entries goes ahead of CNPs.
+       No push into a full CNP or debit queue remains, and the engine asserts so.
+   * - The first grant after a CNP comes up to 14 cycles after it on a QP backlogged with one-beat messages,
+       over the 12 of the requirements
+     - The engine's wait for its QP's own debits (cause of the second defect) added up to two cycles, and a
+       DRR round that started only after the CNP's release added one more.
+     - The engine fixes above, and a round starts when the credit clear of a QP held by a CNP or its tokens
+       lands, so the QP has credit again when it is released.
+   * - A timeout found due rewinds a QP that has sent again since (a rewind one cycle after a send)
+     - The window judged a sweep report due and queued a request, and the slice rewound whenever ``max`` was
+       not zero, without looking at the QP's state again.
+     - The request carries the ``timer`` value that the window judged, and the slice rewinds only if the
+       QP's ``timer`` in C2 still equals it. Every grant and every rewind writes ``timer``.
+   * - Duplicate ACKs to one QP at one per cycle stop the grants of every slice
+     - A slice without a grant took the window's operation ahead of the ingress head, and the updates of all
+       slices leave in order through one queue.
+     - The ingress head goes ahead of a window operation that has waited fewer than 4 cycles, and an ACK of
+       the head's QP rides with it.
+   * - Ingress below 1,000 beats per kcycle for short messages spread over slices (936.5 for two-beat
+       messages, 779.8 to 999.2 for one-beat messages)
+     - The last beat of one message and the first of the next went to the same bank while egress read it.
+       A grant that ended its page found no link when the next message's first packet was one cycle ahead,
+       and each such grant added a search. The scheduler lost one pick per credit round when the last QP
+       with credit was not the pointer's QP. An ingress head and an ACK of the same QP in a slice without a
+       grant lost a cycle between them.
+     - A new page starts in the bank after the last beat written. C2 takes the linked page from the append
+       still in flight. The round starts in the cycle that the last eligible QP's credit is being cleared.
+       The ACK rides with the ingress head.
+
+Bench checks
+------------
+
+Each check is in an existing run, because the sign-off command takes at most twelve. Every one failed on
+the RTL of d4223e2 at 0.952, 1.0 and 4.8 ns, with these lines at 1.0 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Defect
+     - Run
+     - Line on d4223e2
+   * - ``QP_PSN`` behind the input buffer
+     - ``config``
+     - ``reply 4101500000000000: expected type 4 reg 04 QP 21 error 1``
+   * - Merged CNPs
+     - ``cnp``
+     - ``read of reg 03 QP 73: 8000, expected 4001 within 1%``; on the backlogged QP ``read of reg 03 QP
+       71: 20000, expected 10001 within 1%`` in 10 of 160 trials
+   * - Lost CNPs
+     - ``cnp``
+     - the engine's own assertion; with assertions left out, ``QP 370 not granted 352 cycles after
+       QP_ENABLE`` and ``76 of 81 QPs granted``
+   * - CNP to grant on a backlogged QP
+     - ``cnp``
+     - ``QP 71 first granted 13 cycles after its CNP, more than 12``, and ``FIGURE cnp_to_grant_cycles 13``
+   * - Stale timeout
+     - ``window``
+     - ``tx QP 735 PSN 000000: rewind after 3 ticks without a send, RTO is 128``
+   * - Duplicate ACKs
+     - ``window``
+     - ``QP 101: PSN 000000 not sent 50 cycles after its beat was taken, beside duplicate ACKs of QP 100``
+   * - Short messages over slices
+     - ``single_qp``
+     - 942.0 and 967.0 beats per kcycle for two- and three-beat messages, 999.5 and 980.5 for one-beat
+       messages over four and eight slices
+
+The stale-timeout check was run again on the fixed RTL with only the slice's timer compare taken out, and it
+failed there with ``tx QP 735 PSN 000000: rewind after 4 ticks without a send, RTO is 128``, so the ingress
+changes did not take away the race that it needs.
