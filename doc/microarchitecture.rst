@@ -131,7 +131,7 @@ Scheduling
 
 The eligibility map holds ``has_data``, ``rate_ok``, ``credit`` and ``enabled`` for every QP in flops. ``rate_ok`` is the engine's ``token_ok`` and the absence of a CNP in flight in one bit: a CNP clears it, and the engine's update sets it again only when no later CNP of that QP is in the engine, while the map ignores engine updates of a QP for four cycles after each CNP, which covers the CNPs still in the two register hops. Every update reaches the map through a register, so the loop inside one cycle is the map, the picker and the pointer. The picker finds the first eligible QP at or after the pointer over all 1,024 bits with a two-level 32 x 32 priority tree, registers it as the grant and moves the pointer past it.
 
-A new round starts when no QP that is eligible but for credit holds credit. Waiting for the last clear to land would cost one cycle without a pick at each round, between the clear and the refill. So the round starts in the cycle that the credit clear of the last eligible QP arrives, and the refill wins over the clear. A grant clears at most one credit a cycle, so the check is an OR over the eligible bits with the arriving clear masked out, beside the picker.
+A new round starts when no QP that is eligible but for credit holds credit. Waiting for the last clear to land would cost one cycle without a pick at each round, between the clear and the refill. So the round starts in the cycle that the credit clear of the last eligible QP arrives, and the refill wins over the clear. A grant clears at most one credit a cycle, so the check is an OR over the eligible bits with the arriving clear masked out, beside the picker. A clear that lands on a QP with data that a CNP or its tokens hold also starts the round, when no eligible QP holds credit, so the QP has credit again in the cycle it is released and a CNP's stop costs no extra cycle.
 
 Latencies
 ---------
@@ -168,4 +168,4 @@ Latencies
      - 10, or 11 as above
    * - CNP accepted
      - first grant of that QP
-     - 11, or 12 as above (the second of two CNPs in consecutive cycles). One more when the QP's DRR credit ran out during the stop, because the new round starts only once the QP is waiting again.
+     - 11, or 12 as above (the second of two CNPs in consecutive cycles)
