@@ -133,6 +133,8 @@ The eligibility map holds ``has_data``, ``rate_ok``, ``credit`` and ``enabled`` 
 
 A new round starts when no QP that is eligible but for credit holds credit. Waiting for the last clear to land would cost one cycle without a pick at each round, between the clear and the refill. So the round starts in the cycle that the credit clear of the last eligible QP arrives, and the refill wins over the clear. A grant clears at most one credit a cycle, so the check is an OR over the eligible bits with the arriving clear masked out, beside the picker.
 
+The ``has_data`` clear of a grant that takes a QP's last ready packet reaches the map about six cycles after the pick, so the QP can be picked again with nothing to send. Such a null grant finds the position at ``POS_NONE`` in C2 and clears the QP's credit as a grant with no deficit left would. Without it, QPs that get short messages now and then keep their credit through the end of a round, the picks of them are null, and QPs with a backlog and no credit wait for the round to end. A QP that loses its credit this way is granted again in the next round, which starts at once when no other eligible QP holds credit.
+
 Latencies
 ---------
 

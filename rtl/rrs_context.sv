@@ -82,6 +82,7 @@ module rrs_context
     qp_t                         qp;
     logic [ROUND_W-1:0]          round;
     logic signed [DEFICIT_W-1:0] deficit;
+    logic                        empty;  // a null grant that found nothing to send
   } credit_stage_t;
 
   // SLICES
@@ -747,6 +748,9 @@ module rrs_context
   end
 
   // GRANT OUTPUTS
+  // A QP keeps has_data for a few cycles after the grant of its last packet, and can be picked again
+  // meanwhile. Such a null grant finds nothing to send and clears the QP's credit, because a QP that
+  // holds credit keeps the round open while QPs with a backlog and no credit wait for it.
   credit_stage_t credit_w;
 
   always_ff @(posedge clk) begin
@@ -783,13 +787,15 @@ module rrs_context
       grant_search.valid <= granted && next_state == POS_WAIT;
       grant_search.qp    <= grant_c2.qp;
 
-      credit_w.valid   <= granted;
+      credit_w.valid   <= granted || (grant_c2.valid && held_state == POS_NONE);
+      credit_w.empty   <= !granted;
       credit_w.qp      <= grant_c2.qp;
       credit_w.round   <= grant_c2.round;
       credit_w.deficit <= deficit_next;
 
       for (int s = 0; s < NUM_SLICES; s++) begin
-        credit_clear[s].valid <= credit_w.valid && credit_w.qp[2:0] == 3'(s) && credit_w.deficit <= 0;
+        credit_clear[s].valid <= credit_w.valid && credit_w.qp[2:0] == 3'(s)
+                                 && (credit_w.deficit <= 0 || credit_w.empty);
         credit_clear[s].qp    <= credit_w.qp;
         credit_clear[s].round <= credit_w.round;
       end
