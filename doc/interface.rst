@@ -317,7 +317,7 @@ Scheduling
 
 A QP is eligible for a grant when it has a complete unsent packet (``nxt`` != ``ready``), is enabled (``QP_ENABLE``), has positive tokens, holds DRR credit, and has no CNP in progress. Each cycle the scheduler grants the first eligible QP at or after its round-robin pointer over all 1,024 QPs, and moves the pointer past it. One QP can be granted in consecutive cycles.
 
-Deficit round-robin. Each QP has a deficit counter in bytes and a quantum (``QP_QUANTUM``, at least the QP's MTU). The first grant of a QP in a new round first sets deficit = min(deficit, 0) + quantum. Each grant subtracts the packet's length. A QP with deficit <= 0 loses its credit. A new round starts when no eligible-but-for-credit QP holds credit, and every QP then regains credit. Over many rounds, backlogged QPs get bytes in proportion to their quanta, within one MTU per QP.
+Deficit round-robin. Each QP has a deficit counter in bytes and a quantum (``QP_QUANTUM``, at least the QP's MTU). The first grant of a QP in a new round first sets deficit = min(deficit, 0) + quantum. Each grant subtracts the packet's length. A QP with deficit <= 0 loses its credit, and so does a QP that is picked while it has no complete unsent packet, which it can be for a few cycles after the grant of its last one. A new round starts when no eligible-but-for-credit QP holds credit, and every QP then regains credit. Over many rounds, backlogged QPs get bytes in proportion to their quanta, within one MTU per QP.
 
 Grant-ahead limit. The scheduler grants only while fewer than 8 granted packets have not yet started at egress, so that decisions stay within a few packets of the port. Egress holds up to 4 beats that it has read but not sent, so at most 12 granted packets wait behind a stalled port.
 
