@@ -373,6 +373,8 @@ module rrs_egress
   assign to_skid = t2_valid_q && !(out_load && skid_empty);
   assign out_fill = out_load && (!skid_empty || t2_valid_q);
 
+  // The write slot takes every landing beat, also one that goes straight to the output registers, since
+  // tx_tready comes too late for the clock gates. The skid is empty then, so the slot is free.
   for (genvar slot = 0; slot < SKID_DEPTH; slot++) begin : u_skid_gen
     logic [511:0] data_q;
     logic         first_q;
@@ -380,7 +382,7 @@ module rrs_egress
 
     rrs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((to_skid && skid_write_q[slot]) || !rst_core_n),
+      .enable      ((t2_valid_q && skid_write_q[slot]) || !rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (skid_clk[slot])
     );
