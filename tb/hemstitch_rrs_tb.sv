@@ -1423,6 +1423,70 @@ module hemstitch_rrs_tb;
     end
   endtask
 
+  // QP q is granted in every cycle while duplicate ACKs of QP q + 8, in the same slice, come at
+  // one a cycle. Each such ACK waits for a gap in the grants, so the window takes one in about
+  // five cycles and the event port holds the ACKs behind it. A CNP of q queued behind them must
+  // still stop q's grants from c + 3 and give the first grant after the cut by c + 12.
+  task automatic cnp_behind_ack_flood(int unsigned q, int unsigned trials);
+    int unsigned other = q + 8;
+    longint      sends [$];
+    longint      cnp_cycle;
+    longint      grant;
+    longint      previous;
+    setup_qp(other, 2, 0);
+    cfg_sync();
+    push_message(other, 64);
+    wait_sent(other, model.sent_packets[other] + 1);
+
+    for (int trial = 0; trial < trials; trial++) begin
+      cfg_write(REG_QP_RATE, q, 65535);
+      wait_events();
+      ack_stream_on = 1;
+      fork
+        while (ack_stream_on) begin
+          if (event_queue.size() < 4)
+            send_ack(other, model.una[other] - 1);
+          @(posedge clk);
+        end
+      join_none
+      wait_cycles(rng.range(40, 60));
+      model.send_log.delete();
+      accepted_at.delete(5200);
+      send_cnp(q, 5200);
+      while (!accepted_at.exists(5200))
+        @(posedge clk);
+      wait_cycles(60);
+      ack_stream_on = 0;
+      cnp_cycle = accepted_at[5200];
+      sends_of(q, sends);
+
+      // the cut grant follows a gap of at least two cycles, an ACK leaves only one
+      grant    = -1;
+      previous = -1;
+      for (int i = 1; i < sends.size() && grant < 0; i++)
+        if (sends[i] - longint'(GRANT_TO_BEAT) > cnp_cycle + 2 && sends[i - 1] < sends[i] - 2) begin
+          grant    = sends[i] - longint'(GRANT_TO_BEAT);
+          previous = sends[i - 1] - longint'(GRANT_TO_BEAT);
+        end
+      if (grant < 0) begin
+        tb_error($sformatf("QP %0d: no stop and new grant within 60 cycles of its CNP behind ACKs",
+                           q));
+        continue;
+      end
+      $display("CNP on QP %0d behind duplicate ACKs of QP %0d: last grant c + %0d, next c + %0d", q,
+               other, previous - cnp_cycle, grant - cnp_cycle);
+      if (previous > cnp_cycle + 2)
+        tb_error($sformatf("QP %0d granted in cycle c + %0d after its CNP of cycle c behind ACKs",
+                           q, previous - cnp_cycle));
+      note_cnp_to_grant(q, grant - cnp_cycle, "its CNP behind duplicate ACKs");
+    end
+
+    cfg_read(REG_CNT_DROP_EVT, 0);
+    wait_events();
+    send_ack(other, model.una[other]);
+    wait_events();
+  endtask
+
   // RATE_LINE, CNP_BURST and QP_RATE at 65535, so the backlogged QP runs at one beat a cycle
   // before and after a cut at every clk period that the bench runs.
   task automatic cnp_beside_traffic(int unsigned q);
@@ -1442,6 +1506,7 @@ module hemstitch_rrs_tb;
     wait_cycles(300);
     cnp_on_backlog(q, 24);
     cnp_pair_on_backlog(q, 160);
+    cnp_behind_ack_flood(q, 4);
     feed_on = 0;
     cfg_write(REG_QP_RATE, q, 40960);
     wait_settled();
