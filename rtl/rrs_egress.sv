@@ -299,12 +299,16 @@ module rrs_egress
 
   assign tag_head = tag_entry[tag_read_q];
 
+  // The write slot takes the candidate in every cycle without an active packet, also one that does not
+  // start, since start comes too late for the clock gates. The slot is free then: four tags mean four first
+  // beats issued and not loaded, which hold every credit, so nothing starts while the queue is full.
   for (genvar slot = 0; slot < TAG_DEPTH; slot++) begin : u_tag_gen
     tag_t entry_q;
 
     rrs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((start && tag_write_q == 2'(slot)) || !rst_core_n),
+      .enable      ((candidate_valid && !packet_active_q && tag_count_q != 3'(TAG_DEPTH)
+                     && tag_write_q == 2'(slot)) || !rst_core_n),
       .test_enable (scan_en),
       .gated_clk   (tag_entry_clk[slot])
     );
@@ -524,7 +528,7 @@ module rrs_egress
   always_ff @(posedge clk) begin
     if (rst_core_n) begin
       assert (!(queue_push && !queue_pop && queue_count_q == 4'(GRANT_LIMIT)));
-      assert (!(start && !tag_pop && tag_count_q == 3'(TAG_DEPTH)));
+      assert (!(start && tag_count_q == 3'(TAG_DEPTH)));
       assert (!(to_skid && !from_skid && skid_count_q == 2'(SKID_DEPTH)));
       assert (!tx_tvalid || tx_tuser[47:40] == opcode_of(out_tag_q.opcode));
       if (desc_valid) begin

@@ -69,6 +69,7 @@ module rrs_event_rx
   logic        hold_next;
   logic        push;
   logic        pop;
+  logic        pass;                   // the tail CNP leaves past a head ACK or NAK that waits
   logic        config_push;
   logic        reply_taken;
   logic        reply_valid_q;
@@ -87,9 +88,9 @@ module rrs_event_rx
 
   always_comb begin
     count_next = count_q;
-    if (push & !pop) begin
+    if (push & !(pop | pass)) begin
       count_next = count_q + 2'd1;
-    end else if (!push & pop) begin
+    end else if (!push & (pop | pass)) begin
       count_next = count_q - 2'd1;
     end
   end
@@ -159,6 +160,11 @@ module rrs_event_rx
   assign acks_open = ack_valid_q | acks_open_q != 4'd0;
   assign pop       = head_valid & !(head_ack & ack_valid_q & !ack_ready) & !(head_config & acks_open);
 
+  // A CNP behind an ACK or NAK that waits for the window leaves first, because the two act on different
+  // state and a CNP must reach its engine in fixed time. The port is closed while both entries are full, so
+  // no push meets the pass, and the head stays where it is.
+  assign pass      = count_q == 2'd2 & head_ack & ack_valid_q & !ack_ready & tail_q.kind == EVT_CNP;
+
   // ACK AND NAK
   ack_event_t ack_event_q;
 
@@ -205,7 +211,8 @@ module rrs_event_rx
 
   always_comb begin
     for (int e = 0; e < N_ENGINES; e++) begin
-      cnp_spent[e]        = pop & head_cnp & head_engine == ENGINE_W'(e);
+      cnp_spent[e]        = (pop & head_cnp & head_engine == ENGINE_W'(e))
+                            | (pass & tail_q.qp[ENGINE_W-1:0] == ENGINE_W'(e));
       cnp_credits_next[e] = cnp_credits_q[e] + CREDIT_W'(cnp_applied[e]) - CREDIT_W'(cnp_spent[e]);
     end
   end
@@ -240,12 +247,14 @@ module rrs_event_rx
     if (!rst_core_n) begin
       cnp_valid_q <= 1'b0;
     end else begin
-      cnp_valid_q <= pop & head_cnp;
+      cnp_valid_q <= (pop & head_cnp) | pass;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop & head_cnp) begin
+    if (pass) begin
+      cnp_qp_q <= tail_q.qp;
+    end else if (pop & head_cnp) begin
       cnp_qp_q <= head_q.qp;
     end
   end
@@ -432,6 +441,7 @@ module rrs_event_rx
   always_ff @(posedge clk) begin
     if (rst_core_n) begin
       assert (!(pop && head_cnp && cnp_credits_q[head_engine] == '0));
+      assert (!(pass && cnp_credits_q[tail_q.qp[ENGINE_W-1:0]] == '0));
       for (int e = 0; e < N_ENGINES; e++) begin
         assert (cnp_credits_next[e] <= CREDIT_W'(CNP_CREDITS));
       end
