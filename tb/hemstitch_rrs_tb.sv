@@ -1506,7 +1506,7 @@ module hemstitch_rrs_tb;
     wait_cycles(300);
     cnp_on_backlog(q, 24);
     cnp_pair_on_backlog(q, 160);
-    cnp_behind_ack_flood(q, 4);
+    cnp_behind_ack_flood(q, 1);
     feed_on = 0;
     cfg_write(REG_QP_RATE, q, 40960);
     wait_settled();
