@@ -142,3 +142,46 @@ The distributed payload read bus (plan, section Payload read bus) changed the ar
      - none found
      - The select is ``read_valid`` registered twice on the ungated clock, and a blocked read is replayed and never lands (``t2_valid_q`` is low), so the select matches the old one in every cycle. A testbench assertion holds every cycle's selects to zero or one-hot, and to exactly one when egress lands a beat.
      - Every bench run, with the assertion
+
+Review of the rate engines, the QP_PSN check, timeouts and the context's issue order
+------------------------------------------------------------------------------------
+
+Fixes of port-level defects changed these four mechanisms (``runs/r24_port_defects.rst``), so the changed
+specification and microarchitecture were reviewed in the same way, by a reader who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Six QPs of one engine take a grant in every cycle, four CNPs to idle QPs of that engine leave its debit queue at four entries, and a CNP for one of the six then waits as long as the grants go on, because a debit queue of four or more goes first and debits arrive as fast as they leave. A ``QP_RATE`` access to that engine waits as long.
+     - high
+     - None yet. A registered request from the engine would let the scheduler skip one pick, so that the CNP gets a cycle. The bench could not bring an engine to a grant in every cycle at the ports, so no run shows the wait. Listed in the README.
+     - Not covered
+   * - C2
+     - A CNP accepted behind an ACK that waits for the window (duplicate ACKs to another QP of a granted QP's slice) leaves the event buffer four cycles late, so its QP is granted up to c + 7 and first granted after the cut at c + 16.
+     - medium
+     - A CNP in the event buffer's second entry leaves past a head ACK or NAK that waits for the window.
+     - Bench run ``cnp`` (a CNP behind duplicate ACKs in its slice: c + 6 and c + 15 without the fix)
+   * - C3
+     - At the largest ``RTO`` a QP can be judged due only in the last 12 units before the stored time wraps. At 4.8 ns a busy slice visits each QP once in those units, so one dropped timeout request delays the timeout by 512 units (65,536 ticks), against the specification's delay of one sweep round for each drop.
+     - medium
+     - None yet. The fix is a due bit in the QP's word, set by the sweep and cleared by a grant or a rewind, so that a later visit finds it after the wrap. Listed in the README.
+     - Not covered
+   * - C4
+     - With ``RTO`` above 63,873 ticks the wait is capped at 500 units, and a send in the last tick of a unit is judged due 63,873 ticks later, up to 127 ticks before ``RTO``.
+     - low
+     - None yet. Listed in the README. The bench's run at the largest ``RTO`` allows 24 ticks early and does not send in the last tick of a unit.
+     - Not covered
+   * - C5
+     - The microarchitecture note still gave a CNP's stop one extra cycle when the QP's credit ran out during it, which the round start on a held QP's clear removed.
+     - low
+     - The note's round and latency text is corrected.
+     - Bench run ``cnp`` (two CNPs one cycle apart on a backlogged QP)
+
+The review found these sound, with its cases worked through: the CNP credits at the west port (four CNPs in seven cycles to one engine, one in two to one QP), the debit queue's bound of seven entries, the retry register, the copy of the state just written, ``QP_RATE`` accesses behind CNPs of their QP (with no margin for one more register hop on the CNP's way), the ``QP_PSN`` check and its order with messages accepted near the write, the timeout recheck, the ingress head ahead of young window work, an ACK riding with an ingress update, a grant taking a link still in flight, the round start, the widths of the new counters, and a core reset in mid-operation.

@@ -10,6 +10,7 @@ Conventions
 - Every output port is driven from a register. ``dma_tready``, ``rx_evt_ready``, ``tx_tvalid`` and ``rx_rsp_valid`` are that register ANDed with ``rst_core_n``, which falls asynchronously with ``rst_n``.
 - Every input handshake enters through a two-entry skid buffer, so each ready is a register.
 - No late handshake input enables a wide register. A skid entry that is free after the cycle takes the port's data whether or not a beat or event comes (``u_event_rx``, ``u_ingress``), and egress's output and descriptor registers select and gate without ``tx_tready`` (run r22). ``rx_evt_valid``, ``dma_tvalid`` and ``tx_tready`` reach only counts, readies, a few control flops and two clock gates.
+- Egress's skid, tag and descriptor slots load their write slot whenever something could be written there, and the counts alone say what an entry holds, so neither ``tx_tready`` nor the start decision behind the page lookup reaches their clock gates (run r24).
 - A record passed between units is registered by the sender. Where a path is long (the engines sit at both ends of the strip), the top adds register hops and the latency tables below count them.
 - Macros, clock gates and synchronizers are reached only through ``rrs_sram_sp_256x256``, ``rrs_sram_1r1w_128x64``, ``rrs_clock_gate``, ``rrs_sync`` and ``rrs_reset_sync``.
 - Each unit that owns register-file state runs an initialization sweep after reset (128 cycles, one word per cycle) and raises ``init_done``. The top ANDs them into ``ready_enable`` for ingress and the event port.
@@ -122,7 +123,7 @@ Each engine is one read-modify-write pipeline over its register files, taking on
 - D takes the state of the operation in W, and the state that W wrote in the read cycle from ``written_state_q``, because a read of the word being written returns undefined data. X1 takes the result of the operation that was in X2 when it was in D.
 - Two operations of one QP are therefore at least two cycles apart, and an operation waits a cycle when its QP was issued in the cycle before. A CNP does not wait for a sweep visit or a debit of its QP in R. That operation is dropped, and a dropped debit is issued again from ``debit_retry_q`` ahead of the debit queue.
 - The CNP queue has four entries, each holding one QP and a count of its CNPs. A CNP whose QP has an entry adds one to the count and each issue takes one, so every CNP is applied once. Entries with one CNP go first, then the arriving CNP, then entries with several, so a QP whose CNPs come faster than one in two cycles builds up a count and leaves the other entries free.
-- The event unit holds four credits for each engine, one for each entry of its CNP queue. A CNP takes a credit when it leaves the event buffer, and the engine returns it (``cnp_applied``, through one register of the top) when it issues the CNP. The CNPs in the three hops and in the queue never outnumber the entries, so the queue always has room, no CNP is merged or lost, and a count never exceeds four. ``rx_evt_ready`` is raised only while every engine has a credit for each event in the buffer and one more, as if all of them were its CNPs. A CNP therefore never waits in the buffer for a credit, and its stop and its cut keep their latencies. A CNP accepted in cycle c reaches the engine in c + 4 and issues there at the earliest, and its credit is back in c + 6, so the port can accept an event on it in c + 7.
+- The event unit holds four credits for each engine, one for each entry of its CNP queue. A CNP takes a credit when it leaves the event buffer, and the engine returns it (``cnp_applied``, through one register of the top) when it issues the CNP. The CNPs in the three hops and in the queue never outnumber the entries, so the queue always has room, no CNP is merged or lost, and a count never exceeds four. ``rx_evt_ready`` is raised only while every engine has a credit for each event in the buffer and one more, as if all of them were its CNPs. A CNP therefore never waits in the buffer for a credit, and its stop and its cut keep their latencies. A CNP in the buffer's second entry leaves past a head ACK or NAK that waits for the window's queue, because the two act on different state, so a flood of duplicate ACKs in its QP's slice does not delay it. A CNP accepted in cycle c reaches the engine in c + 4 and issues there at the earliest, and its credit is back in c + 6, so the port can accept an event on it in c + 7.
 - From four entries on, the debit queue takes every cycle that it can, ahead of ``QP_RATE`` accesses and CNPs. Debits arrive at up to one a cycle and cannot be held back, because the grant loop has no stall. Once the queue has four entries, at most three cycles pass without a debit leaving: the retried debit waits a cycle behind the CNP that dropped it, then issues without popping the queue, and the head can wait a cycle behind it. The queue therefore holds at most seven of its eight entries. CNPs wait meanwhile, and once the engine's credits are spent the port stops taking events.
 - A ``QP_RATE`` access waits while a CNP of its QP is at the engine input or in the queue, so it sees every CNP that has reached the engine.
 
