@@ -28,7 +28,7 @@ FLOW_LIB    := flow/lib/stage.tcl flow/lib/scan.tcl $(PNR_HOOKS)
 LOGS        := $(BUILD_DIR)/logs
 BENCH_DIR   := build/bench_make
 
-.PHONY: all synth floorplan place cts groute route finish picture check early equiv equiv-place lint bench bench-periods \
+.PHONY: all synth floorplan place cts groute route close finish picture check early equiv equiv-place lint bench bench-periods \
 	fourstate formal rtl-signoff signoff route-check equiv-route ci model clean handoff handoff-check handoff-bad-model FORCE
 all: finish picture check
 
@@ -89,10 +89,19 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 	$(call run_pnr,flow/$(DESIGN)/route.tcl,$(LOGS)/route.log,$(THREADS))
 	@scripts/record_run $(BUILD_DIR) route N_ENGINES=$(N_ENGINES)
 
+# SIZING ON THE ROUTED LAYOUT
+close: $(BUILD_DIR)/close.odb
+$(BUILD_DIR)/close.inputs: $(BUILD_DIR)/route.odb FORCE
+	@scripts/inputs_hash $@ $(BUILD_DIR)/route.odb flow/$(DESIGN)/close.tcl flow/lib/eco.tcl \
+		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
+$(BUILD_DIR)/close.odb: $(BUILD_DIR)/close.inputs
+	$(call run_pnr,flow/$(DESIGN)/close.tcl,$(LOGS)/close.log,$(THREADS))
+	@scripts/record_run $(BUILD_DIR) close N_ENGINES=$(N_ENGINES)
+
 # PARASITICS, GDS AND HAND-OFF VIEWS
 finish: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/route.odb FORCE
-	@scripts/inputs_hash $@ $(BUILD_DIR)/route.odb flow/$(DESIGN)/finish.tcl \
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/close.odb FORCE
+	@scripts/inputs_hash $@ $(BUILD_DIR)/close.odb flow/$(DESIGN)/finish.tcl \
 		$(SETUP) $(SDC) $(FLOW_LIB) -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(call run_pnr,flow/$(DESIGN)/finish.tcl,$(LOGS)/finish.log,$(THREADS))
@@ -165,9 +174,10 @@ handoff-bad-model: $(HANDOFF_DIR)/$(DESIGN)_func_ss.lib $(HANDOFF_LAYOUT)
 	else echo "FAIL handoff-bad-model: the check passed a wrong model"; exit 1; fi
 
 # ROUTE CHECK
-# Router DRC, wiring, antenna and slack figures of the routed stage, against the project's rows in signoff/pending.
-route-check: $(BUILD_DIR)/route.odb
-	scripts/check_route $(BUILD_DIR) signoff/pending
+# Router DRC, wiring, antenna and slack figures of the routed and sized layout, against the project's rows in
+# signoff/pending.
+route-check: $(BUILD_DIR)/close.odb
+	scripts/check_route $(BUILD_DIR)/close_summary.txt signoff/pending
 
 # PICTURE AND CHECKS
 picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
@@ -195,8 +205,8 @@ equiv-place: $(BUILD_DIR)/place.odb
 	$(call run_equiv,$(BUILD_DIR)/place.v,$(BUILD_DIR)/equiv_place,$(LOGS)/equiv_place.log); status=$$?; \
 		tail -n 1 $(LOGS)/equiv_place.log; exit $$status
 
-equiv-route: $(BUILD_DIR)/route.odb
-	$(call run_equiv,$(BUILD_DIR)/route.v,$(BUILD_DIR)/equiv_route,$(LOGS)/equiv_route.log); status=$$?; \
+equiv-route: $(BUILD_DIR)/close.odb
+	$(call run_equiv,$(BUILD_DIR)/close.v,$(BUILD_DIR)/equiv_route,$(LOGS)/equiv_route.log); status=$$?; \
 		tail -n 1 $(LOGS)/equiv_route.log; exit $$status
 
 # LINT
@@ -240,7 +250,8 @@ rtl-signoff:
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the ones before it gave, so one run shows every failure.
 # The router gets 10 minutes here, against 40 in a release build, so CI's DRC count is no sign-off figure.
-CI_STEPS := lint rtl-signoff bench-periods synth floorplan place check early equiv equiv-place cts groute route route-check equiv-route
+CI_STEPS := lint rtl-signoff bench-periods synth floorplan place check early equiv equiv-place cts groute route close route-check \
+	equiv-route
 ci: export ROUTE_TIME_LIMIT = 600
 ci:
 	@mkdir -p $(LOGS)/ci; passed=0; failed=0; \
