@@ -3,7 +3,7 @@ Integration notes
 
 hemstitch_rrs is one flat hard block in ASAP7 with its own clock tree and power grid. The chip places it between the host DMA engine on its north edge and the transmit pipeline on its south edge, joins its M9 supply straps to the chip grid, and times it either as a cell from its Liberty models or flat from its netlist, SPEF and SDC. This note gives what chip integration needs for both.
 
-Every figure below that comes from a layout names its run. Unless another run is named, they come from run r23 (commit 3bcbe4a), the layout of record of A0, and its views (``make handoff HANDOFF_FROM=build/r23``). Run r23 differs from r22 only in its clock tree, so its outline, pins, grid and scan chains are those of r22. Earlier notes used the study layout S6 of run r12, whose outline (that of run r11) is larger. The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
+Every figure below that comes from a layout names its run. Unless another run is named, they come from run r23 (commit 3bcbe4a) and its views (``make handoff HANDOFF_FROM=build/r23``). The layout of record is now run r24, which carries the RTL fixes of commit 0eb7b85 (``runs/r24_port_defects.rst``). Its hand-off views have not been made yet, so the pins, insertion delays, power and timing below are those of r23. r24's die is 839.97 x 213.30 um, 3 um wider and 0.5 um taller than r23's, so its pin ranges and straps move by about that much. Run r23 differs from r22 only in its clock tree, so its outline, pins, grid and scan chains are those of r22. Earlier notes used the study layout S6 of run r12, whose outline (that of run r11) is larger. The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
 
 Views
 -----
@@ -335,8 +335,8 @@ On B0 of run r23 (ECO scripts of commit c4a7dc2) all six models pass the model c
 Open items
 ----------
 
-- The block is not signed off (``signoff/pending``). On run r23 every check of the sign-off command passed, among them setup and hold at every corner, clock-pin slew (49.3 ps at TT against 60 ps), static IR drop (1.89% on VDD, 1.98% on VSS), LVS and DRC, and only the die-area goal stays open.
-- The outline misses the specification's 62% starting utilization (46.6%, a die of 178,080 um2 against 133,400).
+- The hand-off views of run r24, and a whole sign-off run on it, are not made yet. The block is not signed off (``signoff/pending``). On run r23, with the RTL before the fixes of commit 0eb7b85, every check of the sign-off command passed, among them setup and hold at every corner, clock-pin slew (49.3 ps at TT against 60 ps), static IR drop (1.89% on VDD, 1.98% on VSS), LVS and DRC, and only the die-area goal stays open.
+- The outline misses the specification's 62% starting utilization (46.9% on run r24, a die of 179,166 um2 against 133,400).
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
 - The model check covers zero input slew and 5 fF loads only. The sign-off command does not judge a block's Liberty against its layout.

@@ -261,9 +261,9 @@ Events:
      - ``data``
      - ACK, NAK: PSN in bits 23:0. Configuration write: the value.
 
-Events are taken in order, except that a CNP can pass an ACK or NAK that waits for the window's queue, since the two act on different state. An ACK, NAK or CNP is accepted at up to one per cycle. A configuration access holds ``rx_evt_ready`` low until its reply has been accepted at the reply port, so accesses and their replies never overlap and every event after an access sees its effect. An access sees the effect of every ACK and NAK accepted before it. While ``rx_rsp_ready`` is high, the reply comes within 16 cycles of the access's acceptance for a register without the QP column and for ``QP_ENABLE``, within 24 for ``QP_RATE`` and within 40 for the other QP registers. An access to one of those waits for a cycle in which its QP's state slice has no grant, so it can take one cycle more for each grant of that slice (QPs equal modulo 8) while it waits.
+Events are taken in order, except that a CNP can pass an ACK or NAK that waits for the window's queue, since the two act on different state. An ACK, NAK or CNP is accepted at up to one per cycle. A configuration access holds ``rx_evt_ready`` low until its reply has been accepted at the reply port, so accesses and their replies never overlap and every event after an access sees its effect. An access sees the effect of every ACK and NAK accepted before it. While ``rx_rsp_ready`` is high, the reply comes within 16 cycles of the access's acceptance for a register without the QP column and for ``QP_ENABLE``, within 24 for ``QP_RATE``, unless its engine's debit queue goes first as stated below, and within 40 for the other QP registers. An access to one of those waits for a cycle in which its QP's state slice has no grant, so it can take one cycle more for each grant of that slice (QPs equal modulo 8) while it waits.
 
-A rate engine (QPs with equal qp mod ``N_ENGINES``) holds at most four CNPs that it has not yet applied. ``rx_evt_ready`` is low in any cycle in which the event could be a fifth CNP for some engine, counting every event not yet passed on as a possible CNP, and every kind of event then waits. An engine applies a CNP at the earliest in cycle c + 4 after the CNP is accepted in cycle c, and the port can take a CNP in its place from c + 7. CNPs offered in every cycle to different idle QPs of one engine are therefore accepted four in every seven cycles: ``rx_evt_ready`` falls after the fourth and stays low for three cycles. CNPs to a single QP are taken one in two cycles, since an engine applies at most one CNP of a QP in two cycles. An engine whose debit queue holds four or more debits applies no CNPs until it has fewer, which needs grants of its QPs at nearly one per cycle, and the port then stops once four CNPs for it are waiting.
+A rate engine (QPs with equal qp mod ``N_ENGINES``) holds at most four CNPs that it has not yet applied. ``rx_evt_ready`` is low in any cycle in which the event could be a fifth CNP for some engine, counting every event not yet passed on as a possible CNP, and every kind of event then waits. An engine applies a CNP at the earliest in cycle c + 4 after the CNP is accepted in cycle c, and the port can take a CNP in its place from c + 7. CNPs offered in every cycle to different idle QPs of one engine are therefore accepted four in every seven cycles: ``rx_evt_ready`` falls after the fourth and stays low for three cycles. CNPs to a single QP are taken one in two cycles, since an engine applies at most one CNP of a QP in two cycles. An engine whose debit queue holds four or more debits applies no CNPs until it has fewer. Grants of its QPs in every cycle can keep the queue at four for as long as they go on, and its CNPs and ``QP_RATE`` accesses then wait as long, while the port stops once four CNPs for it are waiting.
 
 Replies (one for every configuration write and read, in order):
 

@@ -106,3 +106,83 @@ the RTL of d4223e2 at 0.952, 1.0 and 4.8 ns, with these lines at 1.0 ns:
 The stale-timeout check was run again on the fixed RTL with only the slice's timer compare taken out, and it
 failed there with ``tx QP 735 PSN 000000: rewind after 4 ticks without a send, RTO is 128``, so the ingress
 changes did not take away the race that it needs.
+
+Design review of the fixes
+--------------------------
+
+The changed mechanisms were reviewed by a reader who had no part in them (design review notes, section Review
+of the rate engines). Of its findings, a CNP held in the event buffer behind an ACK that waits for the window
+(c + 6 and c + 15 instead of c + 2 and c + 12) is fixed at commit 22fd835, with its bench check in the ``cnp``
+run. The starvation of a CNP behind a debit queue that grants at one per cycle keep at four entries, the loss
+of a timeout for 512 units when its request is dropped at the largest ``RTO``, and an early timeout for
+``RTO`` above 63,873 ticks are open and listed in the README.
+
+Layout
+------
+
+Four trials on integration commits, each ``make THREADS=7`` or ``8 route`` in a worktree of its own, showed
+where the fixes cost time. Their routed figures at the flow's slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Setup (ps)
+     - Worst paths
+   * - r24t1
+     - 57c5007 (``QP_PSN``, timeouts, first engine fix)
+     - -5.3
+     - the context's grant lookup (``lookup_q``), -49.9 ps at global route
+   * - r24t2
+     - 43fef69 (with the ingress fixes)
+     - +4.7
+     - none short
+   * - r24t3
+     - 0ab1721 (with the port's CNP credits)
+     - -30.3
+     - ``tx_tready`` to the clock gates of egress's skid slots
+   * - r24t4
+     - ab92745 (skid slots loaded on every landing beat)
+     - -21.4
+     - egress's queue count to the clock gates of its tag slots (through the page lookup and the start
+       decision), the pick to the ingress queue's head
+
+The clock gates see the clock 250 to 280 ps before their registers, so both egress paths had far less than a
+cycle. Sizing alone on r24t4's routed layout (the closing stage's script, tried there) changed 7 cells and
+ended at -27.9 ps, so those paths needed the RTL change of commit 22fd835: the skid and tag slots take their
+data in every cycle in which they could be written, and the counts alone say what they hold. With the tag
+queue made one entry shorter than the credits in a copy of the RTL, the new assertion that nothing starts
+while the tag queue is full failed at once (``rrs_egress.sv:531: Assertion failed``) in the ``workload``,
+``pages`` and ``single_qp`` runs.
+
+Run r24 is ``make THREADS=8 finish picture`` at commit e3e2424 (RTL of 0eb7b85; the tree held an edit of the
+design review notes when synthesis ran, which no stage reads). Its stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - place
+     - +5.2
+     - +35.3
+     - 141,931 synthesized cells, 46.9% at placement
+   * - cts
+     - +3.5
+     - +10.0
+     -
+   * - groute
+     - -38.8
+     - +10.1
+     - 6,773 tracks of overflow; worst from the core reset synchronizer to egress's tag register
+   * - route
+     - -0.3
+     - +10.7
+     - one endpoint in context slice 5; 0 markers, 0 wiring faults
+   * - close
+     - +6.5
+     - +10.7
+     - one cell resized, two nets routed again; 0 markers, 0 wiring faults; pick loop +57.5 ps

@@ -2,7 +2,8 @@ make signoff from a clean checkout
 ==================================
 
 Release 1.0 needs one run of ``make signoff`` from a clean checkout whose results match the README. This record
-holds the three runs made so far. None has ended: the first two were stopped by hand, the second after B0's three
+holds the three runs made so far, all on the RTL of commit d4223e2 and its layout r23. The RTL changed at commit
+0eb7b85 (``runs/r24_port_defects.rst``), so none of them judges the current design. None has ended: the first two were stopped by hand, the second after B0's three
 parts; the third has ended every part but A0's whole run. Release 1.0 has not been made.
 
 Both runs used a clone of the repository with ``build/`` linked to an empty folder, and ``make signoff`` with its

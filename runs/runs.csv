@@ -45,3 +45,8 @@ r20,2026-12-25,a36298c,6b2e0b6,2,route,-13.0,-0.096,10.5,6550,0,136956,201143,29
 r21,2026-12-25,a36298c,4d5825e,2,route,-52.1,-1.705,10.1,6895,0,136956,212000,30524,48.8,5.7,r18_global_route_repair.rst
 r22,2026-12-25,e0e72a9,017c4f0,2,route,7.5,0,10.4,3914,0,138121,196228,29219,48.0,53.9,r22_ports_budgets_grid.rst
 r23,2026-12-25,e0e72a9,3bcbe4a,2,route,6.4,0,12.9,4011,0,138121,202459,29761,48.3,51.9,r23_clock_leaves.rst
+r24t1,2026-12-26,57c5007,57c5007,2,route,-5.3,-0.015,11.2,7278,0,139857,206936,30349,48.5,32.1,r24_port_defects.rst
+r24t2,2026-12-26,43fef69,43fef69,2,route,4.7,0,12.8,7262,0,140412,204964,30299,48.4,26.8,r24_port_defects.rst
+r24t3,2026-12-26,0ab1721,0ab1721,2,route,-30.3,-0.030,10.6,4979,0,144642,214732,31514,48.9,8.8,r24_port_defects.rst
+r24t4,2026-12-26,ab92745,ab92745,2,route,-21.4,-0.188,10.3,7021,0,142821,215940,31223,48.8,5.1,r24_port_defects.rst
+r24,2026-12-26,0eb7b85,e3e2424,2,close,6.5,0,10.7,6773,0,141931,213167,31024,48.8,57.5,r24_port_defects.rst
