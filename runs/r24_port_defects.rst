@@ -186,3 +186,52 @@ design review notes when synthesis ran, which no stage reads). Its stages:
      - +6.5
      - +10.7
      - one cell resized, two nets routed again; 0 markers, 0 wiring faults; pick loop +57.5 ps
+
+B0 on r24
+---------
+
+``make eco`` at commit e3e2424 ran B0's four rounds on r24 (4 threads), unchanged from those of r23. Their
+figures at 952 ps (``make eco-measure``, ``make eco-budget``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup (ps)
+     - Failing endpoints
+     - Hold SS / FF (ps)
+     - Pick loop (ps)
+     - Cells changed
+   * - A0 (r24)
+     - -37.0
+     - 511
+     - +34.3 / +10.7
+     - +9.5
+     -
+   * - round 1
+     - -10.2
+     - 22
+     - +29.9 / +5.6
+     - +9.6
+     - 347 (0.16%), sized
+   * - round 2
+     - +0.2
+     - 0
+     - +29.9 / +5.5
+     - +9.6
+     - 17 (0.01%)
+   * - round 3
+     - +0.2
+     - 0
+     - +29.9 / +10.7
+     - +9.6
+     - 600 (0.28%), 561 added
+   * - round 4
+     - +8.3
+     - 0
+     - +22.9 / +10.8
+     - +11.7
+     - 261 (0.12%)
+
+In all 1,218 of A0's 213,167 cells changed (0.57%: 561 added, 646 resized, 11 moved), and 504 of 213,728 cells
+are SLVT (0.24%). The router left no marker in any round.
