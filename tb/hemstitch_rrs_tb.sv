@@ -1517,6 +1517,58 @@ module hemstitch_rrs_tb;
     model.ack_delay = 40;
   endtask
 
+  // CNPs for QPs a, a and b of one engine in consecutive cycles, both QPs disabled with a packet
+  // waiting. The second CNP of a waits in the engine's CNP queue, because a was issued in the cycle
+  // before, and the CNP of b arrives beside it. Each QP must show its own cuts and be granted once
+  // enabled.
+  task automatic cnp_beside_waiting(int unsigned a, int unsigned b);
+    int unsigned qps [2] = '{a, b};
+    longint      sends [$];
+    int unsigned held = 0;
+
+    hold_rate_timers(1);
+    foreach (qps[i]) begin
+      cfg_write(REG_QP_RATE, qps[i], 40960);
+      setup_qp(qps[i], 2, 1, 0);
+      push_message(qps[i], 64);
+    end
+    cfg_sync();
+    wait_arrived();
+    wait_cycles(20);
+    model.send_log.delete();
+
+    send_cnp(a, 9000);
+    send_cnp(a, 9001);
+    send_cnp(b, 9002);
+    cfg_sync();
+    $display("CNPs on QPs %0d, %0d and %0d in cycles %0d to %0d", a, a, b, accepted_at[9000],
+             accepted_at[9002]);
+    if (accepted_at[9002] - accepted_at[9000] != 2)
+      tb_error($sformatf("CNPs on QPs %0d and %0d not accepted in consecutive cycles", a, b));
+    wait_cycles(20);
+    foreach (qps[i])
+      cfg_read(REG_QP_RATE, qps[i]);
+    hold_rate_timers(0);
+
+    foreach (qps[i])
+      cfg_write(REG_QP_ENABLE, qps[i], 1, 9010 + i);
+    cfg_sync();
+    wait_cycles(CNP_TO_GRANT + GRANT_TO_BEAT);
+    foreach (qps[i]) begin
+      sends_of(qps[i], sends);
+      if (sends.size() == 0) begin
+        held++;
+        tb_error($sformatf("QP %0d not granted %0d cycles after QP_ENABLE, CNPs on QPs %0d, %0d, %0d",
+                           qps[i], cycle - accepted_at[9010 + i], a, a, b));
+      end
+    end
+
+    // a held QP never settles
+    if (held != 0)
+      finish_run();
+    wait_settled();
+  endtask
+
   // CNPs at one a cycle on QPs that share an engine at every engine count, each waiting disabled
   // with a one-beat packet. Every ninth CNP is for the QP four CNPs before it, so it waits for
   // that QP's own CNP in the engine, and the others are for QPs with no other CNP. Every CNP must
@@ -1610,6 +1662,7 @@ module hemstitch_rrs_tb;
     cnp_busy_port();
     cnp_against_debits(66);
     refill_beside_cnp_bursts();
+    cnp_beside_waiting(501, 503);
     cnp_flood(90);
     final_checks();
   endtask
