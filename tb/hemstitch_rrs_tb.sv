@@ -2282,6 +2282,37 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // One-beat messages of a disabled QP fill every page in turn, so the pages hold consecutive
+  // PSNs from first, and each NAK of a PSN with bit 3 set from offset skip on must find it. A page
+  // of a PSN with bit 3 clear lies below the page of the PSN eight above, where the search must not
+  // stop. Only the first page offered may come out of turn.
+  task automatic naks_into_pages(int unsigned q, int unsigned first, int unsigned skip);
+    cfg_write(REG_QP_ENABLE, q, 0);
+    setup_qp(q, 2, 0, 0);
+    cfg_write(REG_QP_PSN, q, first);
+    cfg_sync();
+
+    // pages are freed one a cycle after the last ACK
+    wait_cycles(2 * NUM_PAGES);
+    repeat (NUM_PAGES) push_message(q, 64);
+    wait_arrived();
+    cfg_write(REG_QP_ENABLE, q, 1);
+    cfg_sync();
+    wait_all_sent(q);
+
+    for (int k = skip; k < NUM_PAGES; k++) begin
+      if (((first + k) & 8) == 0)
+        continue;
+      send_nak(q, first + k);
+      cfg_sync();
+      wait_retries(model.retry_packets + NUM_PAGES - k, 2000);
+      wait_all_sent(q);
+    end
+    wait_all_sent(q);
+    send_ack(q, first + NUM_PAGES - 1);
+    wait_settled();
+  endtask
+
   task automatic test_window();
     int unsigned w = 77;
     power_up();
@@ -2346,6 +2377,8 @@ module hemstitch_rrs_tb;
     duplicates_beside_messages(100, 108, 101);
 
     timeout_storm(256, 7);
+    naks_into_pages(120, 'h208, 0);
+    naks_into_pages(120, 'h300, 120);
     final_checks();
   endtask
 
