@@ -25,7 +25,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - R3
      - A one-entry bank write buffer overflows when many one-beat pages share a start bank and egress reads that bank.
      - high
-     - Two-entry write buffers, start bank from a rotating counter, ``dma_tready`` falls when the next beat's buffer is full.
+     - Two-entry write buffers, start bank from a rotating counter (since run r24 the bank after the last beat written), ``dma_tready`` falls when the next beat's buffer is full.
      - Bench runs ``pages`` (one-beat pages sharing a start bank) and ``workload``
    * - R4
      - The rate sweep writes back pre-CNP state, undoing a cut, and the first hold release clears a second CNP's hold.

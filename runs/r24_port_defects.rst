@@ -235,3 +235,24 @@ figures at 952 ps (``make eco-measure``, ``make eco-budget``):
 
 In all 1,218 of A0's 213,167 cells changed (0.57%: 561 added, 646 resized, 11 moved), and 504 of 213,728 cells
 are SLVT (0.24%). The router left no marker in any round.
+
+``make ci`` from a clean clone of commit e3e2424 (router limited to 10 minutes) built the same figures: route
+-0.3 ps, closing stage +6.5 ps setup and +10.7 ps hold, so its route check passes on the closing stage's
+summary. The route check, given that summary with the setup figure set to -0.3 ps, failed with ``FAIL
+route_setup: worst setup slack (ps, slow corner) -0.3, not listed in signoff/pending``.
+
+Sign-off checks on r24
+----------------------
+
+The sign-off command's corners, parasitics, slack and electrical checks passed on A0 (``signoff run
+signoff/hemstitch_rrs.toml --only corners,parasitics,slack,electrical -j 3``, 45 minutes beside other jobs,
+``runs/r24_signoff_timing.txt``): setup +16.9 ps at SS, +174.1 ps at TT and +248.0 ps at FF, hold +33.1, +20.6
+and +7.4 ps, the shift mode met, and no pin over a slew or load limit. The same checks passed on B0 at 952 ps (``runs/r24_b0_signoff_timing.txt``): setup +14.6 ps at SS, +147.8 ps
+at TT and +216.7 ps at FF, hold +22.4, +14.4 and +5.9 ps, the shift mode met.
+
+Not run on r24 or its B0: the sign-off command's whole run (power, IR drop, DRC, LVS, clocks, routing, gate-level
+simulation, equivalence, the constraint checks and the record check), the hand-off views and their model check.
+Own checks on A0 (``make own-checks``): scan shift through all 32 chains, the four-state reset check on the
+synthesized and final netlists, SLVT 0% and the pick loop (+57.5 ps at 1.000 ns, +9.5 ps at 0.952 ns) passed;
+utilization (46.9%) and port-register skew (56.8 ps at one register against 50 ps) failed and are listed. On B0
+(``make own-checks-b0``) every round's budget, SLVT (0.24%) and the pick loop (+11.7 ps at 0.952 ns) passed.
