@@ -256,3 +256,8 @@ Own checks on A0 (``make own-checks``): scan shift through all 32 chains, the fo
 synthesized and final netlists, SLVT 0% and the pick loop (+57.5 ps at 1.000 ns, +9.5 ps at 0.952 ns) passed;
 utilization (46.9%) and port-register skew (56.8 ps at one register against 50 ps) failed and are listed. On B0
 (``make own-checks-b0``) every round's budget, SLVT (0.24%) and the pick loop (+11.7 ps at 0.952 ns) passed.
+
+``make rtl-signoff`` at commit 9e88c2f (bench, coverage and mutants on the RTL of 0eb7b85 with every new check)
+passed: bench 16 of 16, coverage 3 of 3, mutants 2 of 2, ``bench_cnp_to_grant_cycles=12``. Two mutants
+survive that draw: the bank clock-gate reset term (equivalent by the bank proof) and the rate engine's CNP
+join compare in one queue entry, which the ``cnp`` run's join check does not reach.
