@@ -261,7 +261,9 @@ Events:
      - ``data``
      - ACK, NAK: PSN in bits 23:0. Configuration write: the value.
 
-Events are taken in order, except that a CNP can pass an ACK or NAK that waits for the window's queue, since the two act on different state. An ACK, NAK or CNP is accepted at up to one per cycle. A configuration access holds ``rx_evt_ready`` low until its reply has been accepted at the reply port, so accesses and their replies never overlap and every event after an access sees its effect. An access sees the effect of every ACK and NAK accepted before it. While ``rx_rsp_ready`` is high, the reply comes within 16 cycles of the access's acceptance for a register without the QP column and for ``QP_ENABLE``, within 24 for ``QP_RATE``, unless its engine's debit queue goes first as stated below, and within 40 for the other QP registers. An access to one of those waits for a cycle in which its QP's state slice has no grant, so it can take one cycle more for each grant of that slice (QPs equal modulo 8) while it waits.
+Events are taken in order, except that a CNP can pass an ACK or NAK that waits for the window's queue, since the two act on different state. An ACK, NAK or CNP is accepted at up to one per cycle. A configuration access holds ``rx_evt_ready`` low until its reply has been accepted at the reply port, so accesses and their replies never overlap and every event after an access sees its effect. An access sees the effect of every ACK and NAK accepted before it. While ``rx_rsp_ready`` is high, the reply comes within a bound counted from the access's acceptance, or from the cycle in which the last ACK or NAK accepted before it has taken effect if that is later: 16 cycles for a register without the QP column and for ``QP_ENABLE``, 24 for ``QP_RATE``, unless its engine's debit queue goes first as stated below, and 40 for the other QP registers. An access to one of those waits for a cycle in which its QP's state slice has no grant, so it can take one cycle more for each grant of that slice (QPs equal modulo 8) while it waits.
+
+An ACK or NAK has taken effect once its verdict is in the QP's state and in ``CNT_DROP_EVT``. One accepted in cycle c has taken effect by cycle c + 11 when the window holds no other operation and the QP's slice is free. This grows by its own wait for its slice, and by one cycle plus the wait of each operation ahead of it in the window. A window operation waits at most 5 cycles for its slice: up to 4 while the slice takes grants or ingress updates, and one more for the slice's sweep. An ACK of the QP that is being granted, or whose ingress update takes the slice, goes with that operation and does not wait. Timeouts, position searches and search results go ahead of ACKs and NAKs in the window, also of those that came before them, so while timeouts and searches keep coming, an ACK or NAK and any access behind it can wait without bound.
 
 A rate engine (QPs with equal qp mod ``N_ENGINES``) holds at most four CNPs that it has not yet applied. ``rx_evt_ready`` is low in any cycle in which the event could be a fifth CNP for some engine, counting every event not yet passed on as a possible CNP, and every kind of event then waits. An engine applies a CNP at the earliest in cycle c + 4 after the CNP is accepted in cycle c, and the port can take a CNP in its place from c + 7. CNPs offered in every cycle to different idle QPs of one engine are therefore accepted four in every seven cycles: ``rx_evt_ready`` falls after the fourth and stays low for three cycles. CNPs to a single QP are taken one in two cycles, since an engine applies at most one CNP of a QP in two cycles. An engine whose debit queue holds four or more debits applies no CNPs until it has fewer. Grants of its QPs in every cycle can keep the queue at four for as long as they go on, and its CNPs and ``QP_RATE`` accesses then wait as long, while the port stops once four CNPs for it are waiting.
 
@@ -327,7 +329,7 @@ Rate control (DCQCN). Each QP has a current rate RC, a target rate RT, an ``alph
 - Token sweep. Each engine brings its QPs' tokens up to date in turn, one QP a cycle, so a QP is visited every 1,024 / ``N_ENGINES`` cycles (512 at the two engines of this design), and also at each of its own debits, CNPs and ``QP_RATE`` accesses. A QP without positive tokens is granted again only after a visit finds them positive. That visit adds the whole refill since the QP's last operation, even past ``BURST``, because the QP could not be granted while it waited. Its debits then spend the tokens above ``BURST`` with their own refill added, and the next visit that finds positive tokens cuts them back to ``BURST``. A backlogged QP therefore gets its rate when one sweep refills at most ``BURST``, and above that as long as the port can give it twice its rate, so that it spends the tokens of a wait before the next visit. A QP may hold more than ``BURST`` until its next visit.
 - CNP. RT = RC, RC = RC x (1 - alpha/2) rounded up, alpha = (1 - g) x alpha + g with g = 2^-``DCQCN_G``, tokens = min(tokens, ``CNP_BURST``), the increase stages and the byte counter restart. RC never falls below ``RATE_MIN``.
 - Alpha decay. Every ``ALPHA_PERIOD`` ticks without a CNP, alpha = (1 - g) x alpha. Alpha is kept with 10 fraction bits, truncated at each update.
-- Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP, the increase being applied included, and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2, rounded up. RC and RT never exceed ``RATE_LINE``. Each visit of the token sweep applies at most one increase, and bytes beyond ``BYTE_COUNT`` KB count towards the next.
+- Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP, the increase being applied included, and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2. Each increase rounds (RT + RC) / 2 up. RC and RT never exceed ``RATE_LINE``. Each visit of the token sweep applies at most one increase, and bytes beyond ``BYTE_COUNT`` KB count towards the next.
 - Periods. ``TIMER_PERIOD`` and ``ALPHA_PERIOD`` are compared in whole units of 64 ticks (bits 15:6 of the tick count), so an event can come up to 127 ticks before the period, and a period under 64 ticks gives one at every visit.
 
 A CNP for a QP accepted in cycle c stops the QP's grants from cycle c + 3 until the rate engine has applied it. A later CNP for the same QP that arrives before the first has been applied extends the stop until the later one is applied too. Each CNP is applied with its own cut, and an engine applies at most one CNP of a QP in two cycles. From a CNP accepted in cycle c, the first grant of that QP comes at the latest in cycle c + 12 when the QP is otherwise eligible and nothing else is granted, as long as at most k of the QP's earlier CNPs were accepted in the 2k cycles before c, for every k (CNPs in cycles c - 1 and c are within the bound, and so is a third in c - 3, but not one in c - 2). Otherwise the bound is two cycles after the bound of the QP's CNP before it. A ``QP_RATE`` access sees every CNP of its QP accepted before it.
@@ -498,7 +500,7 @@ Where requests meet on one resource in one cycle, the outcome is as follows.
      - One operation a cycle. A grant is taken first, together with the next ingress update and the next ACK if they are for the same QP, and these apply in the order update, ACK, grant. An ACK that moves ``nxt`` or acknowledges every ready packet cancels that grant, and the QP is picked again. Any other ACK, NAK or timeout work that has waited 4 cycles for the slice is taken ahead of a grant, which is then cancelled the same way. The others wait in order of arrival per client, and a configuration access waits for the ingress updates queued before it. Every operation sees the result of every operation taken before it, so the order is the order taken.
    * - A rate engine's state (QPs equal modulo the engine count)
      - CNP, token debit of a grant, token sweep, ``QP_RATE`` write
-     - One a cycle: configuration, then CNP, then debit, then sweep. Every operation sees the result of the ones before it.
+     - One a cycle: configuration, then CNP, then debit, then sweep. While four or more debits are queued, the order is debit, then sweep, and configuration and CNPs wait. Every operation sees the result of the ones before it.
    * - One QP's eligibility
      - has-data from its state slice, tokens and CNP release from its engine, CNP stop from the event port, enable from configuration, credit from grants and new rounds
      - Each bit has one writer, except credit, where a new round sets every credit bit and a grant's clear of a round that has ended is ignored.
