@@ -328,7 +328,8 @@ Rate control (DCQCN). Each QP has a current rate RC, a target rate RT, an ``alph
 - Tokens. Tokens grow by RC per tick up to ``BURST`` bytes. A grant subtracts its length, and tokens may go negative by the packets granted before the debit reaches the engine. A QP has positive tokens while tokens > 0.
 - Token sweep. Each engine brings its QPs' tokens up to date in turn, one QP a cycle, so a QP is visited every 1,024 / ``N_ENGINES`` cycles (512 at the two engines of this design), and also at each of its own debits, CNPs and ``QP_RATE`` accesses. A QP without positive tokens is granted again only after a visit finds them positive. That visit adds the whole refill since the QP's last operation, even past ``BURST``, because the QP could not be granted while it waited. Its debits then spend the tokens above ``BURST`` with their own refill added, and the next visit that finds positive tokens cuts them back to ``BURST``. A backlogged QP therefore gets its rate when one sweep refills at most ``BURST``, and above that as long as the port can give it twice its rate, so that it spends the tokens of a wait before the next visit. A QP may hold more than ``BURST`` until its next visit.
 - CNP. RT = RC, RC = RC x (1 - alpha/2) rounded up, alpha = (1 - g) x alpha + g with g = 2^-``DCQCN_G``, tokens = min(tokens, ``CNP_BURST``), the increase stages and the byte counter restart. RC never falls below ``RATE_MIN``.
-- Alpha decay. Every ``ALPHA_PERIOD`` ticks without a CNP, alpha = (1 - g) x alpha. Alpha is kept with 10 fraction bits, truncated at each update.
+- Alpha decay. Every ``ALPHA_PERIOD`` ticks without a CNP, alpha = (1 - g) x alpha.
+- Alpha resolution. Alpha is kept as A = 1,024 x alpha, an integer from 0 to 1,024, and each update truncates. With G = ``DCQCN_G``, a CNP sets A = A + floor((1,024 - A) / 2^G) and a decay sets A = A - ceil(A / 2^G), so every decay lowers a nonzero A by at least 1 and alpha decays to 0 at every G. From G = 11 on, a CNP leaves A unchanged, so once alpha has decayed to 0 a CNP no longer lowers RC.
 - Rate increase, every ``TIMER_PERIOD`` ticks and every ``BYTE_COUNT`` x 1,024 bytes sent since the last increase. With T and B the counts of timer and byte increases since the last CNP, the increase being applied included, and F = ``FAST_STAGES``: fast recovery (max(T, B) < F) sets RC = (RT + RC) / 2; hyper increase (min(T, B) >= F) adds ``RATE_HAI`` to RT, additive increase (otherwise) adds ``RATE_AI`` to RT, and both then set RC = (RT + RC) / 2. Each increase rounds (RT + RC) / 2 up. RC and RT never exceed ``RATE_LINE``. Each visit of the token sweep applies at most one increase, and bytes beyond ``BYTE_COUNT`` KB count towards the next.
 - Periods. ``TIMER_PERIOD`` and ``ALPHA_PERIOD`` are compared in whole units of 64 ticks (bits 15:6 of the tick count), so an event can come up to 127 ticks before the period, and a period under 64 ticks gives one at every visit.
 

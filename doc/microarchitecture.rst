@@ -126,6 +126,7 @@ Each engine is one read-modify-write pipeline over its register files, taking on
 - The event unit holds four credits for each engine, one for each entry of its CNP queue. A CNP takes a credit when it leaves the event buffer, and the engine returns it (``cnp_applied``, through one register of the top) when it issues the CNP. The CNPs in the three hops and in the queue never outnumber the entries, so the queue always has room, no CNP is merged or lost, and a count never exceeds four. ``rx_evt_ready`` is raised only while every engine has a credit for each event in the buffer and one more, as if all of them were its CNPs. A CNP therefore never waits in the buffer for a credit, and its stop and its cut keep their latencies. A CNP in the buffer's second entry leaves past a head ACK or NAK that waits for the window's queue, because the two act on different state, so a flood of duplicate ACKs in its QP's slice does not delay it. A CNP accepted in cycle c reaches the engine in c + 4 and issues there at the earliest, and its credit is back in c + 6, so the port can accept an event on it in c + 7.
 - From four entries on, the debit queue takes every cycle that it can, ahead of ``QP_RATE`` accesses and CNPs. Debits arrive at up to one a cycle and cannot be held back, because the grant loop has no stall. Once the queue has four entries, at most three cycles pass without a debit leaving: the retried debit waits a cycle behind the CNP that dropped it, then issues without popping the queue, and the head can wait a cycle behind it. The queue therefore holds at most seven of its eight entries. CNPs wait meanwhile, and once the engine's credits are spent the port stops taking events.
 - A ``QP_RATE`` access waits while a CNP of its QP is at the engine input or in the queue, so it sees every CNP that has reached the engine.
+- X1 registers alpha >> ``DCQCN_G`` and a step beside it, so X2 forms every new alpha as alpha - shift + step in one sum. Truncation takes one unit more than the shift when the bits shifted out are not all zero, so the step is then -1 for a decay and 1,023 >> ``DCQCN_G`` for a CNP, and otherwise 0 and 1,024 >> ``DCQCN_G``.
 
 Scheduling
 ----------

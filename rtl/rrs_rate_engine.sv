@@ -543,6 +543,8 @@ module rrs_rate_engine
   rate_t       target_next;
   logic [15:0] cap;
   logic [12:0] debit_units;
+  logic        alpha_remainder;
+  logic [10:0] alpha_step;
 
   assign x1_state = x1_forward_q ? w_state : x1_state_q;
 
@@ -581,6 +583,17 @@ module rrs_rate_engine
       cap = cfg_global_q.cnp_burst;
     end
     debit_units = (x1_op.kind == KIND_DEBIT) ? 13'(({1'b0, x1_op.value} + 17'd15) >> 4) : 13'd0;
+
+    // alpha step
+    // Truncating (1 - g) x alpha takes one unit more than alpha >> DCQCN_G off whenever the bits shifted out are
+    // not all zero. The step carries that unit, so X2 forms every new alpha with one sum. A CNP adds
+    // 1024 >> DCQCN_G less the unit, which is 1023 >> DCQCN_G, and so nothing from DCQCN_G 11 on.
+    alpha_remainder = |(x1_state.alpha & ~11'(11'h7FF << cfg_global_q.dcqcn_g));
+    if (x1_op.kind == KIND_CNP) begin
+      alpha_step = alpha_remainder ? 11'h3FF >> cfg_global_q.dcqcn_g : 11'h400 >> cfg_global_q.dcqcn_g;
+    end else begin
+      alpha_step = alpha_remainder ? 11'h7FF : 11'h000;
+    end
   end
 
   logic [21:0] x2_refill_q;
@@ -592,7 +605,7 @@ module rrs_rate_engine
   logic [2:0]  x2_byte_stage_q;
   rate_t       x2_target_q;
   logic [10:0] x2_alpha_shift_q;
-  logic [10:0] x2_alpha_gain_q;
+  logic [10:0] x2_alpha_step_q;
   logic [15:0] x2_cap_q;
   logic [12:0] x2_debit_units_q;
   stamp_t      x2_now_q;
@@ -617,7 +630,7 @@ module rrs_rate_engine
     x2_byte_stage_q  <= byte_stage_next;
     x2_target_q      <= target_next;
     x2_alpha_shift_q <= x1_state.alpha >> cfg_global_q.dcqcn_g;
-    x2_alpha_gain_q  <= 11'd1024 >> cfg_global_q.dcqcn_g;
+    x2_alpha_step_q  <= alpha_step;
     x2_cap_q         <= cap;
     x2_debit_units_q <= debit_units;
     x2_now_q         <= x1_now_q;
@@ -639,6 +652,7 @@ module rrs_rate_engine
   rate_t              current_next;
   rate_t              target_rate_next;
   logic               increase;
+  logic        [10:0] alpha_next;
 
   always_comb begin
     tokens_before     = 24'(signed'(x2_state_q.tokens));
@@ -671,6 +685,8 @@ module rrs_rate_engine
 
     byte_sum  = {1'b0, byte_base} + 23'(x2_debit_units_q);
 
+    alpha_next = x2_state_q.alpha - x2_alpha_shift_q + x2_alpha_step_q;
+
     x2_result             = x2_state_q;
     x2_result.token_stamp = x2_now_q;
     x2_result.tokens      = (tokens_result < -24'sd1048576) ? 21'h100000
@@ -683,7 +699,7 @@ module rrs_rate_engine
       KIND_CNP: begin
         target_rate_next      = x2_state_q.current_rate;
         current_next          = x2_state_q.current_rate - x2_cut_q;
-        x2_result.alpha       = x2_state_q.alpha - x2_alpha_shift_q + x2_alpha_gain_q;
+        x2_result.alpha       = alpha_next;
         x2_result.timer_stamp = x2_now_q[15:6];
         x2_result.alpha_stamp = x2_now_q[15:6];
         x2_result.timer_stage = '0;
@@ -696,7 +712,7 @@ module rrs_rate_engine
           current_next     = rate_mean;
         end
         if (x2_alpha_event_q) begin
-          x2_result.alpha       = x2_state_q.alpha - x2_alpha_shift_q;
+          x2_result.alpha       = alpha_next;
           x2_result.alpha_stamp = x2_now_q[15:6];
         end
         if (x2_timer_event_q) begin
@@ -808,7 +824,7 @@ module rrs_rate_engine
     settled = w_state.tokens == {2'b00, cfg_global_q.burst, 3'b000}
               && w_state.current_rate == cfg_global_q.rate_line
               && w_state.target_rate == cfg_global_q.rate_line
-              && (w_state.alpha >> cfg_global_q.dcqcn_g) == '0
+              && w_state.alpha == '0
               && w_state.byte_count < {cfg_global_q.byte_count, 6'd0};
     w_dirty = w_op.valid && (w_op.kind != KIND_SWEEP || !settled);
     other_work = cfg_mine || cfg_pending_q.valid || cnp.valid || token_debit.valid

@@ -150,6 +150,7 @@ module hemstitch_rrs_tb;
 
   int unsigned active_qps [$];
   longint      cnp_worst = -1;
+  int unsigned sweep_cycles = TOKEN_SWEEP_CYCLES;
   bit          feed_on = 0;
   bit          ack_stream_on = 0;
 
@@ -1646,6 +1647,70 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
+  // With ALPHA_PERIOD at 0 every visit of the token sweep decays alpha, so after a wait of some sweeps the CNPs
+  // on idle QP q must cut by the alpha that the visits of the wait leave. Depending on where the sweep stands,
+  // the wait can hold one visit more or one fewer than its count of sweeps.
+  task automatic alpha_decay(int unsigned q, int unsigned g, int unsigned rate, int unsigned sweeps,
+                             int unsigned cnps = 1);
+    int unsigned value;
+    int unsigned bounds [2];
+    int unsigned alpha_now;
+    real         expected;
+
+    cfg_write(REG_DCQCN_G, 0, g);
+    cfg_write(REG_QP_RATE, q, rate);
+    cfg_sync();
+    cfg_write(REG_ALPHA_PERIOD, 0, 0);
+    cfg_sync();
+    watchdog_cycles += sweeps * sweep_cycles;
+    wait_cycles(sweeps * sweep_cycles);
+    cfg_write(REG_ALPHA_PERIOD, 0, 64000);
+    cfg_sync();
+
+    // fewest visits first, which leave the largest alpha and the lowest rate
+    foreach (bounds[i]) begin
+      alpha_now = model.decayed_alpha(1024, sweeps - 1 + 2 * i);
+      expected  = real'(rate);
+      repeat (cnps) begin
+        expected  = model.cut_rate(expected, alpha_now);
+        alpha_now = model.raised_alpha(alpha_now);
+      end
+      bounds[i] = int'(expected);
+    end
+    model.alpha[q] = model.decayed_alpha(1024, sweeps);
+    repeat (cnps)
+      send_cnp(q);
+    cfg_sync();
+    wait_cycles(40);
+    cfg_get(REG_QP_RATE, q, value);
+    $display("alpha decay at DCQCN_G %0d for %0d sweeps from QP_RATE %0d, CNPs %0d: %0d, expected %0d to %0d",
+             g, sweeps, rate, cnps, value, bounds[0], bounds[1]);
+    if (value < bounds[0] || value > bounds[1])
+      tb_error($sformatf("QP %0d: QP_RATE %0d after alpha decay at DCQCN_G %0d, expected %0d to %0d",
+                         q, value, g, bounds[0], bounds[1]));
+  endtask
+
+  task automatic alpha_decay_cases();
+    cfg_write(REG_RATE_LINE, 0, 65535);
+    cfg_write(REG_RATE_MIN, 0, 1);
+    cfg_write(REG_TIMER_PERIOD, 0, 64000);
+    cfg_write(REG_BYTE_COUNT, 0, 65535);
+    cfg_write(REG_ALPHA_PERIOD, 0, 64000);
+    alpha_decay(600, 3, 60000, 200);
+    alpha_decay(600, 5, 60000, 200);
+    alpha_decay(600, 10, 60000, 100);
+    alpha_decay(600, 1, 30000, 40);
+    alpha_decay(600, 12, 60000, 100, 2);
+    cfg_write(REG_DCQCN_G, 0, 4);
+    cfg_write(REG_RATE_LINE, 0, 40960);
+    cfg_write(REG_RATE_MIN, 0, 128);
+    cfg_write(REG_TIMER_PERIOD, 0, 8594);
+    cfg_write(REG_BYTE_COUNT, 0, 10240);
+    cfg_write(REG_ALPHA_PERIOD, 0, 8594);
+    cfg_write(REG_QP_RATE, 600, 40960);
+    cfg_sync();
+  endtask
+
   task automatic test_cnp();
     power_up();
     wait_ready();
@@ -1664,6 +1729,7 @@ module hemstitch_rrs_tb;
     refill_beside_cnp_bursts();
     cnp_beside_waiting(501, 503);
     cnp_flood(90);
+    alpha_decay_cases();
     final_checks();
   endtask
 
@@ -3208,12 +3274,15 @@ module hemstitch_rrs_tb;
 
   // MAIN
   initial begin
-    real period = clk_period;
+    real         period = clk_period;
+    int unsigned engines;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("period_ns=%f", period));
+    if ($value$plusargs("engines=%d", engines))
+      sweep_cycles = NUM_QP / engines;
     rng   = new(seed);
     model = new(period / timer_period);
     foreach (pending_packets[q])

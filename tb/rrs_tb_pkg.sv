@@ -198,7 +198,7 @@ package rrs_tb_pkg;
     int unsigned quantum  [NUM_QP];
     real         rate_rc  [NUM_QP];
     real         rate_rt  [NUM_QP];
-    real         alpha    [NUM_QP];
+    int unsigned alpha    [NUM_QP];   // 1.0 = 1024
     int unsigned global_reg [64];
 
     // PSN state
@@ -294,7 +294,7 @@ package rrs_tb_pkg;
         quantum[q]       = 4096;
         rate_rc[q]       = 40960.0;
         rate_rt[q]       = 40960.0;
-        alpha[q]         = 1.0;
+        alpha[q]         = 1024;
         set_psn(q, 0);
         arriving[q]      = 0;
         auto_ack[q]      = 0;
@@ -674,13 +674,28 @@ package rrs_tb_pkg;
       start_jump(q);
     endfunction
 
+    // alpha truncated at each update
     function void apply_cnp(int unsigned q);
-      real g = 1.0 / real'(1 << global_reg[REG_DCQCN_G]);
       rate_rt[q] = rate_rc[q];
-      rate_rc[q] = rate_rc[q] * (1.0 - alpha[q] / 2.0);
+      rate_rc[q] = cut_rate(rate_rc[q], alpha[q]);
       if (rate_rc[q] < real'(global_reg[REG_RATE_MIN]))
         rate_rc[q] = real'(global_reg[REG_RATE_MIN]);
-      alpha[q] = (1.0 - g) * alpha[q] + g;
+      alpha[q] = raised_alpha(alpha[q]);
+    endfunction
+
+    function real cut_rate(real rate, int unsigned alpha_now);
+      return $ceil(rate * (1.0 - real'(alpha_now) / 2048.0));
+    endfunction
+
+    function int unsigned raised_alpha(int unsigned alpha_now);
+      return alpha_now + ((1024 - alpha_now) >> global_reg[REG_DCQCN_G]);
+    endfunction
+
+    function int unsigned decayed_alpha(int unsigned alpha_now, int unsigned decays);
+      int unsigned result = alpha_now;
+      repeat (decays)
+        result -= (result + (1 << global_reg[REG_DCQCN_G]) - 1) >> global_reg[REG_DCQCN_G];
+      return result;
     endfunction
 
     function int unsigned global_mask(int unsigned reg_number);
@@ -720,7 +735,7 @@ package rrs_tb_pkg;
         REG_QP_RATE: begin
           rate_rc[q] = real'(data[15:0]);
           rate_rt[q] = real'(data[15:0]);
-          alpha[q]   = 1.0;
+          alpha[q]   = 1024;
         end
         REG_QP_PSN:
           if (!settled(q))
