@@ -7,6 +7,7 @@ module hemstitch_rrs_tb;
 
   typedef enum int { TX_ALWAYS, TX_STRETCH, TX_RANDOM, TX_LOW } tx_mode_t;
   typedef enum int { RSP_ALWAYS, RSP_RANDOM, RSP_LOW } rsp_mode_t;
+  typedef enum int { IN_TURN, AT_RANDOM, NO_REPEAT } order_t;
 
   typedef struct {
     int unsigned qp;
@@ -548,11 +549,16 @@ module hemstitch_rrs_tb;
     value = model.captured.size() != 0 ? model.captured.pop_front() : 0;
   endtask
 
-  function automatic void add_active(int unsigned q);
+  function automatic bit is_active(int unsigned q);
     foreach (active_qps[i])
       if (active_qps[i] == q)
-        return;
-    active_qps.push_back(q);
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void add_active(int unsigned q);
+    if (!is_active(q))
+      active_qps.push_back(q);
   endfunction
 
   function automatic void setup_qp(int unsigned q, int unsigned mtu_code = 2, bit ack = 1,
@@ -996,38 +1002,55 @@ module hemstitch_rrs_tb;
 
   // SHORT MESSAGES OVER SLICES
   // dma_tvalid is high in every cycle, and every beat offered in the window must be taken. The
-  // messages go to a random QP of the set, or to each QP in turn.
-  task automatic ingress_over_slices(int unsigned qps [$], int unsigned beats, bit in_turn,
-                                     int unsigned window);
+  // messages go to each QP of the set in turn, to a random one, or to a random one other than the
+  // QP of the message before.
+  task automatic ingress_over_slices(int unsigned qps [$], int unsigned beats, order_t order,
+                                     int unsigned window, int unsigned warm_up = 400);
     int unsigned next = 0;
+    int unsigned pick = 0;
     real         rate;
+    string       label;
+    label = $sformatf("%0d-beat messages over %0d slices", beats, qps.size());
+    if (order == NO_REPEAT)
+      label = {label, " in random order"};
     feed_on = 1;
     fork
       while (feed_on) begin
         if (dma_queue.size() < 4) begin
-          push_message(qps[in_turn ? next : rng.below(qps.size())], 64 * beats);
+          case (order)
+            IN_TURN:   pick = next;
+            AT_RANDOM: pick = rng.below(qps.size());
+            default:   pick = (pick + 1 + rng.below(qps.size() - 1)) % qps.size();
+          endcase
+          push_message(qps[pick], 64 * beats);
           next = (next + 1) % qps.size();
         end
         @(posedge clk);
       end
     join_none
-    wait_cycles(400);
+    wait_cycles(warm_up);
 
     meter_start();
     wait_cycles(window);
     meter_on = 0;
     feed_on  = 0;
     rate = real'(meter_dma_beats) * 1000.0 / real'(meter_dma_valid);
-    $display("%0d-beat messages over %0d slices: ingress %0.1f beats per kcycle", beats,
-             qps.size(), rate);
+    $display("%s: ingress %0.1f beats per kcycle", label, rate);
     if (meter_dma_valid != window)
       tb_error($sformatf("bench: DMA offered beats in only %0d of %0d cycles", meter_dma_valid,
                          window));
     if (meter_dma_beats < meter_dma_valid)
-      tb_error($sformatf("%0d-beat messages over %0d slices: %0d beats taken in %0d cycles", beats,
-                         qps.size(), meter_dma_beats, meter_dma_valid));
+      tb_error($sformatf("%s: %0d beats taken in %0d cycles", label, meter_dma_beats,
+                         meter_dma_valid));
     wait_settled();
   endtask
+
+  // The receiver's ACK falls due ack_delay cycles after the beat leaves, and the event port
+  // drives it in the next cycle. Counted from the grant, which is GRANT_TO_BEAT cycles before the
+  // beat, the ACK is then accepted the given number of cycles after it.
+  function automatic int unsigned ack_after_grant(int unsigned cycles);
+    return cycles - GRANT_TO_BEAT - 1;
+  endfunction
 
   // One-beat messages over four and over eight slices, each packet acknowledged a fixed time
   // after its grant. Then messages of 2 to 5 beats, the receiver acknowledging every fourth
@@ -1040,23 +1063,57 @@ module hemstitch_rrs_tb;
     end
     cfg_sync();
 
-    // An ACK is due ack_delay cycles after the beat leaves, and the beat leaves GRANT_TO_BEAT
-    // cycles after its grant plus at most GRANT_LIMIT beats queued ahead of it at egress, so
-    // 76 cycles keeps the round trip within the 88 of one-beat messages.
-    model.ack_delay = 60 - GRANT_TO_BEAT;
-    ingress_over_slices(qps[0:3], 1, 1, 4000);
-    model.ack_delay = 76 - GRANT_TO_BEAT;
-    ingress_over_slices(qps, 1, 1, 4000);
+    // The beat leaves GRANT_TO_BEAT cycles after its grant plus at most GRANT_LIMIT beats queued
+    // ahead of it at egress, so 76 cycles keeps the round trip within the 88 of one-beat messages.
+    model.ack_delay = ack_after_grant(60);
+    ingress_over_slices(qps[0:3], 1, IN_TURN, 4000);
+    model.ack_delay = ack_after_grant(76);
+    ingress_over_slices(qps, 1, IN_TURN, 4000);
 
     model.ack_random    = rng;
     model.ack_every     = 4;
     model.ack_delay     = 10;
     model.ack_delay_max = 40;
     for (int beats = 2; beats <= 5; beats++)
-      ingress_over_slices(qps, beats, 0, 2000);
+      ingress_over_slices(qps, beats, AT_RANDOM, 2000);
     model.ack_every     = 1;
     model.ack_delay_max = 0;
     model.ack_delay     = 16;
+  endtask
+
+  // One-beat messages in random order over one QP of each slice, never the same QP twice in a
+  // row, at the longest round trip of full rate (88 cycles) and at 60. QPs 200 to 207 are the
+  // first set, and each further set draws one unused QP of every slice.
+  task automatic random_order_over_slices(int unsigned draws);
+    int unsigned sets [$];
+    int unsigned q;
+    int unsigned round_trips [2] = '{88, 60};
+    string       names;
+
+    for (int d = 0; d < draws; d++)
+      for (int s = 0; s < 8; s++) begin
+        q = 200 + s;
+        if (d != 0)
+          do
+            q = 8 * rng.below(NUM_QP / 8) + s;
+          while (is_active(q));
+        sets.push_back(q);
+        setup_qp(q);
+      end
+    cfg_sync();
+    watchdog_cycles += 2 * draws * 24000;
+
+    foreach (round_trips[r])
+      for (int d = 0; d < draws; d++) begin
+        names = "";
+        for (int i = 8 * d; i < 8 * d + 8; i++)
+          names = {names, $sformatf(" %0d", sets[i])};
+        $display("QPs%s, each packet acknowledged %0d cycles after its grant", names,
+                 round_trips[r]);
+        model.ack_delay = ack_after_grant(round_trips[r]);
+        ingress_over_slices(sets[8 * d : 8 * d + 7], 1, NO_REPEAT, 16000, 4000);
+      end
+    model.ack_delay = 16;
   endtask
 
   // QP 46 sits at slot 14 of group 1, so the round restart of a lone QP is also checked away
@@ -1080,6 +1137,7 @@ module hemstitch_rrs_tb;
     feed_on = 0;
     wait_settled();
     short_messages();
+    random_order_over_slices(4);
     final_checks();
   endtask
 
