@@ -29,7 +29,7 @@ A cycle is one period of ``clk``. Cycle numbers below count rising edges of ``cl
 
 Time. The block measures time in ticks of 6.4 ns. Each edge of a toggle flop clocked by ``timer_clk`` is one tick. The tick count (``TIME``) lives in the core domain. Every rate, timer and timeout in the registers is in ticks.
 
-Clock ratio. The function holds for every ``clk`` period up to 4.8 ns, three quarters of the ``timer_clk`` period. The layout is timed at 1.0 ns (A0) and 0.952 ns (B0), and nothing in the function sets a shorter limit. The longest period comes from the sweeps that compare stored times with ``TIME``, because a stored time wraps and a sweep that steps over the last units before the wrap misses its event:
+Clock ratio. The function holds for every ``clk`` period up to 4.8 ns, three quarters of the ``timer_clk`` period. The layout is timed at 1.0 ns (A0) and 0.952 ns (B0), and nothing in the function sets a shorter limit. Tick counting sets the longest period. The other limits come from the sweeps that compare stored times with ``TIME``, because a stored time wraps and a sweep that steps over the units before the wrap misses its event:
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +41,8 @@ Clock ratio. The function holds for every ``clk`` period up to 4.8 ns, three qua
      - ``clk`` samples the toggle through a two-flop synchronizer and counts each change, so every level of the toggle (6.4 ns) must be sampled by at least one ``clk`` edge outside the flops' setup and hold window.
      - below 6.4 ns
    * - Timeouts
-     - The send time is kept in units of 128 ticks modulo 512 units, and the wait is capped at 500 units. At the largest ``RTO`` a sweep visit must fall in the last 12 units (1,536 ticks) before the wrap, and a busy slice visits each QP every 2,048 cycles.
-     - 4.8 ns
+     - The send time is kept in units of 128 ticks modulo 1,024 units. At the largest ``RTO`` the wait is 501 units, so a sweep visit must fall in the 523 units (66,944 ticks) between the end of the wait and the wrap, and a busy slice visits each QP every 2,048 cycles.
+     - 209 ns
    * - Rate increases and alpha decay
      - The last event is kept in units of 64 ticks modulo 1,024 units. With ``TIMER_PERIOD`` and ``ALPHA_PERIOD`` at most 64,000 ticks, a visit must fall within a window of 24 units (1,536 ticks), and the token sweep visits each QP every 512 cycles.
      - 19.2 ns

@@ -47,7 +47,7 @@ Units
      - Free list and the 128 page records, locks, retransmit stamps
    * - ``u_context``
      - ``rrs_context``
-     - Eight slices (``u_slice_gen[s]``, macros ``u_word_a`` and ``u_word_b``), the grant computation, per-QP PSNs, send position, deficit, MTU, quantum
+     - Eight slices (``u_slice_gen[s]``, macros ``u_word_a`` and ``u_word_b``, flop array ``timer_top``), the grant computation, per-QP PSNs, send position, deficit, MTU, quantum
    * - ``u_window``
      - ``rrs_window``
      - ACK and NAK intake, timeout judgment, search requests, page queries
@@ -107,13 +107,15 @@ A beat that leaves the input buffer between the ingress compare and the page che
 Timeouts
 --------
 
-The sweep of each slice reads the next QP's word in every cycle without other work, and at least once in 16 cycles. In C2 it reports the QP's ``timer`` (bits 15:7 of ``now`` at its last grant or rewind), whether it has sent packets that wait for an ACK (``max`` != 0) and whether a search for its send position is under way. ``u_context`` registers the reports. The window judges a report due when bits 15:7 of ``now`` minus ``timer`` reach the wait, which is (``RTO`` + 254) / 128 rounded down and at most 500 units, and queues a timeout request that carries the judged ``timer``.
+The sweep of each slice reads the next QP's word in every cycle without other work, and at least once in 16 cycles. In C2 it reports the QP's ``timer`` (bits 16:7 of ``now`` at its last grant or rewind), whether it has sent packets that wait for an ACK (``max`` != 0) and whether a search for its send position is under way. ``u_context`` registers the reports. The window judges a report due when bits 16:7 of ``now`` minus ``timer``, modulo 1,024, reach the wait, which is (``RTO`` + 254) / 128 rounded down, and queues a timeout request that carries the judged ``timer``. The wait is 501 units at the largest ``RTO``, so a QP stays due for 523 units (66,944 ticks) and a dropped request is taken again at the next visit of the sweep.
+
+The state word has 129 bits and the two macros hold 128 of them, so the top bit of ``timer`` is kept in a flop array of 128 x 1 per slice (``timer_top``) beside ``u_word_a`` and ``u_word_b``. It is written with the macros' enable, address and data, and its read address is registered when the macros' is, so its read data comes in D with the macros' data. A read of the bit being written returns the new bit where the macro model returns unknown data, and D forwards the written word in both cases.
 
 The request can wait in the window's queue, in its operation register and for a slice cycle, and the QP can be granted in that time. The slice's ``WINDOW_TIMEOUT`` operation therefore compares the forwarded ``timer`` in C2 with the one the request carries. It rewinds only when they are equal and ``max`` is not zero, because every grant and every rewind writes ``timer``. A request judged before a send retires without effect, and a later visit judges the QP again from its new ``timer``.
 
 A rewind sets ``nxt`` = 0, the send position to ``POS_WAIT`` and ``timer`` to the current unit, and sends the page manager a search for ``una``. The result returns through the window as ``WINDOW_FOUND``, which makes the position valid, and the QP is picked again. Counted from its last grant, a QP that stops sending resends within ``RTO`` + 254 ticks, one sweep round (2,048 cycles) and the latency from judgment to resent beat (see Latencies). This is inside the interface bound at every allowed ``clk`` period.
 
-We compare the stored ``timer`` rather than reading ``now`` again in C2. A request judged in the last unit before the stored time wraps would otherwise find less than the wait and be lost for another 512 units. The compare cannot tell a send made exactly 512 units after the judged ``timer``, which needs a QP first found due in the last unit before the wrap.
+We compare the stored ``timer`` rather than reading ``now`` again in C2. A request judged in the last unit before the stored time wraps would otherwise find less than the wait and be lost for another 1,024 units. The compare cannot tell a send made exactly 1,024 units after the judged ``timer``, which needs a QP first found due in the last unit before the wrap.
 
 Rate engines
 ------------

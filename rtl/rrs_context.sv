@@ -115,12 +115,12 @@ module rrs_context
   logic           grant_blocked;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : u_slice_gen
-    logic         read_enable;
-    address_t     read_address;
-    logic [127:0] read_data;
-    logic         write_enable;
-    address_t     write_address;
-    logic [127:0] write_data;
+    logic               read_enable;
+    address_t           read_address;
+    logic [STATE_W-1:0] read_data;
+    logic               write_enable;
+    address_t           write_address;
+    logic [STATE_W-1:0] write_data;
 
     rrs_context_slice #(
       .SLICE(s)
@@ -128,7 +128,7 @@ module rrs_context
       .clk              (clk),
       .rst_core_n       (rst_core_n),
       .init_done        (slice_init_done[s]),
-      .time_units       (now[15:7]),
+      .time_units       (now[16:7]),
       .round            (round),
       .issue            (issue[s]),
       .sweep_urgent     (sweep_urgent[s]),
@@ -174,6 +174,23 @@ module rrs_context
       .write_address (write_address),
       .write_data    (write_data[127:64])
     );
+
+    // TIMER TOP BIT
+    // The word has no spare bit for the timer's top bit, so it is kept in flops that are written and
+    // read like the macros, with a registered read address.
+    logic     timer_top [128];
+    address_t timer_read_address;
+
+    always_ff @(posedge clk) begin
+      if (write_enable) begin
+        timer_top[write_address] <= write_data[STATE_W-1];
+      end
+      if (read_enable) begin
+        timer_read_address <= read_address;
+      end
+    end
+
+    assign read_data[STATE_W-1] = timer_top[timer_read_address];
   end
 
   assign init_done = &slice_init_done;
@@ -729,7 +746,7 @@ module rrs_context
       if (state.nxt == state.max) begin
         grant_word.max = grant_word.nxt;
       end
-      grant_word.timer     = now[15:7];
+      grant_word.timer     = now[16:7];
       grant_word.deficit   = deficit_next;
       grant_word.stamp     = grant_c2.round;
       grant_word.stale     = 1'b0;

@@ -8,7 +8,7 @@ module rrs_context_slice
   input  logic               clk,
   input  logic               rst_core_n,
   output logic               init_done,
-  input  logic [TIMER_W-1:0] time_units,   // tick count bits 15:7
+  input  logic [TIMER_W-1:0] time_units,   // tick count bits 16:7
   input  logic [ROUND_W-1:0] round,
 
   input  slice_issue_t       issue,
@@ -16,10 +16,10 @@ module rrs_context_slice
 
   output logic               read_enable,
   output address_t           read_address,
-  input  logic [127:0]       read_data,
+  input  logic [STATE_W-1:0] read_data,
   output logic               write_enable,
   output address_t           write_address,
-  output logic [127:0]       write_data,
+  output logic [STATE_W-1:0] write_data,
 
   output position_t          c1_position,
   output qp_state_t          c2_state,

@@ -7,7 +7,7 @@ package rrs_queue_pkg;
   localparam int ADDRESS_W = 7;          // state word address, qp[9:3]
   localparam int OFFSET_W  = 10;         // packets counted from una, 0..512
   localparam int DEFICIT_W = 17;         // signed bytes
-  localparam int TIMER_W   = 9;          // tick count bits 15:7
+  localparam int TIMER_W   = 10;         // tick count bits 16:7
   localparam int LOW_W     = 10;         // PSN bits kept in the page records
 
   typedef logic [LOW_W-1:0]     psn_low_t;
@@ -21,8 +21,9 @@ package rrs_queue_pkg;
     POS_WAIT  = 2'd2                     // a page search is under way
   } pos_state_t;
 
-  // QP STATE, word B in bits 127:64 and word A in bits 63:0
+  // QP STATE, the timer's top bit in bit 128, word B in bits 127:64 and word A in bits 63:0
   typedef struct packed {
+    logic [TIMER_W-1:0]          timer;      // time of the last send
     psn_t                        una;
     offset_t                     nxt;
     offset_t                     max;
@@ -30,7 +31,6 @@ package rrs_queue_pkg;
     page_t                       tail;
     logic                        tail_valid;
     logic                        msg_done;   // the last packet appended closed its message
-    logic [TIMER_W-1:0]          timer;      // time of the last send
     logic signed [DEFICIT_W-1:0] deficit;
     logic [ROUND_W-1:0]          stamp;
     logic                        stale;      // a round has passed since the last grant
@@ -40,6 +40,8 @@ package rrs_queue_pkg;
     logic [3:0]                  pos_beat;
     pos_state_t                  pos_state;
   } qp_state_t;
+
+  localparam int STATE_W = $bits(qp_state_t);
 
   // SLICE OPERATIONS
   typedef enum logic [2:0] {

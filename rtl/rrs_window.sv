@@ -30,11 +30,6 @@ module rrs_window
   localparam int REQUEST_DEPTH = 8;
   localparam int FOUND_DEPTH   = 4;
 
-  // The timer in the QP state counts units of 128 ticks. A timeout waits
-  // for one unit more than the RTO so that it never fires early, and the
-  // wait is capped below the 512-unit wrap of the stored time.
-  localparam logic [TIMER_W-1:0] WAIT_LIMIT = TIMER_W'(500);
-
   typedef struct packed {
     logic               timeout;         // else a search for the send position
     qp_t                qp;
@@ -78,16 +73,16 @@ module rrs_window
   end
 
   // TIMEOUTS AND SEARCH REQUESTS
+  // The timer in the QP state counts units of 128 ticks. A timeout waits for one unit more than the
+  // RTO so that it never fires early. At most that is 513 units, so a QP stays due for 511 units or
+  // more before its stored send time wraps.
   logic [TIMER_W-1:0] wait_units;
-  logic [TIMER_W:0]   rto_units;
-
-  assign rto_units = (TIMER_W + 1)'(({1'b0, cfg_global.rto} + 17'd254) >> 7);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      wait_units <= WAIT_LIMIT;
+      wait_units <= '1;
     end else begin
-      wait_units <= rto_units > {1'b0, WAIT_LIMIT} ? WAIT_LIMIT : rto_units[TIMER_W-1:0];
+      wait_units <= TIMER_W'(({1'b0, cfg_global.rto} + 17'd254) >> 7);
     end
   end
 
@@ -99,7 +94,7 @@ module rrs_window
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       logic [TIMER_W-1:0] elapsed;
-      elapsed    = now[15:7] - sweep_report[s].timer;
+      elapsed    = now[16:7] - sweep_report[s].timer;
       expired[s] = sweep_report[s].valid && sweep_report[s].sent && elapsed >= wait_units;
       retry[s]   = sweep_report[s].valid && sweep_report[s].waiting;
     end

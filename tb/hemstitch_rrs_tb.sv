@@ -2186,9 +2186,8 @@ module hemstitch_rrs_tb;
     wait_settled();
   endtask
 
-  // At the largest RTO a timeout is found only by a sweep visit in the last 1,536 ticks before
-  // the stored send time wraps. Duplicate ACKs of QP b at one per cycle keep its slice busy, so
-  // the slice's sweep takes one step in 16 cycles, and QP t of the same slice must time out
+  // At the largest RTO, duplicate ACKs of QP b at one per cycle keep its slice busy, so the
+  // slice's sweep takes one step in 16 cycles, and QP t of the same slice must time out
   // twice in a row, each time within the specification's bound. Grants are left out, because a
   // QP granted in every cycle delays timeouts beyond that bound, as the specification says.
   // This takes about 180,000 cycles at 4.8 ns and about 850,000 at 1.0 ns, so the run
@@ -2227,6 +2226,98 @@ module hemstitch_rrs_tb;
     cfg_read(REG_CNT_DROP_EVT, 0);
     cfg_sync();
     wait_settled();
+  endtask
+
+  // Reads TIME and gives the bench's tick count less TIME. The read samples the count between its
+  // acceptance and its reply, so the middle of the two is taken.
+  task automatic time_offset(output real offset);
+    int unsigned value;
+    longint      accepted;
+    cfg_sync();
+    model.captured.delete();
+    cfg_read(REG_TIME, 0);
+    while (!access_open)
+      @(posedge clk);
+    accepted = ticks;
+    cfg_sync();
+    value  = model.captured.size() != 0 ? model.captured.pop_front() : 0;
+    offset = real'(accepted + ticks) / 2.0 - real'(value);
+    $display("TIME read: %0d, bench ticks %0d to %0d", value, accepted, ticks);
+  endtask
+
+  // At the largest RTO a send late in its 128-tick unit is the one that a short wait times out
+  // early. One-beat messages of QP t, on an otherwise idle block, are aimed so that each grant
+  // falls at 118 to 121 of TIME modulo 128, from a TIME read and the latency from push to grant of
+  // a first message, and a grant seen outside 116 to 125 fails. The aim stays clear of the unit's
+  // end, because the design can take its send time a few ticks after the grant. Each must be sent
+  // again RTO or more after it left and within the specification's bound, and both sends trail
+  // their grants by the same idle egress. This takes about 90,000 cycles a message at 4.8 ns, so it
+  // runs beside the busy-slice case.
+  task automatic timeout_late_in_unit(int unsigned t);
+    int unsigned rto = 64000;
+    real         offset;
+    real         grant_ticks;
+    longint      pushed;
+    longint      shift;
+    longint      resent;
+    longint      sent;
+    longint      idle;
+    longint      limit;
+    int unsigned target;
+    int unsigned phase;
+    cfg_write(REG_RTO, 0, rto);
+    setup_qp(t, 2, 0, 1);
+    cfg_sync();
+    time_offset(offset);
+
+    // push to grant
+    model.send_log.delete();
+    model.log_sends = 1;
+    pushed = cycle;
+    push_message(t, 64);
+    wait_arrived();
+    wait_all_sent(t);
+    model.log_sends = 0;
+    grant_ticks = real'(model.send_log[0].cycle - pushed - longint'(GRANT_TO_BEAT)) * clk_period
+                  / timer_period;
+    shift = longint'($floor(grant_ticks - offset));
+    send_ack(t, (model.ready[t] - 1) & PSN_MASK);
+    cfg_sync();
+    wait_settled();
+
+    model.timeout_watch[t] = 1;
+    limit = longint'(real'(rto + model.timeout_late + 100) * timer_period / clk_period);
+    for (int n = 0; n < 3; n++) begin
+      target = rng.range(118, 121);
+      while ((ticks + shift) % 128 != longint'(target))
+        @(posedge clk);
+      resent = model.retry_packets;
+      push_message(t, 64);
+      wait_arrived();
+      wait_all_sent(t);
+      sent  = model.last_send_tick[t];
+      phase = int'(longint'($floor(real'(sent) - offset
+                                   - real'(GRANT_TO_BEAT) * clk_period / timer_period)) % 128);
+      if (phase < 116 || phase > 125)
+        tb_error($sformatf("QP %0d: grant placed at TIME %0d modulo 128, aimed at %0d", t, phase,
+                           target));
+
+      watchdog_cycles += limit;
+      wait_retries(resent + 1, int'(limit));
+      idle = model.last_send_tick[t] - sent;
+      $display("QP %0d: grant at TIME %0d modulo 128, resent %0d ticks after its send, RTO %0d", t,
+               phase, idle, rto);
+      if (idle < longint'(rto) || idle > longint'(rto) + model.timeout_late)
+        tb_error($sformatf("QP %0d: resent %0d ticks after a send at TIME %0d modulo 128, RTO %0d",
+                           t, idle, phase, rto));
+      send_ack(t, (model.ready[t] - 1) & PSN_MASK);
+      cfg_sync();
+      wait_settled();
+    end
+
+    model.timeout_watch[t] = 0;
+    cfg_write(REG_RTO, 0, 15625);
+    cfg_sync();
   endtask
 
   // Right after a core reset every slice sweeps in step, so four QPs at the same four slots of all
@@ -2495,8 +2586,10 @@ module hemstitch_rrs_tb;
     late_ack(78);
     nak_reused_psn(80, 600);
     staggered_timeouts(81, 82);
-    if (clk_period >= 4.0)
+    if (clk_period >= 4.0) begin
       timeout_on_busy_slice(83, 91);
+      timeout_late_in_unit(84);
+    end
     timeout_behind_send(704);
     duplicates_beside_messages(100, 108, 101);
 
