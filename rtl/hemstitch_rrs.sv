@@ -318,6 +318,8 @@ module hemstitch_rrs
   qp_t                         pick_qp;
   logic [ROUND_W-1:0]          round;
   bit_update_t [NUM_SLICES-1:0]   has_data_update;
+  qp_event_t                   packet_issued;
+  qp_event_t                   last_grant;
   credit_clear_t [NUM_SLICES-1:0] credit_clear;
   logic                        null_retire;
   token_debit_t                token_debit;
@@ -337,6 +339,8 @@ module hemstitch_rrs
     .pick_qp         (pick_qp),
     .round           (round),
     .has_data_update (has_data_update),
+    .packet_issued   (packet_issued),
+    .last_grant      (last_grant),
     .credit_clear    (credit_clear),
     .null_retire     (null_retire),
     .desc_valid      (desc_valid),
@@ -492,6 +496,8 @@ module hemstitch_rrs
     .pick_qp         (pick_qp),
     .round           (round),
     .has_data_update (has_data_update),
+    .packet_issued   (packet_issued),
+    .last_grant      (last_grant),
     .credit_clear    (credit_clear),
     .null_retire     (null_retire),
     .packet_started  (packet_started),

@@ -12,6 +12,8 @@ module rrs_context
   input  qp_t                        pick_qp,
   input  logic [ROUND_W-1:0]         round,
   output bit_update_t [7:0]          has_data_update,
+  output qp_event_t                  packet_issued,  // a packet append has taken its slice
+  output qp_event_t                  last_grant,     // a grant has taken the last packet of its QP
   output credit_clear_t [7:0]        credit_clear,
   output logic                       null_retire,
   output logic                       desc_valid,
@@ -98,6 +100,7 @@ module rrs_context
   window_result_t [7:0] slice_window_result;
   cfg_rsp_t [7:0]       config_response;
   sweep_report_t [7:0]  slice_sweep_report;
+  qp_event_t [7:0]      slice_last_grant;
 
   ingress_stage_t ingress_d;
   ingress_stage_t ingress_c1;
@@ -152,7 +155,8 @@ module rrs_context
       .window_result    (slice_window_result[s]),
       .config_response  (config_response[s]),
       .sweep_report     (slice_sweep_report[s]),
-      .has_data_update  (has_data_update[s])
+      .has_data_update  (has_data_update[s]),
+      .last_grant       (slice_last_grant[s])
     );
 
     rrs_sram_1r1w_128x64 u_word_a (
@@ -377,6 +381,8 @@ module rrs_context
 
       issue[s].merged     = merge_here[s];
       issue[s].merged_ack = ack_merge_here[s] || ack_ride_here[s];
+      issue[s].merged_start = merge_here[s] && ingress_head.kind == APPEND_MSG_START;
+      issue[s].adds       = ingress_here[s] && ingress_head.kind == APPEND_PACKET;
       if (grant_here[s]) begin
         issue[s].kind    = SLICE_GRANT;
         issue[s].address = pick_qp[9:3];
@@ -445,6 +451,21 @@ module rrs_context
       grant_c2       <= grant_c1;
     end
   end
+
+  // MAP SHORTCUTS
+  // One ingress update is issued a cycle, and one grant is in D, so each shortcut needs one lane. A packet
+  // that rides with a grant is taken by it and sets nothing.
+  always_comb begin
+    last_grant = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (slice_last_grant[s].valid) begin
+        last_grant = slice_last_grant[s];
+      end
+    end
+  end
+
+  assign packet_issued.valid = ingress_d.valid && ingress_d.op.kind == APPEND_PACKET && !grant_d.merged;
+  assign packet_issued.qp    = ingress_d.op.qp;
 
   // GRANT LOOKUP (C1)
   // Only the page record is fetched here. The packet geometry comes from it

@@ -11,6 +11,8 @@ module rrs_drr
   output qp_t                             pick_qp,
   output logic [ROUND_W-1:0]              round,
   input  bit_update_t    [NUM_SLICES-1:0] has_data_update,
+  input  qp_event_t                       packet_issued,
+  input  qp_event_t                       last_grant,
   input  credit_clear_t  [NUM_SLICES-1:0] credit_clear,
   input  logic                            null_retire,
   input  logic                            packet_started,
@@ -228,6 +230,10 @@ module rrs_drr
   logic [QP_COLS-1:0]                     enable_clear;
   logic [QP_ROWS-1:0]                     cnp_row;
   logic [QP_COLS-1:0]                     cnp_column;
+  logic [QP_ROWS-1:0]                     issued_row;
+  logic [QP_COLS-1:0]                     issued_column;
+  logic [QP_ROWS-1:0]                     last_row;
+  logic [QP_COLS-1:0]                     last_column;
   logic                                   credit_fill;
 
   always_comb begin
@@ -268,11 +274,15 @@ module rrs_drr
     for (int r = 0; r < QP_ROWS; r++) begin
       enable_row[r] = reset || (enable_write && int'(cfg_qp_q[QP_W-1:QP_COL_W]) == r);
       cnp_row[r]    = !reset && cnp_hold.valid && int'(cnp_hold.qp[QP_W-1:QP_COL_W]) == r;
+      issued_row[r] = !reset && packet_issued.valid && int'(packet_issued.qp[QP_W-1:QP_COL_W]) == r;
+      last_row[r]   = !reset && last_grant.valid && int'(last_grant.qp[QP_W-1:QP_COL_W]) == r;
     end
     for (int c = 0; c < QP_COLS; c++) begin
       enable_set[c]   = !reset && cfg_value_q && int'(cfg_qp_q[QP_COL_W-1:0]) == c;
       enable_clear[c] = reset || (!cfg_value_q && int'(cfg_qp_q[QP_COL_W-1:0]) == c);
       cnp_column[c]   = int'(cnp_hold.qp[QP_COL_W-1:0]) == c;
+      issued_column[c] = int'(packet_issued.qp[QP_COL_W-1:0]) == c;
+      last_column[c]   = int'(last_grant.qp[QP_COL_W-1:0]) == c;
     end
 
     credit_fill = new_round || reset;
@@ -292,9 +302,13 @@ module rrs_drr
 
     assign clearing[q] = credit_row[SLICE][SLICE_ROW] && credit_clear_column[SLICE][SLICE_COL];
 
+    // The shortcuts are younger than the slice's update of the same cycle, and an append issued is
+    // younger than a grant in D.
     always_ff @(posedge clk) begin
-      has_data_q[q] <= write_bit(has_data_q[q], data_row[SLICE][SLICE_ROW], data_set[SLICE][SLICE_COL],
-                                 data_clear[SLICE][SLICE_COL]);
+      has_data_q[q] <= (issued_row[QP_ROW] && issued_column[QP_COL])
+                       || (!(last_row[QP_ROW] && last_column[QP_COL])
+                           && write_bit(has_data_q[q], data_row[SLICE][SLICE_ROW], data_set[SLICE][SLICE_COL],
+                                        data_clear[SLICE][SLICE_COL]));
       credit_q[q]   <= credit_fill || write_bit(credit_q[q], credit_row[SLICE][SLICE_ROW], 1'b0,
                                                 credit_clear_column[SLICE][SLICE_COL]);
       rate_ok_q[q]  <= !(cnp_row[QP_ROW] && cnp_column[QP_COL])

@@ -58,6 +58,8 @@ package rrs_queue_pkg;
     address_t    address;
     logic        merged;                 // the ingress head rides with the grant
     logic        merged_ack;             // so does the window's ACK of the same QP
+    logic        merged_start;           // the merged head starts a message and brings no packet
+    logic        adds;                   // an ingress update that appends a packet
   } slice_issue_t;
 
   typedef struct packed {
