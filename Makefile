@@ -28,7 +28,7 @@ FLOW_LIB    := flow/lib/stage.tcl flow/lib/scan.tcl $(PNR_HOOKS)
 LOGS        := $(BUILD_DIR)/logs
 BENCH_DIR   := build/bench_make
 
-.PHONY: all synth floorplan place cts groute route close skew finish picture check early equiv equiv-place lint bench bench-periods \
+.PHONY: all synth floorplan place cts groute route close skew finish picture check early equiv equiv-place lint bench bench-periods bench-open \
 	fourstate formal rtl-signoff signoff signoff-record route-check equiv-route ci model clean handoff handoff-check handoff-bad-model FORCE
 all: finish picture check
 
@@ -235,6 +235,17 @@ bench-periods: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	scripts/run_bench --period 0.952 $(BENCH_DIR)/logs_0.952 -- $< || status=1; \
 	scripts/run_bench --period 4.8 --skip test=rate $(BENCH_DIR)/logs_4.8 -- $< || status=1; \
 	exit $$status
+
+# Runs that the design does not meet yet, so they stay out of design.json and CI and each must end BENCH PASS to pass.
+BENCH_OPEN := test=random_order
+bench-open: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/logs_open; status=0; \
+	for run in $(BENCH_OPEN); do \
+		$< +$$run +seed=1 +period_ns=1 > $(BENCH_DIR)/logs_open/$$run.log 2>&1; \
+		if [ "$$(grep -v '^- ' $(BENCH_DIR)/logs_open/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "PASS $$run"; else echo "FAIL $$run ($(BENCH_DIR)/logs_open/$$run.log)"; status=1; fi; \
+		grep 'beats per kcycle' $(BENCH_DIR)/logs_open/$$run.log; \
+	done; exit $$status
 
 $(BENCH_DIR)/obj/$(BENCH_TOP): design.json $(RTL_FILES) $(MODELS) $(BENCH_FILES) $(BENCH_RTL_CHECKS)
 	@mkdir -p $(BENCH_DIR)

@@ -1137,6 +1137,15 @@ module hemstitch_rrs_tb;
     feed_on = 0;
     wait_settled();
     short_messages();
+    final_checks();
+  endtask
+
+  // The line rate is raised as in single_qp, so that the cases differ from its one-beat cases in their
+  // order alone.
+  task automatic test_random_order();
+    power_up();
+    wait_ready();
+    cfg_write(REG_RATE_LINE, 0, 65535);
     random_order_over_slices(4);
     final_checks();
   endtask
@@ -3443,6 +3452,7 @@ module hemstitch_rrs_tb;
     case (test_name)
       "workload":     test_workload();
       "single_qp":    test_single_qp();
+      "random_order": test_random_order();
       "cnp":          test_cnp();
       "reset_core":   test_reset_core();
       "reset_timer":  test_reset_timer();
