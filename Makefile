@@ -21,6 +21,8 @@ BENCH_RTL_CHECKS := tb/rrs_read_bus_checks.sv
 CLOCK_PORTS := $(shell python3 -c "import json; print(' '.join(clock['port'] for clock in json.load(open('design.json'))['clocks']))")
 MODELS      := $(sort $(wildcard models/*.sv))
 SLOW_LIBS   := $(shell echo 'source flow/$(DESIGN)/setup.tcl; puts [corner_libs ss]' | tclsh)
+# The routed stages may swap cells to SLVT (flow/lib/slvt.tcl).
+ROUTED_SLOW_LIBS := $(shell echo 'source flow/$(DESIGN)/setup.tcl; set vt_tags {L R SL}; puts [corner_libs ss]' | tclsh)
 
 SETUP       := flow/$(DESIGN)/setup.tcl flow/constraints/scan_chains.tcl
 SDC         := flow/constraints/func.sdc flow/constraints/shift.sdc
@@ -82,7 +84,7 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.inputs
 # DETAILED ROUTE, REPAIR AND FILLERS
 route: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/groute.odb FORCE
-	@scripts/inputs_hash $@ $(BUILD_DIR)/groute.odb flow/$(DESIGN)/route.tcl \
+	@scripts/inputs_hash $@ $(BUILD_DIR)/groute.odb flow/$(DESIGN)/route.tcl flow/lib/slvt.tcl \
 		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
 		'$(PNR_VERSION)'
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
@@ -92,7 +94,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 # SIZING ON THE ROUTED LAYOUT
 close: $(BUILD_DIR)/close.odb
 $(BUILD_DIR)/close.inputs: $(BUILD_DIR)/route.odb FORCE
-	@scripts/inputs_hash $@ $(BUILD_DIR)/route.odb flow/$(DESIGN)/close.tcl flow/lib/eco.tcl \
+	@scripts/inputs_hash $@ $(BUILD_DIR)/route.odb flow/$(DESIGN)/close.tcl flow/lib/eco.tcl flow/lib/slvt.tcl \
 		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/close.odb: $(BUILD_DIR)/close.inputs
 	$(call run_pnr,flow/$(DESIGN)/close.tcl,$(LOGS)/close.log,$(THREADS))
@@ -103,7 +105,7 @@ $(BUILD_DIR)/close.odb: $(BUILD_DIR)/close.inputs
 # only their nets are routed again (runs/r24_port_skew.rst).
 skew: $(BUILD_DIR)/skew.odb
 $(BUILD_DIR)/skew.inputs: $(BUILD_DIR)/close.odb FORCE
-	@scripts/inputs_hash $@ $(BUILD_DIR)/close.odb flow/$(DESIGN)/skew.tcl flow/lib/eco.tcl \
+	@scripts/inputs_hash $@ $(BUILD_DIR)/close.odb flow/$(DESIGN)/skew.tcl flow/lib/eco.tcl flow/lib/slvt.tcl \
 		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/skew.odb: $(BUILD_DIR)/skew.inputs
 	$(call run_pnr,flow/$(DESIGN)/skew.tcl,$(LOGS)/skew.log,$(THREADS))
@@ -112,7 +114,7 @@ $(BUILD_DIR)/skew.odb: $(BUILD_DIR)/skew.inputs
 # PARASITICS, GDS AND HAND-OFF VIEWS
 finish: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/skew.odb FORCE
-	@scripts/inputs_hash $@ $(BUILD_DIR)/skew.odb flow/$(DESIGN)/finish.tcl \
+	@scripts/inputs_hash $@ $(BUILD_DIR)/skew.odb flow/$(DESIGN)/finish.tcl flow/lib/slvt.tcl \
 		$(SETUP) $(SDC) $(FLOW_LIB) -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(call run_pnr,flow/$(DESIGN)/finish.tcl,$(LOGS)/finish.log,$(THREADS))
@@ -216,6 +218,7 @@ equiv-place: $(BUILD_DIR)/place.odb
 	$(call run_equiv,$(BUILD_DIR)/place.v,$(BUILD_DIR)/equiv_place,$(LOGS)/equiv_place.log); status=$$?; \
 		tail -n 1 $(LOGS)/equiv_place.log; exit $$status
 
+equiv-route: SLOW_LIBS = $(ROUTED_SLOW_LIBS)
 equiv-route: $(BUILD_DIR)/skew.odb
 	$(call run_equiv,$(BUILD_DIR)/skew.v,$(BUILD_DIR)/equiv_route,$(LOGS)/equiv_route.log); status=$$?; \
 		tail -n 1 $(LOGS)/equiv_route.log; exit $$status

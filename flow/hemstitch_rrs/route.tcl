@@ -1,11 +1,13 @@
 source flow/hemstitch_rrs/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/slvt.tcl
 source flow/lib/report.tcl
 source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 set start [clock seconds]
 
 read_stage groute
+add_slvt_views
 set ::clock_tree_built 1
 read_timing_corners $sdc_func
 source flow/constraints/scan_chains.tcl

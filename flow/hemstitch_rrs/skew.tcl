@@ -1,5 +1,6 @@
 source flow/hemstitch_rrs/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/slvt.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
 source $::env(PNR_HOOKS)
@@ -7,6 +8,7 @@ set_thread_count $thread_count
 set start [clock seconds]
 
 read_stage close
+add_slvt_views
 set ::clock_tree_built 1
 read_timing_corners $sdc_func
 source flow/constraints/scan_chains.tcl
