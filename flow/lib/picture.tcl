@@ -2,7 +2,8 @@ source flow/hemstitch_rrs/setup.tcl
 set stage $::env(STAGE)
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+# The routed stages can hold SLVT cells (flow/lib/slvt.tcl).
+foreach lef [concat [lmap vt {L R SL} { cell_lef $vt }] $macro_lefs] { read_lef $lef }
 read_def $build_dir/$stage.def
 
 # Macros as outlines over the density of the placed cells, with pins and without supply or wiring.
