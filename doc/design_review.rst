@@ -80,7 +80,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - R14
      - ``has_data`` is lost when an append lands between a grant's read and its clear.
      - high
-     - Only the slice pipeline writes ``has_data``, in the order of the operations that compute it, from forwarded state.
+     - The slice pipeline writes ``has_data`` in the order of the operations that compute it, from forwarded state. Since run r26 an append's issue and a grant in D also write it, and each update from W counts the grants and appends of its QP behind it (rows D1 to D4).
      - Context protocol model, bench run ``pages`` (a message in each of 24 cycles around the grant that empties the QP)
    * - R15
      - Nothing limits grants ahead of egress, so decisions run 2 us ahead and a CNP cannot reach them.
@@ -185,3 +185,58 @@ specification and microarchitecture were reviewed in the same way, by a reader w
      - Bench run ``cnp`` (two CNPs one cycle apart on a backlogged QP)
 
 The review found these sound, with its cases worked through: the CNP credits at the west port (four CNPs in seven cycles to one engine, one in two to one QP), the debit queue's bound of seven entries, the retry register, the copy of the state just written, ``QP_RATE`` accesses behind CNPs of their QP (with no margin for one more register hop on the CNP's way), the ``QP_PSN`` check and its order with messages accepted near the write, the timeout recheck, the ingress head ahead of young window work, an ACK riding with an ingress update, a grant taking a link still in flight, the round start, the widths of the new counters, and a core reset in mid-operation.
+
+Review of the alpha update, the timeout's send time and the map shortcuts
+--------------------------------------------------------------------------
+
+The fixes of ``runs/r26_port_defects.rst`` changed three mechanisms, which a reader who had no part in them
+reviewed against the interface specification, with probes at the ports on a copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A packet append sets ``has_data`` without looking at the QP's state, so a QP whose send position is
+       being searched after a NAK or a timeout is eligible for about four cycles after each append and is
+       picked for null grants at ``POS_WAIT``, which take grant-ahead slots and the slice ahead of the search
+       result. Seen in the ``window`` and ``single_qp`` runs of a probe (7 such null grants on QP 0 in one
+       run). Nothing starves, since the result's wait stays within its 5 cycles.
+     - low
+     - None yet. The set could come from D, registered, and skip a QP at ``POS_WAIT``, at one cycle more.
+     - Probe only
+   * - D2
+     - The interface's order table gave ``has_data`` one writer, and the microarchitecture note made the slice
+       its only writer, where the shortcuts add two.
+     - medium
+     - The table names the three writers and their order, and the note is corrected.
+     - Reading
+   * - D3
+     - The context protocol model still sets ``has_data`` from W and has no clear from D and no update that
+       counts the operations behind it, and its recorded counterexample of an early set is the very set the
+       RTL now makes, protected only by the counting, which no model checks.
+     - medium
+     - None yet. The model needs the two shortcuts, the counting update and a variant without the counting
+       that must fail.
+     - Not covered
+   * - D4
+     - The note gave three cycles of stale picks after the last grant, but D sends no clear when another
+       operation of the QP is in C1 or C2, which the usual backlog case makes, and the bit then falls six
+       cycles after the pick.
+     - low
+     - The note states the condition. A clear from D behind a chained grant of the same QP is not made.
+     - Reading; a probe of ``single_qp`` counted 2,208 clears from D against 19,122 grants
+
+The review found these sound, with its cases worked through: the alpha update against floor((1 - g) x A) and
+floor((1 - g) x A + 1024 g) for every A from 0 to 1024 and every ``DCQCN_G`` from 0 to 15 on the X1 and X2
+expressions themselves, and the sleep condition; the wait at ``RTO`` 0, 64,000 and 65,535, the timeout recheck
+on 10 bits, and the timer flops' initialization, read address and read of the word being written, with every
+read that takes no forwarded word compared with the last word written in every run; and the order of the map
+shortcuts against the slice updates, bumped, blocked, null and merged grants, and core resets, with each
+QP's ``has_data`` compared with its send position every cycle once no operation of it has been issued for
+eight cycles, in 25 probe runs without a mismatch.

@@ -76,7 +76,7 @@ Egress reads at most one bank in a cycle, so at most one select is high and the 
 State slices
 ------------
 
-Each context slice is one read-modify-write pipeline over its two macros, taking one operation a cycle: grant, ``APPEND_MSG_START``, ``APPEND_PACKET``, ACK, NAK, timeout rewind, configuration and initialization. A grant is taken first. The pipeline compares each operation's QP with every operation whose write-back has not landed and forwards the newest state. The slice is the only writer of its QPs' ``has_data`` map bits and of their credit clears, so a set and a clear of ``has_data`` are applied in the order of the operations that computed them.
+Each context slice is one read-modify-write pipeline over its two macros, taking one operation a cycle: grant, ``APPEND_MSG_START``, ``APPEND_PACKET``, ACK, NAK, timeout rewind, configuration and initialization. A grant is taken first. The pipeline compares each operation's QP with every operation whose write-back has not landed and forwards the newest state. The slice is the only writer of its QPs' credit clears. Its ``has_data`` updates are applied in the order of the operations that computed them, beside the two shortcuts of the scheduler (Scheduler below).
 
 One QP can be granted in every cycle, so its other operations ride with its grants. When the ingress queue's head or the window's ACK is for the granted QP, it is issued in the same operation, and the three apply in the order append, ACK, grant:
 
@@ -139,7 +139,7 @@ A new round starts when no QP that is eligible but for credit holds credit. Wait
 
 Besides each slice's update from W, ``has_data`` has two shortcuts, each one lane wide because only one ingress update is issued and only one grant is in D in a cycle. A packet append sets its QP's bit in the cycle after it is issued to its slice, so the QP can be picked before the append has reached W, and the grant then reads the appended state through the pipeline's forwarding. A grant in D that takes the QP's last ready packet clears the bit one cycle later, four cycles after its pick, when no other operation of the QP is in C1 or C2. A slice's update from W counts the grants and appends of its QP that follow it in D, C1 and C2, so that it undoes neither shortcut. When both shortcuts and an update meet on one QP, the append wins over the grant, and both win over the update, which is older.
 
-A QP can still be picked in the three cycles between the pick of its last packet and the clear. Such a null grant finds the position at ``POS_NONE`` in C2 and clears the QP's credit as a grant with no deficit left would. Without it, QPs that get short messages now and then keep their credit through the end of a round, the picks of them are null, and QPs with a backlog and no credit wait for the round to end. A QP that loses its credit this way is granted again in the next round, which starts at once when no other eligible QP holds credit.
+A QP can still be picked in the three cycles between the pick of its last packet and the clear. When another operation of the QP is in C1 or C2, as behind a grant of the same QP or an append one or two cycles ahead, D sends no clear, and the bit falls only with the update from W, six cycles after the pick. A packet append also sets the bit of a QP whose send position is being searched, which is then picked for null grants until the append's own update lands. Such a null grant finds the position at ``POS_NONE`` in C2 and clears the QP's credit as a grant with no deficit left would. Without it, QPs that get short messages now and then keep their credit through the end of a round, the picks of them are null, and QPs with a backlog and no credit wait for the round to end. A QP that loses its credit this way is granted again in the next round, which starts at once when no other eligible QP holds credit.
 
 Latencies
 ---------

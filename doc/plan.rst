@@ -59,7 +59,7 @@ At 1,000 ps the setup uncertainty is 30 ps, so 970 ps remain for clock-to-output
 
 Port budgets count from the mean clock arrival at the registers. The flow reads the SDC again at each stage once its wires are estimated or extracted, so that the mean is that of the tree as built; read before any wire, it counted from a register 23 ps ahead of sign-off's mean (run r21). North and south ports get 40% of the period outside the block, so 600 ps inside, and west ports get 50%, so 500 ps inside. Every output is driven from a register and every ready is a register behind a skid buffer, so only a flop's clock-to-output and the wire to the pin sit in each port path. No input valid or ready enables a wide register: in run r21 ``rx_evt_valid`` fanned out to the 104 enables of ``u_event_rx``'s two entries and missed by 77.8 ps at sign-off, and ``tx_tready`` and ``dma_tvalid`` missed by about 20 ps the same way, so since run r22 free entries take the port's data in every cycle (microarchitecture, Conventions).
 
-The one-cycle pick is the critical loop: 5,120 map flops, a two-level 32 x 32 priority tree and the pointer. It is budgeted at 550 ps of logic, which leaves 100 to 145 ps at the slow corner for its 160 um of wire. At B0 the register-to-register budget falls to 952 - 30 = 922 ps before clock-to-output and setup, about 750 ps of logic and wire, so the loop must be placed compactly from A0 on. A0 uses LVT and RVT cells with no SLVT, so that the ECO can still swap the loop's cells.
+The one-cycle pick is the critical loop: 5,120 map flops, a two-level 32 x 32 priority tree and the pointer. It is budgeted at 550 ps of logic, which leaves 100 to 145 ps at the slow corner for its 160 um of wire. At B0 the register-to-register budget falls to 952 - 30 = 922 ps before clock-to-output and setup, about 750 ps of logic and wire, so the loop must be placed compactly from A0 on. Synthesis, placement and the clock tree use LVT and RVT cells alone, so that the ECO can still swap the loop's cells. From detailed routing on, A0's repairs may swap a cell on a late path to SLVT: on run r26 the route stage ended 20.9 ps short without them and 35.8 ps ahead with 1,381 SLVT cells (0.6%).
 
 Memories
 --------
