@@ -65,7 +65,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
 # CLOCK TREE AND REPAIR
 cts: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb FORCE
-	@scripts/inputs_hash $@ $(BUILD_DIR)/place.odb flow/$(DESIGN)/cts.tcl \
+	@scripts/inputs_hash $@ $(BUILD_DIR)/place.odb flow/$(DESIGN)/cts.tcl flow/lib/eco.tcl flow/lib/clock_gates.tcl \
 		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
 	$(call run_pnr,flow/$(DESIGN)/cts.tcl,$(LOGS)/cts.log,$(THREADS))

@@ -1,6 +1,8 @@
 source flow/hemstitch_rrs/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/lib/eco.tcl
+source flow/lib/clock_gates.tcl
 source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 set start [clock seconds]
@@ -23,6 +25,7 @@ set clock_cluster_span 25.0                      ;# um, largest span of a leaf c
 # Leaf clusters span at most clock_cluster_span, so that no leaf drives a wide spread of registers on long wires.
 if {$estimate_by_rules} { use_extraction_rules $platform_dir/rcx_patterns.rules }
 price_area_per_period $area_per_period
+place_clock_gates
 keep_port_buffers
 if {$repair_harder} { repair_harder }
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew $clone_clock_gates $useful_skew \
