@@ -51,3 +51,6 @@ r24t3,2026-12-26,0ab1721,0ab1721,2,route,-30.3,-0.030,10.6,4979,0,144642,214732,
 r24t4,2026-12-26,ab92745,ab92745,2,route,-21.4,-0.188,10.3,7021,0,142821,215940,31223,48.8,5.1,r24_port_defects.rst
 r24,2026-12-26,0eb7b85,e3e2424,2,close,6.5,0,10.7,6773,0,141931,213167,31024,48.8,57.5,r24_port_defects.rst
 r24s,2026-12-27,0eb7b85,e56adfd,2,skew,6.5,0,10.7,6773,0,141931,213167,31025,48.8,57.5,r24_port_skew.rst
+r26t1,2026-12-27,uncommitted,uncommitted,2,groute,-113.8,-16.561,10.2,13995,,149165,228879,32921,49.3,-20.1,r26_port_defects.rst
+r26a,2026-12-27,b3fbd97,b90367d,2,close,-20.9,-0.334,10.6,11242,0,151338,233240,33196,49.2,21.7,r26_port_defects.rst
+r26,2026-12-27,b3fbd97,b56b580,2,skew,35.8,0,10.8,11242,0,151338,235476,33312,49.3,50.6,r26_port_defects.rst
