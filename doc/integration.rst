@@ -3,7 +3,7 @@ Integration notes
 
 hemstitch_rrs is one flat hard block in ASAP7 with its own clock tree and power grid. The chip places it between the host DMA engine on its north edge and the transmit pipeline on its south edge, joins its M9 supply straps to the chip grid, and times it either as a cell from its Liberty models or flat from its netlist, SPEF and SDC. This note gives what chip integration needs for both.
 
-Every figure below that comes from a layout names its run. The layout of record is run r24s: the RTL of commit 0eb7b85 with the fixes of ``runs/r24_port_defects.rst``, built by ``make`` through the closing stage as run r24 (141,931 synthesized and 213,167 placed cells, +6.5 ps setup and +10.7 ps hold at the flow's slow corner), then the skew stage, which sized four clock buffers below egress's tag clock gate (``runs/r24_port_skew.rst``). Its views come from ``make handoff`` at commit 2f3682c. Power and static IR drop come from the sign-off command's whole run on r24 (``runs/r24_signoff.txt``), before the four buffers changed. Pins, straps, outline and scan chains are the same in both. The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
+Every figure below that comes from a layout names its run. The layout of record is now run r27, the RTL of commit b3fbd97 with the fixes of ``runs/r26_port_defects.rst``, at a die of 846.72 x 214.92 um, with its clock gates moved beside their registers before the tree and 924 SLVT cells swapped from detailed routing on (``runs/r27_clock_gates.rst``). Its hand-off views were not made, so the port timing, pin, power and clock figures below are those of run r24s, and each must be taken again from r27's views before it is used. On r27 the mean insertion delay of ``clk`` at SS is 462.3 ps, every port register within 38.4 ps of it (own check ``own-layout``). Run r24s is the RTL of commit 0eb7b85, built by ``make`` through the closing stage as run r24 (141,931 synthesized and 213,167 placed cells, +6.5 ps setup and +10.7 ps hold at the flow's slow corner), then the skew stage, which sized four clock buffers below egress's tag clock gate (``runs/r24_port_skew.rst``). Its views come from ``make handoff`` at commit 2f3682c. Power and static IR drop come from the sign-off command's whole run on r24 (``runs/r24_signoff.txt``), before the four buffers changed. Pins, straps, outline and scan chains are the same in both. The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
 
 Views
 -----
@@ -299,8 +299,8 @@ Every timing-view session reads the SLVT libraries as well as the LVT and RVT on
 Open items
 ----------
 
-- The block is not signed off (``signoff/pending``). The sign-off command's whole run on r24 passed 26 checks, failed the clocks check on ``u_egress.out_tag_q[42]`` (54.1 ps against 50 ps), which the skew stage mends on r24s, and left the die-area goal open (``runs/r24_signoff.txt``). On r24s the sign-off command's clocks, timing and electrical checks passed. No whole run has been made on r24s or on a B0 of the current RTL.
-- The outline misses the specification's 62% starting utilization (46.9% on run r24, a die of 179,166 um2 against 133,400).
+- The block is not signed off (``signoff/pending``). The sign-off command's checks on r27 are partial runs (``runs/r27_signoff_partial.txt``), and r27's hand-off views have not been made.
+- The outline misses the specification's 62% starting utilization (46.7% on runs r26 and r27, a die of 181,977 um2 against 133,400).
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
 - The model check covers zero input slew and 5 fF loads only. The sign-off command does not judge a block's Liberty against its layout.
