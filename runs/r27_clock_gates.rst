@@ -146,6 +146,10 @@ are in ``runs/r27_signoff_partial.txt``. On r27, structure, equivalence, placeme
 simulation, macros, electrical, parasitics, corners, slack, power and LVS passed. Its timing reports read setup
 +36.8 ps at SS, +161.8 ps at TT and +221.2 ps at FF and hold +27.9, +19.7 and +2.6 ps. On B0, the frozen check
 passed, and its timing reports read setup +8.3, +136.5 and +191.0 ps and hold +23.4, +15.5 and +3.4 ps at
-952 ps. The other checks of those runs (clocks, sdc, constrained, exceptions and IR drop on A0, DRC on
-r27, and every timing check of B0) were stopped before their end, so the port-register skew of r27 rests on the
-own check above.
+952 ps, and its corners, parasitics, slack and electrical checks passed. The other checks of those runs
+(clocks, sdc, constrained, exceptions and IR drop on A0, DRC on r27 and clocks on B0) were stopped before
+their end, so the port-register skew of r27 rests on the own check above.
+
+A run of CI's flow steps (synthesis to the routed netlist's equivalence, with the router's limit of 600 s)
+from a clean clone of commit ab696b1 passed every step, with the closing stage at +24.0 ps setup and +6.2 ps
+hold: the shorter limit changes the routed result, as it did before.
