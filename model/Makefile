@@ -7,7 +7,7 @@ CFLAGS := -std=c11 -O2 -mcx16
 MODELS := go_back_n context_pipeline engine_pipeline
 
 # VARIANTS THAT MUST FAIL
-# Each one edits a single constant and must stop with its own message.
+# Each one edits one or two constants and must stop with its own message.
 
 ack_limit_nxt.model := go_back_n
 ack_limit_nxt.edit := s/^  ACK_LIMIT_IS_MAX: true;/  ACK_LIMIT_IS_MAX: false;/
@@ -22,12 +22,43 @@ context_forward_short.edit := s/^  FORWARD_DEPTH: 3;/  FORWARD_DEPTH: 2;/
 context_forward_short.expect := read data taken from a word written in the read cycle
 
 context_set_early.model := context_pipeline
-context_set_early.edit := s/^  SET_STAGE: 3;/  SET_STAGE: 1;/
-context_set_early.expect := has_data matches the context once the QP is idle
+context_set_early.edit := s/^  SET_STAGE: 1; /  SET_STAGE: 0; /
+context_set_early.expect := has_data lost while its QP has a packet to send
 
 context_clear_wins.model := context_pipeline
-context_clear_wins.edit := s/^  SET_STAGE: 3;/  SET_STAGE: 2;/; s/^  SET_WINS: true;/  SET_WINS: false;/
-context_clear_wins.expect := has_data matches the context once the QP is idle
+context_clear_wins.edit := s/^  SET_WINS: true; /  SET_WINS: false; /
+context_clear_wins.expect := has_data lost while its QP has a packet to send
+
+context_update_wins.model := context_pipeline
+context_update_wins.edit := s/^  SHORTCUTS_WIN: true; /  SHORTCUTS_WIN: false; /
+context_update_wins.expect := has_data lost while its QP has a packet to send
+
+# Either shortcut can be undone first, so either message will do.
+context_uncounted.model := context_pipeline
+context_uncounted.edit := s/^  COUNT_APPENDS: true; /  COUNT_APPENDS: false; /; s/^  COUNT_GRANTS: true; /  COUNT_GRANTS: false; /
+context_uncounted.expect := has_data lost while its QP has a packet to send|has_data still set after the grant of the last packet
+
+context_appends_uncounted.model := context_pipeline
+context_appends_uncounted.edit := s/^  COUNT_APPENDS: true; /  COUNT_APPENDS: false; /
+context_appends_uncounted.expect := has_data lost while its QP has a packet to send
+
+context_grants_uncounted.model := context_pipeline
+context_grants_uncounted.edit := s/^  COUNT_GRANTS: true; /  COUNT_GRANTS: false; /
+context_grants_uncounted.expect := has_data still set after the grant of the last packet
+
+context_wait_ignored.model := context_pipeline
+context_wait_ignored.edit := s/^  WAIT_CLEARS: true; /  WAIT_CLEARS: false; /
+context_wait_ignored.expect := has_data matches the context once the QP is idle
+
+context_clear_crowded.model := context_pipeline
+context_clear_crowded.edit := s/^  CLEAR_ALONE: true; /  CLEAR_ALONE: false; /
+context_clear_crowded.expect := has_data lost while its QP has a packet to send
+
+# This one fails on the design as built (design review, row D3): the update
+# from W takes a null grant behind it as taking a packet.
+context_null_grant.model := context_pipeline
+context_null_grant.edit := s/^  NULL_TAKES: true; /  NULL_TAKES: false; /
+context_null_grant.expect := has_data lost while its QP has a packet to send
 
 engine_forward_w.model := engine_pipeline
 engine_forward_w.edit := s/^  FORWARD_W: true;/  FORWARD_W: false;/
@@ -58,7 +89,9 @@ engine_later_input.edit := s/^  LATER_AT_INPUT: true;/  LATER_AT_INPUT: false;/
 engine_later_input.expect := rate_ok stays clear while a CNP is in flight
 
 VARIANTS := ack_limit_nxt window_over_half context_forward_short context_set_early \
-  context_clear_wins engine_forward_w engine_forward_x2 engine_interlock_r engine_forward_written \
+  context_clear_wins context_update_wins context_uncounted context_appends_uncounted \
+  context_grants_uncounted context_wait_ignored context_clear_crowded context_null_grant \
+  engine_forward_w engine_forward_x2 engine_interlock_r engine_forward_written \
   engine_join_uncounted engine_window_short engine_later_input
 
 .PHONY: all models variants summary clean
@@ -103,7 +136,7 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 define VARIANT_RUN
 $(BUILD)/$(1).fail: $(BUILD)/$(1).verifier
 	$$< > $(BUILD)/$(1).log 2>&1; test $$$$? -eq 1
-	grep -qF '$($(1).expect)' $(BUILD)/$(1).log
+	grep -qE '$($(1).expect)' $(BUILD)/$(1).log
 	touch $$@
 endef
 $(foreach v,$(VARIANTS),$(eval $(call VARIANT_RUN,$(v))))

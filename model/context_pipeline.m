@@ -6,14 +6,24 @@ const
   PAGES: 2;
   IN_FLIGHT: 4;       -- at most this many operations in D, C1, C2 and W after an issue
   FORWARD_DEPTH: 3;   -- D takes C2's result and the word landed in the read cycle
-  SET_STAGE: 3;       -- an append sends its has_data set from W
-  SET_WINS: true;
+
+
+  -- has_data writers
+  SET_STAGE: 1;           -- a packet append sends its set from D (1) or from R (0)
+  SET_WINS: true;         -- over a clear from D in the same cycle
+  SHORTCUTS_WIN: true;    -- over the update from W in the same cycle
+  COUNT_APPENDS: true;    -- the update from W counts the appends behind it
+  COUNT_GRANTS: true;     -- and the grants behind it
+  WAIT_CLEARS: true;      -- the update from W is 0 for a QP at POS_WAIT
+  CLEAR_ALONE: true;      -- no clear from D with another operation of the QP in C1 or C2
+  NULL_TAKES: true;       -- the lost-set check counts a null grant as taking a packet
 
 type
   qp_t: scalarset(QPS);
   psn_t: 0..PSN_MOD-1;
   offset_t: 0..PAGES;
-  client_t: enum { GRANT, APPEND, ACK, REWIND };
+  client_t: enum { GRANT, APPEND, ACK, REWIND, FOUND };
+  position_t: enum { POS_NONE, POS_VALID, POS_WAIT };
 
   -- PSNs of the send position, of one past the highest sent and of one past
   -- the last ready packet, as offsets from una, as in the built state word
@@ -22,6 +32,7 @@ type
     nxt: offset_t;
     max: offset_t;
     ready: offset_t;
+    pos: position_t;        -- send position state
   end;
 
   operation_t: record
@@ -37,13 +48,19 @@ type
 
   lookup_t: record
     ok: boolean;
-    psn: psn_t;             -- absolute PSN of the packet found
+    from_op: boolean;       -- the packet is the merged append itself
+    psn: psn_t;             -- PSN of the packet found
   end;
 
   map_update_t: record
     valid: boolean;
     qp: qp_t;
     value: boolean;
+  end;
+
+  qp_event_t: record
+    valid: boolean;
+    qp: qp_t;
   end;
 
 -- STATE
@@ -63,9 +80,11 @@ var
   w_slice: context_t;        -- the slice's own result for the operation in W
   w_grant: context_t;        -- the grant computation's result for it
   w_use_grant: boolean;
+  w_took: boolean;           -- the grant in W sent a packet
 
-  set_hop: map_update_t;
-  write_hop: map_update_t;
+  picked: qp_event_t;        -- the picker's registered grant, in R next cycle
+  write_hop: map_update_t;   -- the slice's update from W
+  clear_hop: qp_event_t;     -- the clear from D (last_grant)
 
   shadow: array [qp_t] of context_t;
 
@@ -81,11 +100,14 @@ var next: context_t;
 begin
   next := c;
   next.ready := c.ready + 1;
+  if c.pos = POS_NONE then
+    next.pos := POS_VALID;
+  endif;
   return next;
 end;
 
 -- An ACK acknowledges the oldest sent packet. Past a rewound nxt it moves nxt
--- up to the new una.
+-- up to the new una and the position is searched again.
 function AckOk(c: context_t): boolean;
 begin
   return c.max >= 1;
@@ -103,6 +125,11 @@ begin
       next.nxt := c.nxt - 1;
     else
       next.nxt := 0;
+    endif;
+    if c.ready = 1 then
+      next.pos := POS_NONE;
+    elsif c.nxt = 0 then
+      next.pos := POS_WAIT;
     endif;
   endif;
   return next;
@@ -123,14 +150,34 @@ begin
   if c.nxt = c.max then
     next.max := c.nxt + 1;
   endif;
+  if c.nxt + 1 = c.ready then
+    next.pos := POS_NONE;
+  else
+    next.pos := POS_VALID;
+  endif;
   return next;
 end;
 
+-- NAK or timeout. Neither is accepted with nothing sent.
 function Rewind(c: context_t): context_t;
 var next: context_t;
 begin
   next := c;
-  next.nxt := 0;
+  if c.max >= 1 then
+    next.nxt := 0;
+    next.pos := POS_WAIT;
+  endif;
+  return next;
+end;
+
+-- The search result for the send position.
+function Found(c: context_t): context_t;
+var next: context_t;
+begin
+  next := c;
+  if c.pos = POS_WAIT then
+    next.pos := POS_VALID;
+  endif;
   return next;
 end;
 
@@ -161,11 +208,34 @@ begin
   return count;
 end;
 
+-- A pick is registered only if its grant finds room in the next cycle.
+function RoomNext(issuing: boolean): boolean;
+var count: 0..4;
+begin
+  count := 0;
+  if issuing then count := count + 1; endif;
+  if in_d.valid then count := count + 1; endif;
+  if in_c1.valid then count := count + 1; endif;
+  if in_c2.valid then count := count + 1; endif;
+  return count < IN_FLIGHT;
+end;
+
 function Busy(qp: qp_t): boolean;
 begin
   return (in_d.valid & in_d.qp = qp) | (in_c1.valid & in_c1.qp = qp)
        | (in_c2.valid & in_c2.qp = qp) | (in_w.valid & in_w.qp = qp)
-       | (set_hop.valid & set_hop.qp = qp) | (write_hop.valid & write_hop.qp = qp);
+       | (write_hop.valid & write_hop.qp = qp) | (clear_hop.valid & clear_hop.qp = qp);
+end;
+
+-- A grant without a packet of its own takes one, and a packet append adds one.
+function Taking(op: operation_t; qp: qp_t): boolean;
+begin
+  return op.valid & op.qp = qp & op.client = GRANT & !op.with_append;
+end;
+
+function Adding(op: operation_t; qp: qp_t): boolean;
+begin
+  return op.valid & op.qp = qp & op.client = APPEND;
 end;
 
 function WResult(): context_t;
@@ -183,6 +253,7 @@ begin
   undefine c.nxt;
   undefine c.max;
   undefine c.ready;
+  undefine c.pos;
 end;
 
 procedure ClearOperation(var op: operation_t);
@@ -204,15 +275,54 @@ begin
   undefine update.value;
 end;
 
+procedure ClearEvent(var event: qp_event_t);
+begin
+  event.valid := false;
+  undefine event.qp;
+end;
+
 procedure ClearLookup(var entry: lookup_t);
 begin
   undefine entry.ok;
+  undefine entry.from_op;
   undefine entry.psn;
+end;
+
+-- Only differences of PSNs matter, so every PSN of a QP is taken relative to
+-- the una in its memory word, which keeps that una at 0.
+procedure ShiftPsn(var psn: psn_t; base: psn_t);
+begin
+  if !isundefined(psn) then
+    psn := (psn + PSN_MOD - base) % PSN_MOD;
+  endif;
+end;
+
+procedure Rebase(q: qp_t);
+var base: psn_t;
+begin
+  base := memory[q].una;
+  ShiftPsn(memory[q].una, base);
+  ShiftPsn(shadow[q].una, base);
+  if in_d.valid & in_d.qp = q then
+    ShiftPsn(in_d.data.una, base);
+    ShiftPsn(landed.una, base);
+  endif;
+  if in_c1.valid & in_c1.qp = q then
+    ShiftPsn(in_c1.data.una, base);
+  endif;
+  if in_c2.valid & in_c2.qp = q then
+    ShiftPsn(in_c2.data.una, base);
+    ShiftPsn(lookup_c2.psn, base);
+  endif;
+  if in_w.valid & in_w.qp = q then
+    ShiftPsn(w_slice.una, base);
+    ShiftPsn(w_grant.una, base);
+  endif;
 end;
 
 -- CLOCK
 
-procedure Cycle(entering: operation_t);
+procedure Cycle(entering: operation_t; pick: qp_event_t);
 var
   sample: context_t;
   w_result: context_t;
@@ -228,25 +338,85 @@ var
   granted: boolean;
   blocked: boolean;
   held_ok: boolean;
+  from_op: boolean;
   lookup: lookup_t;
-  update_value: boolean;
   set_from: operation_t;
   meets_write: boolean;
+  next_map: array [qp_t] of boolean;
+  setting: boolean;
+  clearing: boolean;
+  shortcut: boolean;
+  appends: 0..4;
+  takers: 0..3;
+  appends_behind: 0..3;
+  grants_behind: 0..3;
+  alone: boolean;
 begin
-  -- map bits
-  if write_hop.valid then
-    has_data[write_hop.qp] := write_hop.value;
-  endif;
-  if set_hop.valid & (SET_WINS | !write_hop.valid | write_hop.qp != set_hop.qp) then
-    has_data[set_hop.qp] := true;
-  endif;
-
   -- W: the word written, and forwarded to every stage that hit it
   if in_w.valid then
     w_result := WResult();
   else
     ClearContext(w_result);
   endif;
+
+  -- MAP
+  -- The shortcuts are younger than the slice's update of the same cycle, and
+  -- an append's set is younger than a grant's clear.
+  if SET_STAGE = 0 then
+    set_from := entering;
+  else
+    set_from := in_d;
+  endif;
+  for q: qp_t do
+    setting := set_from.valid & set_from.client = APPEND & set_from.qp = q;
+    clearing := clear_hop.valid & clear_hop.qp = q;
+    shortcut := setting & (SET_WINS | !clearing);
+    next_map[q] := has_data[q];
+    if SHORTCUTS_WIN & (setting | clearing) then
+      next_map[q] := shortcut;
+    elsif write_hop.valid & write_hop.qp = q then
+      next_map[q] := write_hop.value;
+    elsif setting | clearing then
+      next_map[q] := shortcut;
+    endif;
+
+    cover "clear from D" clearing;
+    cover "append set and clear from D in one cycle" setting & clearing;
+    cover "shortcut and update from W in one cycle" (setting | clearing) & write_hop.valid & write_hop.qp = q;
+    cover "append sets a QP whose position is searched" setting & memory[q].pos = POS_WAIT;
+  endfor;
+
+  -- LOST SETS
+  -- The map must know a packet append once it has sent its set, and a grant
+  -- once it has left D, and takes every grant without a packet of its own as
+  -- taking one. A QP whose landed word, with the appends that the map knows
+  -- of, holds more packets than those grants can take has has_data set.
+  for q: qp_t do
+    appends := 0;
+    if Adding(in_d, q) then appends := appends + 1; endif;
+    if Adding(in_c1, q) then appends := appends + 1; endif;
+    if Adding(in_c2, q) then appends := appends + 1; endif;
+    if Adding(in_w, q) then appends := appends + 1; endif;
+    takers := 0;
+    if Taking(in_c1, q) then takers := takers + 1; endif;
+    if Taking(in_c2, q) then takers := takers + 1; endif;
+    if Taking(in_w, q) & (NULL_TAKES | w_took) then takers := takers + 1; endif;
+    assert next_map[q] | memory[q].pos = POS_WAIT | memory[q].ready - memory[q].nxt + appends <= takers
+      "has_data lost while its QP has a packet to send";
+  endfor;
+
+  -- LAST PACKET
+  -- The grant of a QP's last packet has the bit clear by the end of its W
+  -- cycle, six cycles after its pick, unless an append behind it has sent its
+  -- set.
+  if in_w.valid & in_w.client = GRANT then
+    if w_took & w_result.pos != POS_VALID then
+      assert !next_map[in_w.qp] | Adding(in_d, in_w.qp) | Adding(in_c1, in_w.qp) | Adding(in_c2, in_w.qp)
+        | (SET_STAGE = 0 & Adding(entering, in_w.qp)) "has_data still set after the grant of the last packet";
+    endif;
+  endif;
+
+  has_data := next_map;
 
   -- A read that meets a write of the same word in one cycle is undefined.
   meets_write := entering.valid & in_w.valid & in_w.qp = entering.qp;
@@ -283,21 +453,25 @@ begin
     endif;
   endif;
 
-  -- C1: the grant's lookup. Behind a grant of the same QP in C2 it is the
-  -- packet after that grant's, whether that grant goes ahead or not.
+  -- C1: the grant's lookup. Behind a grant of the same QP whose own lookup
+  -- held, it is the packet after that grant's, whether that grant goes ahead
+  -- or not.
   ClearLookup(lookup);
   if in_c1.valid & in_c1.client = GRANT then
     assert !isundefined(c1_data.una) "read data taken from a word written in the read cycle";
-    if in_c2.valid & in_c2.client = GRANT & in_c2.qp = in_c1.qp then
-      lookup.ok := lookup_c2.ok;
+    if in_c2.valid & in_c2.client = GRANT & in_c2.qp = in_c1.qp & lookup_c2.ok then
+      lookup.ok := true;
+      lookup.from_op := false;
       lookup.psn := (lookup_c2.psn + 1) % PSN_MOD;
     else
-      lookup.ok := c1_data.nxt != c1_data.ready | in_c1.with_append;
+      lookup.from_op := c1_data.pos = POS_NONE & in_c1.with_append;
+      lookup.ok := c1_data.pos = POS_VALID | lookup.from_op;
       lookup.psn := Absolute(c1_data, c1_data.nxt);
     endif;
   endif;
 
   -- C2
+  granted := false;
   if in_c2.valid then
     assert !isundefined(c2_data.una) "read data taken from a word written in the read cycle";
     assert c2_data = shadow[in_c2.qp] "operation computed from stale context";
@@ -314,6 +488,9 @@ begin
     case REWIND:
       slice_word := Rewind(c2_data);
       shadow[in_c2.qp] := Rewind(shadow[in_c2.qp]);
+    case FOUND:
+      slice_word := Found(c2_data);
+      shadow[in_c2.qp] := Found(shadow[in_c2.qp]);
     case GRANT:
       -- The grant computation reads the grant word of a chained grant ahead,
       -- and otherwise the slice word, never the grant word, of the stage in W.
@@ -336,8 +513,10 @@ begin
         acked := Ack(appended);
       endif;
       blocked := in_c2.with_ack & AckOk(appended) & !AckShifts(appended);
-      held_ok := appended.nxt != appended.ready;
-      granted := lookup_c2.ok & held_ok & lookup_c2.psn = Absolute(appended, appended.nxt) & !blocked;
+      held_ok := appended.pos = POS_VALID;
+      from_op := state.pos = POS_NONE & in_c2.with_append;
+      granted := lookup_c2.ok & held_ok & lookup_c2.psn = Absolute(appended, appended.nxt)
+               & lookup_c2.from_op = from_op & !blocked;
 
       -- The slice's own word applies the append and the ACK, and W takes it
       -- only for a blocked grant.
@@ -386,27 +565,44 @@ begin
     memory[in_w.qp] := w_result;
   endif;
 
-  -- map hops
-  switch SET_STAGE
-  case 0: set_from := entering;
-  case 1: set_from := in_d;
-  case 2: set_from := in_c2;
-  else set_from := in_w;
-  endswitch;
-  if set_from.valid & set_from.client = APPEND then
-    set_hop.valid := true;
-    set_hop.qp := set_from.qp;
-    set_hop.value := true;
-  else
-    ClearUpdate(set_hop);
-  endif;
-
+  -- UPDATE FROM W
+  -- It counts the grants and appends of its QP behind it in D, C1 and C2, so
+  -- that it undoes neither shortcut.
   ClearUpdate(write_hop);
-  if in_w.valid & in_w.client != APPEND then
-    update_value := w_result.nxt != w_result.ready;
+  if in_w.valid then
+    grants_behind := 0;
+    appends_behind := 0;
+    if in_c2.valid & in_c2.hit then
+      if COUNT_GRANTS & Taking(in_c2, in_c2.qp) then grants_behind := grants_behind + 1; endif;
+      if COUNT_APPENDS & Adding(in_c2, in_c2.qp) then appends_behind := appends_behind + 1; endif;
+    endif;
+    if in_c1.valid & in_c1.hit then
+      if COUNT_GRANTS & Taking(in_c1, in_c1.qp) then grants_behind := grants_behind + 1; endif;
+      if COUNT_APPENDS & Adding(in_c1, in_c1.qp) then appends_behind := appends_behind + 1; endif;
+    endif;
+    if in_d.valid & in_d.hit then
+      if COUNT_GRANTS & Taking(in_d, in_d.qp) then grants_behind := grants_behind + 1; endif;
+      if COUNT_APPENDS & Adding(in_d, in_d.qp) then appends_behind := appends_behind + 1; endif;
+    endif;
     write_hop.valid := true;
     write_hop.qp := in_w.qp;
-    write_hop.value := update_value;
+    write_hop.value := (w_result.pos != POS_WAIT | !WAIT_CLEARS)
+                     & w_result.ready - w_result.nxt + appends_behind > grants_behind;
+    cover "update from W counts a grant behind it" grants_behind >= 1;
+    cover "update from W counts an append behind it" appends_behind >= 1;
+  endif;
+
+  -- CLEAR FROM D
+  ClearEvent(clear_hop);
+  if in_d.valid & in_d.client = GRANT & !in_d.with_append then
+    alone := !(in_c1.valid & in_c1.qp = in_d.qp) & !(in_c2.valid & in_c2.qp = in_d.qp);
+    if alone | !CLEAR_ALONE then
+      assert !isundefined(d_data.una) "read data taken from a word written in the read cycle";
+      if d_data.pos = POS_VALID & d_data.ready - d_data.nxt = 1 then
+        clear_hop.valid := true;
+        clear_hop.qp := in_d.qp;
+      endif;
+    endif;
   endif;
 
   -- advance
@@ -429,6 +625,11 @@ begin
     ClearContext(w_slice);
     ClearContext(w_grant);
     w_use_grant := false;
+  endif;
+  if in_c2.valid & in_c2.client = GRANT then
+    w_took := granted;
+  else
+    undefine w_took;
   endif;
   ClearContext(in_w.data);
 
@@ -454,6 +655,12 @@ begin
     in_d.hit := in_w.valid & entering.qp = in_w.qp;
     in_d.hit_landed := meets_write;
   endif;
+
+  picked := pick;
+
+  for q: qp_t do
+    Rebase(q);
+  endfor;
 end;
 
 -- START
@@ -465,6 +672,7 @@ begin
     memory[q].nxt := 0;
     memory[q].max := 0;
     memory[q].ready := 0;
+    memory[q].pos := POS_NONE;
     has_data[q] := false;
   endfor;
   shadow := memory;
@@ -478,27 +686,94 @@ begin
   ClearContext(w_slice);
   ClearContext(w_grant);
   w_use_grant := false;
-  ClearUpdate(set_hop);
+  undefine w_took;
+  ClearEvent(picked);
   ClearUpdate(write_hop);
+  ClearEvent(clear_hop);
 end;
 
 -- CLIENTS
+-- The picker reads has_data and registers its grant, which takes R in the
+-- next cycle ahead of every other client.
+
+ruleset with_append: boolean; with_ack: boolean do
+  rule "grant"
+    picked.valid
+    & (!with_append | shadow[picked.qp].ready + AppendsInFlight(picked.qp) < PAGES)
+  ==>
+  var op: operation_t;
+  var pick: qp_event_t;
+  begin
+    ClearOperation(op);
+    op.valid := true;
+    op.client := GRANT;
+    op.qp := picked.qp;
+    op.with_append := with_append;
+    op.with_ack := with_ack;
+    ClearEvent(pick);
+    Cycle(op, pick);
+  end;
+
+  ruleset next: qp_t do
+    rule "grant and pick"
+      picked.valid
+      & (!with_append | shadow[picked.qp].ready + AppendsInFlight(picked.qp) < PAGES)
+      & has_data[next] & RoomNext(true)
+    ==>
+    var op: operation_t;
+    var pick: qp_event_t;
+    begin
+      ClearOperation(op);
+      op.valid := true;
+      op.client := GRANT;
+      op.qp := picked.qp;
+      op.with_append := with_append;
+      op.with_ack := with_ack;
+      pick.valid := true;
+      pick.qp := next;
+      Cycle(op, pick);
+    end;
+  end;
+end;
 
 rule "idle"
-  true
+  !picked.valid
 ==>
 var nothing: operation_t;
+var pick: qp_event_t;
 begin
   ClearOperation(nothing);
-  Cycle(nothing);
+  ClearEvent(pick);
+  Cycle(nothing, pick);
+end;
+
+ruleset next: qp_t do
+  rule "idle and pick"
+    !picked.valid & has_data[next] & RoomNext(false)
+  ==>
+  var nothing: operation_t;
+  var pick: qp_event_t;
+  begin
+    ClearOperation(nothing);
+    pick.valid := true;
+    pick.qp := next;
+    Cycle(nothing, pick);
+  end;
+end;
+
+function ClientReady(client: client_t; qp: qp_t): boolean;
+begin
+  return client != GRANT & InFlight() < IN_FLIGHT
+       & (client != APPEND | shadow[qp].ready + AppendsInFlight(qp) < PAGES)
+       & (client != FOUND | memory[qp].pos = POS_WAIT & shadow[qp].pos = POS_WAIT);
 end;
 
 ruleset client: client_t; qp: qp_t do
   rule "issue"
-    client != GRANT & InFlight() < IN_FLIGHT
-    & (client != APPEND | shadow[qp].ready + AppendsInFlight(qp) < PAGES)
+    !picked.valid & ClientReady(client, qp)
   ==>
   var op: operation_t;
+  var pick: qp_event_t;
   begin
     ClearOperation(op);
     op.valid := true;
@@ -506,24 +781,27 @@ ruleset client: client_t; qp: qp_t do
     op.qp := qp;
     op.with_append := false;
     op.with_ack := false;
-    Cycle(op);
+    ClearEvent(pick);
+    Cycle(op, pick);
   end;
-end;
 
-ruleset qp: qp_t; with_append: boolean; with_ack: boolean do
-  rule "grant"
-    has_data[qp] & InFlight() < IN_FLIGHT
-    & (!with_append | shadow[qp].ready + AppendsInFlight(qp) < PAGES)
-  ==>
-  var op: operation_t;
-  begin
-    ClearOperation(op);
-    op.valid := true;
-    op.client := GRANT;
-    op.qp := qp;
-    op.with_append := with_append;
-    op.with_ack := with_ack;
-    Cycle(op);
+  ruleset next: qp_t do
+    rule "issue and pick"
+      !picked.valid & ClientReady(client, qp) & has_data[next] & RoomNext(true)
+    ==>
+    var op: operation_t;
+    var pick: qp_event_t;
+    begin
+      ClearOperation(op);
+      op.valid := true;
+      op.client := client;
+      op.qp := qp;
+      op.with_append := false;
+      op.with_ack := false;
+      pick.valid := true;
+      pick.qp := next;
+      Cycle(op, pick);
+    end;
   end;
 end;
 
@@ -531,7 +809,7 @@ end;
 
 invariant "has_data matches the context once the QP is idle"
   forall q: qp_t do
-    Busy(q) | has_data[q] = (memory[q].nxt != memory[q].ready)
+    Busy(q) | has_data[q] = (memory[q].pos = POS_VALID)
   end;
 
 invariant "memory matches the shadow once the QP is idle"
