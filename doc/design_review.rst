@@ -221,9 +221,17 @@ reviewed against the interface specification, with probes at the ports on a copy
        counts the operations behind it, and its recorded counterexample of an early set is the very set the
        RTL now makes, protected only by the counting, which no model checks.
      - medium
-     - None yet. The model needs the two shortcuts, the counting update and a variant without the counting
-       that must fail.
-     - Not covered
+     - Mended. The model writes ``has_data`` from the append's set in D, the clear from D and the counting
+       update from W at their priorities, with the picker's register and the send position state. It checks
+       that no QP with a packet to send has the bit clear once the map knows its appends and grants, and that
+       the bit falls six cycles after the pick of the last packet. Its checks fail without either count, with
+       the set sent from R, with either tie lost and with a clear from D beside an operation ahead of it.
+       Open: the update from W takes a null grant behind it as taking a packet. When a QP's only packet is
+       picked in cycle p, the QP is picked again in p + 1 and a packet append is issued in p + 4, the QP
+       reads ``has_data`` clear in p + 7 with the append's packet unsent, until the null grant's update sets
+       it in p + 8.
+     - Context protocol model (``make -C model``) and its variants ``context_set_early`` to
+       ``context_clear_crowded``, and ``context_null_grant``, which fails on the open case
    * - D4
      - The note gave three cycles of stale picks after the last grant, but D sends no clear when another
        operation of the QP is in C1 or C2, which the usual backlog case makes, and the bit then falls six
