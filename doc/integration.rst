@@ -3,7 +3,7 @@ Integration notes
 
 hemstitch_rrs is one flat hard block in ASAP7 with its own clock tree and power grid. The chip places it between the host DMA engine on its north edge and the transmit pipeline on its south edge, joins its M9 supply straps to the chip grid, and times it either as a cell from its Liberty models or flat from its netlist, SPEF and SDC. This note gives what chip integration needs for both.
 
-Every figure below that comes from a layout names its run. The layout of record is now run r27, the RTL of commit b3fbd97 with the fixes of ``runs/r26_port_defects.rst``, at a die of 846.72 x 214.92 um, with its clock gates moved beside their registers before the tree and 924 SLVT cells swapped from detailed routing on (``runs/r27_clock_gates.rst``). Its hand-off views were not made, so the port timing, pin, power and clock figures below are those of run r24s, and each must be taken again from r27's views before it is used. On r27 the mean insertion delay of ``clk`` at SS is 462.3 ps, every port register within 38.4 ps of it (own check ``own-layout``). Run r24s is the RTL of commit 0eb7b85, built by ``make`` through the closing stage as run r24 (141,931 synthesized and 213,167 placed cells, +6.5 ps setup and +10.7 ps hold at the flow's slow corner), then the skew stage, which sized four clock buffers below egress's tag clock gate (``runs/r24_port_skew.rst``). Its views come from ``make handoff`` at commit 2f3682c. Power and static IR drop come from the sign-off command's whole run on r24 (``runs/r24_signoff.txt``), before the four buffers changed. Pins, straps, outline and scan chains are the same in both. The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
+Every figure below that comes from a layout names its run. The layout of record is run r27, the RTL of commit b3fbd97 with the fixes of ``runs/r26_port_defects.rst``, built by ``make`` at commit 38c19a4 with its clock gates moved beside their registers before the tree and 924 SLVT cells swapped from detailed routing on (``runs/r27_clock_gates.rst``). Its views come from ``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` at commit f9c8a3d, whose flow and RTL are those of 38c19a4, and the views of its B0 from the same commit (section B0 views). Power and static IR drop come from the sign-off command's whole run on r27 (``signoff run signoff/hemstitch_rrs.toml --record``, from a checkout of commit f9c8a3d). The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
 
 Views
 -----
@@ -49,9 +49,9 @@ Model check
 
 The resets' timing bounds are path-delay exceptions, which a model cannot hold, so these two figures are not compared. Ports with no timed path on either side (unread reserved bits, constant outputs, ``scan_en``) are counted on neither side.
 
-``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On runs r24 and r24s it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should.
+``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On runs r24 and r24s it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should. It has not been run on r27.
 
-.. list-table:: Model check on run r24s (``make handoff`` at commit 2f3682c)
+.. list-table:: Model check on run r27 (``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` at commit f9c8a3d)
    :header-rows: 1
 
    * - Mode
@@ -61,36 +61,36 @@ The resets' timing bounds are path-delay exceptions, which a model cannot hold, 
    * - func
      - SS
      - 2,706
-     - +0.78 ps (latest output)
+     - +0.76 ps (latest output)
    * - func
      - TT
      - 2,706
-     - +1.07 ps (latest output)
+     - +0.98 ps (latest output)
    * - func
      - FF
      - 2,706
-     - +0.54 ps (latest output)
+     - +0.56 ps (latest output)
    * - shift
      - SS
      - 2,770
-     - +0.91 ps (earliest input)
+     - +0.76 ps (latest output)
    * - shift
      - TT
      - 2,770
-     - +1.07 ps (latest output)
+     - +0.98 ps (latest output)
    * - shift
      - FF
      - 2,770
-     - +0.54 ps (latest output)
+     - +0.56 ps (latest output)
 
-All six models pass. The views and the check took 2.5 minutes on eight threads. ``-o`` keeps make from rebuilding the layout, which was built at an earlier commit. The check has failed once on a real layout: on run r21 the shift-mode models of ``dma_tvalid`` differed from flat timing by up to 12.85 ps at SS, while that input still drove the ingress skid enables through a buffer tree, which run r22 removed.
+All six models pass. The views and the check took 1.7 minutes on four threads. ``-o`` keeps make from rebuilding the layout, which was built at an earlier commit. The check has failed once on a real layout: on run r21 the shift-mode models of ``dma_tvalid`` differed from flat timing by up to 12.85 ps at SS, while that input still drove the ingress skid enables through a buffer tree, which run r22 removed.
 
 Outline and pins
 ----------------
 
-The block is a strip with its long edges north and south. Run r24 has a die of 839.97 x 213.30 um (179,166 um2) with a core of 835.65 x 208.98 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which did not route (runs r08 and r15); that miss is listed (``signoff/pending``).
+The block is a strip with its long edges north and south. Run r27 has a die of 846.72 x 214.92 um (181,977 um2) with a core of 842.40 x 210.60 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which did not route (runs r08 and r15); that miss is listed (``signoff/pending``).
 
-The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of run r24 (``hemstitch_rrs_pins.txt``), in um from the die's lower left corner.
+The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of run r27 (``hemstitch_rrs_pins.txt``), in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -102,43 +102,43 @@ The floorplan script puts each group of ports on its side, and the pin placer sp
    * - North
      - ``dma_tdata[511:0]``, ``dma_tkeep[63:0]``, ``dma_tuser[63:0]``, ``dma_tvalid``, ``dma_tlast``, ``dma_tready``
      - M5
-     - x = 378.2 to 491.8
+     - x = 378.2 to 498.5
    * - North
      - ``clk``, ``rst_n``
      - M7
-     - x = 419.98 (``clk``) and 421.26 (``rst_n``), the middle of the edge
+     - x = 423.38 (``clk``) and 424.66 (``rst_n``), the middle of the edge
    * - South
      - ``tx_tdata[511:0]``, ``tx_tkeep[63:0]``, ``tx_tuser[63:0]``, ``tx_tvalid``, ``tx_tlast``, ``tx_tready``
      - M5
-     - x = 298.6 to 543.4
+     - x = 274.0 to 552.1
    * - West
      - ``rx_evt_data[63:0]``, ``rx_evt_valid``, ``rx_evt_ready``, ``rx_rsp_data[63:0]``, ``rx_rsp_valid``, ``rx_rsp_ready``
      - M4
-     - y = 46.3 to 212.5
+     - y = 40.0 to 214.1
    * - West
      - ``timer_clk``, ``timer_rst_n``
      - M4
-     - y = 63.80 (``timer_clk``) and 63.61 (``timer_rst_n``)
+     - y = 58.43 (``timer_clk``) and 58.52 (``timer_rst_n``)
    * - West
      - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - M4
-     - y = 0.7 to 2.7 and 209.7 to 210.6 (``scan_in``), 108.3 (``scan_en``), 101.3 to 112.2 (``scan_out``)
+     - y = 0.7 to 2.6 and 211.2 to 212.2 (``scan_in``), 104.0 (``scan_en``), 102.2 to 113.0 (``scan_out``)
 
 Signal routing inside the block uses M2 to M7, and the abstract blocks M1 to M9 over the whole die, so the chip routes around the block and not across it.
 
 Supply
 ------
 
-The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 and M8 straps at 7.2 um, and M9 straps at 21.6 um. Its top layer is M9, whose straps are the block's supply pins: 39 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 211.15 um (run r24). The chip connects to them on M9.
+The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 and M8 straps at 7.2 um, and M9 straps at 21.6 um. Its top layer is M9, whose straps are the block's supply pins: 39 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 212.77 um (run r27). The chip connects to them on M9.
 
-The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. On run r24 the sign-off command, feeding each net over its 39 M9 straps as ideal sources, read a static drop of 1.89% on VDD (13.2 mV) and 2.00% on VSS (14.0 mV), with the specification's 8 mW per payload macro and 2 mW per register file and the workload's activity at TT. The block therefore uses about two thirds of its 3% share. No B0 of the current RTL has been measured. At B0's 952 ps, the whole sign-off run on r23's B0 read 1.96% on VDD (13.7 mV) and 2.05% on VSS (14.3 mV), both at the same engine register file (``runs/release_signoff.rst``).
+The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. On run r27 the sign-off command's whole run, feeding each net over its 39 M9 straps as ideal sources, read a static drop of 1.92% on VDD (13.5 mV) and 1.97% on VSS (13.8 mV), with the specification's 8 mW per payload macro and 2 mW per register file and the workload's activity at TT. The block therefore uses about two thirds of its 3% share. Run r24 read 1.89% and 2.00% (``runs/r24_signoff.txt``). No B0 of the current RTL has been measured. At B0's 952 ps, the whole sign-off run on r23's B0 read 1.96% on VDD (13.7 mV) and 2.05% on VSS (14.3 mV), both at the same engine register file (``runs/release_signoff.rst``).
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The power check of the sign-off command's whole run on run r24 (``signoff run signoff/hemstitch_rrs.toml --record``, from a checkout of commit e53281f) ran the testbench's workload on the final netlist at the typical corner and gave 482.8 mW. The figures are estimates, since the macros' own power comes from their typical views and the specification's 8 mW per payload macro and 2 mW per register file (192 mW in all) are added to it. The groups below are summed by cell from the check's instance table (``power/instances.tsv``), with the cells that drive a clock (clock buffers and clock gates) as the clock network and the 192 mW added to the macros. Run r23, with the RTL before the fixes, gave 478.6 mW, and the whole sign-off run on its B0 492.7 mW at 952 ps (``runs/release_signoff.rst``). No B0 of the current RTL has been measured.
+The power check of the sign-off command's whole run on run r27 (``signoff run signoff/hemstitch_rrs.toml --record``, from a checkout of commit f9c8a3d) ran the testbench's workload on the final netlist at the typical corner and passed (4 of 4 items), at 486.1 mW. The figures are estimates, since the macros' own power comes from their typical views and the specification's 8 mW per payload macro and 2 mW per register file (192 mW in all) are added to it. The groups below are summed by cell from the check's instance table (``power/instances.tsv``), with the check's own clock group (4,786 clock buffers and clock gates) as the clock network, its 41,464 registers beside the 48 macros, and the 192 mW added to the macros. The command prints its figures only when the whole run ends, so the total is formed as the check forms it, from the table and the 192 mW. The IR-drop check of the same run takes a total of 0.486 W. Run r24, with the RTL of commit 0eb7b85, gave 482.8 mW (``runs/r24_signoff.txt``). Run r23, with the RTL before the fixes, gave 478.6 mW, and the whole sign-off run on its B0 492.7 mW at 952 ps (``runs/release_signoff.rst``). No B0 of the current RTL has been measured.
 
-.. list-table:: Power of run r24 at the workload (TT)
+.. list-table:: Power of run r27 at the workload (TT)
    :header-rows: 1
 
    * - Group
@@ -146,13 +146,13 @@ The power check of the sign-off command's whole run on run r24 (``signoff run si
    * - Macros (48)
      - 413.9
    * - Clock network
-     - 18.5
+     - 20.0
    * - Registers
-     - 29.0
+     - 30.5
    * - Logic
-     - 21.4
+     - 21.7
    * - Total
-     - 482.8
+     - 486.1
 
 Leakage is 6.3 mW of the total.
 
@@ -182,23 +182,23 @@ The minimum lengths, and what each reset clears, are in the interface specificat
 
 The block's tree delays the clock to its registers. The chip balances its own tree against the latency that the models give (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``), because every port budget counts from the mean arrival at the block's registers.
 
-.. list-table:: ``clk`` insertion delay at zero input slew, rising edge (models of run r24s)
+.. list-table:: ``clk`` insertion delay at zero input slew, rising edge (models of run r27)
    :header-rows: 1
 
    * - Corner
      - Earliest register (ps)
      - Latest register (ps)
    * - SS
-     - 429.2
-     - 582.9
+     - 414.6
+     - 532.1
    * - TT
-     - 321.0
-     - 462.3
+     - 312.6
+     - 423.5
    * - FF
-     - 260.3
-     - 394.6
+     - 255.8
+     - 362.5
 
-The mean at SS is 480.7 ps over the 40,232 register clock pins of ``clk`` (own check ``own-layout`` on r24s, extracted parasitics), and the 2,080 registers on port paths lie within 41.8 ps of it, inside the bound of 50 ps (47.6 ps at B0's period). On r24, before the skew stage, ``u_egress.out_tag_q[42]`` stood 56.8 ps from the mean in the own check and 54.1 ps in the sign-off command's clocks check.
+The mean at SS is 462.3 ps over the 41,509 register clock pins of ``clk`` (own check ``own-layout`` on r27, extracted parasitics), and the 2,080 registers on port paths lie within 38.4 ps of it, inside the bound of 50 ps (47.6 ps at B0's period). The sign-off command's clocks check passed on r27 in its whole run (16 of 16 items). On r26, before the clock gates moved, ``u_egress.out_data_q[168]`` stood 172.0 ps from the mean in the own check (``runs/r27_clock_gates.rst``).
 
 Port budgets
 ------------
@@ -249,16 +249,16 @@ Note that ``scan_en`` is held by case analysis in both modes, so no model has an
 Scan
 ----
 
-Every flop but the four reset-synchronizer flops is a scan flop on one of 32 chains. Chains 0 to 30 are clocked by ``clk`` and hold 1,296 or 1,297 flops each (40,182 in all, run r24). Chain 31 holds the timer toggle flop, the only scan flop on ``timer_clk``. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks.
+Every flop but the four reset-synchronizer flops is a scan flop on one of 32 chains. Chains 0 to 30 are clocked by ``clk`` and hold 1,337 or 1,338 flops each (41,459 in all, run r27). Chain 31 holds the timer toggle flop, the only scan flop on ``timer_clk``. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks.
 
 To shift, the tester holds ``scan_en`` high and runs ``clk`` and ``timer_clk`` at the shift period of 10 ns (the ``shift`` mode). Each bit enters at ``scan_in`` on a rising edge, and after a chain of N flops it appears at ``scan_out`` N - 1 edges later. The kit's scan flops have only an inverted output, so ``scan_out`` shows the bit inverted when N is odd. ``scan_out`` is the last flop ANDed with ``scan_en``, so it is low whenever ``scan_en`` is low. Capture uses the functional clocks with ``scan_en`` low and is timed by the ``func`` mode. The block's own scan shift simulation covers every chain (own check ``own-scan-shift``).
 
-Timing of run r24s
-------------------
+Timing of run r27
+-----------------
 
-The timing-view sessions of ``make handoff`` (commit 2f3682c) report the flat worst slack of each mode and corner on r24s's finish-stage SPEF. The models' minimum ``clk`` period is 989.0 ps at SS, 748.0 ps at TT and 649.4 ps at FF. The sign-off command's whole run on r24 read setup +16.9 ps and hold +7.4 ps at worst (``runs/r24_signoff.txt``). On r24s its clocks, corners, parasitics, slack and electrical checks passed, with setup +17.7 ps and hold +7.4 ps at worst (``runs/r24s_signoff_partial.txt``).
+The timing-view sessions of ``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` (commit f9c8a3d) report the flat worst slack of each mode and corner on r27's finish-stage SPEF. The models' minimum ``clk`` period is 988.9 ps at SS, 772.0 ps at TT and 667.6 ps at FF. On r27 the sign-off command's corners, parasitics, slack and electrical checks passed in its partial runs, with setup +36.8 ps and hold +2.6 ps at worst (``runs/r27_signoff_partial.txt``), and passed again in its whole run.
 
-.. list-table:: Flat worst slack of run r24s, from the timing-view sessions (ps)
+.. list-table:: Flat worst slack of run r27, from the timing-view sessions (ps)
    :header-rows: 1
 
    * - Mode
@@ -269,19 +269,19 @@ The timing-view sessions of ``make handoff`` (commit 2f3682c) report the flat wo
      - Hold TT
      - Hold FF
    * - func
-     - +5.0
-     - +120.2
-     - +180.6
-     - +32.5
-     - +20.3
-     - +10.7
+     - +11.1
+     - +152.3
+     - +197.6
+     - +28.4
+     - +19.9
+     - +6.4
    * - shift
-     - +738.2
-     - +830.0
-     - +877.1
-     - +32.5
-     - +20.3
-     - +10.7
+     - +771.4
+     - +849.4
+     - +891.0
+     - +28.4
+     - +19.9
+     - +6.4
 
 B0 views
 --------
@@ -290,16 +290,16 @@ The B0 views are built from the ECO's folder with the core period of B0 in both 
 
 .. code-block:: sh
 
-   CLK_PERIOD_PS=952 make handoff HANDOFF_FROM=build/hemstitch_rrs_b0
+   CLK_PERIOD_PS=952 make -o build/hemstitch_rrs_b0/final.gds handoff HANDOFF_FROM=build/hemstitch_rrs_b0
 
-On B0 of run r24s (``make eco`` at commit 2f3682c, five rounds) all six models pass the model check, within 1.07 ps of flat timing (2,706 functional and 2,770 shift-mode figures, as on A0). The timing-view sessions read, at 952 ps, setup +8.2 ps at SS, +111.4 ps at TT and +165.0 ps at FF, and hold +22.9, +14.9 and +10.8 ps. The models' minimum ``clk`` period at SS is 943.8 ps. B0 keeps A0's outline, pins, grid and clock tree.
+On B0 of run r27 (``make eco`` at commit 38c19a4, five rounds, views with ``THREADS=4`` at commit f9c8a3d) all six models pass the model check, within 0.98 ps of flat timing (2,706 functional and 2,770 shift-mode figures, as on A0). The timing-view sessions read, at 952 ps, setup +2.1 ps at SS, +107.5 ps at TT and +171.8 ps at FF, and hold +23.3, +15.6 and +7.2 ps. The models' minimum ``clk`` period at SS is 944.5 ps. B0 keeps A0's outline, pins, grid and clock tree, and its pin file and abstract are the same bytes as A0's.
 
-Every timing-view session reads the SLVT libraries as well as the LVT and RVT ones, because B0's rounds place SLVT cells (452 on r24s's B0). Views made before commit aa5e8d5 read LVT and RVT only, so no path through an SLVT cell was timed in B0's models or flat figures. Both sides of the model check missed the same paths and it passed, with 2,700 and 2,762 figures, and the sessions read +9.4 ps setup and +32.5 ps hold at SS. A0's views are the same bytes with either set of libraries, since A0 has no SLVT cell.
+Every timing-view session reads the SLVT libraries as well as the LVT and RVT ones, because the route stage's repairs and B0's rounds place SLVT cells (924 on r27 and 1,594 on its B0, own checks ``own-layout`` and ``own-checks-b0``). Views made before commit aa5e8d5 read LVT and RVT only, so no path through an SLVT cell was timed in them. On r24's B0 both sides of the model check missed the same paths and it passed, with 2,700 and 2,762 figures, and the sessions read +9.4 ps setup and +32.5 ps hold at SS. A0 of r27 holds SLVT cells too, so its views need the SLVT libraries as well.
 
 Open items
 ----------
 
-- The block is not signed off (``signoff/pending``). The sign-off command's checks on r27 are partial runs (``runs/r27_signoff_partial.txt``), and r27's hand-off views have not been made.
+- The block is not signed off (``signoff/pending``). The sign-off command's whole run on r27 has no record in ``runs/`` yet. These notes take its clocks, power and IR-drop checks, which passed, and the partial runs of ``runs/r27_signoff_partial.txt``.
 - The outline misses the specification's 62% starting utilization (46.7% on runs r26 and r27, a die of 181,977 um2 against 133,400).
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
