@@ -49,7 +49,7 @@ Model check
 
 The resets' timing bounds are path-delay exceptions, which a model cannot hold, so these two figures are not compared. Ports with no timed path on either side (unread reserved bits, constant outputs, ``scan_en``) are counted on neither side.
 
-``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On runs r24 and r24s it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should. It has not been run on r27.
+``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On run r27 (``make -o build/hemstitch_rrs/final.gds handoff-bad-model`` at commit f9c8a3d) it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should, and so it did on runs r24 and r24s.
 
 .. list-table:: Model check on run r27 (``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` at commit f9c8a3d)
    :header-rows: 1
