@@ -1585,6 +1585,84 @@ module hemstitch_rrs_tb;
     model.ack_delay = 40;
   endtask
 
+  // Four QPs of engine 1 in different slices are granted in turn, one a cycle, from a backlog built
+  // with tx_tready low. Four CNPs on idle QPs of that engine take its read port while the grants go
+  // on, so its debit queue reaches four entries and the next four CNPs wait in its CNP queue. The
+  // last of them arrives with the other three in every entry that can hold a CNP beside an arriving
+  // one, since the port takes no fifth. Every QP must show one cut, and each waiting QP, disabled
+  // with a packet, must be granted once enabled.
+  task automatic cnp_behind_debits();
+    int unsigned granted [4] = '{881, 883, 885, 887};
+    int unsigned idle [4]    = '{891, 893, 895, 897};
+    int unsigned waiting [4] = '{901, 903, 905, 907};
+    longint      sends [$];
+    longint      last_cnp;
+    longint      next_event;
+    int unsigned held = 0;
+
+    hold_rate_timers(1);
+    foreach (granted[i])
+      setup_qp(granted[i]);
+    foreach (idle[i])
+      cfg_write(REG_QP_RATE, idle[i], 40960);
+    foreach (waiting[i]) begin
+      cfg_write(REG_QP_RATE, waiting[i], 40960);
+      setup_qp(waiting[i], 2, 1, 0);
+      push_message(waiting[i], 64);
+    end
+    cfg_sync();
+    tx_mode = TX_LOW;
+    repeat (16)
+      foreach (granted[i])
+        push_message(granted[i], 64);
+    wait_arrived();
+    wait_cycles(20);
+    model.send_log.delete();
+
+    // CNPs and reads while the grants go on
+    tx_mode = TX_ALWAYS;
+    wait_cycles(8);
+    foreach (idle[i])
+      send_cnp(idle[i]);
+    foreach (waiting[i])
+      send_cnp(waiting[i], 9100 + i);
+    send_event(make_event(EVT_READ, REG_QP_RATE, idle[0], 0), 9104);
+    for (int i = 1; i < 4; i++)
+      cfg_read(REG_QP_RATE, idle[i]);
+    foreach (waiting[i])
+      cfg_read(REG_QP_RATE, waiting[i]);
+    cfg_sync();
+    hold_rate_timers(0);
+
+    // Had one of the waiting CNPs been applied before the last reached its engine, its credit
+    // would have let the port take the read from CNP_CREDIT_RETURN after the last CNP.
+    last_cnp   = accepted_at[9103];
+    next_event = accepted_at[9104];
+    $display("CNPs on QPs %0d to %0d behind grants of QPs %0d to %0d in cycles %0d to %0d, next event %0d later",
+             waiting[0], waiting[3], granted[0], granted[3], accepted_at[9100], last_cnp, next_event - last_cnp);
+    if (next_event < last_cnp + longint'(CNP_CREDIT_RETURN))
+      tb_error($sformatf("bench: event taken %0d cycles after the CNP of QP %0d, the CNPs did not wait together",
+                         next_event - last_cnp, waiting[3]));
+
+    foreach (waiting[i])
+      cfg_write(REG_QP_ENABLE, waiting[i], 1, 9110 + i);
+    cfg_sync();
+    wait_cycles(CNP_TO_GRANT + GRANT_TO_BEAT);
+    foreach (waiting[i]) begin
+      sends_of(waiting[i], sends);
+      if (sends.size() == 0) begin
+        held++;
+        tb_error($sformatf("QP %0d not granted %0d cycles after QP_ENABLE, its CNP waited behind debits",
+                           waiting[i], cycle - accepted_at[9110 + i]));
+      end
+    end
+
+    // a held QP never settles
+    if (held != 0)
+      finish_run();
+    wait_settled();
+  endtask
+
   // CNPs for QPs a, a and b of one engine in consecutive cycles, both QPs disabled with a packet
   // waiting. The second CNP of a waits in the engine's CNP queue, because a was issued in the cycle
   // before, and the CNP of b arrives beside it. Each QP must show its own cuts and be granted once
@@ -1794,6 +1872,7 @@ module hemstitch_rrs_tb;
     cnp_busy_port();
     cnp_against_debits(66);
     refill_beside_cnp_bursts();
+    cnp_behind_debits();
     cnp_beside_waiting(501, 503);
     cnp_flood(90);
     alpha_decay_cases();

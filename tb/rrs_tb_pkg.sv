@@ -15,6 +15,7 @@ package rrs_tb_pkg;
   localparam int TIMEOUT_SWEEP_CYCLES = 2048; // timeout sweep of a busy slice
   localparam int TIMEOUT_LATE_TICKS = 384;   // timeout precision, without the sweep
   localparam int CNP_TO_GRANT       = 12;    // CNP accepted to the first grant of its QP
+  localparam int CNP_CREDIT_RETURN  = 7;     // CNP accepted to the earliest event taken in its place
 
   // BENCH TOLERANCES
   // A resend is taken from TIMEOUT_EARLY ticks before to the model's timeout_late ticks after RTO,
