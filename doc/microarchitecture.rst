@@ -137,7 +137,7 @@ The eligibility map holds ``has_data``, ``rate_ok``, ``credit`` and ``enabled`` 
 
 A new round starts when no QP that is eligible but for credit holds credit. Waiting for the last clear to land would cost one cycle without a pick at each round, between the clear and the refill. So the round starts in the cycle that the credit clear of the last eligible QP arrives, and the refill wins over the clear. A grant clears at most one credit a cycle, so the check is an OR over the eligible bits with the arriving clear masked out, beside the picker. A clear that lands on a QP with data that a CNP or its tokens hold also starts the round, when no eligible QP holds credit, so the QP has credit again in the cycle it is released and a CNP's stop costs no extra cycle.
 
-Besides each slice's update from W, ``has_data`` has two shortcuts, each one lane wide because only one ingress update is issued and only one grant is in D in a cycle. A packet append sets its QP's bit in the cycle after it is issued to its slice, so the QP can be picked before the append has reached W, and the grant then reads the appended state through the pipeline's forwarding. A grant in D that takes the QP's last ready packet clears the bit one cycle later, four cycles after its pick, when no other operation of the QP is in C1 or C2. A slice's update from W counts the grants and appends of its QP that follow it in D, C1 and C2, so that it undoes neither shortcut. When both shortcuts and an update meet on one QP, the append wins over the grant, and both win over the update, which is older.
+Besides each slice's update from W, ``has_data`` has two shortcuts, each one lane wide because only one ingress update is issued and only one grant is in D in a cycle. A packet append sets its QP's bit in the cycle after it is issued to its slice, so the QP can be picked before the append has reached W, and the grant then reads the appended state through the pipeline's forwarding. A grant in D that takes the QP's last ready packet clears the bit one cycle later, four cycles after its pick, when no other operation of the QP is in C1 or C2. A slice's update from W counts the grants and appends of its QP that follow it in D, C1 and C2, so that it undoes neither shortcut. It counts every grant behind it as taking a packet, so when one of them turns out null, the update can clear the bit for a cycle while an append's packet is unsent (design review notes, D3). When both shortcuts and an update meet on one QP, the append wins over the grant, and both win over the update, which is older.
 
 A QP can still be picked in the three cycles between the pick of its last packet and the clear. When another operation of the QP is in C1 or C2, as behind a grant of the same QP or an append one or two cycles ahead, D sends no clear, and the bit falls only with the update from W, six cycles after the pick. A packet append also sets the bit of a QP whose send position is being searched, which is then picked for null grants until the append's own update lands. Such a null grant finds the position at ``POS_NONE`` in C2 and clears the QP's credit as a grant with no deficit left would. Without it, QPs that get short messages now and then keep their credit through the end of a round, the picks of them are null, and QPs with a backlog and no credit wait for the round to end. A QP that loses its credit this way is granted again in the next round, which starts at once when no other eligible QP holds credit.
 
