@@ -2,19 +2,19 @@ name,figure,value
 hemstitch_rrs,bench_cnp_to_grant_cycles,12
 hemstitch_rrs,bench_egress_beats_per_kcycle,1000
 hemstitch_rrs,bench_ingress_beats_per_kcycle,1000
-hemstitch_rrs,cell_area_um2,31024.3
-hemstitch_rrs,core_area_um2,174634
-hemstitch_rrs,die_area_um2,179166
+hemstitch_rrs,cell_area_um2,32151.7
+hemstitch_rrs,core_area_um2,177409
+hemstitch_rrs,die_area_um2,181977
 hemstitch_rrs,excepted_endpoints,20
 hemstitch_rrs,exceptions,14
-hemstitch_rrs,hold_slack_ns,0.007379
+hemstitch_rrs,hold_slack_ns,0.002596
 hemstitch_rrs,max_delays_ns,17.4
 hemstitch_rrs,period_ns,1
-hemstitch_rrs,power_mw,482.81
-hemstitch_rrs,setup_slack_ns,0.016862
-hemstitch_rrs,synth_cells,141883
-hemstitch_rrs,timed_endpoints,176586
-hemstitch_rrs,wire_length_um,3.59572e+06
+hemstitch_rrs,power_mw,486.128
+hemstitch_rrs,setup_slack_ns,0.036786
+hemstitch_rrs,synth_cells,151290
+hemstitch_rrs,timed_endpoints,181670
+hemstitch_rrs,wire_length_um,3.63117e+06
 hemstitch_rrs_b0,bench_cnp_to_grant_cycles,11
 hemstitch_rrs_b0,bench_egress_beats_per_kcycle,1000
 hemstitch_rrs_b0,bench_ingress_beats_per_kcycle,1000
