@@ -299,7 +299,7 @@ Every timing-view session reads the SLVT libraries as well as the LVT and RVT on
 Open items
 ----------
 
-- The block is not signed off (``signoff/pending``). The sign-off command's whole run on r27 has no record in ``runs/`` yet. These notes take its clocks, power and IR-drop checks, which passed, and the partial runs of ``runs/r27_signoff_partial.txt``.
+- The block is not signed off (``signoff/pending``). The sign-off command's whole run on r27 ended SIGNOFF OPEN, open on the die area alone (``runs/r27_signoff.txt``). Its B0 has partial runs only (``runs/r27_signoff_partial.txt``).
 - The outline misses the specification's 62% starting utilization (46.7% on runs r26 and r27, a die of 181,977 um2 against 133,400).
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.

@@ -10,7 +10,7 @@ taken.
 
 We counted where the slots go with a probe, a copy of the RTL with counters in the scheduler and the grant
 computation, built outside the repository and run on the bench's ``random_order`` run (seed 1, eight sets of
-QPs, 160,000 cycles in all). The copy differs from the RTL only in its counters and in the ideal pick below.
+QPs, 160,000 cycles in all). The copies differ from the RTL only in their counters and in the picks described below.
 The counters were read every 20,000 cycles, which falls close to, but not on, the start of each set.
 
 Null grants on the RTL
@@ -73,17 +73,45 @@ credit, at the turn of a deficit round: the new round starts in the cycle that f
 refill takes effect in the next. In 117 a waiting QP's ``has_data`` was not yet set. Each such cycle
 adds one packet to the backlog for good. At 88 cycles the interface specification allows 40 cycles of each
 page's 128 for its time before the grant and after the ACK, and an append-to-grant time of 20 cycles on
-average, with a tail past 100, leaves too little of that for the ACK's processing.
+average, with a tail past 100, leaves too little of that for the ACK's processing. These lost cycles are what
+the round-turn pick below removes.
+
+Round turn
+----------
+
+A third copy picked from the waiting QPs, credit or not, in a cycle that found no eligible QP, which is the
+cycle that starts a new round. The grant so picked takes the new round's quantum, because the round count has
+moved by the time the grant reads it. With the ideal pick as well, ingress read 1,000.0 beats per kcycle in all
+eight cases, at 88 and at 60 cycles, and only one cycle in each 20,000 had packets waiting and no pick. With the
+round-turn pick alone and the RTL's map, it read 981.8 to 983.8 at 88 cycles and 986.5 to 990.8 at 60. The other
+bench runs were not run on these copies.
+
+.. list-table:: Ingress with the round-turn pick, probe on b3fbd97, run ``random_order`` (beats per kcycle)
+   :header-rows: 1
+
+   * - Pick
+     - 88 cycles
+     - 60 cycles
+   * - RTL
+     - 977.1 to 986.2
+     - 987.2 to 988.1
+   * - Round-turn pick
+     - 981.8 to 983.8
+     - 986.5 to 990.8
+   * - Ideal
+     - 998.9 to 999.1
+     - 1,000.0
+   * - Ideal and round-turn pick
+     - 1,000.0
+     - 1,000.0
 
 What the case still needs
 -------------------------
 
 - A pick that never takes a QP whose last packet is granted, without the 6,500 cells that the map bit cost in
   the fenced pick cluster (run r26t1).
-- A round turn that loses no cycle, for example a pick from the waiting QPs in the cycle that starts the round,
-  which lengthens the pick loop by the reduction over every QP.
-- A shorter page life after the ACK, or the interface's longest round trip for one-beat messages lowered to
-  what the design meets with messages in random order.
+- A round turn that loses no cycle, as the pick from the waiting QPs in the cycle that starts the round does,
+  which in the RTL would put the reduction over every QP's eligibility ahead of the pick tree.
 
-None of these is in the RTL. The probe was read, not checked in CI, and its counters are not part of the
+Neither is in the RTL. The probe was read, not checked in CI, and its counters are not part of the
 repository.
