@@ -1,5 +1,5 @@
 Random-order one-beat messages: where the grant slots go
-=======================================================
+========================================================
 
 Bench run ``random_order`` sends one-beat messages in every cycle to one QP of each slice, in random order and
 never to the same QP twice in a row, and needs every offered beat taken (``make bench-open``). On the RTL of
