@@ -171,12 +171,12 @@ specification and microarchitecture were reviewed in the same way, by a reader w
    * - C3
      - At the largest ``RTO`` a QP can be judged due only in the last 12 units before the stored time wraps. At 4.8 ns a busy slice visits each QP once in those units, so one dropped timeout request delays the timeout by 512 units (65,536 ticks), against the specification's delay of one sweep round for each drop.
      - medium
-     - The stored send time has 10 bits (tick count bits 16:7), and its top bit is kept in a 128 x 1 flop array per slice beside the register files. At the largest ``RTO`` a QP then stays due for 523 units (66,944 ticks), so a dropped request is taken again at the next visit.
+     - The stored send time has 10 bits (tick count bits 16:7), and its top bit is kept in a 128 x 1 flop array per slice beside the register files. At the largest ``RTO`` a QP then stays due for 511 units (65,408 ticks), so a dropped request is taken again at the next visit.
      - Not covered. The bench cannot place a drop at the one visit of a busy slice's sweep within the 12 units, which needs a report of a lower slice, a grant's search or a full request queue in that cycle.
    * - C4
      - With ``RTO`` above 63,873 ticks the wait is capped at 500 units, and a send in the last tick of a unit is judged due 63,873 ticks later, up to 127 ticks before ``RTO``.
      - low
-     - With 1,024 units the wait needs no cap, and it is (``RTO`` + 254) / 128 rounded down, 501 units at the largest ``RTO``.
+     - With 1,024 units the wait needs no cap, and it is (``RTO`` + 254) / 128 rounded down, 513 units at the largest ``RTO``.
      - Bench run ``window`` at 4.8 ns (three one-beat sends granted at 116 to 125 modulo 128 of ``TIME``, each resent ``RTO`` or more after it left, with seeds 1 and 2: 63,921 to 63,981 ticks without the fix, 64,077 to 64,116 with it)
    * - C5
      - The microarchitecture note still gave a CNP's stop one extra cycle when the QP's credit ran out during it, which the round start on a held QP's clear removed.

@@ -41,8 +41,8 @@ Clock ratio. The function holds for every ``clk`` period up to 4.8 ns, three qua
      - ``clk`` samples the toggle through a two-flop synchronizer and counts each change, so every level of the toggle (6.4 ns) must be sampled by at least one ``clk`` edge outside the flops' setup and hold window.
      - below 6.4 ns
    * - Timeouts
-     - The send time is kept in units of 128 ticks modulo 1,024 units. At the largest ``RTO`` the wait is 501 units, so a sweep visit must fall in the 523 units (66,944 ticks) between the end of the wait and the wrap, and a busy slice visits each QP every 2,048 cycles.
-     - 209 ns
+     - The send time is kept in units of 128 ticks modulo 1,024 units. At the largest ``RTO`` (65,535 ticks) the wait is 513 units, so a sweep visit must fall in the 511 units (65,408 ticks) between the end of the wait and the wrap, and a busy slice visits each QP every 2,048 cycles (65,408 x 6.4 ns / 2,048).
+     - 204 ns
    * - Rate increases and alpha decay
      - The last event is kept in units of 64 ticks modulo 1,024 units. With ``TIMER_PERIOD`` and ``ALPHA_PERIOD`` at most 64,000 ticks, a visit must fall within a window of 24 units (1,536 ticks), and the token sweep visits each QP every 512 cycles.
      - 19.2 ns
@@ -301,7 +301,7 @@ Each QP keeps four PSNs, all modulo 2^24: ``una`` (the oldest unacknowledged PSN
 
 - ACK with PSN a (cumulative: the receiver has every PSN up to a). Accepted only if 1 <= (a + 1 - una) mod 2^24 <= (max - una) mod 2^24. Then una = a + 1, and the pages whose packets are all below ``una`` are freed. If ``nxt`` was behind the new ``una`` (after a rewind), ``nxt`` moves up to ``una``. Otherwise the ACK is dropped and counted in ``CNT_DROP_EVT``. A duplicate ACK (a + 1 = una) is dropped the same way.
 - NAK with PSN n (the receiver expects n). Accepted only if (n - una) mod 2^24 < (max - una) mod 2^24. Then una = n (the packets before n count as acknowledged) and nxt = n: every packet from n on is sent again, marked ``retry``. Otherwise dropped and counted.
-- Timeout. When a QP has a sent, unacknowledged packet and its last send of any packet is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 384 ticks + 2,048 cycles after the last send (``RTO`` + 704 ticks at 1.0 GHz), because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 2,048 cycles on a busy slice. Each drop of its request adds to this (see Dropped requests below). ``RTO`` is capped at 64,000 ticks. When nothing else is granted, the first beat of the resent packet is on ``tx_tdata`` at most 26 cycles after the timeout fires.
+- Timeout. When a QP has a sent, unacknowledged packet and its last send of any packet is ``RTO`` ticks or more in the past, nxt = una and the packets are sent again. The timeout restarts with each send. It fires between ``RTO`` and ``RTO`` + 384 ticks + 2,048 cycles after the last send (``RTO`` + 704 ticks at 1.0 GHz), because the send time is kept in units of 128 ticks and each QP is visited by a sweep that takes up to 2,048 cycles on a busy slice. Each drop of its request adds to this (see Dropped requests below). ``RTO`` takes every value of bits 15:0. When nothing else is granted, the first beat of the resent packet is on ``tx_tdata`` at most 26 cycles after the timeout fires.
 
 Bounding ACKs by ``max`` and not by ``nxt`` means that a late ACK after a rewind is still taken, frees its pages and moves the send pointer on, so a rewound QP cannot repeat its packets forever.
 

@@ -107,7 +107,7 @@ A beat that leaves the input buffer between the ingress compare and the page che
 Timeouts
 --------
 
-The sweep of each slice reads the next QP's word in every cycle without other work, and at least once in 16 cycles. In C2 it reports the QP's ``timer`` (bits 16:7 of ``now`` at its last grant or rewind), whether it has sent packets that wait for an ACK (``max`` != 0) and whether a search for its send position is under way. ``u_context`` registers the reports. The window judges a report due when bits 16:7 of ``now`` minus ``timer``, modulo 1,024, reach the wait, which is (``RTO`` + 254) / 128 rounded down, and queues a timeout request that carries the judged ``timer``. The wait is 501 units at the largest ``RTO``, so a QP stays due for 523 units (66,944 ticks) and a dropped request is taken again at the next visit of the sweep.
+The sweep of each slice reads the next QP's word in every cycle without other work, and at least once in 16 cycles. In C2 it reports the QP's ``timer`` (bits 16:7 of ``now`` at its last grant or rewind), whether it has sent packets that wait for an ACK (``max`` != 0) and whether a search for its send position is under way. ``u_context`` registers the reports. The window judges a report due when bits 16:7 of ``now`` minus ``timer``, modulo 1,024, reach the wait, which is (``RTO`` + 254) / 128 rounded down, and queues a timeout request that carries the judged ``timer``. The wait is 513 units at the largest ``RTO``, so a QP stays due for 511 units (65,408 ticks) and a dropped request is taken again at the next visit of the sweep.
 
 The state word has 129 bits and the two macros hold 128 of them, so the top bit of ``timer`` is kept in a flop array of 128 x 1 per slice (``timer_top``) beside ``u_word_a`` and ``u_word_b``. It is written with the macros' enable, address and data, and its read address is registered when the macros' is, so its read data comes in D with the macros' data. A read of the bit being written returns the new bit where the macro model returns unknown data, and D forwards the written word in both cases.
 
