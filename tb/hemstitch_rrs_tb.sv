@@ -1004,15 +1004,27 @@ module hemstitch_rrs_tb;
   // dma_tvalid is high in every cycle, and every beat offered in the window must be taken. The
   // messages go to each QP of the set in turn, to a random one, or to a random one other than the
   // QP of the message before.
+  // Every beat offered in the window must be taken, or with a floor, the rate must reach it.
   task automatic ingress_over_slices(int unsigned qps [$], int unsigned beats, order_t order,
-                                     int unsigned window, int unsigned warm_up = 400);
+                                     int unsigned window, int unsigned warm_up = 400, real floor = 0.0);
     int unsigned next = 0;
     int unsigned pick = 0;
     real         rate;
     string       label;
-    label = $sformatf("%0d-beat messages over %0d slices", beats, qps.size());
+    bit          slices [8];
+    int unsigned slice_count = 0;
+    foreach (qps[i])
+      slices[qps[i] % 8] = 1;
+    foreach (slices[s])
+      slice_count += slices[s];
+    if (slice_count == qps.size())
+      label = $sformatf("%0d-beat messages over %0d slices", beats, slice_count);
+    else
+      label = $sformatf("%0d-beat messages over %0d QPs in %0d slices", beats, qps.size(), slice_count);
     if (order == NO_REPEAT)
       label = {label, " in random order"};
+    else if (order == AT_RANDOM && slice_count != qps.size())
+      label = {label, " at random"};
     feed_on = 1;
     fork
       while (feed_on) begin
@@ -1039,7 +1051,10 @@ module hemstitch_rrs_tb;
     if (meter_dma_valid != window)
       tb_error($sformatf("bench: DMA offered beats in only %0d of %0d cycles", meter_dma_valid,
                          window));
-    if (meter_dma_beats < meter_dma_valid)
+    if (floor != 0.0) begin
+      if (rate < floor)
+        tb_error($sformatf("%s: %0.1f beats per kcycle, below %0.1f", label, rate, floor));
+    end else if (meter_dma_beats < meter_dma_valid)
       tb_error($sformatf("%s: %0d beats taken in %0d cycles", label, meter_dma_beats,
                          meter_dma_valid));
     wait_settled();
@@ -1116,6 +1131,42 @@ module hemstitch_rrs_tb;
     model.ack_delay = 16;
   endtask
 
+  // Messages to several QPs of each slice, each message to a QP of the set drawn at random, every packet
+  // acknowledged 88 cycles after its grant: one-beat messages to two QPs in each of the eight slices and to
+  // two QPs in each of four slices, which must be taken at one beat per cycle, and two-beat messages to four
+  // QPs in each of the eight slices, which must reach 919 beats per kcycle (the lowest of 24 draws on the
+  // RTL of commit 0eb7b85). Each case draws its QPs anew, three times.
+  task automatic several_qps_per_slice();
+    int unsigned per_slice [3]  = '{2, 2, 4};
+    int unsigned slice_cnt [3]  = '{8, 4, 8};
+    int unsigned beat_cnt  [3]  = '{1, 1, 2};
+    real         floors    [3]  = '{0.0, 0.0, 919.0};
+    int unsigned first_slice;
+    int unsigned q;
+
+    model.ack_delay = ack_after_grant(88);
+    foreach (per_slice[c])
+      for (int d = 0; d < 3; d++) begin
+        int unsigned qps [$];
+        string       names = "";
+        first_slice = rng.below(8);
+        for (int k = 0; k < slice_cnt[c]; k++)
+          for (int j = 0; j < per_slice[c]; j++) begin
+            do
+              q = 8 * rng.below(NUM_QP / 8) + (first_slice + k) % 8;
+            while (is_active(q));
+            qps.push_back(q);
+            setup_qp(q);
+            names = {names, $sformatf(" %0d", q)};
+          end
+        cfg_sync();
+        watchdog_cycles += 24000;
+        $display("QPs%s, each packet acknowledged 88 cycles after its grant", names);
+        ingress_over_slices(qps, beat_cnt[c], AT_RANDOM, 16000, 4000, floors[c]);
+      end
+    model.ack_delay = 16;
+  endtask
+
   // QP 46 sits at slot 14 of group 1, so the round restart of a lone QP is also checked away
   // from slot 0 of group 0.
   task automatic test_single_qp();
@@ -1147,6 +1198,7 @@ module hemstitch_rrs_tb;
     wait_ready();
     cfg_write(REG_RATE_LINE, 0, 65535);
     random_order_over_slices(4);
+    several_qps_per_slice();
     final_checks();
   endtask
 
