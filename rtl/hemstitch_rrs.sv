@@ -319,8 +319,7 @@ module hemstitch_rrs
   logic [ROUND_W-1:0]          round;
   bit_update_t [NUM_SLICES-1:0]   has_data_update;
   qp_event_t                   packet_issued;
-  grant_left_t                 grant_left;
-  logic [7:0]                  slice_wanted;
+  qp_event_t                   last_grant;
   credit_clear_t [NUM_SLICES-1:0] credit_clear;
   logic                        null_retire;
   token_debit_t                token_debit;
@@ -341,8 +340,7 @@ module hemstitch_rrs
     .round           (round),
     .has_data_update (has_data_update),
     .packet_issued   (packet_issued),
-    .grant_left      (grant_left),
-    .slice_wanted    (slice_wanted),
+    .last_grant      (last_grant),
     .credit_clear    (credit_clear),
     .null_retire     (null_retire),
     .desc_valid      (desc_valid),
@@ -499,8 +497,7 @@ module hemstitch_rrs
     .round           (round),
     .has_data_update (has_data_update),
     .packet_issued   (packet_issued),
-    .grant_left      (grant_left),
-    .slice_wanted    (slice_wanted),
+    .last_grant      (last_grant),
     .credit_clear    (credit_clear),
     .null_retire     (null_retire),
     .packet_started  (packet_started),

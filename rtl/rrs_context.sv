@@ -13,8 +13,7 @@ module rrs_context
   input  logic [ROUND_W-1:0]         round,
   output bit_update_t [7:0]          has_data_update,
   output qp_event_t                  packet_issued,  // a packet append has taken its slice
-  output grant_left_t                grant_left,     // a grant in D and the packets its QP has left
-  output logic [7:0]                 slice_wanted,   // an update or ACK of another QP waits for the slice
+  output qp_event_t                  last_grant,     // a grant has taken the last packet of its QP
   output credit_clear_t [7:0]        credit_clear,
   output logic                       null_retire,
   output logic                       desc_valid,
@@ -101,7 +100,7 @@ module rrs_context
   window_result_t [7:0] slice_window_result;
   cfg_rsp_t [7:0]       config_response;
   sweep_report_t [7:0]  slice_sweep_report;
-  grant_left_t [7:0]    slice_grant_left;
+  qp_event_t [7:0]      slice_last_grant;
 
   ingress_stage_t ingress_d;
   ingress_stage_t ingress_c1;
@@ -157,7 +156,7 @@ module rrs_context
       .config_response  (config_response[s]),
       .sweep_report     (slice_sweep_report[s]),
       .has_data_update  (has_data_update[s]),
-      .grant_left       (slice_grant_left[s])
+      .last_grant       (slice_last_grant[s])
     );
 
     rrs_sram_1r1w_128x64 u_word_a (
@@ -403,14 +402,6 @@ module rrs_context
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_wanted[s] = (ingress_head_valid && ingress_head.qp[2:0] == 3'(s) && ingress_head.qp != pick_qp)
-                        || (window_op.valid && window_op.qp[2:0] == 3'(s)
-                            && !(window_op.kind == WINDOW_ACK && window_op.qp == pick_qp));
-    end
-  end
-
   assign window_take  = |(window_here | ack_merge_here | ack_ride_here);
   assign ingress_take = |(ingress_here | merge_here);
   assign config_take  = |config_here;
@@ -465,10 +456,10 @@ module rrs_context
   // One ingress update is issued a cycle, and one grant is in D, so each shortcut needs one lane. A packet
   // that rides with a grant is taken by it and sets nothing.
   always_comb begin
-    grant_left = '0;
+    last_grant = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (slice_grant_left[s].valid) begin
-        grant_left = slice_grant_left[s];
+      if (slice_last_grant[s].valid) begin
+        last_grant = slice_last_grant[s];
       end
     end
   end

@@ -39,7 +39,7 @@ module rrs_context_slice
   output sweep_report_t      sweep_report,
 
   output bit_update_t        has_data_update,
-  output grant_left_t        grant_left      // a grant in D and the packets its QP has left
+  output qp_event_t          last_grant      // a grant in D takes the QP's last packet
 );
 
   localparam logic [2:0] SLICE_INDEX = 3'(SLICE);
@@ -467,44 +467,28 @@ module rrs_context_slice
   // MAP UPDATES
   // The map takes a packet append into has_data as soon as it is issued, and a grant of the last packet out
   // of it from D. The update of each operation from W therefore counts the grants and appends of its QP
-  // behind it, so that it does not undo either of them. The grant in D counts the packets that its QP has
-  // left after it and the grants and appends ahead of it in C1 and C2, and gives no count behind any other
-  // operation of its QP there.
+  // behind it, so that it does not undo either of them.
   logic [1:0] grants_behind;
   logic [1:0] appends_behind;
   offset_t    packets_left;
-  logic       c1_ahead;
-  logic       c2_ahead;
-  logic       d_counted;
-  offset_t    d_packets;
-  offset_t    d_taken;
+  logic       d_alone;
 
   assign grants_behind  = 2'(c2_q.hit && c2_q.taking) + 2'(c1_q.hit && c1_q.taking) + 2'(d_q.hit && d_q.taking);
   assign appends_behind = 2'(c2_q.hit && c2_q.adding) + 2'(c1_q.hit && c1_q.adding) + 2'(d_q.hit && d_q.adding);
   assign packets_left   = w_result.ready - w_result.nxt + offset_t'(appends_behind);
-
-  assign c1_ahead  = c1_q.valid && c1_q.address == d_q.address;
-  assign c2_ahead  = c2_q.valid && c2_q.address == d_q.address;
-  // A grant that is not taking brings its own packet with it. Sweeps and ingress operations ahead move no
-  // packet that is not counted here. A QP whose send position is being searched counts no packet.
-  assign d_counted = (!c1_ahead || c1_q.kind inside {SLICE_GRANT, SLICE_INGRESS, SLICE_SWEEP})
-                     && (!c2_ahead || c2_q.kind inside {SLICE_GRANT, SLICE_INGRESS, SLICE_SWEEP});
-  assign d_packets = d_forward.ready - d_forward.nxt + offset_t'(c1_ahead && c1_q.adding)
-                     + offset_t'(c2_ahead && c2_q.adding) + offset_t'(!d_q.taking);
-  assign d_taken   = offset_t'(1) + offset_t'(c1_ahead && c1_q.taking) + offset_t'(c2_ahead && c2_q.taking);
+  assign d_alone        = !(c1_q.valid && c1_q.address == d_q.address) && !(c2_q.valid && c2_q.address == d_q.address);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       has_data_update <= '0;
-      grant_left      <= '0;
+      last_grant      <= '0;
     end else begin
       has_data_update.valid <= w_q.valid && w_q.kind != SLICE_SWEEP && w_q.kind != SLICE_IDLE;
       has_data_update.qp    <= {w_q.address, SLICE_INDEX};
       has_data_update.value <= w_result.pos_state != POS_WAIT && packets_left > offset_t'(grants_behind);
-      grant_left.valid      <= d_q.valid && d_q.kind == SLICE_GRANT && d_counted;
-      grant_left.qp         <= {d_q.address, SLICE_INDEX};
-      grant_left.left       <= d_forward.pos_state == POS_WAIT || d_packets <= d_taken ? 3'd0
-                               : (d_packets - d_taken > offset_t'(7) ? 3'd7 : 3'(d_packets - d_taken));
+      last_grant.valid      <= d_q.valid && d_q.kind == SLICE_GRANT && d_q.taking && d_alone
+                               && d_forward.pos_state == POS_VALID && d_forward.ready - d_forward.nxt == offset_t'(1);
+      last_grant.qp         <= {d_q.address, SLICE_INDEX};
     end
   end
 

@@ -12,8 +12,7 @@ module rrs_drr
   output logic [ROUND_W-1:0]              round,
   input  bit_update_t    [NUM_SLICES-1:0] has_data_update,
   input  qp_event_t                       packet_issued,
-  input  grant_left_t                     grant_left,
-  input  logic           [NUM_SLICES-1:0] slice_wanted,
+  input  qp_event_t                       last_grant,
   input  credit_clear_t  [NUM_SLICES-1:0] credit_clear,
   input  logic                            null_retire,
   input  logic                            packet_started,
@@ -50,44 +49,9 @@ module rrs_drr
   assign eligible = waiting & credit_q;
 
   // PICK
-  // The map takes a grant of a QP's last packet out of has_data three cycles after the grant takes its
-  // slice, so a QP picked again in the next cycle is most often a null grant, which holds its slice. The
-  // tree therefore leaves out the QP of the grant being issued. The count of packets that a grant in D sends
-  // one cycle later, less the grants behind it, tells whether its QP has another packet. In a cycle in
-  // which the tree finds no QP, the pick goes to the QP of that count if it has a packet left and is
-  // eligible, or in the cycle that starts a new round eligible but for credit. Failing that, it goes to the
-  // QP being issued if it is eligible and no other work waits for its slice. The QPs of the picks in D and
-  // C1 are also left out of the tree, unless they are the QP being issued or the count shows a packet left.
   logic               found;
-  logic               new_round;
   qp_t                next_pick;
-  qp_t                chosen;
-  logic               fallback;
   logic               pick_now;
-  logic               in_d_q;          // a pick is in D
-  qp_t                in_d_qp_q;
-  logic               in_c1_q;         // a pick is in C1
-  qp_t                in_c1_qp_q;
-  logic               hide_c1;
-  logic               same_last;       // the pick being issued stays the last one
-  logic               d_is_last_q;     // the pick in D is the one being issued again
-  logic               c1_is_last_q;    // so is the pick in C1
-  logic               known_more;      // the count leaves known_qp_q a packet
-  logic [31:0]        known_row_q;     // known_qp_q[9:5], one-hot
-  logic [31:0]        known_column_q;  // known_qp_q[4:0], one-hot
-  logic [31:0]        known_row_open;
-  logic [31:0]        known_row_credit;
-  logic               known_open;      // rate and enable allow known_qp_q
-  logic               known_credit;
-  logic [NUM_QP-1:0]  hidden;          // QPs of the picks in D and C1 that may have no packet left
-  logic               known_q;         // known_left_q holds a count for known_qp_q
-  qp_t                known_qp_q;
-  logic [2:0]         known_left_q;    // packets left after the grants up to C1
-  logic [1:0]         behind_known;    // grants of known_qp_q in D and being issued
-  logic [2:0]         known_next;
-  logic               known_ok;
-  logic               again_ok;
-  logic               last_eligible;
   logic               pick_valid_q;
   qp_t                pick_qp_q;       // also the round-robin pointer
   logic [31:0]        group_current_q; // group of pick_qp_q, one-hot
@@ -96,88 +60,19 @@ module rrs_drr
   logic               below_limit_q;   // ahead_q < GRANT_LIMIT
 
   rrs_pick_tree u_pick_tree (
-    .eligible      (eligible & ~hidden),
+    .eligible      (eligible),
     .last          (pick_qp_q),
     .group_current (group_current_q),
-    .skip_last     (pick_valid_q),
-    .last_eligible (last_eligible),
     .found         (found),
     .pick          (next_pick)
   );
 
-  assign behind_known = 2'(in_d_q && in_d_qp_q == known_qp_q) + 2'(pick_valid_q && pick_qp_q == known_qp_q);
-  assign known_ok     = known_more && known_open && (known_credit || new_round);
-  assign known_more   = known_q && known_left_q > 3'(behind_known);
-  assign same_last    = !pick_now || (!found && (!known_ok || known_qp_q == pick_qp_q));
-  assign hide_c1      = in_c1_q && !c1_is_last_q && !(known_more && known_qp_q == in_c1_qp_q);
-  assign again_ok     = pick_valid_q && last_eligible && !slice_wanted[pick_qp_q[SLICE_W-1:0]]
-                        && !(known_q && known_qp_q == pick_qp_q && !known_more);
-  assign fallback     = known_ok || again_ok;
-  assign chosen       = found ? next_pick : (known_ok ? known_qp_q : pick_qp_q);
-  assign pick_now = (found || fallback) && ready_enable && below_limit_q;
+  assign pick_now = found && ready_enable && below_limit_q;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      group_current_next[i] = 5'(i) == chosen[9:5];
+      group_current_next[i] = 5'(i) == next_pick[9:5];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      in_d_q      <= 1'b0;
-      in_c1_q     <= 1'b0;
-      d_is_last_q  <= 1'b0;
-      c1_is_last_q <= 1'b0;
-    end else begin
-      in_d_q       <= pick_valid_q;
-      in_c1_q      <= in_d_q;
-      d_is_last_q  <= pick_valid_q && same_last;
-      c1_is_last_q <= d_is_last_q && same_last;
-    end
-    in_d_qp_q  <= pick_qp_q;
-    in_c1_qp_q <= in_d_qp_q;
-  end
-
-  // The count is taken from the grant in D of the cycle before, which is in C1 now, and each grant of the QP
-  // that moves into C1 after it takes one packet off.
-  assign known_next = known_left_q > 3'(in_d_q && in_d_qp_q == known_qp_q)
-                      ? known_left_q - 3'(in_d_q && in_d_qp_q == known_qp_q) : 3'd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      known_q      <= 1'b0;
-      known_qp_q   <= '0;
-      known_left_q <= '0;
-    end else if (grant_left.valid) begin
-      known_q      <= 1'b1;
-      known_qp_q   <= grant_left.qp;
-      known_left_q <= grant_left.left;
-    end else begin
-      known_left_q <= known_next;
-    end
-  end
-
-  // The QP's map bits are taken by an AND-OR of its decoded row and column, which keeps the select off a
-  // decoder in the pick loop.
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      known_row_q    <= '0;
-      known_column_q <= '0;
-    end else if (grant_left.valid) begin
-      for (int i = 0; i < 32; i++) begin
-        known_row_q[i]    <= 5'(i) == grant_left.qp[9:5];
-        known_column_q[i] <= 5'(i) == grant_left.qp[4:0];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < 32; r++) begin
-      known_row_open[r]   = |(rate_ok_q[r * 32 +: 32] & enabled_q[r * 32 +: 32] & known_column_q);
-      known_row_credit[r] = |(credit_q[r * 32 +: 32] & known_column_q);
-    end
-    known_open   = |(known_row_open & known_row_q);
-    known_credit = |(known_row_credit & known_row_q);
   end
 
   always_ff @(posedge clk) begin
@@ -188,7 +83,7 @@ module rrs_drr
     end else begin
       pick_valid_q <= pick_now;
       if (pick_now) begin
-        pick_qp_q       <= chosen;
+        pick_qp_q       <= next_pick;
         group_current_q <= group_current_next;
       end
     end
@@ -222,6 +117,7 @@ module rrs_drr
   // again as soon as it is released and a CNP's stop gains no cycle.
   logic [NUM_QP-1:0]  clearing;
   logic               held_clearing;
+  logic               new_round;
   logic [ROUND_W-1:0] round_q;
 
   assign held_clearing = |(clearing & has_data_q & enabled_q);
@@ -338,10 +234,6 @@ module rrs_drr
   logic [QP_COLS-1:0]                     issued_column;
   logic [QP_ROWS-1:0]                     last_row;
   logic [QP_COLS-1:0]                     last_column;
-  logic [QP_ROWS-1:0]                     in_d_row;
-  logic [QP_COLS-1:0]                     in_d_column;
-  logic [QP_ROWS-1:0]                     in_c1_row;
-  logic [QP_COLS-1:0]                     in_c1_column;
   logic                                   credit_fill;
 
   always_comb begin
@@ -383,19 +275,14 @@ module rrs_drr
       enable_row[r] = reset || (enable_write && int'(cfg_qp_q[QP_W-1:QP_COL_W]) == r);
       cnp_row[r]    = !reset && cnp_hold.valid && int'(cnp_hold.qp[QP_W-1:QP_COL_W]) == r;
       issued_row[r] = !reset && packet_issued.valid && int'(packet_issued.qp[QP_W-1:QP_COL_W]) == r;
-      in_d_row[r]   = in_d_q && !d_is_last_q && int'(in_d_qp_q[QP_W-1:QP_COL_W]) == r;
-      in_c1_row[r]  = hide_c1 && int'(in_c1_qp_q[QP_W-1:QP_COL_W]) == r;
-      last_row[r]   = !reset && grant_left.valid && grant_left.left == '0
-                      && int'(grant_left.qp[QP_W-1:QP_COL_W]) == r;
+      last_row[r]   = !reset && last_grant.valid && int'(last_grant.qp[QP_W-1:QP_COL_W]) == r;
     end
     for (int c = 0; c < QP_COLS; c++) begin
       enable_set[c]   = !reset && cfg_value_q && int'(cfg_qp_q[QP_COL_W-1:0]) == c;
       enable_clear[c] = reset || (!cfg_value_q && int'(cfg_qp_q[QP_COL_W-1:0]) == c);
       cnp_column[c]   = int'(cnp_hold.qp[QP_COL_W-1:0]) == c;
       issued_column[c] = int'(packet_issued.qp[QP_COL_W-1:0]) == c;
-      last_column[c]   = int'(grant_left.qp[QP_COL_W-1:0]) == c;
-      in_d_column[c]   = int'(in_d_qp_q[QP_COL_W-1:0]) == c;
-      in_c1_column[c]  = int'(in_c1_qp_q[QP_COL_W-1:0]) == c;
+      last_column[c]   = int'(last_grant.qp[QP_COL_W-1:0]) == c;
     end
 
     credit_fill = new_round || reset;
@@ -414,7 +301,6 @@ module rrs_drr
     localparam int QP_COL     = q % QP_COLS;
 
     assign clearing[q] = credit_row[SLICE][SLICE_ROW] && credit_clear_column[SLICE][SLICE_COL];
-    assign hidden[q]   = (in_d_row[QP_ROW] && in_d_column[QP_COL]) || (in_c1_row[QP_ROW] && in_c1_column[QP_COL]);
 
     // The shortcuts are younger than the slice's update of the same cycle, and an append issued is
     // younger than a grant in D.

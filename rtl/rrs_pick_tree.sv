@@ -1,13 +1,10 @@
-// Two-level round-robin search for the first eligible queue pair after the last grant, which is left out
-// while it is being issued.
+// Two-level round-robin search for the first eligible queue pair after the last grant.
 module rrs_pick_tree
   import rrs_pkg::*;
 (
   input  logic [NUM_QP-1:0] eligible,
   input  qp_t               last,
   input  logic [31:0]       group_current,  // the last group, one-hot
-  input  logic              skip_last,      // leave the last one out
-  output logic              last_eligible,
   output logic              found,
   output qp_t               pick
 );
@@ -56,17 +53,13 @@ module rrs_pick_tree
   // The group is taken by an AND-OR of the one-hot select rather than an indexed read, so that the search
   // starts from the pointer's decoded flops and not from a decoder.
   logic [WIDTH-1:0] after_mask;
-  logic [WIDTH-1:0] before_mask;
   logic [WIDTH-1:0] last_group_bits;
   logic             rest_any;
   slot_t            rest_first;
-  logic             before_any;
-  slot_t            before_first;
 
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
-      after_mask[i]  = slot_t'(i) > last_bit;
-      before_mask[i] = slot_t'(i) < last_bit || (slot_t'(i) == last_bit && !skip_last);
+      after_mask[i] = slot_t'(i) > last_bit;
     end
   end
 
@@ -77,14 +70,11 @@ module rrs_pick_tree
     end
   end
 
-  assign last_eligible = last_group_bits[last_bit];
-
-  assign {rest_any, rest_first}     = first_set(last_group_bits & after_mask);
-  assign {before_any, before_first} = first_set(last_group_bits & before_mask);
+  assign {rest_any, rest_first} = first_set(last_group_bits & after_mask);
 
   // GROUP SEARCH
   // Leaves 0 to 31 are the groups after the last one and leaves 32 to 63 all groups, so the first set leaf is
-  // the next group in round-robin order, wrapping to the part of the last group up to the last pick.
+  // the next group in round-robin order, wrapping to the last group itself.
   localparam int LEAVES = 2 * GROUPS;
 
   logic  node_any   [LEAVES];
@@ -96,8 +86,8 @@ module rrs_pick_tree
     for (int g = 0; g < GROUPS; g++) begin
       node_any[g]           = group_any[g] && slot_t'(g) > last_group;
       node_pick[g]          = {slot_t'(g), group_first[g]};
-      node_any[g + GROUPS]  = group_current[g] ? before_any : group_any[g];
-      node_pick[g + GROUPS] = {slot_t'(g), group_current[g] ? before_first : group_first[g]};
+      node_any[g + GROUPS]  = group_any[g];
+      node_pick[g + GROUPS] = {slot_t'(g), group_first[g]};
     end
     for (int span = 1; span < LEAVES; span = span * 2) begin
       for (int i = 0; i < LEAVES; i = i + 2 * span) begin

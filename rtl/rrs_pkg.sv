@@ -160,12 +160,6 @@ package rrs_pkg;
   } bit_update_t;
 
   typedef struct packed {
-    logic       valid;
-    qp_t        qp;
-    logic [2:0] left;                  // packets left after the grant and those ahead of it, up to 7
-  } grant_left_t;
-
-  typedef struct packed {
     logic               valid;
     qp_t                qp;
     logic [ROUND_W-1:0] round;         // round in which the clear was computed
