@@ -163,6 +163,30 @@ placed path overall was in rate engine 1 (x1_forward to x2_target, -84.1 ps), lo
 touch, so part of the loss is the placement's own spread. Doubling the overflow under the pick cluster is the
 same outcome as the map bit per QP of run r26t1.
 
+A second trial, r28b, built the same RTL without the exclusion of the QPs in D and C1 (the fourth form of the
+table above, in a copy outside the repository) to ``make groute`` at 6 threads. It synthesized to 152,575 cells
+on a die of 846.83 x 215.46 um, close to r27's, and still overflowed by 22,768 tracks, 4.5% of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r28b
+   * - Placement: setup, pick loop (ps)
+     - -175.0 (rate engine 1), +8.4
+   * - Clock tree: setup, pick loop (ps)
+     - -133.2, -61.5
+   * - Global route: setup, pick loop (ps), overflow
+     - -224.3, -193.4, 22,768
+
+Counted in 50 um squares, the congestion reports of both trials put nearly all their entries in x = 300 to 500 um
+and y = 0 to 100 um, the pick cluster. What the two trials share is the select of the counted QP's rate, enable
+and credit bits, an AND-OR over all 1,024 bits of each map vector, and the pointer's exclusion from the tree's
+last group. So the cluster takes no further logic across every map bit, and the select would have to come from
+flags that follow the counted QP's events (CNP, engine update, enable write, credit clear, new round) by
+compares on its number instead. Rate engine 1 was the worst placed path in all three builds, at -84.1 to
+-228.3 ps, where r26 placed at +5.6 ps; the cause is not known.
+
 What is open
 ------------
 

@@ -56,3 +56,4 @@ r26a,2026-12-27,b3fbd97,b90367d,2,close,-20.9,-0.334,10.6,11242,0,151338,233240,
 r26,2026-12-27,b3fbd97,b56b580,2,skew,35.8,0,10.8,11242,0,151338,235476,33312,49.3,50.6,r26_port_defects.rst
 r27,2026-12-27,b3fbd97,38c19a4,2,skew,11.1,0,6.4,10325,0,151338,221682,32152,48.6,48.1,r27_clock_gates.rst
 r28,2026-12-28,b491b18,b491b18,2,groute,-155.8,-18.994,10.1,18881,,155398,236368,34145,49.4,-151.3,r28_pick_counts.rst
+r28b,2026-12-28,b491b18 without the D and C1 exclusion,uncommitted,2,groute,-224.3,-52.146,4.4,22768,,152575,236485,33454,49.3,-193.4,r28_pick_counts.rst
