@@ -1001,10 +1001,9 @@ module hemstitch_rrs_tb;
   endtask
 
   // SHORT MESSAGES OVER SLICES
-  // dma_tvalid is high in every cycle, and every beat offered in the window must be taken. The
-  // messages go to each QP of the set in turn, to a random one, or to a random one other than the
-  // QP of the message before.
-  // Every beat offered in the window must be taken, or with a floor, the rate must reach it.
+  // dma_tvalid is high in every cycle, and every beat offered in the window must be taken, or with a
+  // floor, the rate must reach it. The messages go to each QP of the set in turn, to a random one, or
+  // to a random one other than the QP of the message before.
   task automatic ingress_over_slices(int unsigned qps [$], int unsigned beats, order_t order,
                                      int unsigned window, int unsigned warm_up = 400, real floor = 0.0);
     int unsigned next = 0;
@@ -1134,13 +1133,13 @@ module hemstitch_rrs_tb;
   // Messages to several QPs of each slice, each message to a QP of the set drawn at random, every packet
   // acknowledged 88 cycles after its grant: one-beat messages to two QPs in each of the eight slices and to
   // two QPs in each of four slices, which must be taken at one beat per cycle, and two-beat messages to four
-  // QPs in each of the eight slices, which must reach 919 beats per kcycle (the lowest of 24 draws on the
-  // RTL of commit 0eb7b85). Each case draws its QPs anew, three times.
+  // QPs in each of the eight slices, which must reach 919 beats per kcycle (925.2 to 931.3 on the RTL of
+  // commit 0eb7b85 with seed 1). Each case draws its QPs anew, three times.
   task automatic several_qps_per_slice();
-    int unsigned per_slice [3]  = '{2, 2, 4};
-    int unsigned slice_cnt [3]  = '{8, 4, 8};
-    int unsigned beat_cnt  [3]  = '{1, 1, 2};
-    real         floors    [3]  = '{0.0, 0.0, 919.0};
+    int unsigned per_slice    [3] = '{2, 2, 4};
+    int unsigned slice_counts [3] = '{8, 4, 8};
+    int unsigned beat_counts  [3] = '{1, 1, 2};
+    real         floors       [3] = '{0.0, 0.0, 919.0};
     int unsigned first_slice;
     int unsigned q;
 
@@ -1150,7 +1149,7 @@ module hemstitch_rrs_tb;
         int unsigned qps [$];
         string       names = "";
         first_slice = rng.below(8);
-        for (int k = 0; k < slice_cnt[c]; k++)
+        for (int k = 0; k < slice_counts[c]; k++)
           for (int j = 0; j < per_slice[c]; j++) begin
             do
               q = 8 * rng.below(NUM_QP / 8) + (first_slice + k) % 8;
@@ -1162,7 +1161,7 @@ module hemstitch_rrs_tb;
         cfg_sync();
         watchdog_cycles += 24000;
         $display("QPs%s, each packet acknowledged 88 cycles after its grant", names);
-        ingress_over_slices(qps, beat_cnt[c], AT_RANDOM, 16000, 4000, floors[c]);
+        ingress_over_slices(qps, beat_counts[c], AT_RANDOM, 16000, 4000, floors[c]);
       end
     model.ack_delay = 16;
   endtask
