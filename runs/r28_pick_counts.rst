@@ -13,7 +13,7 @@ Cause
 A probe (a copy of the RTL with counters in the scheduler and the grant computation, built outside the
 repository) counted the null grants of the ``random_order`` run by their cause and by the cycles since the
 QP's last pick. On b3fbd97 nearly every null grant found its QP with nothing to send (42,786 of 45,242 in the
-run's first 220,000 cycles, over 165,801 grants), and most were picks of the QP picked one cycle before. The
+first 220,000 cycles of the shortened run described below, over 165,801 grants), and most were picks of the QP picked one cycle before. The
 tree picks the QP being issued when no other QP is eligible, and its ``has_data`` is still set then, because
 the clear of its last packet lands three cycles after the grant takes its slice. Such a pick costs no grant
 slot, but the null grant holds its slice for a cycle and counts against the grant-ahead limit, and with
@@ -67,7 +67,7 @@ Commit b491b18 changed three things. Commit 51d2d27 takes them back, because of 
 The two-beat case passes its floor of 919 again, but stays 3 to 9 beats per kcycle below 0eb7b85 on the same
 draws. The one-beat cases are unchanged within the spread of the draws, and the random-order sets read up to
 10.9 lower (set two, 986.2 to 975.3) and up to 7.4 higher (set four). So the run still fails, and its one-beat
-cases stay open. On the probe of the fixed RTL, null grants fell from 45,242 to 34,077 in the same 220,000
+cases stay open. On the probe of b491b18's RTL, null grants fell from 45,242 to 34,077 in the same 220,000
 cycles, and now come mostly from the repeated pick of the QP being issued in cycles with no other eligible QP
 and a free slice (29,791).
 
@@ -117,10 +117,10 @@ other cases) and on ``segment``, ``single_qp`` and ``drr``.
      - 913.8 to 919.5
      -
    * - The same, and leave out the QPs of D and C1 (b491b18)
-     - 981.9 / 983.8
-     - 888.5 to 890.6
-     - 811.1 to 814.2
-     - 922.4 to 928.9
+     - not kept (bench run above)
+     - 888.9 to 889.9
+     - 806.1 to 813.1
+     - 920.8 to 925.1
      -
    * - The same, with the repeated pick only when D and C1 hide nothing
      - 960.2 / 976.8
