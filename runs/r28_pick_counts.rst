@@ -75,7 +75,8 @@ Other forms tried
 -----------------
 
 Each was a copy of the RTL run on a shortened ``random_order`` run (one random-order set, the same draws for the
-other cases) and on ``segment``, ``single_qp`` and ``drr``.
+other cases) and on ``segment`` and ``single_qp``, some also on ``drr`` or on all twelve runs. The last column
+names the runs that failed.
 
 .. list-table:: Probe runs, beats per kcycle
    :header-rows: 1
@@ -97,7 +98,8 @@ other cases) and on ``segment``, ``single_qp`` and ``drr``.
      - 882.9 to 887.1
      - 781.4 to 783.7
      - 850.9, then 39.5
-     - ``drr`` not run; the round turns while the hidden QP holds credit
+     - ``drr``: a QP with a 4 KB quantum took 61,440 of 163,840 bytes, because the round turns while the QP
+       it hides holds credit
    * - Leave the QPs of D and C1 out, pick the counted QP
      - 918.2
      - 859.2 to 870.1
