@@ -57,3 +57,7 @@ r26,2026-12-27,b3fbd97,b56b580,2,skew,35.8,0,10.8,11242,0,151338,235476,33312,49
 r27,2026-12-27,b3fbd97,38c19a4,2,skew,11.1,0,6.4,10325,0,151338,221682,32152,48.6,48.1,r27_clock_gates.rst
 r28,2026-12-28,b491b18,b491b18,2,groute,-155.8,-18.994,10.1,18881,,155398,236368,34145,49.4,-151.3,r28_pick_counts.rst
 r28b,2026-12-28,b491b18 without the D and C1 exclusion,uncommitted,2,groute,-224.3,-52.146,4.4,22768,,152575,236485,33454,49.3,-193.4,r28_pick_counts.rst
+r29a,2026-12-28,b3fbd97 with a first form of the map count,uncommitted,2,groute,-356.5,-184.294,3.9,36631,,166257,246528,35065,49.2,-87.2,r29_map_counts.rst
+r29b,2026-12-28,b3fbd97 with r29_count_form.patch,9ed03a4,2,groute,-330.2,-139.341,-1.7,24318,,159829,243801,34484,49.4,-185.8,r29_map_counts.rst
+r29c,2026-12-28,b3fbd97 with r29_count_form.patch,9ed03a4 PICK_DENSITY=0.55,2,groute,-122.3,-33.470,10.2,18205,,159829,236022,33600,48.9,-72.3,r29_map_counts.rst
+r29d,2026-12-28,b3fbd97 with r29_count_form.patch,9ed03a4 UTILIZATION=0.43,2,skew,7.2,0,10.1,12378,0,159829,239215,34368,47.1,12.3,r29_map_counts.rst
