@@ -189,11 +189,23 @@ cells, with every port register of ``clk`` within 45.6 ps of the mean arrival (5
 +6.4 ps and 38.4 ps on a die of 846.72 x 214.92 um, so r29d's die is 5.8% larger (192,571 against 181,977 um2),
 further from the specification's outline, which r27 already misses.
 
+Protocol model
+--------------
+
+``runs/r29_count_model.patch`` brings the context pipeline's Murphi model (``model/``) to the count rule: the
+two map bits with the RTL's own equations, the lane load with its three corrections, no clear from D, and the
+skip of the last QP. One run of ``make model`` with it passed all three models (10,893,447 states for the
+context pipeline, 297 s at 4 threads), and each of its 12 context variants stopped with its own message, among
+them a take from "two or more", a lane that ignores the grant in D or the append issued, and a skip without the
+"two or more" condition. The model still shows the design review's D3 case: a null grant counted as taking a
+packet lets an update hide an unsent packet for one cycle, until that grant's own update lands. A variant that
+takes one from "two or more" fails only with three pages in the model, and the correct rule at three pages
+passed once outside ``make model`` (58,486,356 states, 1,909 s).
+
 What is open
 ------------
 
-- Landing the count form needs the context pipeline's protocol model brought to the count rule, the
-  scheduler's notes in the microarchitecture document, the mutants and coverage checks on it, the bench at
+- Landing the count form needs the scheduler's notes in the microarchitecture document, the mutants and coverage checks on it, the bench at
   0.952 and 4.8 ns, the utilization in the flow's settings, a layout of record with its sign-off, and B0 on it.
   None of that was run on r29d beyond the twelve bench runs at 1 ns and the flow's own summaries.
 - The one-beat cases of ``random_order`` stay below 1,000 on the count form as well (above).
