@@ -80,7 +80,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - R14
      - ``has_data`` is lost when an append lands between a grant's read and its clear.
      - high
-     - The slice pipeline writes ``has_data`` in the order of the operations that compute it, from forwarded state. Since run r26 an append's issue and a grant in D also write it, and each update from W counts the grants and appends of its QP behind it (rows D1 to D4).
+     - The slice pipeline writes ``has_data`` in the order of the operations that compute it, from forwarded state. Since run r30 the map keeps a count of none, one, or two or more packets for each QP, which an append's issue and a grant's issue also change, and each update from W carries the packets that no grant behind it takes, with the younger grants and appends applied in the map (rows D1 to D4).
      - Context protocol model, bench run ``pages`` (a message in each of 24 cycles around the grant that empties the QP)
    * - R15
      - Nothing limits grants ahead of egress, so decisions run 2 us ahead and a CNP cannot reach them.
@@ -221,23 +221,22 @@ reviewed against the interface specification, with probes at the ports on a copy
        counts the operations behind it, and its recorded counterexample of an early set is the very set the
        RTL now makes, protected only by the counting, which no model checks.
      - medium
-     - Mended. The model writes ``has_data`` from the append's set in D, the clear from D and the counting
-       update from W at their priorities, with the picker's register and the send position state. It checks
-       that no QP with a packet to send has the bit clear once the map knows its appends and grants, and that
-       the bit falls six cycles after the pick of the last packet. Its checks fail without either count, with
-       the set sent from R, with either tie lost and with a clear from D beside an operation ahead of it.
-       Open: the update from W takes a null grant behind it as taking a packet. When a QP's only packet is
-       picked in cycle p, the QP is picked again in p + 1 and a packet append is issued in p + 4, the QP
-       reads ``has_data`` clear in p + 7 with the append's packet unsent, until the null grant's update sets
-       it in p + 8.
-     - Context protocol model (``make -C model``) and its variants ``context_set_early`` to
-       ``context_clear_crowded``, and ``context_null_grant``, which fails on the open case
+     - Mended. Since run r30 the model keeps the map's count of none, one, or two or more packets with the
+       RTL's equations: the load from W less the grant in D, the append and the grant issued, no take from two
+       or more, and the picker's skip of the last QP. It checks that no QP with a packet to send reads no
+       packet once the map knows its appends and grants. Its checks fail with the grant in D, the grant
+       issued or the append ignored, with an append and a grant of one QP not cancelled, with a take from two
+       or more, with a skip that does not test for two or more, and with either count left out of the update.
+       Open: the update from W takes a null grant behind it as taking a packet, so a QP can read no packet for
+       one cycle while an append's packet is unsent, until the null grant's own update lands.
+     - Context protocol model (``make -C model``) and its variants ``context_d_grant_ignored`` to
+       ``context_wait_ignored``, and ``context_null_grant``, which fails on the open case
    * - D4
      - The note gave three cycles of stale picks after the last grant, but D sends no clear when another
        operation of the QP is in C1 or C2, which the usual backlog case makes, and the bit then falls six
        cycles after the pick.
      - low
-     - The note states the condition. A clear from D behind a chained grant of the same QP is not made.
+     - The note states the condition. A clear from D behind a chained grant of the same QP is not made. Since run r30 the map has no clear from D.
      - Reading; a probe of ``single_qp`` counted 2,208 clears from D against 19,122 grants
 
 The review found these sound, with its cases worked through: the alpha update against floor((1 - g) x A) and

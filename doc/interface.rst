@@ -504,7 +504,7 @@ Where requests meet on one resource in one cycle, the outcome is as follows.
      - One a cycle: configuration, then CNP, then debit, then sweep. While four or more debits are queued, the order is debit, then sweep, and configuration and CNPs wait. Every operation sees the result of the ones before it.
    * - One QP's eligibility
      - has-data from its state slice, tokens and CNP release from its engine, CNP stop from the event port, enable from configuration, credit from grants and new rounds
-     - Each bit has one writer, except has-data and credit. Has-data is written by its slice's update, by a packet append when it is issued and by a grant of the QP's last packet, and in one cycle the append wins over the grant and both over the update. A new round sets every credit bit, and a grant's clear of a round that has ended is ignored.
+     - Each bit has one writer, except has-data and credit. Has-data counts the QP's packets that no grant has taken, as none, one, or two or more. Its slice's update loads the count with the QP's later appends and grants applied. Besides, a packet append adds one when it is issued, and a grant takes one from a count of one when it is issued, so the count never shows fewer packets than the QP holds. An append and a grant of one QP in one cycle cancel. A new round sets every credit bit, and a grant's clear of a round that has ended is ignored.
    * - A page
      - ACK that covers it, egress reading it
      - The page is freed only when both the ACK has covered it and egress has finished every packet that starts in it.

@@ -76,7 +76,7 @@ Egress reads at most one bank in a cycle, so at most one select is high and the 
 State slices
 ------------
 
-Each context slice is one read-modify-write pipeline over its two macros, taking one operation a cycle: grant, ``APPEND_MSG_START``, ``APPEND_PACKET``, ACK, NAK, timeout rewind, configuration and initialization. A grant is taken first. The pipeline compares each operation's QP with every operation whose write-back has not landed and forwards the newest state. The slice is the only writer of its QPs' credit clears. Its ``has_data`` updates are applied in the order of the operations that computed them, beside the two shortcuts of the scheduler (Scheduler below).
+Each context slice is one read-modify-write pipeline over its two macros, taking one operation a cycle: grant, ``APPEND_MSG_START``, ``APPEND_PACKET``, ACK, NAK, timeout rewind, configuration and initialization. A grant is taken first. The pipeline compares each operation's QP with every operation whose write-back has not landed and forwards the newest state. The slice is the only writer of its QPs' credit clears. Its packet counts reach the map in the order of the operations that computed them, and the map applies the younger appends and grants of the QP to each (Scheduling below).
 
 One QP can be granted in every cycle, so its other operations ride with its grants. When the ingress queue's head or the window's ACK is for the granted QP, it is issued in the same operation, and the three apply in the order append, ACK, grant:
 
@@ -137,9 +137,11 @@ The eligibility map holds ``has_data``, ``rate_ok``, ``credit`` and ``enabled`` 
 
 A new round starts when no QP that is eligible but for credit holds credit. Waiting for the last clear to land would cost one cycle without a pick at each round, between the clear and the refill. So the round starts in the cycle that the credit clear of the last eligible QP arrives, and the refill wins over the clear. A grant clears at most one credit a cycle, so the check is an OR over the eligible bits with the arriving clear masked out, beside the picker. A clear that lands on a QP with data that a CNP or its tokens hold also starts the round, when no eligible QP holds credit, so the QP has credit again in the cycle it is released and a CNP's stop costs no extra cycle.
 
-Besides each slice's update from W, ``has_data`` has two shortcuts, each one lane wide because only one ingress update is issued and only one grant is in D in a cycle. A packet append sets its QP's bit in the cycle after it is issued to its slice, so the QP can be picked before the append has reached W, and the grant then reads the appended state through the pipeline's forwarding. A grant in D that takes the QP's last ready packet clears the bit one cycle later, four cycles after its pick, when no other operation of the QP is in C1 or C2. A slice's update from W counts the grants and appends of its QP that follow it in D, C1 and C2, so that it undoes neither shortcut. It counts every grant behind it as taking a packet, so when one of them turns out null, the update can clear the bit for a cycle while an append's packet is unsent (design review notes, D3). When both shortcuts and an update meet on one QP, the append wins over the grant, and both win over the update, which is older.
+The map counts each QP's packets that no grant has taken in two bits, ``has_data`` and ``multi``, as none, one, or two or more. Each slice's update from W carries the count of its QP's packets that no grant behind it in D, C1 or C2 takes, 0 while the send position is searched and 7 for seven or more. The events younger than that count are applied in the map's lane for the slice: less one for the QP's grant in D, plus one for the packet append issued in that cycle, and less one for the grant being issued. Only one ingress update is issued and one grant taken a cycle, so each of these is one lane wide. In a cycle without an update, the append issued adds one, and the grant issued takes one from a count of one but nothing from two or more, so the map never shows fewer packets than the QP holds. An append and a grant of one QP in the same cycle leave the count as it is. A packet that rides with a grant, and a grant that gives its slice to a window operation, count in neither.
 
-A QP can still be picked in the three cycles between the pick of its last packet and the clear. When another operation of the QP is in C1 or C2, as behind a grant of the same QP or an append one or two cycles ahead, D sends no clear, and the bit falls only with the update from W, six cycles after the pick. A packet append also sets the bit of a QP whose send position is being searched, which is then picked for null grants until the append's own update lands. Such a null grant finds the position at ``POS_NONE`` in C2 and clears the QP's credit as a grant with no deficit left would. Without it, QPs that get short messages now and then keep their credit through the end of a round, the picks of them are null, and QPs with a backlog and no credit wait for the round to end. A QP that loses its credit this way is granted again in the next round, which starts at once when no other eligible QP holds credit.
+The grant being issued takes a packet of the pointer's QP, which is still in the map in that cycle. When that QP is the only eligible one and no eligible QP holds two or more packets, it holds only the packet being taken, so the picker leaves it out. The terms that find it alone are formed beside the search, from the pointer's group and the other groups' summaries.
+
+A QP whose count reads two or more can still be picked for a null grant after its last packet is taken, until an update from W that follows its last grant lands. The update counts every grant behind it as taking a packet, so when one of them turns out null, the map can read no packet for a cycle while an append's packet is unsent (design review notes, D3). A packet append also counts for a QP whose send position is being searched, which is then picked for null grants until the append's own update lands. Such a null grant finds the position at ``POS_NONE`` in C2 and clears the QP's credit as a grant with no deficit left would. Without it, QPs that get short messages now and then keep their credit through the end of a round, the picks of them are null, and QPs with a backlog and no credit wait for the round to end. A QP that loses its credit this way is granted again in the next round, which starts at once when no other eligible QP holds credit.
 
 Latencies
 ---------

@@ -8,6 +8,9 @@ MODELS := go_back_n context_pipeline engine_pipeline
 
 # VARIANTS THAT MUST FAIL
 # Each one edits one or two constants and must stop with its own message.
+# A map count that falls short can stop at either of two messages, depending
+# on which state the threads reach first, so those variants take both.
+SHORT := has_data lost while its QP has a packet to send|map count below the packets its QP has to send
 
 ack_limit_nxt.model := go_back_n
 ack_limit_nxt.edit := s/^  ACK_LIMIT_IS_MAX: true;/  ACK_LIMIT_IS_MAX: false;/
@@ -21,26 +24,39 @@ context_forward_short.model := context_pipeline
 context_forward_short.edit := s/^  FORWARD_DEPTH: 3;/  FORWARD_DEPTH: 2;/
 context_forward_short.expect := read data taken from a word written in the read cycle
 
-context_set_early.model := context_pipeline
-context_set_early.edit := s/^  SET_STAGE: 1; /  SET_STAGE: 0; /
-context_set_early.expect := has_data lost while its QP has a packet to send
+context_d_grant_ignored.model := context_pipeline
+context_d_grant_ignored.edit := s/^  TAKE_IN_D: true; /  TAKE_IN_D: false; /
+context_d_grant_ignored.expect := has_data still set after the grant of the last packet
 
-context_clear_wins.model := context_pipeline
-context_clear_wins.edit := s/^  SET_WINS: true; /  SET_WINS: false; /
-context_clear_wins.expect := has_data lost while its QP has a packet to send
+context_issued_grant_ignored.model := context_pipeline
+context_issued_grant_ignored.edit := s/^  TAKE_ISSUED: true; /  TAKE_ISSUED: false; /
+context_issued_grant_ignored.expect := has_data still set after the grant of the last packet
 
-context_update_wins.model := context_pipeline
-context_update_wins.edit := s/^  SHORTCUTS_WIN: true; /  SHORTCUTS_WIN: false; /
-context_update_wins.expect := has_data lost while its QP has a packet to send
+context_append_ignored.model := context_pipeline
+context_append_ignored.edit := s/^  ADD_ISSUED: true; /  ADD_ISSUED: false; /
+context_append_ignored.expect := $(SHORT)
 
-# Either shortcut can be undone first, so either message will do.
+context_same_qp.model := context_pipeline
+context_same_qp.edit := s/^  SAME_QP_HOLDS: true; /  SAME_QP_HOLDS: false; /
+context_same_qp.expect := has_data lost while its QP has a packet to send
+
+# With two packets "two or more" is exact, so the take needs a third to go wrong.
+context_take_from_multi.model := context_pipeline
+context_take_from_multi.edit := s/^  STICKY: true; /  STICKY: false; /; s/^  PAGES: 2;/  PAGES: 3;/
+context_take_from_multi.expect := $(SHORT)
+
+context_skip_multi.model := context_pipeline
+context_skip_multi.edit := s/^  SKIP_SINGLE: true; /  SKIP_SINGLE: false; /
+context_skip_multi.expect := the picker skips a QP with a packet left
+
+# Either failure of the two variants below can be met first.
 context_uncounted.model := context_pipeline
 context_uncounted.edit := s/^  COUNT_APPENDS: true; /  COUNT_APPENDS: false; /; s/^  COUNT_GRANTS: true; /  COUNT_GRANTS: false; /
-context_uncounted.expect := has_data lost while its QP has a packet to send|has_data still set after the grant of the last packet
+context_uncounted.expect := $(SHORT)|has_data still set after the grant of the last packet
 
 context_appends_uncounted.model := context_pipeline
 context_appends_uncounted.edit := s/^  COUNT_APPENDS: true; /  COUNT_APPENDS: false; /
-context_appends_uncounted.expect := has_data lost while its QP has a packet to send
+context_appends_uncounted.expect := $(SHORT)
 
 context_grants_uncounted.model := context_pipeline
 context_grants_uncounted.edit := s/^  COUNT_GRANTS: true; /  COUNT_GRANTS: false; /
@@ -50,15 +66,11 @@ context_wait_ignored.model := context_pipeline
 context_wait_ignored.edit := s/^  WAIT_CLEARS: true; /  WAIT_CLEARS: false; /
 context_wait_ignored.expect := has_data matches the context once the QP is idle
 
-context_clear_crowded.model := context_pipeline
-context_clear_crowded.edit := s/^  CLEAR_ALONE: true; /  CLEAR_ALONE: false; /
-context_clear_crowded.expect := has_data lost while its QP has a packet to send
-
 # This one fails on the design as built (design review, row D3): the update
 # from W takes a null grant behind it as taking a packet.
 context_null_grant.model := context_pipeline
 context_null_grant.edit := s/^  NULL_TAKES: true; /  NULL_TAKES: false; /
-context_null_grant.expect := has_data lost while its QP has a packet to send
+context_null_grant.expect := $(SHORT)
 
 engine_forward_w.model := engine_pipeline
 engine_forward_w.edit := s/^  FORWARD_W: true;/  FORWARD_W: false;/
@@ -88,9 +100,10 @@ engine_later_input.model := engine_pipeline
 engine_later_input.edit := s/^  LATER_AT_INPUT: true;/  LATER_AT_INPUT: false;/
 engine_later_input.expect := rate_ok stays clear while a CNP is in flight
 
-VARIANTS := ack_limit_nxt window_over_half context_forward_short context_set_early \
-  context_clear_wins context_update_wins context_uncounted context_appends_uncounted \
-  context_grants_uncounted context_wait_ignored context_clear_crowded context_null_grant \
+VARIANTS := ack_limit_nxt window_over_half context_forward_short context_d_grant_ignored \
+  context_issued_grant_ignored context_append_ignored context_same_qp context_take_from_multi \
+  context_skip_multi context_uncounted context_appends_uncounted context_grants_uncounted \
+  context_wait_ignored context_null_grant \
   engine_forward_w engine_forward_x2 engine_interlock_r engine_forward_written \
   engine_join_uncounted engine_window_short engine_later_input
 

@@ -2,21 +2,22 @@
 
 const
   QPS: 2;
-  PSN_MOD: 3;         -- tells apart the three positions that two pages allow
   PAGES: 2;
+  PSN_MOD: PAGES + 1; -- tells apart the positions that the pages allow
   IN_FLIGHT: 4;       -- at most this many operations in D, C1, C2 and W after an issue
   FORWARD_DEPTH: 3;   -- D takes C2's result and the word landed in the read cycle
 
-
-  -- has_data writers
-  SET_STAGE: 1;           -- a packet append sends its set from D (1) or from R (0)
-  SET_WINS: true;         -- over a clear from D in the same cycle
-  SHORTCUTS_WIN: true;    -- over the update from W in the same cycle
+  -- map count
+  TAKE_IN_D: true;        -- the lane takes one for the grant in D
+  ADD_ISSUED: true;       -- the lane adds the packet append in D
+  TAKE_ISSUED: true;      -- the lane takes one for the grant being issued
+  STICKY: true;           -- a grant takes nothing from two or more
+  SAME_QP_HOLDS: true;    -- an append and a grant of one QP in one cycle leave the count
+  SKIP_SINGLE: true;      -- the picker skips the last QP only if no eligible QP holds two or more
   COUNT_APPENDS: true;    -- the update from W counts the appends behind it
   COUNT_GRANTS: true;     -- and the grants behind it
   WAIT_CLEARS: true;      -- the update from W is 0 for a QP at POS_WAIT
-  CLEAR_ALONE: true;      -- no clear from D with another operation of the QP in C1 or C2
-  NULL_TAKES: true;       -- the lost-set check counts a null grant as taking a packet
+  NULL_TAKES: true;       -- the lost-packet checks count a null grant as taking a packet
 
 type
   qp_t: scalarset(QPS);
@@ -55,7 +56,7 @@ type
   map_update_t: record
     valid: boolean;
     qp: qp_t;
-    value: boolean;
+    count: 0..PAGES;        -- packets that no grant behind it takes
   end;
 
   qp_event_t: record
@@ -67,7 +68,8 @@ type
 
 var
   memory: array [qp_t] of context_t;
-  has_data: array [qp_t] of boolean;
+  has_data: array [qp_t] of boolean;    -- one or more packets
+  multi: array [qp_t] of boolean;       -- two or more
 
   in_d: operation_t;
   in_c1: operation_t;
@@ -84,7 +86,6 @@ var
 
   picked: qp_event_t;        -- the picker's registered grant, in R next cycle
   write_hop: map_update_t;   -- the slice's update from W
-  clear_hop: qp_event_t;     -- the clear from D (last_grant)
 
   shadow: array [qp_t] of context_t;
 
@@ -224,7 +225,7 @@ function Busy(qp: qp_t): boolean;
 begin
   return (in_d.valid & in_d.qp = qp) | (in_c1.valid & in_c1.qp = qp)
        | (in_c2.valid & in_c2.qp = qp) | (in_w.valid & in_w.qp = qp)
-       | (write_hop.valid & write_hop.qp = qp) | (clear_hop.valid & clear_hop.qp = qp);
+       | (write_hop.valid & write_hop.qp = qp);
 end;
 
 -- A grant without a packet of its own takes one, and a packet append adds one.
@@ -236,6 +237,26 @@ end;
 function Adding(op: operation_t; qp: qp_t): boolean;
 begin
   return op.valid & op.qp = qp & op.client = APPEND;
+end;
+
+-- Packets of a QP that the map has been told of and that no grant in flight
+-- takes: the landed word, the appends from D to W, and the grants without a
+-- packet of their own from R to W. A grant counts as taking one even where it
+-- turns out null, as it does in the updates from W.
+function Untaken(q: qp_t; entering: operation_t): -8..8;
+var count: -8..8;
+begin
+  count := memory[q].ready - memory[q].nxt;
+  if Adding(in_d, q) then count := count + 1; endif;
+  if Adding(in_c1, q) then count := count + 1; endif;
+  if Adding(in_c2, q) then count := count + 1; endif;
+  if Adding(in_w, q) then count := count + 1; endif;
+  if Taking(entering, q) then count := count - 1; endif;
+  if Taking(in_d, q) then count := count - 1; endif;
+  if Taking(in_c1, q) then count := count - 1; endif;
+  if Taking(in_c2, q) then count := count - 1; endif;
+  if Taking(in_w, q) & (NULL_TAKES | w_took) then count := count - 1; endif;
+  return count;
 end;
 
 function WResult(): context_t;
@@ -272,7 +293,7 @@ procedure ClearUpdate(var update: map_update_t);
 begin
   update.valid := false;
   undefine update.qp;
-  undefine update.value;
+  undefine update.count;
 end;
 
 procedure ClearEvent(var event: qp_event_t);
@@ -340,17 +361,18 @@ var
   held_ok: boolean;
   from_op: boolean;
   lookup: lookup_t;
-  set_from: operation_t;
   meets_write: boolean;
-  next_map: array [qp_t] of boolean;
-  setting: boolean;
-  clearing: boolean;
-  shortcut: boolean;
-  appends: 0..4;
-  takers: 0..3;
+  next_has: array [qp_t] of boolean;
+  next_multi: array [qp_t] of boolean;
+  untaken: array [qp_t] of -8..8;
+  added: boolean;
+  taken: boolean;
+  lane: 0..PAGES;
+  lane_added: boolean;
+  lane_taken: boolean;
   appends_behind: 0..3;
   grants_behind: 0..3;
-  alone: boolean;
+  packets_left: 0..5;
 begin
   -- W: the word written, and forwarded to every stage that hit it
   if in_w.valid then
@@ -360,63 +382,84 @@ begin
   endif;
 
   -- MAP
-  -- The shortcuts are younger than the slice's update of the same cycle, and
-  -- an append's set is younger than a grant's clear.
-  if SET_STAGE = 0 then
-    set_from := entering;
-  else
-    set_from := in_d;
-  endif;
+  -- A lane loads the slice's count less the grant in D, and applies the
+  -- packet append in D and the grant being issued, which are younger still.
+  -- Without a load those two add and take one, except that a grant takes
+  -- nothing from two or more.
   for q: qp_t do
-    setting := set_from.valid & set_from.client = APPEND & set_from.qp = q;
-    clearing := clear_hop.valid & clear_hop.qp = q;
-    shortcut := setting & (SET_WINS | !clearing);
-    next_map[q] := has_data[q];
-    if SHORTCUTS_WIN & (setting | clearing) then
-      next_map[q] := shortcut;
-    elsif write_hop.valid & write_hop.qp = q then
-      next_map[q] := write_hop.value;
-    elsif setting | clearing then
-      next_map[q] := shortcut;
+    added := Adding(in_d, q);
+    taken := Taking(entering, q);
+    if write_hop.valid & write_hop.qp = q then
+      lane := write_hop.count;
+      if TAKE_IN_D & Taking(in_d, q) & lane != 0 then
+        lane := lane - 1;
+      endif;
+      lane_added := added & ADD_ISSUED;
+      lane_taken := taken & TAKE_ISSUED;
+      if lane_added & !lane_taken then
+        next_has[q] := true;
+        next_multi[q] := lane != 0;
+      elsif lane_taken & !lane_added then
+        next_has[q] := lane > 1;
+        next_multi[q] := lane > 2;
+      else
+        next_has[q] := lane != 0;
+        next_multi[q] := lane > 1;
+      endif;
+
+      cover "lane takes the grant in D" Taking(in_d, q) & lane != write_hop.count;
+      cover "lane adds the append in D" lane_added & !lane_taken;
+      cover "lane takes the grant being issued" lane_taken & !lane_added & lane != 0;
+      cover "lane with an append and a grant of its QP" lane_added & lane_taken;
+    else
+      if SAME_QP_HOLDS & added & taken then
+        added := false;
+        taken := false;
+      endif;
+      next_has[q] := (has_data[q] & (multi[q] | !taken)) | (!has_data[q] & added);
+      next_multi[q] := has_data[q] & ((multi[q] & (STICKY | !taken)) | added);
+
+      cover "grant takes nothing from two or more" has_data[q] & multi[q] & taken & !added;
+      cover "append and grant of one QP in one cycle" Adding(in_d, q) & Taking(entering, q);
     endif;
 
-    cover "clear from D" clearing;
-    cover "append set and clear from D in one cycle" setting & clearing;
-    cover "shortcut and update from W in one cycle" (setting | clearing) & write_hop.valid & write_hop.qp = q;
-    cover "append sets a QP whose position is searched" setting & memory[q].pos = POS_WAIT;
+    cover "append adds to a QP whose position is searched" added & memory[q].pos = POS_WAIT;
   endfor;
 
-  -- LOST SETS
-  -- The map must know a packet append once it has sent its set, and a grant
-  -- once it has left D, and takes every grant without a packet of its own as
-  -- taking one. A QP whose landed word, with the appends that the map knows
-  -- of, holds more packets than those grants can take has has_data set.
+  -- LOST PACKETS
+  -- Outside POS_WAIT the map count is never below the packets that it has
+  -- been told of and that no grant in flight takes, up to two.
   for q: qp_t do
-    appends := 0;
-    if Adding(in_d, q) then appends := appends + 1; endif;
-    if Adding(in_c1, q) then appends := appends + 1; endif;
-    if Adding(in_c2, q) then appends := appends + 1; endif;
-    if Adding(in_w, q) then appends := appends + 1; endif;
-    takers := 0;
-    if Taking(in_c1, q) then takers := takers + 1; endif;
-    if Taking(in_c2, q) then takers := takers + 1; endif;
-    if Taking(in_w, q) & (NULL_TAKES | w_took) then takers := takers + 1; endif;
-    assert next_map[q] | memory[q].pos = POS_WAIT | memory[q].ready - memory[q].nxt + appends <= takers
-      "has_data lost while its QP has a packet to send";
+    if memory[q].pos = POS_WAIT then
+      untaken[q] := 0;
+    else
+      untaken[q] := Untaken(q, entering);
+    endif;
+    assert next_has[q] | untaken[q] <= 0 "has_data lost while its QP has a packet to send";
+    assert next_multi[q] | untaken[q] <= 1 "map count below the packets its QP has to send";
   endfor;
+
+  -- SKIP
+  -- The grant picked now takes R next cycle, when the picker leaves its QP
+  -- out if that QP is the only one eligible and holds one. The map must then
+  -- know of no packet of the QP beyond the one that this grant takes.
+  if pick.valid & next_has[pick.qp] & (!next_multi[pick.qp] | !SKIP_SINGLE) then
+    assert untaken[pick.qp] <= 1 "the picker skips a QP with a packet left";
+  endif;
 
   -- LAST PACKET
-  -- The grant of a QP's last packet has the bit clear by the end of its W
-  -- cycle, six cycles after its pick, unless an append behind it has sent its
-  -- set.
+  -- The grant of a QP's last packet has the count at 0 by the end of its W
+  -- cycle, six cycles after its pick, unless an append behind it has been
+  -- added.
   if in_w.valid & in_w.client = GRANT then
     if w_took & w_result.pos != POS_VALID then
-      assert !next_map[in_w.qp] | Adding(in_d, in_w.qp) | Adding(in_c1, in_w.qp) | Adding(in_c2, in_w.qp)
-        | (SET_STAGE = 0 & Adding(entering, in_w.qp)) "has_data still set after the grant of the last packet";
+      assert !next_has[in_w.qp] | Adding(in_d, in_w.qp) | Adding(in_c1, in_w.qp) | Adding(in_c2, in_w.qp)
+        "has_data still set after the grant of the last packet";
     endif;
   endif;
 
-  has_data := next_map;
+  has_data := next_has;
+  multi := next_multi;
 
   -- A read that meets a write of the same word in one cycle is undefined.
   meets_write := entering.valid & in_w.valid & in_w.qp = entering.qp;
@@ -566,8 +609,8 @@ begin
   endif;
 
   -- UPDATE FROM W
-  -- It counts the grants and appends of its QP behind it in D, C1 and C2, so
-  -- that it undoes neither shortcut.
+  -- It counts the packets of its QP that no grant behind it in D, C1 or C2
+  -- takes, with the appends behind it, so that it undoes none of them.
   ClearUpdate(write_hop);
   if in_w.valid then
     grants_behind := 0;
@@ -584,25 +627,17 @@ begin
       if COUNT_GRANTS & Taking(in_d, in_d.qp) then grants_behind := grants_behind + 1; endif;
       if COUNT_APPENDS & Adding(in_d, in_d.qp) then appends_behind := appends_behind + 1; endif;
     endif;
+    packets_left := w_result.ready - w_result.nxt + appends_behind;
     write_hop.valid := true;
     write_hop.qp := in_w.qp;
-    write_hop.value := (w_result.pos != POS_WAIT | !WAIT_CLEARS)
-                     & w_result.ready - w_result.nxt + appends_behind > grants_behind;
+    if (w_result.pos = POS_WAIT & WAIT_CLEARS) | packets_left <= grants_behind then
+      write_hop.count := 0;
+    else
+      write_hop.count := packets_left - grants_behind;
+    endif;
     cover "update from W counts a grant behind it" grants_behind >= 1;
     cover "update from W counts an append behind it" appends_behind >= 1;
-  endif;
-
-  -- CLEAR FROM D
-  ClearEvent(clear_hop);
-  if in_d.valid & in_d.client = GRANT & !in_d.with_append then
-    alone := !(in_c1.valid & in_c1.qp = in_d.qp) & !(in_c2.valid & in_c2.qp = in_d.qp);
-    if alone | !CLEAR_ALONE then
-      assert !isundefined(d_data.una) "read data taken from a word written in the read cycle";
-      if d_data.pos = POS_VALID & d_data.ready - d_data.nxt = 1 then
-        clear_hop.valid := true;
-        clear_hop.qp := in_d.qp;
-      endif;
-    endif;
+    cover "update from W of two or more" write_hop.count >= 2;
   endif;
 
   -- advance
@@ -674,6 +709,7 @@ begin
     memory[q].ready := 0;
     memory[q].pos := POS_NONE;
     has_data[q] := false;
+    multi[q] := false;
   endfor;
   shadow := memory;
   ClearOperation(in_d);
@@ -689,12 +725,18 @@ begin
   undefine w_took;
   ClearEvent(picked);
   ClearUpdate(write_hop);
-  ClearEvent(clear_hop);
 end;
 
 -- CLIENTS
 -- The picker reads has_data and registers its grant, which takes R in the
--- next cycle ahead of every other client.
+-- next cycle ahead of every other client. It comes back to the QP of the
+-- grant being issued only when no other QP is eligible, and then skips it if
+-- that grant takes a packet and the QP holds one.
+
+function Skipped(next: qp_t; with_append: boolean): boolean;
+begin
+  return next = picked.qp & !with_append & (!multi[next] | !SKIP_SINGLE);
+end;
 
 ruleset with_append: boolean; with_ack: boolean do
   rule "grant"
@@ -718,7 +760,7 @@ ruleset with_append: boolean; with_ack: boolean do
     rule "grant and pick"
       picked.valid
       & (!with_append | shadow[picked.qp].ready + AppendsInFlight(picked.qp) < PAGES)
-      & has_data[next] & RoomNext(true)
+      & has_data[next] & RoomNext(true) & !Skipped(next, with_append)
     ==>
     var op: operation_t;
     var pick: qp_event_t;
@@ -810,6 +852,11 @@ end;
 invariant "has_data matches the context once the QP is idle"
   forall q: qp_t do
     Busy(q) | has_data[q] = (memory[q].pos = POS_VALID)
+  end;
+
+invariant "multi matches the context once the QP is idle"
+  forall q: qp_t do
+    Busy(q) | multi[q] = (memory[q].pos = POS_VALID & memory[q].ready - memory[q].nxt >= 2)
   end;
 
 invariant "memory matches the shadow once the QP is idle"

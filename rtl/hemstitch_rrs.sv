@@ -317,9 +317,9 @@ module hemstitch_rrs
   logic                        pick_valid;
   qp_t                         pick_qp;
   logic [ROUND_W-1:0]          round;
-  bit_update_t [NUM_SLICES-1:0]   has_data_update;
+  count_update_t [NUM_SLICES-1:0] has_data_update;
   qp_event_t                   packet_issued;
-  qp_event_t                   last_grant;
+  qp_event_t                   grant_take;
   credit_clear_t [NUM_SLICES-1:0] credit_clear;
   logic                        null_retire;
   token_debit_t                token_debit;
@@ -340,7 +340,7 @@ module hemstitch_rrs
     .round           (round),
     .has_data_update (has_data_update),
     .packet_issued   (packet_issued),
-    .last_grant      (last_grant),
+    .grant_take      (grant_take),
     .credit_clear    (credit_clear),
     .null_retire     (null_retire),
     .desc_valid      (desc_valid),
@@ -497,7 +497,7 @@ module hemstitch_rrs
     .round           (round),
     .has_data_update (has_data_update),
     .packet_issued   (packet_issued),
-    .last_grant      (last_grant),
+    .grant_take      (grant_take),
     .credit_clear    (credit_clear),
     .null_retire     (null_retire),
     .packet_started  (packet_started),

@@ -11,9 +11,9 @@ module rrs_context
   input  logic                       pick_valid,
   input  qp_t                        pick_qp,
   input  logic [ROUND_W-1:0]         round,
-  output bit_update_t [7:0]          has_data_update,
+  output count_update_t [7:0]        has_data_update,
   output qp_event_t                  packet_issued,  // a packet append has taken its slice
-  output qp_event_t                  last_grant,     // a grant has taken the last packet of its QP
+  output qp_event_t                  grant_take,     // a grant takes its slice for a packet of its state
   output credit_clear_t [7:0]        credit_clear,
   output logic                       null_retire,
   output logic                       desc_valid,
@@ -100,7 +100,6 @@ module rrs_context
   window_result_t [7:0] slice_window_result;
   cfg_rsp_t [7:0]       config_response;
   sweep_report_t [7:0]  slice_sweep_report;
-  qp_event_t [7:0]      slice_last_grant;
 
   ingress_stage_t ingress_d;
   ingress_stage_t ingress_c1;
@@ -155,8 +154,7 @@ module rrs_context
       .window_result    (slice_window_result[s]),
       .config_response  (config_response[s]),
       .sweep_report     (slice_sweep_report[s]),
-      .has_data_update  (has_data_update[s]),
-      .last_grant       (slice_last_grant[s])
+      .has_data_update  (has_data_update[s])
     );
 
     rrs_sram_1r1w_128x64 u_word_a (
@@ -452,17 +450,12 @@ module rrs_context
     end
   end
 
-  // MAP SHORTCUTS
-  // One ingress update is issued a cycle, and one grant is in D, so each shortcut needs one lane. A packet
-  // that rides with a grant is taken by it and sets nothing.
-  always_comb begin
-    last_grant = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (slice_last_grant[s].valid) begin
-        last_grant = slice_last_grant[s];
-      end
-    end
-  end
+  // MAP COUNTS
+  // One ingress update is issued a cycle, and one grant, so each needs one lane. A packet that rides with
+  // a grant is taken by it and counts in neither. A grant that gives its slice to a window operation takes
+  // nothing.
+  assign grant_take.valid = |grant_here && !(|merge_here && ingress_head.kind == APPEND_PACKET);
+  assign grant_take.qp    = pick_qp;
 
   assign packet_issued.valid = ingress_d.valid && ingress_d.op.kind == APPEND_PACKET && !grant_d.merged;
   assign packet_issued.qp    = ingress_d.op.qp;

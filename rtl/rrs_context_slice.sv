@@ -38,8 +38,7 @@ module rrs_context_slice
   output cfg_rsp_t           config_response,
   output sweep_report_t      sweep_report,
 
-  output bit_update_t        has_data_update,
-  output qp_event_t          last_grant      // a grant in D takes the QP's last packet
+  output count_update_t      has_data_update
 );
 
   localparam logic [2:0] SLICE_INDEX = 3'(SLICE);
@@ -465,30 +464,32 @@ module rrs_context_slice
   end
 
   // MAP UPDATES
-  // The map takes a packet append into has_data as soon as it is issued, and a grant of the last packet out
-  // of it from D. The update of each operation from W therefore counts the grants and appends of its QP
-  // behind it, so that it does not undo either of them.
+  // The update of each operation from W counts the packets of its QP that no grant behind it in D, C1 or C2
+  // takes, with the appends behind it, so that it undoes none of them. The map subtracts the grants that are
+  // younger still.
   logic [1:0] grants_behind;
   logic [1:0] appends_behind;
   offset_t    packets_left;
-  logic       d_alone;
+  offset_t    untaken;
 
   assign grants_behind  = 2'(c2_q.hit && c2_q.taking) + 2'(c1_q.hit && c1_q.taking) + 2'(d_q.hit && d_q.taking);
   assign appends_behind = 2'(c2_q.hit && c2_q.adding) + 2'(c1_q.hit && c1_q.adding) + 2'(d_q.hit && d_q.adding);
   assign packets_left   = w_result.ready - w_result.nxt + offset_t'(appends_behind);
-  assign d_alone        = !(c1_q.valid && c1_q.address == d_q.address) && !(c2_q.valid && c2_q.address == d_q.address);
+  assign untaken        = packets_left - offset_t'(grants_behind);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       has_data_update <= '0;
-      last_grant      <= '0;
     end else begin
       has_data_update.valid <= w_q.valid && w_q.kind != SLICE_SWEEP && w_q.kind != SLICE_IDLE;
       has_data_update.qp    <= {w_q.address, SLICE_INDEX};
-      has_data_update.value <= w_result.pos_state != POS_WAIT && packets_left > offset_t'(grants_behind);
-      last_grant.valid      <= d_q.valid && d_q.kind == SLICE_GRANT && d_q.taking && d_alone
-                               && d_forward.pos_state == POS_VALID && d_forward.ready - d_forward.nxt == offset_t'(1);
-      last_grant.qp         <= {d_q.address, SLICE_INDEX};
+      if (w_result.pos_state == POS_WAIT || packets_left <= offset_t'(grants_behind)) begin
+        has_data_update.count <= '0;
+      end else if (untaken > offset_t'(7)) begin
+        has_data_update.count <= 3'd7;
+      end else begin
+        has_data_update.count <= untaken[2:0];
+      end
     end
   end
 

@@ -10,9 +10,9 @@ module rrs_drr
   output logic                            pick_valid,
   output qp_t                             pick_qp,
   output logic [ROUND_W-1:0]              round,
-  input  bit_update_t    [NUM_SLICES-1:0] has_data_update,
+  input  count_update_t  [NUM_SLICES-1:0] has_data_update,
   input  qp_event_t                       packet_issued,
-  input  qp_event_t                       last_grant,
+  input  qp_event_t                       grant_take,
   input  credit_clear_t  [NUM_SLICES-1:0] credit_clear,
   input  logic                            null_retire,
   input  logic                            packet_started,
@@ -38,6 +38,7 @@ module rrs_drr
   // rate_ok is token_ok and not hold in one bit. A CNP clears it, and no engine update of a QP with a CNP in
   // flight reaches it, so only the last CNP's update sets it again.
   logic [NUM_QP-1:0] has_data_q;
+  logic [NUM_QP-1:0] multi_q;          // two or more packets, or more than a grant since the last update took
   logic [NUM_QP-1:0] rate_ok_q;
   logic [NUM_QP-1:0] credit_q;
   logic [NUM_QP-1:0] enabled_q;
@@ -49,6 +50,15 @@ module rrs_drr
   assign eligible = waiting & credit_q;
 
   // PICK
+  // The grant being issued takes a packet of the last QP. If that was its only packet, the QP is still in the
+  // map for this cycle, so the tree leaves it out when no other QP is eligible. With no eligible QP holding two
+  // or more packets, the last QP, if it is the only one, holds one.
+  logic               any_multi;
+  logic               skip_last;
+
+  assign any_multi = |(eligible & multi_q);
+  assign skip_last = grant_take.valid && !any_multi;
+
   logic               found;
   qp_t                next_pick;
   logic               pick_now;
@@ -63,6 +73,7 @@ module rrs_drr
     .eligible      (eligible),
     .last          (pick_qp_q),
     .group_current (group_current_q),
+    .skip_last     (skip_last),
     .found         (found),
     .pick          (next_pick)
   );
@@ -218,8 +229,9 @@ module rrs_drr
   endfunction
 
   logic [NUM_SLICES-1:0][SLICE_ROWS-1:0]  data_row;
-  logic [NUM_SLICES-1:0][SLICE_COLS-1:0]  data_set;
-  logic [NUM_SLICES-1:0][SLICE_COLS-1:0]  data_clear;
+  logic [NUM_SLICES-1:0][SLICE_COLS-1:0]  data_column;
+  logic [NUM_SLICES-1:0]                  data_has;
+  logic [NUM_SLICES-1:0]                  data_multi;
   logic [NUM_SLICES-1:0][SLICE_ROWS-1:0]  credit_row;
   logic [NUM_SLICES-1:0][SLICE_COLS-1:0]  credit_clear_column;
   logic [N_ENGINES-1:0][ENGINE_ROWS-1:0]  rate_row;
@@ -232,17 +244,44 @@ module rrs_drr
   logic [QP_COLS-1:0]                     cnp_column;
   logic [QP_ROWS-1:0]                     issued_row;
   logic [QP_COLS-1:0]                     issued_column;
-  logic [QP_ROWS-1:0]                     last_row;
-  logic [QP_COLS-1:0]                     last_column;
+  logic [QP_ROWS-1:0]                     take_row;
+  logic [QP_COLS-1:0]                     take_column;
+  qp_event_t                              take_d_q;
   logic                                   credit_fill;
+  logic                                   same_qp;            // the append and the grant issued meet
 
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       logic [$clog2(SLICE_QPS)-1:0] data_index;
       logic [$clog2(SLICE_QPS)-1:0] clear_index;
       logic                         clear_now;
+      logic [2:0]                   lane_count;
+      logic       lane_qp_added;
+      logic       lane_qp_taken;
 
-      data_index  = has_data_update[s].qp[QP_W-1:SLICE_W];
+      // The grant in D is younger than the slice's count, and the append and the grant issued in this cycle
+      // are younger still, so the lane applies each to its QP.
+      data_index    = has_data_update[s].qp[QP_W-1:SLICE_W];
+      lane_count    = has_data_update[s].count;
+      lane_qp_added = packet_issued.valid && packet_issued.qp == has_data_update[s].qp;
+      lane_qp_taken = grant_take.valid && grant_take.qp == has_data_update[s].qp;
+      if (take_d_q.valid && take_d_q.qp == has_data_update[s].qp && lane_count != '0) begin
+        lane_count = lane_count - 1'b1;
+      end
+      if (lane_qp_added && !lane_qp_taken) begin
+        data_has[s]   = 1'b1;
+        data_multi[s] = lane_count != '0;
+      end else if (lane_qp_taken && !lane_qp_added) begin
+        data_has[s]   = lane_count > 3'd1;
+        data_multi[s] = lane_count > 3'd2;
+      end else begin
+        data_has[s]   = lane_count != '0;
+        data_multi[s] = lane_count > 3'd1;
+      end
+      if (reset) begin
+        data_has[s]   = 1'b0;
+        data_multi[s] = 1'b0;
+      end
       clear_index = credit_clear[s].qp[QP_W-1:SLICE_W];
       clear_now   = credit_clear[s].valid && credit_clear[s].round == round_q;
       for (int r = 0; r < SLICE_ROWS; r++) begin
@@ -251,8 +290,7 @@ module rrs_drr
         credit_row[s][r] = clear_now && int'(clear_index[$bits(clear_index)-1:SLICE_COL_W]) == r;
       end
       for (int c = 0; c < SLICE_COLS; c++) begin
-        data_set[s][c]            = !reset && has_data_update[s].value && int'(data_index[SLICE_COL_W-1:0]) == c;
-        data_clear[s][c]          = reset || (!has_data_update[s].value && int'(data_index[SLICE_COL_W-1:0]) == c);
+        data_column[s][c]         = reset || int'(data_index[SLICE_COL_W-1:0]) == c;
         credit_clear_column[s][c] = int'(clear_index[SLICE_COL_W-1:0]) == c;
       end
     end
@@ -271,18 +309,19 @@ module rrs_drr
       end
     end
 
+    same_qp = packet_issued.valid && grant_take.valid && packet_issued.qp == grant_take.qp;
     for (int r = 0; r < QP_ROWS; r++) begin
       enable_row[r] = reset || (enable_write && int'(cfg_qp_q[QP_W-1:QP_COL_W]) == r);
       cnp_row[r]    = !reset && cnp_hold.valid && int'(cnp_hold.qp[QP_W-1:QP_COL_W]) == r;
-      issued_row[r] = !reset && packet_issued.valid && int'(packet_issued.qp[QP_W-1:QP_COL_W]) == r;
-      last_row[r]   = !reset && last_grant.valid && int'(last_grant.qp[QP_W-1:QP_COL_W]) == r;
+      issued_row[r] = !reset && !same_qp && packet_issued.valid && int'(packet_issued.qp[QP_W-1:QP_COL_W]) == r;
+      take_row[r]   = !reset && !same_qp && grant_take.valid && int'(grant_take.qp[QP_W-1:QP_COL_W]) == r;
     end
     for (int c = 0; c < QP_COLS; c++) begin
       enable_set[c]   = !reset && cfg_value_q && int'(cfg_qp_q[QP_COL_W-1:0]) == c;
       enable_clear[c] = reset || (!cfg_value_q && int'(cfg_qp_q[QP_COL_W-1:0]) == c);
       cnp_column[c]   = int'(cnp_hold.qp[QP_COL_W-1:0]) == c;
       issued_column[c] = int'(packet_issued.qp[QP_COL_W-1:0]) == c;
-      last_column[c]   = int'(last_grant.qp[QP_COL_W-1:0]) == c;
+      take_column[c]   = int'(grant_take.qp[QP_COL_W-1:0]) == c;
     end
 
     credit_fill = new_round || reset;
@@ -302,19 +341,38 @@ module rrs_drr
 
     assign clearing[q] = credit_row[SLICE][SLICE_ROW] && credit_clear_column[SLICE][SLICE_COL];
 
-    // The shortcuts are younger than the slice's update of the same cycle, and an append issued is
-    // younger than a grant in D.
+    // PACKET COUNT
+    // has_data_q and multi_q hold 0, 1 or 2 meaning two or more packets that no grant has taken. The slice's
+    // update loads them with the younger appends and grants of its QP applied. Otherwise the append issued
+    // in this cycle adds one and the grant issued takes one, except that a grant takes nothing from "two or
+    // more": only the updates that follow every grant bring it down, so the map never hides a packet. An
+    // append and a grant of one QP in the same cycle leave it as it is.
+    logic loaded;
+    logic added;
+    logic taken;
+
+    assign loaded = data_row[SLICE][SLICE_ROW] && data_column[SLICE][SLICE_COL];
+    assign added  = issued_row[QP_ROW] && issued_column[QP_COL];
+    assign taken  = take_row[QP_ROW] && take_column[QP_COL];
+
     always_ff @(posedge clk) begin
-      has_data_q[q] <= (issued_row[QP_ROW] && issued_column[QP_COL])
-                       || (!(last_row[QP_ROW] && last_column[QP_COL])
-                           && write_bit(has_data_q[q], data_row[SLICE][SLICE_ROW], data_set[SLICE][SLICE_COL],
-                                        data_clear[SLICE][SLICE_COL]));
+      has_data_q[q] <= loaded ? data_has[SLICE]
+                              : (has_data_q[q] && (multi_q[q] || !taken)) || (!has_data_q[q] && added);
+      multi_q[q]    <= loaded ? data_multi[SLICE] : has_data_q[q] && (multi_q[q] || added);
       credit_q[q]   <= credit_fill || write_bit(credit_q[q], credit_row[SLICE][SLICE_ROW], 1'b0,
                                                 credit_clear_column[SLICE][SLICE_COL]);
       rate_ok_q[q]  <= !(cnp_row[QP_ROW] && cnp_column[QP_COL])
                        && write_bit(rate_ok_q[q], rate_row[ENGINE][ENGINE_ROW], rate_set[ENGINE][ENGINE_COL],
                                     rate_clear[ENGINE][ENGINE_COL]);
       enabled_q[q]  <= write_bit(enabled_q[q], enable_row[QP_ROW], enable_set[QP_COL], enable_clear[QP_COL]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      take_d_q <= '0;
+    end else begin
+      take_d_q <= grant_take;
     end
   end
 

@@ -5,6 +5,7 @@ module rrs_pick_tree
   input  logic [NUM_QP-1:0] eligible,
   input  qp_t               last,
   input  logic [31:0]       group_current,  // the last group, one-hot
+  input  logic              skip_last,      // leave the last QP out when it is the only one eligible
   output logic              found,
   output qp_t               pick
 );
@@ -101,8 +102,26 @@ module rrs_pick_tree
     search_pick = node_pick[0];
   end
 
+  // THE LAST QP ALONE
+  // The search comes back to the last QP only when no other QP is eligible, which these terms find beside the
+  // search rather than from its result.
+  logic [WIDTH-1:0] before_mask;
+  logic             before_any;
+  logic             other_any;
+  logic             last_alone;
+
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      before_mask[i] = slot_t'(i) < last_bit;
+    end
+  end
+
+  assign before_any = |(last_group_bits & before_mask);
+  assign other_any  = |(group_any & ~group_current);
+  assign last_alone = !rest_any && !before_any && !other_any;
+
   // RESULT
-  assign found = rest_any | search_any;
+  assign found = (rest_any | search_any) && !(skip_last && last_alone);
   assign pick  = rest_any ? {last_group, rest_first} : search_pick;
 
 endmodule

@@ -153,11 +153,12 @@ package rrs_pkg;
   } packet_desc_t;
 
   // MAP UPDATES, ONE LANE PER CONTEXT SLICE
+  // The packets of the QP that no grant in D or later has taken, 7 meaning seven or more.
   typedef struct packed {
-    logic valid;
-    qp_t  qp;
-    logic value;
-  } bit_update_t;
+    logic       valid;
+    qp_t        qp;
+    logic [2:0] count;
+  } count_update_t;
 
   typedef struct packed {
     logic               valid;

@@ -1095,6 +1095,30 @@ module hemstitch_rrs_tb;
     model.ack_delay     = 16;
   endtask
 
+  // Two-beat messages to four QPs in each slice, drawn at random, every packet acknowledged 88 cycles after
+  // its grant. The slices' update queue may stall such messages, and they must still reach 919 beats per
+  // kcycle, as the random_order run's longer case of the same kind must.
+  task automatic two_beat_over_shared_slices();
+    int unsigned qps [$];
+    int unsigned q;
+    string       names = "";
+    for (int s = 0; s < 8; s++)
+      for (int j = 0; j < 4; j++) begin
+        do
+          q = 8 * rng.below(NUM_QP / 8) + s;
+        while (is_active(q));
+        qps.push_back(q);
+        setup_qp(q);
+        names = {names, $sformatf(" %0d", q)};
+      end
+    cfg_sync();
+    watchdog_cycles += 10000;
+    $display("QPs%s, each packet acknowledged 88 cycles after its grant", names);
+    model.ack_delay = ack_after_grant(88);
+    ingress_over_slices(qps, 2, AT_RANDOM, 6000, 2000, 919.0);
+    model.ack_delay = 16;
+  endtask
+
   // One-beat messages in random order over one QP of each slice, never the same QP twice in a
   // row, at the longest round trip of full rate (88 cycles) and at 60. QPs 200 to 207 are the
   // first set, and each further set draws one unused QP of every slice.
@@ -1187,6 +1211,7 @@ module hemstitch_rrs_tb;
     feed_on = 0;
     wait_settled();
     short_messages();
+    two_beat_over_shared_slices();
     final_checks();
   endtask
 
