@@ -171,10 +171,10 @@ The specification asks for 62% at the first placement. At that utilization, as a
 - Payload row: banks 0 to 3 from the west strip eastwards and banks 4 to 7 flush with the east edge, above the row channel, with a column of about 110 um open between them over egress and the ``tx_*`` pins. Each bank is a mirrored pair (``u_sram_lo`` MY, ``u_sram_hi`` R0) about a 20 um channel that holds its write buffer, read register and its stage of the read bus, so the macros' M4 pins face the channel. The two read chains run from the ends of the row towards the column.
 - South band: the 32 register files in eight groups of four, each group two mirrored pairs about a 16 um pin channel. Each engine reads all eight of its state macros, so engine 0's state fills groups 0 and 1 at the west end and engine 1's groups 6 and 7 at the east end. Context slices 0 to 3 take groups 2 and 3, and slices 4 to 7 groups 4 and 5, next to the middle where the central context logic is placed. Where the open column is narrower than the 170 um that the middle needs, the halves stay at the core's edges.
 - Register-file pins: each back-to-back pair is moved east by less than 144 nm so that its west-facing pins sit 9 nm past an M3 track and 6 nm past an M5 track. The router left a marker at nearly every pin of the macros that sat at one other offset (run r16). Each register file's 64 mask pins are driven by one tie cell in front of them, held against placement's repair, in place of 64 tie cells in the pin channel.
-- Row channel: 55 um of cell rows between the register files and the payload row. Every wire that leaves a register-file channel turns here, since the macros above and below leave only M5 to M7, and the traffic out of the inner edge of each half is the limit of the outline (section Routing track budget).
+- Row channel: 65 um of cell rows between the register files and the payload row, which leaves the north band about 29 um in the current outline. Every wire that leaves a register-file channel turns here, since the macros above and below leave only M5 to M7, and the traffic out of the inner edge of each half is the limit of the outline (section Routing track budget).
 - North band: ingress registers and steering along the ``dma_*`` pins, which sit over the open column. The write bus reaches the banks over the macros on the upper layers.
 - West end: event decode, configuration, replies and the timer, next to the ``rx_*``, ``timer_*`` and ``scan_*`` pins.
-- Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle, over the south band and the row channel (about 85 x 88 um) at 45% density. The egress pins stay clear of it.
+- Pick cluster: ``u_drr`` and the logic that feeds only it are fenced in the middle, over the south band and the row channel (about 100 x 98 um) at 50% density. The egress pins stay clear of it. The map's packet count made the cluster 123.9 um wide at 45% density with the 55 um row channel of earlier runs, and global routing then overflowed by 24,318 tracks along the fence's west edge (run r29b). Taller and at 50%, with the same core, it overflowed by 11,718 (run r30t3).
 - Placement is routability-driven at a target density of 0.5. After global placement every switching port gets a ``BUFx2`` of its own, which the repairs keep, since sign-off's electrical check asks for a buffer at each port (run r19 found 215 ports meeting logic directly).
 - Density cap: global placement keeps cells at 35% density over context slices 2 and 3 and the row channel above them (from 25 um west of slice 2's first register file to 46 um east of slice 3's last, about 191 to 311 um). Without it the page manager's search and the slices' logic packed there, and global routing overflowed by 15,000 tracks, nearly all horizontal and nearly all in that box (run r18); with it the overflow was 6,550 tracks (run r19).
 - Every macro has a 1 um halo. A row piece shorter than 14 um gets no tap cell, so it is closed to cells by a placement blockage.

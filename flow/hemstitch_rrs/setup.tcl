@@ -59,10 +59,10 @@ set pin_keepout 0.0                              ;# um of cell-free strip in fro
 set min_row 14.0                                 ;# shorter rows beside a macro get no tap
 set payload_channel 20.0                         ;# shared pin channel of a bank
 set north_band_min 25.0
-set row_channel 55.0                             ;# cell rows between the register files and the payload row
+set row_channel 65.0                             ;# cell rows between the register files and the payload row
 set west_end_min 30.0
 set middle_min 170.0                             ;# free span between the register-file halves
-set pick_density 0.45                            ;# local density of the fenced pick cluster
+set pick_density 0.50                            ;# local density of the fenced pick cluster
 set pick_tall 1                                  ;# 1: the pick cluster spans the south band and the row channel
 set payload_split 1                              ;# 1: payload banks 0-3 at the west strip, an open column in the middle
 # PLACEMENT
