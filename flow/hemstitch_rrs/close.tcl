@@ -28,7 +28,18 @@ set before [cell_records]
 set fill [remove_fill]
 global_route -start_incremental
 keep_netlist_logic
+price_area_per_period $area_per_period
 repair_setup_by_sizing $close_margin_ps
+
+# FEW CELLS AND BUFFERS
+# The bulk step stops where one more change does not pay on its own. On run r30 it left a context lookup path
+# 7.7 ps short behind a long wire, so timed steps of a few cells go on, and a buffer may split such a wire.
+if {[worst_slack -max] < 0} {
+    repair_setup_few_cells $close_margin_ps
+}
+if {[worst_slack -max] < 0} {
+    repair_setup_by_buffering $close_margin_ps 100
+}
 set changed [changed_cells $before]
 puts "close: [llength $changed] cells resized or swapped"
 place_changed_cells $changed

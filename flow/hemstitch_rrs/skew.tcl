@@ -98,12 +98,6 @@ lassign [worst_offset $offsets] worst_pin worst
 set over [count_over $offsets $skew_limit]
 puts [format "skew: %d port registers of clk, worst %+.1f ps (%s) from the mean of %.1f ps, %d beyond %.1f ps" \
     [llength $port_registers] $worst $worst_pin $mean $over $skew_limit]
-if {$over == 0} {
-    puts "skew: no port register beyond the limit, nothing changed"
-    save_stage skew
-    file copy -force $build_dir/close_summary.txt $build_dir/skew_summary.txt
-    exit
-}
 set fill [remove_fill]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
@@ -206,6 +200,74 @@ for {set step 0} {$step < $max_steps && abs($worst) > $skew_aim} {incr step} {
 set over [count_over $offsets $skew_limit]
 puts [format "skew: after sizing, worst %+.1f ps (%s), %d beyond %.1f ps, %d buffers resized" \
     $worst $worst_pin $over $skew_limit [dict size $resized]]
+
+# SETUP BY CLOCK ARRIVAL
+# A register whose incoming path still misses setup after the closing stage, while its own paths out keep far
+# more slack, is clocked later: a buffer above it that clocks few registers is sized down one step at a time.
+# On run r30 the context's lookup register missed by 4.1 ps with 190 ps left on its paths out. A step is kept
+# if it raises the worst setup slack by at least 0.1 ps, keeps the flow's hold margin, and leaves every port
+# register within the limit.
+proc worst_setup_pin {} {
+    set worst_pin ""
+    set worst_slack_found ""
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst_slack_found eq "" || $slack < $worst_slack_found} {
+            set worst_slack_found $slack
+            set pin [get_property $path_end endpoint_clock_pin]
+            set worst_pin [expr {$pin eq "" ? "" : [get_full_name $pin]}]
+        }
+    }
+    return $worst_pin
+}
+
+set setup_aim 2.0                                ;# ps
+set setup_registers 512                           ;# registers below a buffer that a setup step may move
+# Hold may come down to the flow's hold margin, which already covers the extracted layout's reading.
+set setup_hold_floor [expr {min($hold_floor, $hold_margin)}]
+set port_ceiling [expr {max($skew_limit, abs($worst))}]
+for {set step 0} {$step < $max_steps && [worst_slack -max] < $setup_aim} {incr step} {
+    set setup_now [worst_slack -max]
+    set pin [worst_setup_pin]
+    if {$pin eq "" || ![dict exists $arrivals $pin]} {
+        puts [format "skew: the worst setup path, %.1f ps, ends at no register of clk" $setup_now]
+        break
+    }
+    set trials {}
+    foreach buffer [clock_path_buffers $pin $sizes $setup_registers] {
+        set name [$buffer getName]
+        set master [[$buffer getMaster] getName]
+        set index [expr {[lsearch $sizes $master] - 1}]
+        if {$index < 0 || [dict exists $refused $name,$index]} continue
+        replace_cell $name [lindex $sizes $index]
+        lappend trials [list [worst_slack -max] [worst_slack -min] $name $master [lindex $sizes $index]]
+        replace_cell $name $master
+    }
+    set kept 0
+    foreach trial [lsort -real -decreasing -index 0 $trials] {
+        lassign $trial trial_setup trial_hold name master next_size
+        if {$trial_setup < $setup_now + $least_gain} break
+        if {$trial_hold < $setup_hold_floor} continue
+        replace_cell $name $next_size
+        lassign [port_offsets $port_registers] trial_mean trial_offsets
+        if {abs([lindex [worst_offset $trial_offsets] 1]) <= $port_ceiling} {
+            if {![dict exists $resized $name]} { dict set resized $name $master }
+            puts [format "skew: %s %s to %s above %s, setup %.1f ps to %.1f ps" $name $master $next_size $pin \
+                $setup_now $trial_setup]
+            set kept 1
+            break
+        }
+        replace_cell $name $master
+        dict set refused $name,[lsearch $sizes $next_size] 1
+        puts "skew: $name to $next_size refused, a port register would leave the limit"
+    }
+    if {!$kept} {
+        puts [format "skew: no step of a buffer above %s gains setup, %.1f ps left" $pin $setup_now]
+        break
+    }
+}
+lassign [port_offsets $port_registers] mean offsets
+lassign [worst_offset $offsets] worst_pin worst
 
 # A buffer sized back to where it started is no change.
 set changed {}
