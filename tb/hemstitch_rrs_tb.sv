@@ -1190,6 +1190,50 @@ module hemstitch_rrs_tb;
     model.ack_delay = 16;
   endtask
 
+  // Every QP not yet set up, alone in the scheduler: enabled at default rate, it gets a burst of two one-beat
+  // messages and then one of eight, and each burst's packets must leave in consecutive cycles, since one QP
+  // can be granted in consecutive cycles. This reaches the map, the count and the pick at each QP's own bits.
+  task automatic burst_alone(int unsigned q, int unsigned count);
+    longint sends [$];
+    model.send_log.delete();
+    for (int i = 0; i < count; i++)
+      push_message(q, 64);
+    wait_arrived();
+    wait_all_sent(q);
+    wait_cycles(2);
+    sends_of(q, sends);
+    if (sends.size() != count)
+      tb_error($sformatf("QP %0d alone: %0d of its %0d packets left", q, sends.size(), count));
+    else if (sends[count - 1] - sends[0] != count - 1)
+      tb_error($sformatf("QP %0d alone: its %0d packets left over %0d cycles", q, count,
+                         sends[count - 1] - sends[0] + 1));
+  endtask
+
+  task automatic every_qp_alone();
+    int unsigned tried = 0;
+    watchdog_cycles += NUM_QP * 400;
+    model.log_sends = 1;
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (is_active(q))
+        continue;
+      cfg_write(REG_QP_ENABLE, q, 1);
+      model.auto_ack[q] = 1;
+      cfg_sync();
+      burst_alone(q, 2);
+      burst_alone(q, 8);
+      for (int waited = 0; !model.settled(q); waited++) begin
+        if (waited > 2000) begin
+          wait_failed($sformatf("QP %0d alone: its packets were never acknowledged", q));
+          return;
+        end
+        @(posedge clk);
+      end
+      tried++;
+    end
+    model.log_sends = 0;
+    $display("%0d QPs alone: bursts of 2 and 8 one-beat packets checked", tried);
+  endtask
+
   // QP 46 sits at slot 14 of group 1, so the round restart of a lone QP is also checked away
   // from slot 0 of group 0.
   task automatic test_single_qp();
@@ -1212,6 +1256,7 @@ module hemstitch_rrs_tb;
     wait_settled();
     short_messages();
     two_beat_over_shared_slices();
+    every_qp_alone();
     final_checks();
   endtask
 
