@@ -3,7 +3,7 @@ Integration notes
 
 hemstitch_rrs is one flat hard block in ASAP7 with its own clock tree and power grid. The chip places it between the host DMA engine on its north edge and the transmit pipeline on its south edge, joins its M9 supply straps to the chip grid, and times it either as a cell from its Liberty models or flat from its netlist, SPEF and SDC. This note gives what chip integration needs for both.
 
-Every figure below that comes from a layout names its run. The layout of record is run r27, the RTL of commit b3fbd97 with the fixes of ``runs/r26_port_defects.rst``, built by ``make`` at commit 38c19a4 with its clock gates moved beside their registers before the tree and 924 SLVT cells swapped from detailed routing on (``runs/r27_clock_gates.rst``). Its views come from ``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` at commit f9c8a3d, whose flow and RTL are those of 38c19a4, and the views of its B0 from the same commit (section B0 views). Power and static IR drop come from the sign-off command's whole run on r27 (``signoff run signoff/hemstitch_rrs.toml --record``, from a checkout of commit f9c8a3d). The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
+Every figure below that comes from a layout names its run. The layout of record is run r30, on the RTL of commit 438148a (``runs/r30_count_layout.rst``), whose hand-off views have not been made, so the figures below are still those of run r27. Run r27 holds the RTL of commit b3fbd97 with the fixes of ``runs/r26_port_defects.rst`` and was built by ``make`` at commit 38c19a4 with its clock gates moved beside their registers before the tree and 924 SLVT cells swapped from detailed routing on (``runs/r27_clock_gates.rst``). Its views come from ``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` at commit f9c8a3d, whose flow and RTL are those of 38c19a4, and the views of its B0 from the same commit (section B0 views). Power and static IR drop come from the sign-off command's whole run on r27 (``signoff run signoff/hemstitch_rrs.toml --record``, from a checkout of commit f9c8a3d). The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
 
 Views
 -----

@@ -61,3 +61,16 @@ r29a,2026-12-28,b3fbd97 with a first form of the map count,uncommitted,2,groute,
 r29b,2026-12-28,b3fbd97 with r29_count_form.patch,9ed03a4,2,groute,-330.2,-139.341,-1.7,24318,,159829,243801,34484,49.4,-185.8,r29_map_counts.rst
 r29c,2026-12-28,b3fbd97 with r29_count_form.patch,9ed03a4 PICK_DENSITY=0.55,2,groute,-122.3,-33.470,10.2,18205,,159829,236022,33600,48.9,-72.3,r29_map_counts.rst
 r29d,2026-12-28,b3fbd97 with r29_count_form.patch,9ed03a4 UTILIZATION=0.43,2,skew,7.2,0,10.1,12378,0,159829,239215,34368,47.1,12.3,r29_map_counts.rst
+r30t1,2026-12-29,438148a,b5ddb91 with r29_count_form.patch ROW_CHANNEL=62,2,groute,-273.5,-44.009,-6.2,19387,,159829,243385,35013,49.7,-151.2,r30_count_layout.rst
+r30t2,2026-12-29,438148a,b5ddb91 with r29_count_form.patch ROW_CHANNEL=68,2,groute,-151.4,-16.495,10.0,17335,,159829,231541,33730,49.0,-123.1,r30_count_layout.rst
+r30t3,2026-12-29,438148a,b5ddb91 with r29_count_form.patch ROW_CHANNEL=65 PICK_DENSITY=0.50,2,groute,-231.8,-32.742,10.0,11718,,159829,246752,35224,49.8,-127.5,r30_count_layout.rst
+r30t4,2026-12-29,438148a,b5ddb91 with r29_count_form.patch ROW_CHANNEL=62 PICK_DENSITY=0.50,2,groute,-229.0,-16.071,9.9,18820,,159829,240554,34042,49.1,-176.2,r30_count_layout.rst
+r30,2026-12-29,438148a,ca79acc,2,skew,0.7,0,10.0,11718,0,159829,247177,35266,49.8,0.7,r30_count_layout.rst
+r30-b0,2026-12-29,438148a,ca79acc,2,eco round 5 at 952 ps,-45.5,-19.641,9.9,,0,159829,248358,35333,49.9,-35.3,r30_count_layout.rst
+r31t1,2027-01-01,438148a,ca79acc with r31_die_cap.patch MARGIN_ROWS=8,2,groute,-232.7,-58.614,-25.0,22936,,159829,232271,33583,49.5,-223.6,r31_die_cap.rst
+r31,2027-01-01,438148a,ca79acc with r31_die_cap.patch,2,skew,-19.0,-0.343,9.9,16905,0,159829,240973,34367,49.3,-19.0,r31_die_cap.rst
+r31a,2027-01-01,438148a,ca79acc with r31_die_cap.patch AREA_PER_PERIOD=60 THREADS=3 (closing stage on r31's route stage),2,close,-21.4,-0.290,10.0,,0,159829,240973,34367,49.3,-12.2,r31_die_cap.rst
+r30s,2027-01-01,438148a,ca79acc with r30s_close_limits.patch THREADS=6 (closing stage on r30's route stage),2,close,-110.3,-0.760,2.9,,0,159829,247432,35279,49.8,3.5,r31_die_cap.rst
+r30r,2027-01-01,438148a,ca79acc (r30 built again on a new machine; the whole sign-off run is of this build),2,skew,0.7,0,10.0,11718,0,159829,247177,35266,49.8,0.7,r30_count_layout.rst
+r30r-b0,2027-01-01,438148a,3cb4434,2,eco round 5 at 952 ps,-45.5,-19.641,9.9,,0,159829,248358,35333,49.9,-35.3,r30_count_layout.rst
+r30m,2027-01-01,438148a,ca79acc with r30m_route_margin.patch THREADS=4 from r30's global route,2,skew,11.2,0,10.1,11718,0,159829,247541,35288,49.8,18.7,r31_die_cap.rst
