@@ -30,7 +30,7 @@ FLOW_LIB    := flow/lib/stage.tcl flow/lib/scan.tcl $(PNR_HOOKS)
 LOGS        := $(BUILD_DIR)/logs
 BENCH_DIR   := build/bench_make
 
-.PHONY: all synth floorplan place cts groute route close skew finish picture check early equiv equiv-place lint bench bench-periods bench-open \
+.PHONY: all synth floorplan place cts groute route close skew limits finish picture check early equiv equiv-place lint bench bench-periods bench-open \
 	fourstate formal rtl-signoff signoff signoff-record route-check equiv-route ci model clean handoff handoff-check handoff-bad-model FORCE
 all: finish picture check
 
@@ -111,10 +111,21 @@ $(BUILD_DIR)/skew.odb: $(BUILD_DIR)/skew.inputs
 	$(call run_pnr,flow/$(DESIGN)/skew.tcl,$(LOGS)/skew.log,$(THREADS))
 	@scripts/record_run $(BUILD_DIR) skew N_ENGINES=$(N_ENGINES)
 
+# SLEW LIMITS ON THE ROUTED LAYOUT
+# Long nets whose loads are near or over the slew limit are split by a buffer, and only the changed cells'
+# nets are routed again.
+limits: $(BUILD_DIR)/limits.odb
+$(BUILD_DIR)/limits.inputs: $(BUILD_DIR)/skew.odb FORCE
+	@scripts/inputs_hash $@ $(BUILD_DIR)/skew.odb flow/$(DESIGN)/limits.tcl flow/lib/eco.tcl flow/lib/slvt.tcl \
+		$(SETUP) $(SDC) $(FLOW_LIB) flow/lib/report.tcl -- THREADS=$(THREADS) '$(PNR_VERSION)'
+$(BUILD_DIR)/limits.odb: $(BUILD_DIR)/limits.inputs
+	$(call run_pnr,flow/$(DESIGN)/limits.tcl,$(LOGS)/limits.log,$(THREADS))
+	@scripts/record_run $(BUILD_DIR) limits N_ENGINES=$(N_ENGINES)
+
 # PARASITICS, GDS AND HAND-OFF VIEWS
 finish: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/skew.odb FORCE
-	@scripts/inputs_hash $@ $(BUILD_DIR)/skew.odb flow/$(DESIGN)/finish.tcl flow/lib/slvt.tcl \
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/limits.odb FORCE
+	@scripts/inputs_hash $@ $(BUILD_DIR)/limits.odb flow/$(DESIGN)/finish.tcl flow/lib/slvt.tcl \
 		$(SETUP) $(SDC) $(FLOW_LIB) -- THREADS=$(THREADS) '$(PNR_VERSION)'
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.inputs
 	$(call run_pnr,flow/$(DESIGN)/finish.tcl,$(LOGS)/finish.log,$(THREADS))
@@ -189,8 +200,8 @@ handoff-bad-model: $(HANDOFF_DIR)/$(DESIGN)_func_ss.lib $(HANDOFF_LAYOUT)
 # ROUTE CHECK
 # Router DRC, wiring, antenna and slack figures of the routed and sized layout, against the project's rows in
 # signoff/pending.
-route-check: $(BUILD_DIR)/skew.odb
-	scripts/check_route $(BUILD_DIR)/skew_summary.txt signoff/pending
+route-check: $(BUILD_DIR)/limits.odb
+	scripts/check_route $(BUILD_DIR)/limits_summary.txt signoff/pending
 
 # PICTURE AND CHECKS
 picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
@@ -219,8 +230,8 @@ equiv-place: $(BUILD_DIR)/place.odb
 		tail -n 1 $(LOGS)/equiv_place.log; exit $$status
 
 equiv-route: SLOW_LIBS = $(ROUTED_SLOW_LIBS)
-equiv-route: $(BUILD_DIR)/skew.odb
-	$(call run_equiv,$(BUILD_DIR)/skew.v,$(BUILD_DIR)/equiv_route,$(LOGS)/equiv_route.log); status=$$?; \
+equiv-route: $(BUILD_DIR)/limits.odb
+	$(call run_equiv,$(BUILD_DIR)/limits.v,$(BUILD_DIR)/equiv_route,$(LOGS)/equiv_route.log); status=$$?; \
 		tail -n 1 $(LOGS)/equiv_route.log; exit $$status
 
 # LINT
@@ -275,7 +286,7 @@ rtl-signoff:
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the ones before it gave, so one run shows every failure.
 # The router gets 10 minutes here, against 40 in a release build, so CI's DRC count is no sign-off figure.
-CI_STEPS := lint rtl-signoff bench-periods synth floorplan place check early equiv equiv-place cts groute route close skew route-check \
+CI_STEPS := lint rtl-signoff bench-periods synth floorplan place check early equiv equiv-place cts groute route close skew limits route-check \
 	equiv-route
 ci: export ROUTE_TIME_LIMIT = 600
 ci:

@@ -5,7 +5,7 @@ source flow/lib/report.tcl
 source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
-read_stage skew
+read_stage limits
 add_slvt_views
 set ::clock_tree_built 1
 read_timing_corners $sdc_func
