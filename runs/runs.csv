@@ -74,3 +74,9 @@ r30s,2027-01-01,438148a,ca79acc with r30s_close_limits.patch THREADS=6 (closing 
 r30r,2027-01-01,438148a,ca79acc (r30 built again on a new machine; the whole sign-off run is of this build),2,skew,0.7,0,10.0,11718,0,159829,247177,35266,49.8,0.7,r30_count_layout.rst
 r30r-b0,2027-01-01,438148a,3cb4434,2,eco round 5 at 952 ps,-45.5,-19.641,9.9,,0,159829,248358,35333,49.9,-35.3,r30_count_layout.rst
 r30m,2027-01-01,438148a,ca79acc with r30m_route_margin.patch THREADS=4 from r30's global route,2,skew,11.2,0,10.1,11718,0,159829,247541,35288,49.8,18.7,r31_die_cap.rst
+r32t1,2027-01-01,438148a,9a1fdeb with tools/studies/r32_layers.tcl THREADS=4 (route stage of r30),2,route,-51.2,,8.8,,0,159829,247177,,,-12.9,r32_slew_limits.rst
+r32t2,2027-01-01,438148a,9a1fdeb with tools/studies/r32_layers.tcl THREADS=8 (skew stage of r30),2,skew,-77.6,,7.7,,0,159829,247177,,,-2.3,r32_slew_limits.rst
+r32t3,2027-01-01,438148a,f6ad902 with r32_limits_aim.patch SLEW_AIM=300 SIZING_MARGIN=-1000 (an earlier script),2,limits,-1.2,,10.0,,0,159829,247298,,,-1.2,r32_slew_limits.rst
+r32t4,2027-01-01,438148a,f6ad902 with r32_limits_aim.patch SLEW_AIM=300 (an earlier script),2,limits,-2.8,-0.003,9.9,,0,159829,,,,-2.8,r32_slew_limits.rst
+r32t5,2027-01-01,438148a,f6ad902 with r32_limits_aim.patch SIZING_MARGIN=-1000 THREADS=4 (an earlier script),2,limits,0.6,0,10.0,,0,159829,247200,35269,49.8,0.6,r32_slew_limits.rst
+r32,2027-01-01,438148a,002c392,2,limits,1.2,0,10.0,11718,0,159829,247201,35269,49.8,1.2,r32_slew_limits.rst
