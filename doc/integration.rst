@@ -3,7 +3,7 @@ Integration notes
 
 hemstitch_rrs is one flat hard block in ASAP7 with its own clock tree and power grid. The chip places it between the host DMA engine on its north edge and the transmit pipeline on its south edge, joins its M9 supply straps to the chip grid, and times it either as a cell from its Liberty models or flat from its netlist, SPEF and SDC. This note gives what chip integration needs for both.
 
-Every figure below that comes from a layout names its run. The layout of record is run r30, on the RTL of commit 438148a (``runs/r30_count_layout.rst``), whose hand-off views have not been made, so the figures below are still those of run r27. Run r27 holds the RTL of commit b3fbd97 with the fixes of ``runs/r26_port_defects.rst`` and was built by ``make`` at commit 38c19a4 with its clock gates moved beside their registers before the tree and 924 SLVT cells swapped from detailed routing on (``runs/r27_clock_gates.rst``). Its views come from ``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` at commit f9c8a3d, whose flow and RTL are those of 38c19a4, and the views of its B0 from the same commit (section B0 views). Power and static IR drop come from the sign-off command's whole run on r27 (``signoff run signoff/hemstitch_rrs.toml --record``, from a checkout of commit f9c8a3d). The design is not signed off: what is open stands in ``signoff/pending`` and in the section Open items below.
+Every figure below that comes from a layout names its run. The layout of record is run r32 (``runs/r32_slew_limits.rst``). It is run r30, on the RTL of commit 438148a (``runs/r30_count_layout.rst``), with the limits stage added after the skew stage, and was built by ``make`` at commit 002c392 at 8 threads. Its views come from ``make -o build/hemstitch_rrs/final.gds handoff handoff-bad-model THREADS=4`` at commit 8b42053, whose flow and RTL are those of 002c392. The sign-off command's whole run on r32 has no verdict, so power, static IR drop and the sign-off results below are still those of run r27. Run r27 holds the RTL of commit b3fbd97 and was built by ``make`` at commit 38c19a4 (``runs/r27_clock_gates.rst``). Its whole sign-off run is ``signoff run signoff/hemstitch_rrs.toml --record`` from a checkout of commit f9c8a3d. The design is not signed off, and what is open stands in ``signoff/pending`` and in the section Open items below.
 
 Views
 -----
@@ -49,9 +49,9 @@ Model check
 
 The resets' timing bounds are path-delay exceptions, which a model cannot hold, so these two figures are not compared. Ports with no timed path on either side (unread reserved bits, constant outputs, ``scan_en``) are counted on neither side.
 
-``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On run r27 (``make -o build/hemstitch_rrs/final.gds handoff-bad-model`` at commit f9c8a3d) it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should, and so it did on runs r24 and r24s.
+``make handoff-bad-model`` copies the functional slow-corner model with the setup arc of ``dma_tvalid`` moved by 20 ps, and expects the check to fail on it. On run r32 it failed with ``1 of 2706 port figures over 5 ps`` (latest input arrival -20.00 ps), as it should.
 
-.. list-table:: Model check on run r27 (``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` at commit f9c8a3d)
+.. list-table:: Model check on run r32 (``make -o build/hemstitch_rrs/final.gds handoff handoff-bad-model THREADS=4`` at commit 8b42053)
    :header-rows: 1
 
    * - Mode
@@ -61,36 +61,36 @@ The resets' timing bounds are path-delay exceptions, which a model cannot hold, 
    * - func
      - SS
      - 2,706
-     - +0.76 ps (latest output)
+     - +0.95 ps (latest output)
    * - func
      - TT
      - 2,706
-     - +0.98 ps (latest output)
+     - +1.07 ps (latest output)
    * - func
      - FF
      - 2,706
-     - +0.56 ps (latest output)
+     - +0.92 ps (latest output)
    * - shift
      - SS
      - 2,770
-     - +0.76 ps (latest output)
+     - +0.95 ps (latest output)
    * - shift
      - TT
      - 2,770
-     - +0.98 ps (latest output)
+     - +1.07 ps (latest output)
    * - shift
      - FF
      - 2,770
-     - +0.56 ps (latest output)
+     - +0.92 ps (latest output)
 
-All six models pass. The views and the check took 1.7 minutes on four threads. ``-o`` keeps make from rebuilding the layout, which was built at an earlier commit. The check has failed once on a real layout: on run r21 the shift-mode models of ``dma_tvalid`` differed from flat timing by up to 12.85 ps at SS, while that input still drove the ingress skid enables through a buffer tree, which run r22 removed.
+All six models pass. On r32 the views and both checks took about 3 minutes on four threads. ``-o`` keeps make from rebuilding the layout, which was built at an earlier commit. The check has failed once on a real layout: on run r21 the shift-mode models of ``dma_tvalid`` differed from flat timing by up to 12.85 ps at SS, while that input still drove the ingress skid enables through a buffer tree, which run r22 removed.
 
 Outline and pins
 ----------------
 
-The block is a strip with its long edges north and south. Run r27 has a die of 846.72 x 214.92 um (181,977 um2) with a core of 842.40 x 210.60 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which did not route (runs r08 and r15); that miss is listed (``signoff/pending``).
+The block is a strip with its long edges north and south. Run r32 has a die of 851.31 x 216.27 um (184,113 um2) with a core of 846.99 x 211.95 um. The specification's 62% starting utilization asks for a die of at most 133,400 um2 (about 807 x 165 um), which did not route (runs r08 and r15). That miss is listed (``signoff/pending``).
 
-The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of run r27 (``hemstitch_rrs_pins.txt``), in um from the die's lower left corner.
+The floorplan script puts each group of ports on its side, and the pin placer spreads them within a range. The ranges below are those of run r32 (``hemstitch_rrs_pins.txt``), in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -102,34 +102,34 @@ The floorplan script puts each group of ports on its side, and the pin placer sp
    * - North
      - ``dma_tdata[511:0]``, ``dma_tkeep[63:0]``, ``dma_tuser[63:0]``, ``dma_tvalid``, ``dma_tlast``, ``dma_tready``
      - M5
-     - x = 378.2 to 498.5
+     - x = 378.2 to 503.1
    * - North
      - ``clk``, ``rst_n``
      - M7
-     - x = 423.38 (``clk``) and 424.66 (``rst_n``), the middle of the edge
+     - x = 425.68 (``clk``) and 426.96 (``rst_n``), the middle of the edge
    * - South
      - ``tx_tdata[511:0]``, ``tx_tkeep[63:0]``, ``tx_tuser[63:0]``, ``tx_tvalid``, ``tx_tlast``, ``tx_tready``
      - M5
-     - x = 274.0 to 552.1
+     - x = 287.3 to 554.8
    * - West
      - ``rx_evt_data[63:0]``, ``rx_evt_valid``, ``rx_evt_ready``, ``rx_rsp_data[63:0]``, ``rx_rsp_valid``, ``rx_rsp_ready``
      - M4
-     - y = 40.0 to 214.1
+     - y = 46.3 to 215.5
    * - West
      - ``timer_clk``, ``timer_rst_n``
      - M4
-     - y = 58.43 (``timer_clk``) and 58.52 (``timer_rst_n``)
+     - y = 70.04 (``timer_clk``) and 70.24 (``timer_rst_n``)
    * - West
      - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
      - M4
-     - y = 0.7 to 2.6 and 211.2 to 212.2 (``scan_in``), 104.0 (``scan_en``), 102.2 to 113.0 (``scan_out``)
+     - y = 0.7 to 0.8 and 209.8 to 213.6 (``scan_in``), 91.4 (``scan_en``), 103.5 to 113.9 (``scan_out``)
 
 Signal routing inside the block uses M2 to M7, and the abstract blocks M1 to M9 over the whole die, so the chip routes around the block and not across it.
 
 Supply
 ------
 
-The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 and M8 straps at 7.2 um, and M9 straps at 21.6 um. Its top layer is M9, whose straps are the block's supply pins: 39 straps of each net, vertical, 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um west of a VDD strap, from y = 2.15 to 212.77 um (run r27). The chip connects to them on M9.
+The block has one supply, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 and M8 straps at 7.2 um, and M9 straps at 21.6 um. Its top layer is M9, whose straps are the block's supply pins. They are vertical, 1.6 um wide at a pitch of 21.6 um and run from y = 2.15 to 214.12 um. On run r32 there are 39 VDD straps, each with a VSS strap 3.2 um west of it, and a 40th VSS strap near the east edge. The chip connects to them on M9.
 
 The sign-off command's bar for static IR drop is 5% of the supply on each net. The block's own limit is 3% (the specification's), measured with the block fed at its M9 pins, so the chip's grid and bumps down to those pins may drop the remaining 2% at most. At the typical corner's 0.70 V that is 21 mV inside the block and 14 mV above it. On run r27 the sign-off command's whole run, feeding each net over its 39 M9 straps as ideal sources, read a static drop of 1.92% on VDD (13.5 mV) and 1.97% on VSS (13.8 mV), with the specification's 8 mW per payload macro and 2 mW per register file and the workload's activity at TT. The block therefore uses about two thirds of its 3% share. Run r24 read 1.89% and 2.00% (``runs/r24_signoff.txt``). No B0 of the current RTL has been measured. At B0's 952 ps, the whole sign-off run on r23's B0 read 1.96% on VDD (13.7 mV) and 2.05% on VSS (14.3 mV), both at the same engine register file (``runs/release_signoff.rst``).
 
@@ -182,23 +182,23 @@ The minimum lengths, and what each reset clears, are in the interface specificat
 
 The block's tree delays the clock to its registers. The chip balances its own tree against the latency that the models give (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``), because every port budget counts from the mean arrival at the block's registers.
 
-.. list-table:: ``clk`` insertion delay at zero input slew, rising edge (models of run r27)
+.. list-table:: ``clk`` insertion delay at zero input slew, rising edge (models of run r32)
    :header-rows: 1
 
    * - Corner
      - Earliest register (ps)
      - Latest register (ps)
    * - SS
-     - 414.6
-     - 532.1
+     - 417.0
+     - 665.7
    * - TT
-     - 312.6
-     - 423.5
+     - 317.0
+     - 535.7
    * - FF
-     - 255.8
-     - 362.5
+     - 256.0
+     - 462.0
 
-The mean at SS is 462.3 ps over the 41,509 register clock pins of ``clk`` (own check ``own-layout`` on r27, extracted parasitics), and the 2,080 registers on port paths lie within 38.4 ps of it, inside the bound of 50 ps (47.6 ps at B0's period). The sign-off command's clocks check passed on r27 in its whole run (16 of 16 items). On r26, before the clock gates moved, ``u_egress.out_data_q[168]`` stood 172.0 ps from the mean in the own check (``runs/r27_clock_gates.rst``).
+The mean at SS is 479.6 ps over the 42,496 register clock pins of ``clk`` (own check ``own-layout`` on r32, extracted parasitics), and the 2,079 registers on port paths lie within 38.7 ps of it, inside the bound of 50 ps (47.6 ps at B0's period). The sign-off command's clocks check passed on r27 in its whole run (16 of 16 items).
 
 Port budgets
 ------------
@@ -249,16 +249,16 @@ Note that ``scan_en`` is held by case analysis in both modes, so no model has an
 Scan
 ----
 
-Every flop but the four reset-synchronizer flops is a scan flop on one of 32 chains. Chains 0 to 30 are clocked by ``clk`` and hold 1,337 or 1,338 flops each (41,459 in all, run r27). Chain 31 holds the timer toggle flop, the only scan flop on ``timer_clk``. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks.
+Every flop but the four reset-synchronizer flops is a scan flop on one of 32 chains. Chains 0 to 30 are clocked by ``clk`` and hold 1,369 or 1,370 flops each (42,446 in all, run r32). Chain 31 holds the timer toggle flop, the only scan flop on ``timer_clk``. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and no chain mixes clocks.
 
-To shift, the tester holds ``scan_en`` high and runs ``clk`` and ``timer_clk`` at the shift period of 10 ns (the ``shift`` mode). Each bit enters at ``scan_in`` on a rising edge, and after a chain of N flops it appears at ``scan_out`` N - 1 edges later. The kit's scan flops have only an inverted output, so ``scan_out`` shows the bit inverted when N is odd. ``scan_out`` is the last flop ANDed with ``scan_en``, so it is low whenever ``scan_en`` is low. Capture uses the functional clocks with ``scan_en`` low and is timed by the ``func`` mode. The block's own scan shift simulation covers every chain (own check ``own-scan-shift``).
+To shift, the tester holds ``scan_en`` high and runs ``clk`` and ``timer_clk`` at the shift period of 10 ns (the ``shift`` mode). Each bit enters at ``scan_in`` on a rising edge, and after a chain of N flops it appears at ``scan_out`` N - 1 edges later. The kit's scan flops have only an inverted output, so ``scan_out`` shows the bit inverted when N is odd. ``scan_out`` is the last flop ANDed with ``scan_en``, so it is low whenever ``scan_en`` is low. Capture uses the functional clocks with ``scan_en`` low and is timed by the ``func`` mode. The block's own scan shift simulation covers every chain (own check ``own-scan-shift``, passed on r32).
 
-Timing of run r27
+Timing of run r32
 -----------------
 
-The timing-view sessions of ``make -o build/hemstitch_rrs/final.gds handoff THREADS=4`` (commit f9c8a3d) report the flat worst slack of each mode and corner on r27's finish-stage SPEF. The models' minimum ``clk`` period is 988.9 ps at SS, 772.0 ps at TT and 667.6 ps at FF. On r27 the sign-off command's corners, parasitics, slack and electrical checks passed in its partial runs, with setup +36.8 ps and hold +2.6 ps at worst (``runs/r27_signoff_partial.txt``), and passed again in its whole run.
+The timing-view sessions of ``make -o build/hemstitch_rrs/final.gds handoff handoff-bad-model THREADS=4`` (commit 8b42053) report the flat worst slack of each mode and corner on r32's finish-stage SPEF. The models' minimum ``clk`` period is 998.8 ps at SS, 786.4 ps at TT and 692.9 ps at FF. The sign-off command has no verdict on r32. On r27 the sign-off command's corners, parasitics, slack and electrical checks passed in its partial runs, with setup +36.8 ps and hold +2.6 ps at worst (``runs/r27_signoff_partial.txt``), and passed again in its whole run.
 
-.. list-table:: Flat worst slack of run r27, from the timing-view sessions (ps)
+.. list-table:: Flat worst slack of run r32, from the timing-view sessions (ps)
    :header-rows: 1
 
    * - Mode
@@ -269,19 +269,19 @@ The timing-view sessions of ``make -o build/hemstitch_rrs/final.gds handoff THRE
      - Hold TT
      - Hold FF
    * - func
-     - +11.1
-     - +152.3
-     - +197.6
-     - +28.4
-     - +19.9
-     - +6.4
+     - +1.2
+     - +132.7
+     - +189.2
+     - +26.8
+     - +16.6
+     - +10.0
    * - shift
-     - +771.4
-     - +849.4
-     - +891.0
-     - +28.4
-     - +19.9
-     - +6.4
+     - +732.7
+     - +827.4
+     - +877.4
+     - +26.8
+     - +16.6
+     - +10.0
 
 B0 views
 --------
@@ -292,15 +292,16 @@ The B0 views are built from the ECO's folder with the core period of B0 in both 
 
    CLK_PERIOD_PS=952 make -o build/hemstitch_rrs_b0/final.gds handoff HANDOFF_FROM=build/hemstitch_rrs_b0
 
-On B0 of run r27 (``make eco`` at commit 38c19a4, five rounds, views with ``THREADS=4`` at commit f9c8a3d) all six models pass the model check, within 0.98 ps of flat timing (2,706 functional and 2,770 shift-mode figures, as on A0). The timing-view sessions read, at 952 ps, setup +2.1 ps at SS, +107.5 ps at TT and +171.8 ps at FF, and hold +23.3, +15.6 and +7.2 ps. The models' minimum ``clk`` period at SS is 944.5 ps. B0 keeps A0's outline, pins, grid and clock tree, and its pin file and abstract are the same bytes as A0's.
+No B0 views were made of run r32, and no sign-off run was made on its B0. Its five rounds (``make eco`` at 4 threads, commit 8b42053) miss B0's period. The flow's timing at 952 ps (``make eco-measure``) reads setup -45.2 ps on 1,126 endpoints, with the pick loop at -39.7 ps, and hold +26.8 ps at SS and +10.2 ps at FF. ``make eco-budget`` counts 1,328 of 247,201 cells changed (0.54%), and ``make eco-equiv`` proves the last round's netlist equivalent to the RTL. B0 keeps A0's outline, pins, grid and clock tree. On r27's B0 the pin file and abstract were the same bytes as A0's.
 
-Every timing-view session reads the SLVT libraries as well as the LVT and RVT ones, because the route stage's repairs and B0's rounds place SLVT cells (924 on r27 and 1,594 on its B0, own checks ``own-layout`` and ``own-checks-b0``). Views made before commit aa5e8d5 read LVT and RVT only, so no path through an SLVT cell was timed in them. On r24's B0 both sides of the model check missed the same paths and it passed, with 2,700 and 2,762 figures, and the sessions read +9.4 ps setup and +32.5 ps hold at SS. A0 of r27 holds SLVT cells too, so its views need the SLVT libraries as well.
+Every timing-view session reads the SLVT libraries as well as the LVT and RVT ones, because the route stage's repairs and B0's rounds place SLVT cells (2,097 on r32 and 2,267 on its B0, 0.85% and 0.91%, own check ``own-layout`` and ``make eco-budget``). Views made before commit aa5e8d5 read LVT and RVT only, so no path through an SLVT cell was timed in them.
 
 Open items
 ----------
 
-- The block is not signed off (``signoff/pending``). The sign-off command's whole run on r27 ended SIGNOFF OPEN, open on the die area alone (``runs/r27_signoff.txt``). Its B0 has partial runs only (``runs/r27_signoff_partial.txt``).
-- The outline misses the specification's 62% starting utilization (46.7% on runs r26 and r27, a die of 181,977 um2 against 133,400).
+- The block is not signed off (``signoff/pending``), and the sign-off command's whole run on r32 has no verdict. The sign-off command's whole run on r27 ended SIGNOFF OPEN, open on the die area alone (``runs/r27_signoff.txt``). Its B0 has partial runs only (``runs/r27_signoff_partial.txt``).
+- The outline misses the specification's 62% starting utilization (47.5% at the first placement of run r32, own check ``own-layout``, in a die of 184,113 um2 against 133,400).
+- B0 on r32 misses 952 ps by 45.2 ps, with the pick loop at -39.7 ps, and has no views (section B0 views).
 - The macro views are typical only, and the GDS holds no macro layout.
 - The resets' bounds and ``scan_en`` are not in the models and stay with the chip's constraints.
 - The model check covers zero input slew and 5 fF loads only. The sign-off command does not judge a block's Liberty against its layout.

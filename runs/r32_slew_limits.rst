@@ -104,3 +104,32 @@ run ended with 0 router markers and 0 wiring faults.
    limits: 0 pins over their slew limit, setup 1.2 ps, hold 10.0 ps after the edits
 
 r32 has 247,201 cells, 24 more than r30, in the same die of 851.31 x 216.27 um.
+
+B0 on r32
+---------
+
+``make eco`` ran its five rounds on r32 at 4 threads (commit 8b42053), then ``make eco-measure``, ``make
+eco-budget`` and ``make eco-equiv``:
+
+.. code-block:: text
+
+   stage         setup_wns_ps    setup_tns_ps   setup_failing  hold_wns_ss_ps  hold_wns_ff_ps    pick_loop_ps           cells
+   a0                   -46.8          -22469            1144            26.8            10.0           -46.8          247201
+   round1               -46.8          -22469            1144            26.8            10.0           -46.8          247201
+   round2               -46.8          -22469            1144            26.8            10.0           -46.8          247201
+   round3               -46.8          -22492            1145            26.8            10.2           -46.8          248325
+   round4               -45.2          -20379            1126            26.8            10.2           -39.7          248325
+   round5               -45.2          -20379            1126            26.8            10.2           -39.7          248325
+
+The bulk sizing of rounds 1 and 2 changed no cell on r32, where on r30 it had gained 2 ps, round 3 added
+1,124 delay cells for hold, and round 4's few-cell steps gained 1.6 ps. ``make eco-budget`` counts 1,328 cells
+changed of 247,201 (0.54%): 1,124 added, 197 resized and 7 moved, with 2,267 SLVT cells (0.91%). The
+equivalence check proved round 5's netlist equivalent to the RTL (exit 0). The failing endpoints lie in every
+unit, the worst in the context's lookup (-45.2 ps), the pick loop (281 endpoints, -39.7 ps), the rate engines
+(-38.5 ps) and the slices' write-back (-38.2 ps), so B0 misses 952 ps on r32 as on r30. No sign-off run was made
+on it.
+
+Own checks on r32 (``make -o build/hemstitch_rrs/final.gds own-checks OWN_STAGE=final``): scan shift, four-state
+reset, SLVT (2,097 cells, 0.8%) and port-register skew (38.7 ps from a mean of 479.6 ps over 2,079 registers)
+pass, the pick loop reads +3.0 ps at 1.000 ns and -45.0 ps at 0.952 ns, and utilization fails at 47.5%, as
+listed.
