@@ -94,6 +94,29 @@ by a count of the congestion report). The paths into ``eligible_q`` and ``has_da
 ``u_context.ingress_d`` fall to -51.3 and -44.9 ps at 0.952 ns at the clock tree (r30: +30.8 ps into
 ``has_data_q``), and the one into ``below_limit_q`` to -12.9 ps (r30: +28.6 ps).
 
-What was not done: no detailed route, closing, skew, limits or finish stage, own check or sign-off run of either
-trial, so nothing here compares with r30's finished figures. Each form was laid out once, and placement varies
-between netlists by more than the RTL explains. The patch is not in the RTL.
+Routed trial
+------------
+
+r33t3 took r33t2's global route on through the flow of commit e8116f6 (the limits stage included), at 4
+threads:
+
+.. list-table:: r33t3 against r30 and r32 at the flow's slow corner, 1.000 ns (ps)
+   :header-rows: 1
+
+   * - Stage
+     - r30 or r32: setup, pick loop, markers
+     - r33t3: setup, pick loop, markers
+   * - Route
+     - -49.2, -12.7, 0
+     - -32.6, -11.4, 72
+   * - Close and skew
+     - +0.7, +0.7, 0 (r30)
+     - -11.3, +8.9, 300
+
+The route stage's repair ran out of its time at 4 threads and left 72 router markers, and the closing stage's
+reroute left 300. On that layout the limits stage found 155 nets over their slew limit, against 23 on r30, and
+its splits left setup at -109.4 ps and hold at -145.4 ps, so the run was stopped there. On the routed layout the
+loop reads about 8 ps better than r30's, where B0 needs about 45 ps, and the rest of the design is slower.
+Nothing here was timed at 0.952 ns on a routed layout, and no own check or sign-off run was made on these
+trials. Each form was laid out once, and placement varies between netlists by more than the RTL explains. The
+patch is not in the RTL.

@@ -82,3 +82,4 @@ r32t5,2027-01-01,438148a,f6ad902 with r32_limits_aim.patch SIZING_MARGIN=-1000 T
 r32,2027-01-01,438148a,002c392,2,limits,1.2,0,10.0,11718,0,159829,247201,35269,49.8,1.2,r32_slew_limits.rst
 r33t1,2027-01-01,438148a with r33t1_pick_copies.patch,9a1fdeb THREADS=4,2,groute,-153.6,-22.042,3.8,14581,,165451,244103,34803,49.1,-103.0,r33_pick_loop.rst
 r33t2,2027-01-01,438148a with r33_pick_loop.patch,9a1fdeb THREADS=4,2,groute,-199.5,-38.100,9.2,12540,,164276,242480,34527,49.0,-85.7,r33_pick_loop.rst
+r33t3,2027-01-01,438148a with r33_pick_loop.patch,e8116f6 THREADS=4 from r33t2's global route,2,close,-11.3,,9.7,12540,300,164276,242584,,,8.9,r33_pick_loop.rst
