@@ -133,3 +133,13 @@ Own checks on r32 (``make -o build/hemstitch_rrs/final.gds own-checks OWN_STAGE=
 reset, SLVT (2,097 cells, 0.8%) and port-register skew (38.7 ps from a mean of 479.6 ps over 2,079 registers)
 pass, the pick loop reads +3.0 ps at 1.000 ns and -45.0 ps at 0.952 ns, and utilization fails at 47.5%, as
 listed.
+
+Sign-off
+--------
+
+The sign-off command's whole run on r32 (``runs/r32_signoff.txt``) had not ended 3 h 55 min in, when the
+record was written. Every check that it had ended passed, electrical among them (13 of 13 items, no pin over
+its slew limit at any corner), with setup +6.8 ps at SS and hold +8.0 ps at FF. Its routing check had reported
+7, 28 and 54 markers in the first three strips of the die, on nets that the limits stage did not change, where
+the router's own rule check reads none, so the listed electrical miss of r30 is replaced by an open routing item
+whose cause has not been found.
